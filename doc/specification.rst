@@ -1,0 +1,378 @@
+Specification
+=============
+
+Sawyer-RANSAC finds the yaw and translation of a camera from up to 2,048
+matches between map points and gravity-levelled bearings.  The front-end has
+already turned the bearings into the gravity frame with the IMU, so only a
+rotation about the vertical and a translation remain.  The engine runs RANSAC
+with a closed-form two-point solver, refines the best hypothesis by
+Gauss-Newton and returns one pose record for every frame.  It is built in
+ASAP7 at 1.0 GHz as two levels: the top level ``sawyer_ransac`` holds the
+spine logic and three SRAMs, and the scoring partition ``sawyer_score`` is
+hardened once and placed four times as ``u_score0`` to ``u_score3``, west to
+east.
+
+Ports, record formats, registers and resets are given in the interface
+document (Interface).  This document gives the behaviour behind them, the
+arithmetic, the clocking and the floorplan.
+
+Frame sequence
+--------------
+
+A frame passes through the phases below, and ``frame_ctl`` owns the phase.
+
+Load
+   The header opens the frame.  The settings (``THRESHOLD``,
+   ``CONFIDENCE``, ``SEED``, ``BATCH_LIMIT``, ``REFIT_ITERS``,
+   ``PAIR_DISTANCE``) are sampled, the PRNG is loaded from the seed and a
+   FRAME beat with the axis and tau goes to all four partitions.  Good match
+   i goes to partition ``i mod 4`` as a MATCH beat, and matches 0 to 255 are
+   also written to word i of the sample memory.  At ``match_last`` each
+   partition p receives a COUNT beat with its own count
+   n_p = ceil((N - p) / 4) (0 when N <= p) and the batch length
+   R = ceil(N / 4).
+
+Search
+   Runs only when N >= 2 and the header was good.  The sampler draws pairs,
+   the solver turns them into hypotheses, and batches of two hypotheses are
+   scored in all partitions at once.  The tally keeps the best hypothesis and
+   decides after every batch whether to stop.
+
+Collect
+   Runs when a hypothesis was scored.  The best hypothesis goes to lane 0 of
+   every partition.  Partition 0 is started by ``ctl_collect`` and streams
+   its inliers; each later partition is started once the previous one has
+   raised ``inl_done``.  The first 512 inliers are written to the refit
+   buffer.
+
+Refit
+   Gauss-Newton over the buffered inliers, ``REFIT_ITERS`` iterations.  It is
+   skipped when ``REFIT_ITERS`` is 0, when fewer than two inliers are
+   buffered, or when a pivot of the normal equations is zero.
+
+Rescore
+   When the refit ran, one batch scores the refined hypothesis in lane 0.
+   The refined pose is taken when its count is equal to or higher than the
+   best count, because on a clean scene the count cannot rise and the
+   refined pose is the more accurate one.
+
+Output
+   One pose record, held until accepted.  ``match_ready`` rises again in the
+   cycle after the record is accepted, or the kept header opens its frame.
+
+A frame with N < 2 goes from Load straight to Output with status "too few
+matches".  A frame whose header failed parity goes straight to Output with
+status "no hypothesis".
+
+Sampler
+-------
+
+The PRNG is xorshift32 (``x ^= x << 13; x ^= x >> 17; x ^= x << 5`` on 32
+bits), loaded from ``SEED`` at every header, with 0 replaced by 0x9E3779B9.
+Let M = min(N, 256).  Each pair takes two steps of the PRNG:
+
+.. code-block:: text
+
+   x = step(x);  i  = (x * M) >> 32
+   x = step(x);  j0 = (x * (M - 1)) >> 32
+   j = j0 + (j0 >= i)
+
+so i and j always differ.  Records i and j are read from the sample memory.
+A pair is screened out when (u_i - u_j)^2 + (v_i - v_j)^2 < PAIR_DISTANCE^2.
+Screened pairs and pairs that the solver rejects count alike as rejected
+pairs (``PAIRS_REJECTED``).
+
+The sampler and solver run ahead of scoring.  They stop drawing when the
+hypothesis queue holds eight entries, when the frame has decided to stop, or
+when 4 x BATCH_LIMIT (0 counts as 1) pairs in a row have been rejected.
+
+Solver
+------
+
+The solver takes a pair (X1, b'1) and (X2, b'2) and the axis a, and returns
+zero, one or two hypotheses within 64 cycles, so that the initiation interval
+is at most 64 cycles a pair.  With P = R(theta) X + t, match 1 fixes
+t = d1 b'1 - R X1, where d1 = a.P1 is its depth.  Match 2 must then satisfy
+
+.. code-block:: text
+
+   (I - b'2 a^T) (R D + d1 b'1) = 0,      D = X2 - X1
+
+which is linear in (cos, sin, d1), with the constant term from D_z.
+Eliminating d1 leaves alpha cos + beta sin + gamma = 0, which meets the unit
+circle in up to two points.  Each root gives d1 and t.  A root is rejected
+when d1 <= 0 or the depth of match 2 is not positive (cheirality), and the
+pair is rejected when the system is degenerate (the bearings are parallel or
+alpha and beta vanish) or has no real root.  The fixed-point sequence,
+widths and rounding are defined by the reference model
+(``model/solver.py``) and the section Solver arithmetic below.
+
+Hypothesis queue and batches
+----------------------------
+
+The queue holds eight hypotheses, each with a last-of-pair mark that is set on
+the final hypothesis of its pair.  A batch takes the two oldest entries,
+A into lane 0 and B into lane 1.  When the sampler has stopped and one entry
+is left, it forms a batch alone in lane 0.
+
+``batch_ctl`` sends HYP0 and HYP1 beats and then ``ctl_start`` to all four
+partitions in the same cycle.  A batch reads R slots in every partition, one
+a cycle.  The next batch starts G = 4 cycles after the last read of the
+current one, so the batch interval is R + 4 cycles (516 at N = 2,048).  A
+batch may start before the decision on the previous one is known, but never
+before the decision on the one before that.
+
+Tally
+-----
+
+The counts of a batch are the sums over the four partitions of
+``cnt_lane0`` (count A) and ``cnt_lane1`` (count B).  The candidate is B when
+count B > count A, else A.  The candidate becomes the best hypothesis when
+it comes from the first batch of the frame (even at a count of 0) or when its
+count is higher than the best count.
+
+After batch k, s is the number of pairs whose last-of-pair hypothesis has
+been scored in batches 1 to k.  The search stops after batch k when
+
+- the best count is at least the stop threshold T(s) (status "pose found"),
+- k equals the batch limit (status "confidence not met"), or
+- the sampler has stopped on rejections and the queue is empty (status
+  "confidence not met").
+
+T(s) approximates N sqrt(1 - (1 - p)^(1/s)) = N sqrt(1 - exp(-K / s)), the
+smallest best count that meets the confidence p after s samples.  T(0) is
+above any count.  The tally computes T for the next decision while the batch
+runs, so the decision itself is one comparison.  The fixed-point algorithm is
+defined by the reference model (``model/tally.py``).
+
+A stop aborts the batch in flight.  Its counts are discarded, and it does
+not count in ``HYPS_SCORED``.  When no hypothesis was ever scored, the frame
+ends with status "no hypothesis".
+
+``SEARCH_CYCLES`` counts ``clk`` cycles from the first cycle of the search
+phase to the cycle of its final decision, inclusive.  ``HYPS_SCORED`` counts
+the hypotheses of every batch whose counts were used, one for a single
+hypothesis.
+
+Keep/stop loop
+~~~~~~~~~~~~~~
+
+The round trip from the farthest lane's final count to the decision back at
+every lane is at most 8 cycles.  The plan uses 7.
+
+===== ==================================================
+Cycle Register
+===== ==================================================
+0     final count in the lane's count register
+1     partition output register (``cnt_*``)
+2     spine input register
+3     per-hypothesis sum of the four counts
+4     decision register
+5     spine output register (``ctl_*``)
+6     partition input register
+7     decision held in every lane's control
+===== ==================================================
+
+Every partition receives ``ctl_*`` through the same number of registers, so
+all lanes start each batch in the same cycle.
+
+Scoring partition
+-----------------
+
+``load_port`` registers the load bus and holds the frame settings, the own
+count, R and the pending hypotheses.  ``match_mem`` holds the partition's
+matches in two 256 x 128 SRAMs, slot k in SRAM ``k mod 2`` at word
+``k div 2``, so that each SRAM is read at most every other cycle during a
+batch.  ``lane_ctl`` sequences batches and the inlier stream.
+
+On ``ctl_start`` the pending hypotheses become active and slots 0 to R - 1
+are read, one a cycle.  Slots at or beyond the own count are masked: they
+are not read, scored, streamed or parity-checked.  A word whose parity fails
+is not an inlier in either lane and sets ``cnt_error``, which stays set
+until the next FRAME beat.  After the last slot has passed the lanes,
+``cnt_valid`` is high for one cycle with both counts.  Counts of consecutive
+batches never mix, although the next batch enters the lanes while the
+previous one is still in them.
+
+On ``ctl_decide`` with ``ctl_stop`` the partition abandons the batch in
+flight: it issues no more reads for it and reports no counts for it.
+``ctl_decide`` without ``ctl_stop`` changes nothing.
+
+On ``ctl_collect`` the pending lane-0 hypothesis becomes active, and slots 0
+to n_p - 1 are scored in lane 0.  Each inlier's record is read again from
+its SRAM, while the scan reads the other one, and leaves on ``inl_data``
+with ``inl_valid``, in slot order, at most one a cycle.  ``inl_done`` is
+high for one cycle after the last inlier.  The spine takes every beat, so the
+stream has no back-pressure.
+
+Scoring arithmetic
+~~~~~~~~~~~~~~~~~~
+
+Every operation is exact integer arithmetic, and ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity).  The RTL uses widths that
+cannot overflow for any value of the fields.
+
+.. code-block:: text
+
+   Px = ((c*X - s*Y) >>> 14) + tx          0.25 mm
+   Py = ((s*X + c*Y) >>> 14) + ty
+   Pz = 4*Z + tz
+   d  = (ax*Px + ay*Py + az*Pz) >>> 14     0.25 mm
+   ei = Pi - ((d*bi) >>> 11)               i = x, y, z
+   mi = min(|ei|, 32767)
+   q  = min((tau*d) >>> 16, 32767)
+   inlier = (d > 0) and (mx^2 + my^2 + mz^2 <= q^2)
+
+The test is the pinhole reprojection error on the normalized image plane,
+|P - (a.P) b'| <= tau (a.P), with a point behind the camera rejected.  The
+saturation at 32,767 (8.2 m) lies above the largest threshold that matters,
+since tau is at most 0.0625.
+
+Refit
+-----
+
+Gauss-Newton on (theta, tx, ty, tz) over the buffered inliers.  The residual
+of an inlier is the image-plane error r = (P - d b') / d with d = a.P, the
+quantity that the inlier test judges, so near and far points weigh alike.
+Its Jacobian is
+
+.. code-block:: text
+
+   dr/dP = (I - q a^T) / d,      q = P / d
+   dP/dtheta = (-(s X + c Y), c X - s Y, 0),   dP/dt = I
+
+One reciprocal 1/d is taken per inlier and iteration.  The 4 x 4 normal
+equations J^T J delta = -J^T r are accumulated over all buffered inliers and
+solved by Gaussian elimination without pivoting; a zero pivot ends the refit
+and keeps the unrefined pose.  The yaw update is applied to cos and sin and
+renormalized, so that cos^2 + sin^2 stays 1.  The fixed-point sequence is
+defined by the reference model (``model/refit.py``) and the section Refit
+arithmetic below.
+
+Clocks and resets
+-----------------
+
+=========== ====== ======== ============================================================
+Clock       Port   Period   Use
+=========== ====== ======== ============================================================
+``clk``     clk    1.0 ns   everything but the register file; setup at SS 0.63 V 100 C,
+                            hold at FF; uncertainty 30 ps setup and 8 ps hold
+``aclk``    aclk   2.0 ns   AXI4-Lite and the register file; rises with every second
+                            ``clk`` edge at the ports
+=========== ====== ======== ============================================================
+
+Paths between ``clk`` and ``aclk`` are timed as single-cycle paths of 1 ns.
+Settings cross as levels sampled at the header, counters as levels read in
+the ``clk`` domain, and the clear command as a toggle.
+
+Each domain's reset is synchronized by ``sawyer_sync`` in the spine and used
+synchronously everywhere else.  The spine sends the synchronized core reset
+to each partition through a register, and the partition registers it again
+at its pin.  Every clock gate (``sawyer_clock_gate``) is held open while its
+domain's synchronized reset is asserted, so registers behind a gate reset
+too.  Valid and handshake registers at the ports run on ungated clocks.
+
+Modes
+~~~~~
+
+========= ======================== ==============================
+Mode      Clocks                   Held
+========= ======================== ==============================
+func      clk 1.0 ns, aclk 2.0 ns  scan_en = 0, scan_mode = 0
+shift     clk and aclk at 10 ns    scan_en = 1, scan_mode = 1
+========= ======================== ==============================
+
+Scan is full at both levels.  The scan flop has only QN and no asynchronous
+reset, so resets are synchronous and chains invert.  Chains do not mix
+clocks.  In ``scan_mode`` the synchronized resets are forced inactive, and
+clock gates take their test enable from ``scan_en``.
+
+Memories
+--------
+
+All eleven memories are 256 x 128 single-port SRAMs (``fakeram_256x128``,
+16.72 x 84 um, pins on M4 along one edge) behind ``sawyer_sram``.  Read data
+appear in the cycle after the access.  Each SRAM's only timing view is
+typical, so its timing figures are estimates.
+
+=========================== ======== =================================
+Memory                      Count    Contents
+=========================== ======== =================================
+partition match memory      2 x 4    512 matches per partition
+sample memory               1        the first 256 matches of the frame
+refit buffer                2        the first 512 inliers
+=========================== ======== =================================
+
+Floorplan
+---------
+
+The outline is about 1.6:1 with the long side east-west.  Five regions stand
+in one row: ``u_score0``, ``u_score1``, the spine, ``u_score2`` and
+``u_score3``.  The two eastern copies are mirrored about the vertical axis
+(MY), so that every partition's pin edge faces the spine.  Channels between
+neighbours are 6 to 8 um and never over 12 um.  The first estimate is about
+355 x 218 um, with each partition about 60 x 208 um and the spine about
+70 um wide.  The outline is fixed at RTL freeze from the measured area at
+52% partition utilization (standard cells, taps and SRAMs over the
+partition's core area).
+
+Inside a partition the two SRAMs are stacked on the edge away from the pins,
+with their pins facing the logic.  The lanes lie between the SRAMs and the
+pin edge, so data flow from the SRAMs toward the spine.  In the spine the
+sample memory sits next to the solver and the two refit SRAMs next to the
+refit unit.  AXI, clocks, resets and scan pins are on the north edge of the
+spine, match pins on the west edge at mid-height and pose pins on the east
+edge at mid-height.
+
+Partitions route on M1 to M6 and the top on M1 to M7.  M8 and M9 carry power
+only.  Over each partition one third of the M6 tracks are reserved for the
+top, as horizontal bands on the M6 track grid, one band in every three.  The
+partition places routing blockages on the bands, and its abstract obstructs
+M1 to M5 entirely and M6 everywhere but the bands.  Top nets cross the
+partitions only on those bands or on M7.
+
+Power
+~~~~~
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with the M6
+straps outside the reserved bands; its supply pins are those M6 straps.  The
+top grid adds M7, M8 and M9 straps over the whole die and drops to the
+partition pins with M7.  Power enters from the bump array as sources on M9.
+The static IR limit of 3% per rail is shared as 0.8% in the partition and
+2.2% at the top.  Each SRAM counts 3.5 mW.
+
+Timing budgets
+--------------
+
+Top-level ports are held to the budgets below, with a BUFx4 RVT driver and a
+10 fF load.
+
+========================= ============ =============
+Ports                     func         shift
+========================= ============ =============
+``match_*`` inputs        450 ps       2 ns
+``match_ready``           550 ps       2 ns
+``pose_*`` outputs        550 ps       2 ns
+``pose_ready``            450 ps       2 ns
+``axi_*`` (on ``aclk``)   900 ps       2 ns
+other ports               500 ps       2 ns
+========================= ============ =============
+
+Partition port budgets are derived from flat paths and written before
+partition placement.  Setup budgets come from ``u_score0`` and ``u_score3``,
+the farthest copies, and hold budgets from ``u_score1`` and ``u_score2``,
+the nearest, so that one set holds at every copy.  OCV derates are 5%, and
+10% on the SRAMs.
+
+Sizes
+-----
+
+============ ============== ==========================================
+Level        Estimate       Main contents
+============ ============== ==========================================
+partition    24,000 cells   two lanes of 15 multipliers each, pipelined
+top          17,000 cells   solver, refit, tally, AXI and control
+============ ============== ==========================================
+
+LANES is 2 by default and 1 at least.  One lane halves throughput, because a
+batch then holds one hypothesis.
