@@ -1,0 +1,11 @@
+PYTHON ?= python3
+
+include tools/tools.mk
+
+.PHONY: unit
+
+# unit benches: tests/unit/NAME.f, optional tests/unit/NAME_vectors.py
+unit-%:
+	@mkdir -p build/unit/$*
+	@if [ -f tests/unit/$*_vectors.py ]; then $(PYTHON) tests/unit/$*_vectors.py build/unit/$*; fi
+	$(SIM_RUN) -f tests/unit/$*.f --top $*_tb --seed 1
