@@ -1,0 +1,215 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the plan, each hunting one kind of fault: ordinary
+operation, limits and errors, and budgets.  A second review of the plan
+added six cases.  Every case below changed the specification as stated.
+Runs of the top-level testbench are named by their plusargs (``test=...``),
+unit benches by their make target and model tests by their unittest name.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - A frame that ends without a pose hangs the input (N = 1, N = 2
+       degenerate, zero seed, 4 x batch limit rejected pairs), because
+       ``match_ready`` waits for a record that never comes.
+     - Every frame ends with exactly one record carrying a status.  N < 2
+       goes straight to it, the second index is drawn from the other
+       M - 1 matches, a zero seed maps to a nonzero state, screened and
+       rejected pairs count toward one limit, and a batch limit of 0 means 1.
+     - ``test=edges``, ``test=errors``, ``test=search``; model test
+       ``test_too_few_matches``
+   * - 2
+     - Lockstep batches read stale words: at N = 2,047 ``u_score3`` holds
+       511 matches but reads slot 511, a word of an earlier frame.
+     - Each partition receives its own count and masks slots at or beyond
+       it.  All run R = ceil(N/4) reads in lockstep.
+     - ``test=edges`` (N = 2,047 after N = 2,048 with other data);
+       ``make unit-sawyer_score`` (stale words below R)
+   * - 3
+     - Registers behind a closed clock gate never reset, so lane valid bits
+       keep random values and add to the first batch's counts.
+     - ``sawyer_clock_gate`` is held open while its domain's reset is
+       asserted, port valid registers run on ungated clocks, and the
+       minimum reset length covers synchronizer, reset registers, gates and
+       the lane pipeline.
+     - every testbench run from random and all-ones start states (sign-off
+       gate-level simulation); ``test=reset_core``
+   * - 4
+     - The inlier test measured angle, not reprojection error: 40 degrees
+       off axis a 3.0 px error passes a 2 px threshold.
+     - The header carries the optical axis a, the record carries
+       b' = b/(a.b), and the test is a.P > 0 and
+       abs(P - (a.P) b')^2 <= tau^2 (a.P)^2.
+     - ``make unit-score_lane`` (off-axis vectors); ``test=workload``
+   * - 5
+     - World points overflow for a camera away from the origin (X = 140 m).
+     - World points and translation are in a per-frame local gravity frame
+       placed near the camera.
+     - scene generator (``model/scene.py``) and all testbench frames;
+       format analysis in Reference model and error analysis
+   * - 6
+     - The sizing rule could drop to one lane and hide it.
+     - The lane is designed to a 9,500-cell budget, and ``batch_cycles``
+       counts cycles per two hypotheses, so one lane reads about 1,032.
+     - ``test=workload`` (``FIGURE batch_cycles``); synthesis cell count in
+       runs/
+   * - 7
+     - A 128-cycle solver interval starves the lanes at low inlier ratios.
+     - At most 64 cycles a pair and an eight-entry queue.
+     - ``make unit-solver`` (interval measured); ``test=workload``
+       (low-inlier frame, batch_cycles <= 520); queue model in Reference
+       model and error analysis
+   * - 8
+     - The throughput figure from frame times is biased by collect and
+       refit.
+     - Search-cycle and hypotheses-scored counters read over AXI, with the
+       frame-time difference kept as a cross-check on a scene whose best
+       hypothesis is found in the first batch.
+     - ``test=workload``
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 9
+     - A bearing component of +1.0 did not fit 13 bits at 2^-12.
+     - b' at LSB 2^-11, saturated by the source.
+     - scene generator saturation; model test ``test_records``
+   * - 10
+     - 1 mm steps failed an exact match at 0.5 m and 1 px.
+     - t at 0.25 mm; the smallest tau x depth is stated.
+     - Reference model and error analysis (smallest tau x depth)
+   * - 11
+     - An algebraic refit residual weighted far points 40,000 times more.
+     - Image-plane residual with one reciprocal per inlier and iteration.
+     - ``make unit-refit``; Refit arithmetic accuracy figures
+   * - 12
+     - The partition's parity check had no output.
+     - ``cnt_error``, the record's parity flag.
+     - ``make unit-sawyer_score`` (bad words stored through the load bus)
+   * - 13
+     - Back-pressure on the inlier stream met the SRAM's one-cycle read.
+     - Partitions stream one after another into a buffer that takes one a
+       cycle, with no back-pressure.
+     - ``make unit-sawyer_score``, ``make unit-refit``; ``test=errors``
+       (over 512 inliers)
+   * - 14
+     - One-cycle ``clk`` events were lost at ``aclk`` and commands acted
+       twice.
+     - Counters in the ``clk`` domain read as levels, commands as toggles.
+     - ``test=registers``, ``test=reset_axi``
+   * - 15
+     - Registered scan ports put ``scan_en`` on a chain.
+     - ``clk`` and scan ports are not registered; the scan_mode force is
+       applied after the partition's reset register.
+     - partition RTL; scan shift simulation
+   * - 16
+     - With the ICG test enable at 1 the timer passes no edge, and the
+       flow left shift paths unrepaired.
+     - The flow's constraints leave ``scan_en`` free, and sign-off's
+       ``shift`` mode holds it at 1.
+     - sign-off timing in mode ``shift``
+   * - 17
+     - After a core reset mid-frame, the frame's tail was taken as a new
+       frame.
+     - The header is marked by ``match_first``, and after a core reset the
+       input drops beats until the next header.
+     - ``test=reset_core``
+   * - 18
+     - A parity error on the last beat lost the frame end.
+     - ``match_last`` is honoured on every beat.
+     - ``test=errors``
+   * - 19
+     - Register fields without range let a frame run for minutes.
+     - Every field has a width and a meaning for 0.
+     - ``test=registers``, ``test=search``
+   * - 20
+     - A best count of 0 or 1 left the best register unloaded and the refit
+       singular.
+     - The first batch loads the best; the refit is skipped below two
+       inliers or at a zero pivot.
+     - ``test=errors`` (zero inliers); ``make unit-refit``
+   * - 21
+     - The SRAM power was counted twice.
+     - The macro figure is 3.5 mW less the Liberty power under the workload,
+       kept out of the locked limits.
+     - sign-off power and IR runs
+   * - 22
+     - The IR split gave margin to the level that needs little.
+     - 0.8% in the partition, 2.2% at the top, bumps as points across each
+       pad.
+     - sign-off IR runs of both levels and the IR sum script
+   * - 23
+     - Budgets from the far copy fit setup but not hold at the near copies.
+     - -max budgets from ``u_score0`` and ``u_score3``, -min from
+       ``u_score1`` and ``u_score2``.
+     - partition SDC derivation in Physical flow; flat timing at SS and FF
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - A refined pose that ties the best count was thrown away, so on a
+       clean scene the refit never took effect.
+     - The refined pose is taken when its count is equal to or higher than
+       the best count.
+     - model test ``test_refined_pose_on_tie``; ``test=search``
+   * - R2
+     - The sample count s in the stop threshold was undefined while the
+       solver runs ahead of scoring; reading s as pairs drawn stopped the
+       search after one pair.
+     - s counts pairs whose last hypothesis has been scored; each queue
+       entry carries a last-of-pair mark.
+     - model test ``test_sample_count``; ``test=search``
+   * - R3
+     - A run of rejected pairs after a good pair ended the frame as "no
+       hypothesis" and lost the best pose.
+     - At the rejection limit the sampler stops, the running batch and the
+       queued hypotheses are scored (a single one alone), and "no
+       hypothesis" is given only when none was scored.
+     - model test ``test_rejection_limit_keeps_best``; ``test=search``
+   * - R4
+     - A header that cuts an open frame did not hold off the input, and the
+       header itself could be lost.
+     - ``match_ready`` falls from the cutting header, which is kept with its
+       ``match_last`` and opens its frame after the cut frame's record.
+     - model test ``test_cut_frame``; ``test=errors``
+   * - R5
+     - A reset of one domain alone after an odd number of commands created a
+       false command through the toggle crossing.
+     - While either domain is in reset and for two cycles after, the
+       ``clk`` side follows the toggle without acting.
+     - ``test=reset_axi``, ``test=reset_core``
+   * - R6
+     - Header parity was undefined, and a corrupt header still led to a
+       pose.
+     - The header carries parity like a match.  After a header parity
+       error the frame's beats are taken, no search runs, and the record
+       has status "no hypothesis" with the parity and header flags.
+     - model test ``test_header_parity``; ``test=errors``
