@@ -9,3 +9,11 @@ unit-%:
 	@mkdir -p build/unit/$*
 	@if [ -f tests/unit/$*_vectors.py ]; then $(PYTHON) tests/unit/$*_vectors.py build/unit/$*; fi
 	$(SIM_RUN) -f tests/unit/$*.f --top $*_tb --seed 1
+
+.PHONY: cases model-test
+
+cases:
+	$(PYTHON) -m model.make_cases tests/cases
+
+model-test:
+	$(PYTHON) -m unittest tests.test_model

@@ -1,0 +1,276 @@
+"""Writes the test case folders under tests/cases from the reference model."""
+
+import dataclasses
+import sys
+from pathlib import Path
+
+from model.frame import Registers, run_frame, run_stream
+from model.records import STATUS_FOUND, STATUS_NO_HYPOTHESIS, STATUS_NOT_MET, STATUS_TOO_FEW
+from model.scene import make_scene
+
+STATUS_NAMES = {STATUS_FOUND: "found", STATUS_NOT_MET: "not met",
+                STATUS_NO_HYPOTHESIS: "no hypothesis", STATUS_TOO_FEW: "too few"}
+
+
+@dataclasses.dataclass
+class Frame:
+    name: str
+    beats: list
+    registers: Registers
+    record: object = None
+    info: dict = None
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.frames = []
+
+    def next_frame_number(self):
+        return len(self.frames) + 1
+
+    def add(self, name, beats, registers, check=None):
+        record, info = run_frame(beats, registers)
+        if check is not None and not check(record, info):
+            raise SystemExit(f"{self.name}/{name}: model result does not fit the case: "
+                             f"{record} {info}")
+        self.frames.append(Frame(name, beats, registers, record, info))
+        return record, info
+
+
+def flip_bit(beat, bit):
+    first, last, word = beat
+    return first, last, word ^ (1 << bit)
+
+
+def find(case, name, make, check, tries=400):
+    """Adds the first variant (by try number) that passes check."""
+    for attempt in range(tries):
+        beats, registers = make(attempt)
+        record, info = run_frame(beats, registers)
+        if check(record, info):
+            return case.add(name, beats, registers)
+    raise SystemExit(f"{case.name}/{name}: no variant in {tries} tries fits the case")
+
+
+def clustered(scene, share, pixel=(320, 240)):
+    """Moves every rank not divisible by `share` to one pixel, so most pairs are screened."""
+    matches = [m if rank % share == 0 else dataclasses.replace(m, u=pixel[0], v=pixel[1])
+               for rank, m in enumerate(scene.matches)]
+    return dataclasses.replace(scene, matches=matches)
+
+
+# workload
+
+def build_workload():
+    case = Case("workload")
+    long_search = dict(confidence=0xFFFF, batch_limit=16)
+
+    for name, ratio, seed in (("low ratio", 0.1, 101), ("half ratio", 0.5, 102)):
+        scene = make_scene(seed, 2048, ratio, frame=case.next_frame_number())
+        case.add(name, scene.beats(), Registers(seed=seed * 7919, **long_search),
+                 lambda record, info: info["reason"] == "batch limit")
+
+    # clean scene, best in the first batch, so only the search length differs
+    for attempt in range(60):
+        scene = make_scene(110 + attempt, 2048, 0.45, top_ratio=1.0, noise=0.2,
+                           frame=case.next_frame_number())
+        registers = Registers(seed=0x5EED0000 + attempt, confidence=0xFFFF, batch_limit=16)
+        record, info = run_frame(scene.beats(), registers)
+        if info["reason"] == "batch limit" and info["best_batch"] == 1:
+            break
+    else:
+        raise SystemExit("workload: no clean scene keeps its first-batch best")
+    short = dataclasses.replace(registers, batch_limit=8)
+    short_record, short_info = case.add("clean, 8 batches", scene.beats(), short)
+    header = dataclasses.replace(scene.header, frame=case.next_frame_number())
+    long_record, long_info = case.add("clean, 16 batches",
+                                      scene.beats(header_word=header.pack()), registers)
+    same = (short_info["best_batch"] == 1 and long_info["best_batch"] == 1
+            and short_info["reason"] == long_info["reason"] == "batch limit"
+            and short_info["inliers"] == long_info["inliers"]
+            and short_record.pose == long_record.pose
+            and short_record.count == long_record.count)
+    if not same:
+        raise SystemExit("workload: the two clean frames differ beyond the search")
+    return case
+
+
+# edges
+
+def build_edges():
+    case = Case("edges")
+    for count in (0, 1, 2, 3, 255, 256, 257, 2047, 2048, 2100):
+        scene = make_scene(200 + count, count, 1.0, frame=case.next_frame_number())
+        case.add(f"N = {count}", scene.beats(), Registers(seed=count + 1))
+    overflow = case.frames[-1].record
+    if not overflow.overflow or case.frames[-1].info["matches"] != 2048:
+        raise SystemExit("edges: 2100 matches did not overflow")
+    return case
+
+
+# errors
+
+def build_errors():
+    case = Case("errors")
+    registers = Registers(seed=0x1234)
+
+    scene = make_scene(301, 60, 0.8, frame=case.next_frame_number())
+    beats = scene.beats()
+    beats[21] = flip_bit(beats[21], 40)
+    case.add("match parity", beats, registers,
+             lambda record, info: record.parity and info["matches"] == 59)
+
+    scene = make_scene(302, 60, 0.8, frame=case.next_frame_number())
+    beats = scene.beats()
+    beats[-1] = flip_bit(beats[-1], 90)
+    case.add("last beat parity", beats, registers,
+             lambda record, info: record.parity and info["matches"] == 59)
+
+    scene = make_scene(303, 40, 0.8, frame=case.next_frame_number())
+    beats = scene.beats()
+    beats[0] = flip_bit(beats[0], 100)
+    case.add("header parity", beats, registers,
+             lambda record, info: record.header and record.status == STATUS_NO_HYPOTHESIS)
+
+    scene = make_scene(304, 50, 0.8, frame=case.next_frame_number())
+    case.add("cut", scene.beats(cut=True), registers, lambda record, info: record.cut)
+    scene = make_scene(305, 0, 1.0, frame=case.next_frame_number())
+    case.add("cut header alone", scene.beats(cut=True), registers,
+             lambda record, info: record.cut and record.status == STATUS_TOO_FEW)
+    scene = make_scene(306, 40, 0.8, frame=case.next_frame_number())
+    case.add("after cut", scene.beats(), registers)
+
+    scene = make_scene(307, 40, 1.0, frame=case.next_frame_number())
+    same = scene.matches[0]
+    matches = [dataclasses.replace(m, bx=same.bx, by=same.by, bz=same.bz, u=same.u, v=same.v)
+               for m in scene.matches]
+    scene = dataclasses.replace(scene, matches=matches)
+    case.add("parallel bearings", scene.beats(),
+             Registers(seed=77, batch_limit=4, pair_distance=0),
+             lambda record, info: record.status == STATUS_NO_HYPOTHESIS
+             and info["rejected"] == 16)
+
+    scene = make_scene(308, 40, 1.0, frame=case.next_frame_number())
+    matches = [dataclasses.replace(m, u=320, v=240) for m in scene.matches]
+    scene = dataclasses.replace(scene, matches=matches)
+    case.add("all screened", scene.beats(), Registers(seed=78, batch_limit=2),
+             lambda record, info: record.status == STATUS_NO_HYPOTHESIS
+             and info["rejected"] == 8)
+
+    scene = make_scene(309, 120, 0.0, frame=case.next_frame_number())
+    case.add("outliers only", scene.beats(), Registers(seed=79, batch_limit=8),
+             lambda record, info: record.status == STATUS_NOT_MET)
+
+    scene = make_scene(310, 560, 1.0, frame=case.next_frame_number())
+    case.add("truncated", scene.beats(), registers,
+             lambda record, info: record.truncated and info["buffered"] == 512)
+
+    scene = make_scene(311, 100, 0.7, frame=case.next_frame_number())
+    case.add("zero seed", scene.beats(), Registers(seed=0))
+    return case
+
+
+# search
+
+def build_search():
+    case = Case("search")
+
+    def clustered_frame(scene_seed, share, count, **settings):
+        def make(attempt):
+            scene = clustered(make_scene(scene_seed, count, 1.0, frame=case.next_frame_number()),
+                              share)
+            return scene.beats(), Registers(seed=0xC0DE + attempt, **settings)
+        return make
+
+    find(case, "one batch after rejections", clustered_frame(401, 3, 40, batch_limit=1),
+         lambda record, info: info["batches"] == 1 and info["reason"] == "batch limit"
+         and 1 <= info["rejected"] <= 3)
+    find(case, "rejection limit first", clustered_frame(402, 3, 40, batch_limit=1),
+         lambda record, info: info["batches"] == 0 and record.status == STATUS_NO_HYPOTHESIS)
+    find(case, "rejection limit, best kept", clustered_frame(403, 13, 40, batch_limit=3),
+         lambda record, info: info["reason"] == "rejections" and info["batches"] >= 2
+         and info["best_batch"] < info["batches"] and record.count > 0)
+    find(case, "rejection limit, single batch", clustered_frame(404, 13, 40, batch_limit=3),
+         lambda record, info: info["reason"] == "rejections" and info["batches"] >= 1
+         and info["hyps_scored"] % 2 == 1)
+
+    def clean_frame(count, **settings):
+        def make(attempt):
+            scene = make_scene(410 + attempt, count, 1.0, noise=0.5, frame=case.next_frame_number())
+            return scene.beats(), Registers(seed=0xF00D + attempt, **settings)
+        return make
+
+    find(case, "refined on a tie", clean_frame(60, threshold=1024),
+         lambda record, info: record.refined and info["rescore_count"] == info["best_count"])
+    find(case, "refined above", clean_frame(120),
+         lambda record, info: record.refined and info["rescore_count"] > info["best_count"])
+    find(case, "refined below", clean_frame(120),
+         lambda record, info: info["refit"] and not record.refined)
+    find(case, "refit off", clean_frame(120, refit_iters=0),
+         lambda record, info: not info["refit"] and not record.refined)
+    find(case, "seven iterations", clean_frame(120, refit_iters=7),
+         lambda record, info: record.refined)
+
+    scene = make_scene(420, 200, 0.6, frame=case.next_frame_number())
+    case.add("confidence zero", scene.beats(), Registers(seed=5, confidence=0),
+             lambda record, info: info["batches"] == 1 and record.status == STATUS_FOUND)
+    scene = make_scene(421, 200, 0.6, frame=case.next_frame_number())
+    case.add("confidence high", scene.beats(), Registers(seed=6, confidence=0xC000),
+             lambda record, info: info["batches"] > 1)
+    scene = make_scene(422, 200, 0.3, frame=case.next_frame_number())
+    case.add("low ratio", scene.beats(), Registers(seed=7, batch_limit=32))
+    return case
+
+
+BUILDERS = {"workload": build_workload, "edges": build_edges, "errors": build_errors,
+            "search": build_search}
+
+
+def write_case(case, root):
+    folder = root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    frames = [f"{len(case.frames):08x}"]
+    beats = []
+    registers = []
+    expect = []
+    counters = []
+    for frame in case.frames:
+        frames.append(f"{len(beats):04x}{len(frame.beats):04x}")
+        for first, last, word in frame.beats:
+            beats.append(f"{(first << 129) | (last << 128) | word:033x}")
+        registers += [f"{value & 0xFFFFFFFF:08x}" for value in frame.registers.words()]
+        expect.append(f"{frame.record.pack():032x}")
+        counters.append(f"{frame.info['hyps_scored']:08x}")
+    for name, lines in (("frames", frames), ("beats", beats), ("regs", registers),
+                        ("expect", expect), ("counters", counters)):
+        (folder / f"{name}.hex").write_text("\n".join(lines) + "\n")
+    return len(beats)
+
+
+def check_stream(case):
+    """The folder's frames sent back to back give the same records."""
+    beats = [beat for frame in case.frames for beat in frame.beats]
+    results = run_stream(beats, [frame.registers for frame in case.frames])
+    records = [record for record, _ in results]
+    if records != [frame.record for frame in case.frames]:
+        raise SystemExit(f"{case.name}: records differ when the frames are streamed")
+
+
+def main(argv):
+    root = Path(argv[1] if len(argv) > 1 else "tests/cases")
+    for name in argv[2:] or BUILDERS:
+        case = BUILDERS[name]()
+        check_stream(case)
+        beat_count = write_case(case, root)
+        print(f"{case.name}: {len(case.frames)} frames, {beat_count} beats")
+        for frame in case.frames:
+            record, info = frame.record, frame.info
+            print(f"  {frame.name:32s} N {info['matches']:4d}  {STATUS_NAMES[record.status]:13s}"
+                  f" count {record.count:4d}  batches {info['batches']:3d}"
+                  f"  hyps {info['hyps_scored']:3d}  refined {int(record.refined)}"
+                  f"  {info['reason']}")
+
+
+if __name__ == "__main__":
+    main(sys.argv)
