@@ -1,0 +1,112 @@
+Solver arithmetic
+=================
+
+The solver works from the normal of the plane that holds both bearings.  With
+m = b'1 x b'2 and D = X2 - X1, the rotated baseline R D must lie in that plane,
+so m . (R D) = 0, which gives
+
+.. code-block:: text
+
+   alpha cos + beta sin + gamma = 0
+   alpha = mx Dx + my Dy,   beta = my Dx - mx Dy,   gamma = mz Dz
+
+This is the equation of the specification (section Solver) with d1 already
+eliminated, and it needs no axis, because the bearings are scaled to
+a.b' = 1 before they reach the engine.  The ``axis`` port is therefore not
+read.  The depths follow from d1 m = b'2 x R D and d2 m = b'1 x R D, projected
+on the horizontal part of m, whose squared length is
+(alpha^2 + beta^2) / |D_h|^2.  One reciprocal thus serves both the rotation
+and the depth.
+
+Fixed-point sequence
+--------------------
+
+``rs(x, k)`` is (x + 2^(k-1)) >>> k, rounding half up, and a negative k is a
+left shift.  ``len(x)`` is the bit length of |x|.  Every intermediate fits
+the register width given, which the reference model asserts.
+
+==== ======================================================== ====== ===========
+Step Operation                                                Width  Rounding
+==== ======================================================== ====== ===========
+1    m = b'1 x b'2, exact (LSB 2^-22)                         27     exact
+2    S = 20 - len(m); m' = rs(m, -S)                          22     half up
+3    D = X2 - X1; SD = 18 - len(Dx, Dy); D' = D << SD         22     exact
+4    alpha, beta, gamma from m' and D'                        44     exact
+5    j = len(alpha, beta) - 18; A, B, G = rs(., j)            21     half up
+6    rho = A^2 + B^2; h = (A - G)(A + G) + B^2                40     exact
+7    root = floor(sqrt(h)); r = floor(2^56 / rho)             20, 23 floor
+8    W = rs(Dx'^2 + Dy'^2, 10); w = rs(W r, 26)               28, 25 half up
+9    g = rs(m'_h x b'2, 11); k = rs(m'_h x b'1, 11)           25     half up
+10   g_alpha, g_beta, g_gamma = rs(., 17) as in step 4; k     28     half up
+11   cn = rs(-A G + sigma B root, 14); sn = rs(-B G - sigma
+     A root, 14)                                              28     half up
+12   cos = rs(cn r, 26); sin = rs(sn r, 26)                   18     half up
+13   N1 = rs(cos g_alpha + sin g_beta + 2^16 g_gamma, 16)     28     half up
+14   N2 = cos k_alpha + sin k_beta + 2^16 k_gamma (sign)      56     exact
+15   d1 = rs(N1 w, 2j + SD - S - 25), LSB 2^-6 mm             27     half up
+16   Rx = rs(cos X1 - sin Y1, 10); Ry = rs(sin X1 + cos Y1,
+     10)                                                      28     half up
+17   tx = rs(d1 b'1x - 2^11 Rx, 15), ty alike;
+     tz = rs(d1 b'1z - 2^17 Z1, 15), LSB 0.25 mm              20     half up
+==== ======================================================== ====== ===========
+
+Steps 11 to 17 run once for each root, sigma = +1 first.  The '+' root is
+emitted ahead of the '-' root when both are taken.
+
+Rejection
+---------
+
+The pair gives a single result without a hypothesis when:
+
+- ``pair_screened`` is set,
+- len(m) < 8 (the bearings are parallel to within 2^-15),
+- the horizontal baseline is zero, or |Dz'| >= 2^21 (the baseline is more than
+  eight times steeper than it is long),
+- len(alpha, beta) <= 20 (the bearing plane is nearly horizontal, or the
+  baseline nearly vertical, relative to their lengths),
+- len(gamma) >= len(alpha, beta) + 2, or h < 0 (no real root), or
+- both roots are rejected.
+
+A root is rejected when N1 <= 0 or N2 <= 0 (a point behind the camera), when
+d1 is 0 or at least 2^27 (2 km), or when a translation component does not fit
+20 bits.  When root = 0 the two roots coincide, and only the '+' root is
+emitted.
+
+Sequencing
+----------
+
+A product unit forms ±a0 b0 ± a1 b1 + addend on 28 x 25-bit operands, with a
+per-operation rounding shift, in four cycles (operand, partial products split
+at bit 14, sum, shift).  One operation issues a cycle from a fixed schedule of
+46 operations.  The divider and the square root produce two bits a cycle and
+take 13 and 11 cycles.  A pair is accepted in cycle 0, its results are
+written in cycle 60, and the next pair is accepted in cycle 61.  The
+initiation interval is therefore 61 cycles when results are taken at once.  A
+screened pair passes in one cycle.  The datapath registers sit behind one
+clock gate that is open while a pair is in progress.
+
+Accuracy
+--------
+
+Scenes are drawn by ``random_scene`` in the reference model: camera within
+1 m of the local origin, yaw free, pitch within 0.3 rad and roll within
+0.2 rad, points at 0.5 to 100 m (log-uniform) over a 640 x 480 image at
+f = 320 px, all fields quantized as in the match record.  The inlier test is
+that of the scoring lanes at tau = 205 (one pixel).
+
+========================================= ============
+Measure (20,000 pairs, seed 5)            Result
+========================================= ============
+pairs rejected by the solver              111 (0.56%)
+solved pairs with a root that keeps both  99.89%
+matches as inliers
+solved pairs whose every root keeps both  99.34%
+hypotheses off the float reference by     3 of 4,388
+more than 1e-3 in cos or sin, or 1% of
+d1 + 2 mm in t (seed 7)
+========================================= ============
+
+The figures are printed by ``python3 -m model.solver``, which fails when the
+rate falls below 99% or more than 0.5% of hypotheses are off.  The misses are
+pairs with nearly parallel bearings, where the 2^-11 quantization of b'
+dominates.

@@ -1,0 +1,8 @@
+rtl/sawyer_pkg.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+rtl/sawyer_clock_gate.sv
+rtl/solver_product.sv
+rtl/solver_divider.sv
+rtl/solver_sqrt.sv
+rtl/solver.sv
+tests/unit/solver_tb.sv
