@@ -1,0 +1,55 @@
+sawyer_flow_dir := $(realpath $(dir $(DESIGN_CONFIG)))
+sawyer_root     := $(realpath $(sawyer_flow_dir)/../..)
+
+# design
+export DESIGN_NAME         = sawyer_ransac
+export DESIGN_NICKNAME     = sawyer_ransac
+export PLATFORM            = asap7
+export SYNTH_NETLIST_FILES = $(sawyer_root)/build/flow/sawyer_ransac/synth/synth.v
+export SDC_FILE            = $(sawyer_root)/constraints/sawyer_ransac_flow.sdc
+export SAWYER_SDC          = $(SDC_FILE)
+
+# libraries and corners, the partition by its abstract
+export SAWYER_ABSTRACT_DIR ?= $(sawyer_root)/build/flow/abstract
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SRAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SAWYER_ABSTRACT_DIR)/sawyer_score_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SAWYER_ABSTRACT_DIR)/sawyer_score_FF.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(SAWYER_ABSTRACT_DIR)/sawyer_score_SS.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SAWYER_ABSTRACT_DIR)/sawyer_score.lef
+
+# floorplan
+export SAWYER_PARTITION      = sawyer_score
+export SAWYER_SAMPLE_MEMORY  = u_sampler
+export SAWYER_REFIT_MEMORY   = u_refit
+export SAWYER_UTILIZATION    = 55
+export SAWYER_CHANNEL        = 7.0
+export SAWYER_EDGE           = 3.0
+export SAWYER_MARGIN_Y       = 4.0
+export SAWYER_PORT_STRIP     = 14.0
+export PRE_FLOORPLAN_TCL     = $(sawyer_flow_dir)/die.tcl
+export FOOTPRINT_TCL         = $(sawyer_flow_dir)/floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(sawyer_root)/flow/common/scan_swap.tcl
+export MACRO_PLACE_HALO      = 4 4
+export MACRO_ROWS_HALO_X     = 4
+export MACRO_ROWS_HALO_Y     = 4
+export PDN_TCL               = $(sawyer_flow_dir)/pdn.tcl
+
+# placement
+export PLACE_DENSITY                 = 0.62
+export SAWYER_SCAN_CHAINS            = clk {16 17 18} aclk {19}
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(sawyer_root)/flow/common/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export PRE_CTS_TCL            = $(sawyer_flow_dir)/cts_pre.tcl
+export POST_CTS_TCL           = $(sawyer_root)/flow/common/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,14 @@
+# srams leave the clock net while the tree is built and join the register tree afterwards; the partitions stay on
+# the tree, which balances them by the clock latency of their timing views
+set block [ord::get_db_block]
+set ::sram_clock_nets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(SAWYER_PARTITION)} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  dict set ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+puts "clock tree: [dict size $::sram_clock_nets] srams held off the tree"

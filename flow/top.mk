@@ -1,0 +1,138 @@
+# partition abstract
+ABSTRACT_SOURCE ?= 6_final
+abstract_dir    = $(FLOW_BUILD)/abstract
+abstract_db     = $(score_results)/$(ABSTRACT_SOURCE).odb
+abstract_spef   = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(score_results)/6_final.spef)
+asap7_libs      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_groups    = AO_%_211120 INVBUF_%_220122 OA_%_211120 SEQ_%_220123 SIMPLE_%_211120
+corner_libs     = $(foreach vt,R L SL,$(foreach group,$(asap7_groups), \
+                    $(wildcard $(asap7_libs)/asap7sc7p5t_$(subst %,$(vt)VT_$(1)_nldm,$(group)).lib*))) \
+                  $(asap7_libs)/fakeram_256x128.lib
+abstract_pnr    = ABSTRACT_DB=$(CURDIR)/$(abstract_db) ABSTRACT_DIR=$(CURDIR)/$(abstract_dir) \
+                  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
+.PHONY: abstract
+abstract: $(abstract_dir)/sawyer_score.lef $(addprefix $(abstract_dir)/sawyer_score_,SS.lib TT.lib FF.lib)
+
+$(abstract_dir)/sawyer_score.lef: $(abstract_db) flow/abstract/lef.tcl flow/abstract/obstruct.py
+	@mkdir -p $(abstract_dir)
+	$(abstract_pnr) flow/abstract/lef.tcl > $(abstract_dir)/lef.log 2>&1 || (tail -20 $(abstract_dir)/lef.log; exit 1)
+	$(PYTHON) flow/abstract/obstruct.py $(abstract_dir)/sawyer_score.raw.lef $(abstract_dir)/m6_bands.txt $@
+
+# the views take no driving cell, which would count into every arc
+$(abstract_dir)/views.sdc: $(score_sdc)
+	@mkdir -p $(abstract_dir)
+	echo "# generated from $(score_sdc) without set_driving_cell" > $@
+	grep -v '^set_driving_cell' $(score_sdc) >> $@
+
+# one session a corner
+$(abstract_dir)/sawyer_score_%.lib: $(abstract_db) $(abstract_dir)/views.sdc flow/abstract/views.tcl
+	ABSTRACT_CORNER=$* ABSTRACT_LIBS='$(call corner_libs,$*)' ABSTRACT_SDC=$(CURDIR)/$(abstract_dir)/views.sdc \
+	  ABSTRACT_SPEF=$(abspath $(abstract_spef)) $(abstract_pnr) flow/abstract/views.tcl \
+	  > $(abstract_dir)/views_$*.log 2>&1 || (tail -20 $(abstract_dir)/views_$*.log; exit 1)
+
+# top level
+top_build   = $(FLOW_BUILD)/sawyer_ransac
+top_results = $(top_build)/orfs/results/asap7/sawyer_ransac/base
+score_only  = $(filter-out rtl/sawyer_pkg.sv rtl/sawyer_sram.sv rtl/sawyer_clock_gate.sv,$(score_rtl))
+top_rtl     = rtl/sawyer_pkg.sv $(filter-out rtl/sawyer_pkg.sv $(score_only),$(wildcard rtl/*.sv))
+top_sdc     = constraints/sawyer_ransac_flow.sdc
+top_config  = flow/sawyer_ransac/config.mk
+top_views   = $(abstract_dir)/sawyer_score.lef $(abstract_dir)/sawyer_score_SS.lib $(abstract_dir)/sawyer_score_FF.lib
+top_orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/$(top_config) \
+                WORK_HOME=$(CURDIR)/$(top_build)/orfs \
+                SAWYER_ABSTRACT_DIR=$(CURDIR)/$(abstract_dir) \
+                OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+                DONT_USE_CELLS='$(FLOW_DONT_USE)'
+top_report  = $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
+
+top_floorplan_inputs = $(top_build)/synth/synth.v $(top_sdc) $(top_config) $(top_views) \
+                       $(addprefix flow/sawyer_ransac/,die.tcl floorplan.tcl pins.tcl bands.tcl pdn.tcl) \
+                       flow/common/scan_swap.tcl
+top_place_inputs     = $(top_results)/2_floorplan.odb flow/common/scan_stitch.tcl
+top_cts_inputs       = $(top_results)/3_place.odb flow/sawyer_ransac/cts_pre.tcl flow/common/cts_post.tcl
+top_grt_inputs       = $(top_results)/4_cts.odb
+top_route_inputs     = $(top_results)/5_1_grt.odb
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route
+top-synth: $(top_build)/synth/synth.v
+top-floorplan: $(top_build)/floorplan.done
+top-place: $(top_build)/place.done
+top-cts: $(top_build)/cts.done
+top-grt: $(top_build)/grt.done
+top-route: $(top_build)/route.done
+
+# the partition is a black box, timed by its slow view
+$(top_build)/synth.hash: FORCE
+	$(call content_hash,$(top_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib)
+
+$(top_build)/synth/synth.v: $(top_build)/synth.hash
+	@mkdir -p $(top_build)
+	printf '%s\n' $(top_rtl) > $(top_build)/rtl.f
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib \
+	  $(SYNTH_RUN) sawyer_ransac $(top_build)/rtl.f $(top_sdc) $(top_build)/synth \
+	  > $(top_build)/synth.log 2>&1 || (tail -20 $(top_build)/synth.log; exit 1)
+	grep FLOW-040 $(top_build)/synth.log
+
+$(top_build)/floorplan.hash: FORCE | $(top_build)/synth/synth.v
+	$(call content_hash,$(top_floorplan_inputs))
+
+$(top_build)/floorplan.done: $(top_build)/floorplan.hash
+	mkdir -p $(top_results)
+	cp $(top_build)/synth/synth.v $(top_results)/1_2_yosys.v
+	cp $(top_sdc) $(top_results)/1_2_yosys.sdc
+	$(top_orfs) do-1_synth do-floorplan
+	SAWYER_STAGE=2_floorplan $(top_report) RUN_LOG_NAME_STEM=2_report
+	touch $@
+
+$(top_build)/place.hash: FORCE | $(top_build)/floorplan.done
+	$(call content_hash,$(top_place_inputs))
+
+$(top_build)/place.done: $(top_build)/place.hash
+	$(top_orfs) do-place
+	SAWYER_STAGE=3_place $(top_report) RUN_LOG_NAME_STEM=3_report
+	touch $@
+
+$(top_build)/cts.hash: FORCE | $(top_build)/place.done
+	$(call content_hash,$(top_cts_inputs))
+
+$(top_build)/cts.done: $(top_build)/cts.hash
+	$(top_orfs) do-cts
+	SAWYER_STAGE=4_cts $(top_report) RUN_LOG_NAME_STEM=4_report
+	touch $@
+
+$(top_build)/grt.hash: FORCE | $(top_build)/cts.done
+	$(call content_hash,$(top_grt_inputs))
+
+$(top_build)/grt.done: $(top_build)/grt.hash
+	$(top_orfs) do-grt
+	touch $@
+
+$(top_build)/route.hash: FORCE | $(top_build)/grt.done
+	$(call content_hash,$(top_route_inputs))
+
+$(top_build)/route.done: $(top_build)/route.hash
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	SAWYER_STAGE=5_route $(top_report) RUN_LOG_NAME_STEM=5_report
+	touch $@
+
+# own checks across the levels
+tech_lef      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+check_m6      = $(PYTHON) scripts/check_m6_reservation.py --tech-lef $(tech_lef) \
+                  --abstract $(abstract_dir)/sawyer_score.lef
+flat_dir      = $(FLOW_BUILD)/flat
+
+.PHONY: check-m6 flat-timing-SS flat-timing-FF ir-sum
+check-m6: $(abstract_dir)/sawyer_score.lef
+	$(check_m6) partition --def $(score_results)/6_final.def
+	$(check_m6) top --def $(top_results)/6_final.def
+
+flat-timing-%:
+	FLAT_CORNER=$* FLAT_LIBS='$(call corner_libs,$*)' FLAT_SDC=constraints/sawyer_ransac_func.sdc \
+	  FLAT_TOP_NETLIST=$(top_results)/6_final.v FLAT_TOP_SPEF=$(top_results)/6_final.spef \
+	  FLAT_PARTITION_NETLIST=$(score_results)/6_final.v FLAT_PARTITION_SPEF=$(score_results)/6_final.spef \
+	  FLAT_REPORT_DIR=$(flat_dir) $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) scripts/flat_timing.tcl
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py build/signoff/sawyer_score build/signoff/sawyer_ransac
