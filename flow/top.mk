@@ -73,7 +73,7 @@ $(top_build)/synth/synth.v: $(top_build)/synth.hash
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib \
 	  $(SYNTH_RUN) sawyer_ransac $(top_build)/rtl.f $(top_sdc) $(top_build)/synth \
 	  > $(top_build)/synth.log 2>&1 || (tail -20 $(top_build)/synth.log; exit 1)
-	grep FLOW-040 $(top_build)/synth.log
+	$(SYNTH_SUMMARY) $(top_build)/synth.log
 
 $(top_build)/floorplan.hash: FORCE | $(top_build)/synth/synth.v
 	$(call content_hash,$(top_floorplan_inputs))
