@@ -1,0 +1,293 @@
+Physical flow
+=============
+
+Each level is synthesized from its RTL with the scripts in ``tools/`` and
+then taken through OpenROAD-flow-scripts (ORFS) on the ASAP7 platform, with
+the synthesized netlist as ``SYNTH_NETLIST_FILES`` and the place-and-route
+tool named in ``tools/tools.mk``.  The scoring partition ``sawyer_score`` is
+built first.  Its abstract and timing views then stand for all four copies
+at the top level (Top-level floorplan).  This page covers the partition's
+flow, the constraints of both levels and the budgets between them.
+
+Stages
+------
+
+``flow/flow.mk`` runs one make target for each stage.  Every stage writes its
+database, and its DEF from the floorplan on, under
+``build/flow/sawyer_score/orfs/results/asap7/sawyer_score/base``.  A stage
+keeps a SHA-256 list of its inputs (the previous stage's database, the
+settings and its own scripts) and runs again only when that content has
+changed, so an RTL edit that leaves the netlist unchanged stops after
+synthesis.  Runs use 8 threads (``FLOW_THREADS``, ``SYNTH_THREADS``).
+
+==================== ================= ===============================================
+Target               Result            Scripts and hooks
+==================== ================= ===============================================
+``score-synth``      ``synth/synth.v`` ``tools/synth.tcl``, SS libraries, three Vts
+``score-floorplan``  ``2_floorplan``   ``core_size.tcl`` (before), ``floorplan.tcl``
+                                       (footprint), ``scan_swap.tcl`` (after),
+                                       ``pdn.tcl``
+``score-place``      ``3_place``       ``scan_stitch.tcl`` after the first placement
+``score-cts``        ``4_cts``         ``cts_pre.tcl``, ``cts_post.tcl``
+``score-grt``        ``5_1_grt``
+``score-route``      ``5_route``       repair on extracted wires after detailed routing
+``score-final``      ``6_final``       fill, final report, GDS
+``score-check``                        ``scripts/check_floorplan.py``,
+                                       ``scripts/check_vt.py`` on ``3_place.def``
+``score-early``                        early sign-off on ``3_place.def``
+``score-equiv``                        ``6_final.v`` against the synthesized netlist
+==================== ================= ===============================================
+
+Libraries and corners
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis reads the SS libraries (0.63 V, 100 C) of RVT, LVT and SLVT and
+the SRAM's typical view.  The layout steps time two corners, ``slow``
+(``WC``) and ``fast`` (``BC``), and repair both.  The clock tree is built of
+RVT buffers.  Flops keep the threshold that synthesis chose, and so do the
+scan flops that replace them.  ``DFFHQx4``, which has no scan twin, is
+barred at every step, as are the platform's ``xp`` cells.  The share of SLVT
+cells is held at 28% or less (``scripts/check_vt.py``).
+
+Floorplan
+---------
+
+The core height is fixed by the floorplan row at 770 rows (207.9 um).  Its
+width follows from the synthesized area at 52% utilization, counted as
+standard cells, taps and SRAMs over the core, with every flip-flop taken at
+the area of the scan flip-flop that replaces it.  ``core_size.tcl`` measures
+the netlist when the floorplan starts, so the outline follows the RTL until
+the RTL is frozen.
+
+====================== ================ =========================================
+Quantity               Value            Derivation
+====================== ================ =========================================
+cell area              6,700.8 um2      netlist, 3,779 scan flops, two SRAMs
+                                        of 1,404.5 um2
+taps                   67.5 um2         2,310 estimated, one per 50 um of row and
+                                        one for the row's ends
+core area              13,023 um2       (6,700.8 + 67.5) / 0.52, rounded up to a
+                                        whole site
+core                   62.640 x         1,160 sites of 0.054 um by 770 rows of
+                       207.900 um       0.27 um
+margin                 1.08 um          on every side
+die                    64.800 x         core and margins
+                       210.060 um
+====================== ================ =========================================
+
+Utilization is 51.9% after the floorplan and 53.9% after routing, when port
+buffers, repair and hold buffers have been added.  The check allows 52% with
+a tolerance of 3 points.
+
+SRAMs
+~~~~~
+
+The two SRAMs of ``match_mem`` are found as the block instances of the
+netlist and stacked against the west edge of the core, the edge away from
+the pins.  They are mirrored (MY, ``FN`` in DEF), so that their pins, on the
+west side of the unmirrored macro, face east toward the lanes.  The stack is
+centred in the core height with a gap of 4 um between the macros.  Rows are
+cut 2 um around each macro, which is the keep-out for standard cells.
+
+=========================== ====== =================
+Instance                    Orient Lower left (um)
+=========================== ====== =================
+``g_bank[0].u_sram.u_ram``  MY     1.080, 18.912
+``g_bank[1].u_sram.u_ram``  MY     1.080, 106.944
+=========================== ====== =================
+
+Pins
+~~~~
+
+Every signal pin is on the east edge, which faces the spine in every copy,
+on M4 at a spacing of at least two tracks.  ``clk`` is placed at mid-height.
+The pins of each group are confined to a window of the edge and ordered
+there by the pin placer.
+
+============================================ =================== ==========
+Ports                                        Window (share of    Placed
+                                             the edge height)    (um)
+============================================ =================== ==========
+``load_valid``, ``load_kind``, ``load_data`` 0.06 to 0.44        68.8 to 92.4
+``clk``                                      0.50                105.036
+``rst_n``, ``ctl_*``, ``scan_*``             0.44 to 0.56        92.5 to 117.6
+``cnt_*``, ``inl_*``                         0.56 to 0.94        117.7 to 156.1
+============================================ =================== ==========
+
+Reserved M6 bands
+~~~~~~~~~~~~~~~~~
+
+M6 is horizontal with a pitch of 0.064 um.  Of every 96 tracks the first 32
+are kept for the top, a band of 2.048 um in every 6.144 um, 34 bands over
+the die.  Each band is a routing blockage across the full width, from half a
+pitch below its first track to half a pitch above its last.  The partition
+routes signals on M2 to M6 (``MAX_ROUTING_LAYER`` is M6).
+
+Power grid
+~~~~~~~~~~
+
+========== ===== ======= ======= ======= ===========================================
+Layer      Dir   Width   Spacing Pitch   Placement
+========== ===== ======= ======= ======= ===========================================
+M1, M2     H     0.018   --      0.54    rails on the rows
+M5         V     0.12    0.072   1.35    from 0.3 um inside the core
+M6         H     0.288   0.096   6.144   one pair centred between adjacent bands
+========== ===== ======= ======= ======= ===========================================
+
+Widths, spacings and pitches are in um, and each pitch holds one VDD and one
+VSS strap.  The supply pins are the M6 straps.  The SRAMs join the M5 straps
+from their M4 pins.  The M5 pitch is a quarter of the platform's 5.4 um,
+because the static drop at the flow's default activity fell from 2.7% to the
+partition's share of 0.8% with it (run record Partition power grid).
+
+Scan
+----
+
+Scan is inserted in the layout.  After the floorplan every ``DFFHQNx*`` is
+replaced by the ``SDFHx*`` of the same drive and threshold, keeping its name
+and its CLK, D and QN nets, with SE on ``scan_en``.  After a first global
+placement the flops are ordered by location and stitched into four chains,
+``scan_in[j]`` to ``scan_out[j]``.  The flops are split into four stripes of
+equal count from south to north, and each stripe is walked in a serpentine
+through bins of ten rows, starting at the east edge.  Each chain ends on a
+buffer that drives ``scan_out[j]`` in place of the tie cell of the netlist.
+A chain never ends on the first stage of a synchronizer, and chains of
+different clocks never mix (``SAWYER_SCAN_CHAINS``).  The chains invert,
+since the scan flop has only QN.  The repair steps build the buffer tree of
+``scan_en``.  The eleven clock gates of the RTL are kept and take their test
+enable from ``scan_en``.
+
+Chain lengths are 944, 945, 945 and 945 flops.
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off the clock net before clock tree synthesis,
+so that the tree is built for the registers alone.  Afterwards each SRAM
+joins the leaf net of the nearest register on the same clock, and that leaf
+buffer is sized up to the strongest tree buffer, because the SRAM's clock
+pin loads 25 fF.  The constraints are then read again with the tree marked
+as built, so that port budgets count from the mean clock arrival, and
+timing is repaired with a hold margin of 10 ps.
+
+After detailed routing, setup and hold are repaired once more on extracted
+wires.  The placement estimate had overstated short nets, so that paths
+that met hold by 10 ps there were still met after routing.
+
+Modes and constraints
+---------------------
+
+Both levels have one SDC for each sign-off mode and one for the flow.
+
+================================== ========= =========================================
+File                               Mode      Held
+================================== ========= =========================================
+``sawyer_<level>_func.sdc``        func      ``scan_en`` = 0, ``scan_mode`` = 0
+``sawyer_<level>_shift.sdc``       shift     ``scan_en`` = 1, ``scan_mode`` = 1, clocks
+                                             at 10 ns
+``sawyer_<level>_flow.sdc``        flow      none
+================================== ========= =========================================
+
+The flow's SDC leaves both test inputs free, so that repair sees the shift
+paths into SI and fixes their hold.  It gives paths from ``scan_en`` and
+``scan_mode`` ten cycles for setup, because both change only between shift
+cycles.  Times are in ps and capacitances in fF.  Every SDC sets 30 ps of
+setup and 8 ps of hold uncertainty, derates of 5% early and late on cells
+and nets, and 10% on the SRAM, whose only view is typical.  Port delays take
+their clock from ``at_mean_arrival``, so that after the tree they count from
+the mean clock arrival at the registers.
+
+At the top, ``aclk`` is a clock on its own port with a period of 2 ns and
+edges aligned with ``clk``, so paths between the two domains are timed as
+single-cycle paths of 1 ns.  ``rst_n`` and ``aresetn`` enter two-flop
+synchronizers, so each is bounded by ``set_max_delay -ignore_clock_latency``
+to one clock period (one shift period in shift mode) and carries no hold
+check.
+
+Top-level port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+All inputs are driven by ``BUFx4_ASAP7_75t_R`` and all outputs load 10 fF.
+Every ``-min`` is 0.
+
+========================================== ======== ======= =======
+Ports                                      Clock    func    shift
+========================================== ======== ======= =======
+``match_*`` inputs, ``pose_ready``         clk      450     2000
+``match_ready``, ``pose_*`` outputs        clk      550     2000
+``axi_*``                                  aclk     900     2000
+``aresetn``, chain 19 (``scan_*[19]``)     aclk     500     2000
+other ports                                clk      500     2000
+========================================== ======== ======= =======
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port but ``clk`` is registered at its pin on both sides of
+the boundary, so each budget is one register-to-register path in the flat
+design, with the partition's own part only the wire from pin to register.
+Setup budgets come from ``u_score0`` and ``u_score3``, where the spine's
+register and the partition's pin are about 140 um apart with one repeater in
+the channel.  Hold budgets come from ``u_score1`` and ``u_score2``, whose pin
+edge faces the spine across one channel.  Delays are read from the libraries
+(``DFFHQNx2`` launching, ``BUFx4`` repeating, ``DFFHQNx1`` capturing, all RVT)
+with wires of 0.0323 kohm and 0.173 fF per um.
+
+=========================================== ====== ========
+Item                                        Corner ps
+=========================================== ====== ========
+launch clock to QN into 70 um of wire       SS     134
+wire, 70 um (0.5 RC)                        SS     15
+repeater into 70 um of wire                 SS     87
+wire, 70 um                                 SS     15
+input ``-max``, 251 x 1.05 rounded up              **270**
+wire, repeater, wire                        SS     117
+capture setup                               SS     32
+output ``-max``, 149 x 1.05 rounded up             **160**
+launch clock to QN into 11 um of wire       FF     41
+input ``-min``, 41 x 0.95 rounded down             **35**
+capture hold                                FF     7
+output ``-min``, -7 x 1.05 rounded down            **-10**
+=========================================== ====== ========
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R``, the repeater, and outputs load
+13 fF, the 70 um of wire to the repeater and its input.  The scan ports meet
+the top's ports rather than spine registers.  Their budget is the top's
+scan budget plus 250 ps for up to 240 um of wire and two repeaters between
+the top's pin and the partition's, in both directions: 750 ps in func and
+2,250 ps in shift, with a ``-min`` of 0.
+
+==================================== ===== ======= ======= ======== ========
+Ports                                Mode  In max  In min  Out max  Out min
+==================================== ===== ======= ======= ======== ========
+``rst_n``, ``load_*``, ``ctl_*``     both  270     35
+``cnt_*``, ``inl_*``                 both                  160      -10
+``scan_en``, ``scan_mode``,          func  750     0       750      0
+``scan_in``, ``scan_out``            shift 2250    0       2250     0
+==================================== ===== ======= ======= ======== ========
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads a placed or routed DEF with the
+settings of ``flow/sawyer_score/config.mk`` and the platform's LEFs, and
+exits 1 when any of these fails:
+
+- utilization within 3 points of ``SAWYER_UTILIZATION``
+- two SRAMs, mirrored, fixed and against the west edge of the core, with no
+  cell within the row halo of either
+- every signal pin placed on the east edge, ``clk`` within 1% of mid-height
+- one full-width M6 blockage for each reserved band, and no M6 strap inside
+  a band
+- ``MAX_ROUTING_LAYER`` at M6 and no signal wire above it
+- no flop without scan, four chains from ``scan_in`` to ``scan_out`` that
+  hold every scan flop once, lengths within one flop of each other
+- a ``scan_en`` tree that reaches every scan enable, with no net of more than
+  64 pins
+
+``scripts/check_vt.py`` counts the standard cells of a netlist or DEF by
+threshold, taps, fill and decap aside, and exits 1 when SLVT exceeds 28%.
+
+The final netlist is proven equal to the synthesized netlist, register by
+register, with ``scan_en`` held at 0 (``make score-equiv``), so that the scan
+insertion, the clock tree and the repairs are known to keep the function.

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of a level's flow, with the stage it reached and the
+figures at that stage.  Setup figures are at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner, with the constraints of the flow,
+5% derates and 30 ps of setup uncertainty.  Before the clock tree the clocks
+are ideal, and after routing the wires are extracted.  Area is the
+utilization of the core by cells, taps and SRAMs.  Runs that decided a
+setting have a record of their own.
+
+============================= ========= ======== ========== ======== ======== ===== ======= =================================
+Run                           Stage     WNS (ps) TNS (ps)   Hold(ps) Overflow DRC   Area    Record
+============================= ========= ======== ========== ======== ======== ===== ======= =================================
+score, no synthesis margin    place     -105.6   -71,547    +2.1     --       --    52.9%   Partition synthesis margin
+score, 5% synthesis margin    place     +15.2    0          +1.5     --       --    52.9%   Partition synthesis margin
+score, hold margin 25 ps      route     +12.7    0          +18.4    0        0     --      Partition hold margin
+score, hold margin 10 ps      route     +21.6    0          +11.7    0        0     54.3%   Partition hold margin
+score, M5 straps at 5.4 um    final     +16.8    0          +9.3     0        0     54.0%   Partition power grid
+score, M5 straps at 2.7 um    final     +14.6    0          +10.8    0        0     54.0%   Partition power grid
+score, M5 straps at 1.35 um   final     +24.0    0          +11.0    4        0     53.9%   Partition power grid
+top, early abstract           grt       -229.8   -33,886    --       9        --    79%     Top level on the early partition
+                                                                                            abstract
+============================= ========= ======== ========== ======== ======== ===== ======= =================================
+
+The first four partition runs used the RTL with 3,835 registers and the
+last three the RTL with 3,779.  The top's timing is that of its clock tree
+stage, and its overflow that of global routing.  The run with a hold margin of 25 ps was
+judged by the router's own extraction, since the stage report of that time
+did not annotate the routed wires.
