@@ -1,6 +1,8 @@
 PYTHON ?= python3
 
 include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
 
 .PHONY: unit
 

@@ -1,0 +1,91 @@
+{
+  "top": "sawyer_score",
+  "files": [
+    "rtl/sawyer_pkg.sv",
+    "rtl/sawyer_sram.sv",
+    "rtl/sawyer_clock_gate.sv",
+    "rtl/load_port.sv",
+    "rtl/match_mem.sv",
+    "rtl/score_lane.sv",
+    "rtl/lane_ctl.sv",
+    "rtl/sawyer_score.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sawyer_tb",
+    "files": [
+      "rtl/refit_pkg.sv",
+      "rtl/axi_regs.sv",
+      "rtl/batch_ctl.sv",
+      "rtl/event_counters.sv",
+      "rtl/frame_ctl.sv",
+      "rtl/match_in.sv",
+      "rtl/pose_out.sv",
+      "rtl/refit.sv",
+      "rtl/refit_divider.sv",
+      "rtl/refit_mac.sv",
+      "rtl/refit_program.sv",
+      "rtl/refit_registers.sv",
+      "rtl/sampler.sv",
+      "rtl/sawyer_ransac.sv",
+      "rtl/sawyer_sync.sv",
+      "rtl/solver.sv",
+      "rtl/solver_divider.sv",
+      "rtl/solver_product.sv",
+      "rtl/solver_sqrt.sv",
+      "rtl/spine_port_regs.sv",
+      "rtl/stop_threshold.sv",
+      "rtl/tally.sv",
+      "tb/sawyer_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_score0",
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=errors",
+      "+test=search",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=registers",
+      "+test=stress +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lane.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sawyer_score/config.mk",
+    "sdc": [
+      "constraints/sawyer_score_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_batch_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
