@@ -1,9 +1,10 @@
 """Gauss-Newton refit of (theta, tx, ty, tz): integer reference and float reference.
 
 The integer refit is a short program of register operations, run once per
-refit (INIT), once per iteration (CLEAR and SOLVE) and once per buffered
-inlier and iteration (INLIER).  The hardware runs the same program from its
-own table, which ``python3 model/refit.py --rom FILE`` writes.
+iteration (CLEAR and SOLVE) and once per buffered inlier and iteration
+(INLIER, software-pipelined over three lanes).  The hardware runs the same
+schedule from its own table and register file, which
+``python3 model/refit.py --rtl FOLDER`` writes.
 """
 
 import math
@@ -17,49 +18,64 @@ if __package__ in (None, ""):
 from model.records import Hypothesis  # noqa: E402
 
 BUFFER_DEPTH = 512
-REGISTER_WIDTH = 48
 OPERAND_B_WIDTH = 24
 QUOTIENT_BITS = 24
 SHIFT_BIAS = 22
 PIVOT_FLOOR = 64
 
 MAC, SHF, EXP, DIV, EXIT = range(5)
-KIND_NAMES = ("mac", "shf", "exp", "div", "exit")
-SAT_WIDTHS = (48, 20, 18)
+SAT_WIDTHS = (48, 20, 18, 32)
 
-SOURCES = ("zero", "one", "x", "y", "z", "bx", "by", "bz", "ax", "ay", "az")
+FIELDS = ("x", "y", "z", "bx", "by", "bz")
+FIELD_WIDTHS = (18, 18, 18, 13, 13, 13)
+AXIS = ("ax", "ay", "az")
 POSE = ("c", "s", "tx", "ty", "tz")
+POSE_WIDTHS = (18, 18, 20, 20, 20)
 ACCUMULATORS = (
     "a_gg", "a_gr",
     "b_vx", "b_vy", "b_vz", "b_w", "e_rx", "e_ry", "e_rz", "e_qr",
     "c_kk", "c_qx", "c_qy", "c_qz", "c_qq",
 )
-CONSTANTS = ("k_one",)
-FIRST_REGISTER = len(SOURCES)
-REGISTER_COUNT = 64 - FIRST_REGISTER
+FIXED = FIELDS + AXIS + POSE + ACCUMULATORS
 
 
 @dataclass(frozen=True)
 class Op:
     kind: int
-    dst: str = "zero"
-    a: str = "zero"
-    b: str = None
-    c: str = "zero"
+    dst: object = None
+    a: object = "zero"
+    b: object = "zero"
+    c: object = "zero"
     imm: int = 0
     sh: int = 0
     neg: bool = False
     sat: int = 48
 
 
+def constant(value):
+    return "zero" if value == 0 else "one" if value == 1 else f"#{value}"
+
+
+def constant_value(name):
+    if name == "zero":
+        return 0
+    if name == "one":
+        return 1
+    return int(name[1:])
+
+
+def is_constant(name):
+    return name in ("zero", "one") or name.startswith("#")
+
+
 def mac(dst, a, b, sh=0, c="zero", neg=False, sat=48):
     if isinstance(b, int):
-        return Op(MAC, dst, a, None, c, b, sh, neg, sat)
+        b = constant(b)
     return Op(MAC, dst, a, b, c, 0, sh, neg, sat)
 
 
 def shf(dst, a, amount, offset, neg=False):
-    return Op(SHF, dst, a, None, amount, offset, 0, neg, 48)
+    return Op(SHF, dst, a, constant(1 << SHIFT_BIAS), amount, offset, 0, neg, 48)
 
 
 def saturate(value, width):
@@ -75,10 +91,6 @@ def round_shift(value, sh):
 
 # programs
 
-def init_program():
-    return [mac("k_one", "one", 2048)]
-
-
 def clear_program():
     return [mac(name, "zero", 0) for name in ACCUMULATORS]
 
@@ -88,68 +100,67 @@ def inlier_program():
 
     # camera-frame point, LSB 2^-4 mm
     ops += [
-        mac("rx", "c", "x", 12),
-        mac("rx", "s", "y", 12, c="rx", neg=True),
-        mac("ry", "s", "x", 12),
-        mac("ry", "c", "y", 12, c="ry"),
-        mac("px", "tx", 4, c="rx"),
-        mac("py", "ty", 4, c="ry"),
-        mac("pz", "z", 16),
-        mac("pz", "tz", 4, c="pz"),
+        mac("rx", "c", "x", 12, sat=32),
+        mac("rx", "s", "y", 12, c="rx", neg=True, sat=32),
+        mac("ry", "s", "x", 12, sat=32),
+        mac("ry", "c", "y", 12, c="ry", sat=32),
+        mac("px", "tx", 4, c="rx", sat=32),
+        mac("py", "ty", 4, c="ry", sat=32),
+        mac("pz", "z", 16, sat=32),
+        mac("pz", "tz", 4, c="pz", sat=32),
     ]
 
-    # depth and reciprocal, k LSB 2^-35 per 2^-4 mm
+    # depth and reciprocal, k LSB 2^-35 per 2^-4 mm, k = 0 when d <= 0
     ops += [
-        mac("d", "px", "ax", 14),
-        mac("d", "py", "ay", 14, c="d"),
-        mac("d", "pz", "az", 14, c="d"),
-        Op(EXIT, a="d"),
-        Op(DIV, "k", "k_one", "d"),
+        mac("d", "px", "ax", 14, sat=32),
+        mac("d", "py", "ay", 14, c="d", sat=32),
+        mac("d", "pz", "az", 14, c="d", sat=32),
+        Op(DIV, "k", constant(2048), "d"),
     ]
 
     # normalized point q, lever arm G = k g and residual r, LSB 2^-20
     ops += [
-        mac("qx", "k", "px", 15),
-        mac("qy", "k", "py", 15),
-        mac("qz", "k", "pz", 15),
-        mac("gx", "k", "ry", 15, neg=True),
-        mac("gy", "k", "rx", 15),
-        mac("ex", "bx", -512, c="qx"),
-        mac("ey", "by", -512, c="qy"),
-        mac("ez", "bz", -512, c="qz"),
+        mac("qx", "k", "px", 15, sat=32),
+        mac("qy", "k", "py", 15, sat=32),
+        mac("qz", "k", "pz", 15, sat=32),
+        mac("gx", "k", "ry", 15, neg=True, sat=32),
+        mac("gy", "k", "rx", 15, sat=32),
+        mac("ex", "bx", -512, c="qx", sat=32),
+        mac("ey", "by", -512, c="qy", sat=32),
+        mac("ez", "bz", -512, c="qz", sat=32),
     ]
 
     # products, LSB 2^-20
     ops += [
-        mac("gamma", "gx", "ax", 14),
-        mac("gamma", "gy", "ay", 14, c="gamma"),
-        mac("beta", "qx", "gx", 20),
-        mac("beta", "qy", "gy", 20, c="beta"),
-        mac("qq", "qx", "qx", 20),
-        mac("qq", "qy", "qy", 20, c="qq"),
-        mac("qq", "qz", "qz", 20, c="qq"),
-        mac("qr", "qx", "ex", 20),
-        mac("qr", "qy", "ey", 20, c="qr"),
-        mac("qr", "qz", "ez", 20, c="qr"),
-        mac("gr", "gx", "ex", 20),
-        mac("gr", "gy", "ey", 20, c="gr"),
-        mac("gg", "gx", "gx", 20),
-        mac("gg", "gy", "gy", 20, c="gg"),
-        mac("w", "qq", "gamma", 20),
-        mac("vx", "qx", "gamma", 20, c="gx", neg=True),
-        mac("vy", "qy", "gamma", 20, c="gy", neg=True),
-        mac("vz", "qz", "gamma", 20, neg=True),
-        mac("bw", "w", -1, c="beta"),
+        mac("gamma", "gx", "ax", 14, sat=32),
+        mac("gamma", "gy", "ay", 14, c="gamma", sat=32),
+        mac("beta", "qx", "gx", 20, sat=32),
+        mac("beta", "qy", "gy", 20, c="beta", sat=32),
+        mac("qq", "qx", "qx", 20, sat=32),
+        mac("qq", "qy", "qy", 20, c="qq", sat=32),
+        mac("qq", "qz", "qz", 20, c="qq", sat=32),
+        mac("qr", "qx", "ex", 20, sat=32),
+        mac("qr", "qy", "ey", 20, c="qr", sat=32),
+        mac("qr", "qz", "ez", 20, c="qr", sat=32),
+        mac("gr", "gx", "ex", 20, sat=32),
+        mac("gr", "gy", "ey", 20, c="gr", sat=32),
+        mac("gg", "gx", "gx", 20, sat=32),
+        mac("gg", "gy", "gy", 20, c="gg", sat=32),
+        mac("w", "qq", "gamma", 20, sat=32),
+        mac("vx", "qx", "gamma", 20, c="gx", neg=True, sat=32),
+        mac("vy", "qy", "gamma", 20, c="gy", neg=True, sat=32),
+        mac("vz", "qz", "gamma", 20, neg=True, sat=32),
+        mac("bw", "w", -1, c="beta", sat=32),
         mac("k2", "k", "k", 10),
+        mac("t_gg", "beta", "gamma", 19, c="gg", neg=True, sat=32),
+        mac("t_gg", "w", "gamma", 20, c="t_gg", sat=32),
+        mac("t_gr", "qr", "gamma", 20, c="gr", neg=True, sat=32),
     ]
 
-    # accumulate: a_* LSB 2^-20, b_* and e_* 2^-48, c_* 2^-60
+    # accumulate once per inlier: a_* LSB 2^-20, b_* and e_* 2^-48, c_* 2^-60
     ops += [
-        mac("a_gg", "gg", 1, c="a_gg"),
-        mac("a_gg", "beta", "gamma", 19, c="a_gg", neg=True),
-        mac("a_gg", "w", "gamma", 20, c="a_gg"),
-        mac("a_gr", "gr", 1, c="a_gr"),
-        mac("a_gr", "qr", "gamma", 20, c="a_gr", neg=True),
+        mac("a_gg", "t_gg", 1, c="a_gg"),
+        mac("a_gr", "t_gr", 1, c="a_gr"),
         mac("b_vx", "k", "vx", 7, c="b_vx"),
         mac("b_vy", "k", "vy", 7, c="b_vy"),
         mac("b_vz", "k", "vz", 7, c="b_vz"),
@@ -253,157 +264,417 @@ def solve_program():
     return ops
 
 
-# issue order
+# machine
 
-MAC_LATENCY = 5
-DIV_LATENCY = 27
+LANES = 3
+INTERVAL = 20
+MAC_LATENCY = 6
+DIV_LATENCY = 16
+DIV_OCCUPANCY = 15
+LOAD_LATENCY = 1
+LANE0_ONLY = (SHF, EXP, DIV, EXIT)
+
+
+def latency(op):
+    return DIV_LATENCY if op.kind == DIV else MAC_LATENCY
 
 
 def reads(op):
-    names = [op.a]
-    if op.kind in (MAC, DIV) and op.b is not None:
-        names.append(op.b)
-    if op.kind in (MAC, SHF):
-        names.append(op.c)
-    return [name for name in names if name not in SOURCES]
+    if op.kind == MAC:
+        names = [op.a, op.b, op.c]
+    elif op.kind == SHF:
+        names = [op.a, op.b, op.c]
+    elif op.kind == DIV:
+        names = [op.a, op.b]
+    else:
+        names = [op.a]
+    return names
 
 
-def schedule(ops):
-    """Reorders a segment for fewer pipeline stalls; exits stay in place."""
-    ordered = []
-    block = []
-    for op in ops + [None]:
-        if op is not None and op.kind != EXIT:
-            block.append(op)
-            continue
-        ordered += schedule_block(block)
-        block = []
-        if op is not None:
-            ordered.append(op)
-    return ordered
+def value_class(op):
+    if op.kind == MAC:
+        return op.sat if op.sat in (32, 48) else 48
+    return 32 if op.kind in (DIV, EXP) else 48
 
 
-def schedule_block(ops):
-    before = [set() for _ in ops]
-    for j, later in enumerate(ops):
-        for i in range(j):
-            earlier = ops[i]
-            if earlier.dst in reads(later) or later.dst in reads(earlier) or later.dst == earlier.dst:
-                before[j].add(i)
-    ready_at = {}
-    issued = set()
-    order = []
+def rename(ops):
+    """Gives every write of a temporary its own name; fixed registers keep theirs."""
+    current = {}
+    count = {}
+    renamed = []
+    for op in ops:
+        def source(name):
+            if is_constant(name) or name in FIXED:
+                return name
+            if name not in current:
+                raise RuntimeError(f"{name} read before written")
+            return current[name]
+        a, b, c = source(op.a), source(op.b), source(op.c)
+        dst = op.dst
+        if dst is not None and dst not in FIXED:
+            count[dst] = count.get(dst, 0) + 1
+            dst = f"{dst}.{count[dst]}"
+            current[op.dst] = dst
+        renamed.append(Op(op.kind, dst, a, b, c, op.imm, op.sh, op.neg, op.sat))
+    return renamed
+
+
+def constraints(ops):
+    """Earliest issue of op j relative to op i: (i, distance) pairs."""
+    after = [[] for _ in ops]
+    last_write = {}
+    readers = {}
+    last_exit = None
+    for j, op in enumerate(ops):
+        for name in reads(op):
+            if name in last_write:
+                i = last_write[name]
+                after[j].append((i, latency(ops[i])))
+        if op.dst in FIXED:
+            for i in readers.get(op.dst, []):
+                after[j].append((i, 1 - latency(op)))
+            if op.dst in last_write:
+                i = last_write[op.dst]
+                after[j].append((i, latency(ops[i]) - latency(op) + 1))
+        if last_exit is not None:
+            after[j].append((last_exit, 1))
+        if op.kind == EXIT:
+            for i in range(j):
+                after[j].append((i, 0))
+            last_exit = j
+        for name in reads(op):
+            readers.setdefault(name, []).append(j)
+        if op.dst is not None:
+            last_write[op.dst] = j
+            readers[op.dst] = []
+    return after
+
+
+def heights(ops, after):
+    height = [latency(op) for op in ops]
+    for j in range(len(ops) - 1, -1, -1):
+        for i, distance in after[j]:
+            height[i] = max(height[i], height[j] + max(distance, 0))
+    return height
+
+
+def schedule_straight(ops):
+    """List schedule of a segment; returns issue cycle and lane of every op."""
+    after = constraints(ops)
+    height = heights(ops, after)
+    issue = [None] * len(ops)
+    lane = [None] * len(ops)
+    divider_free = 0
     cycle = 0
-    while len(order) < len(ops):
-        chosen = None
-        for j in range(len(ops)):
-            if j in issued or not before[j] <= issued:
+    while None in issue:
+        used = set()
+        ready = [j for j in range(len(ops)) if issue[j] is None
+                 and all(issue[i] is not None and issue[i] + d <= cycle for i, d in after[j])]
+        ready.sort(key=lambda j: (-height[j], j))
+        for j in ready:
+            op = ops[j]
+            if op.kind == DIV and divider_free > cycle:
                 continue
-            if all(ready_at.get(i, 0) <= cycle for i in before[j] if ops[i].dst in reads(ops[j])):
-                chosen = j
+            free = [index for index in range(LANES) if index not in used]
+            if op.kind in LANE0_ONLY:
+                free = [index for index in free if index == 0]
+            if not free:
+                continue
+            issue[j] = cycle
+            lane[j] = free[-1] if op.kind not in LANE0_ONLY else 0
+            used.add(lane[j])
+            if op.kind == DIV:
+                divider_free = cycle + DIV_OCCUPANCY
+            if op.kind == EXIT:
                 break
-        if chosen is None:
+        cycle += 1
+    return issue, lane
+
+
+def schedule_modulo(ops):
+    """Modulo schedule of one inlier with a new inlier every INTERVAL cycles."""
+    after = constraints(ops)
+    height = heights(ops, after)
+    issue = [None] * len(ops)
+    lane = [None] * len(ops)
+    slots = [set() for _ in range(INTERVAL)]
+    divider = set()
+    if len(ops) > LANES * INTERVAL:
+        raise RuntimeError("inlier program does not fit the interval")
+    while None in issue:
+        ready = [j for j in range(len(ops)) if issue[j] is None
+                 and all(issue[i] is not None for i, _ in after[j])]
+        j = min(ready, key=lambda j: (-height[j], j))
+        op = ops[j]
+        cycle = max([LOAD_LATENCY] + [issue[i] + d for i, d in after[j]])
+        while True:
+            row = cycle % INTERVAL
+            free = [index for index in range(LANES) if index not in slots[row]]
+            if op.kind in LANE0_ONLY:
+                free = [index for index in free if index == 0]
+            busy = op.kind == DIV and any((cycle + k) % INTERVAL in divider for k in range(DIV_OCCUPANCY))
+            if free and not busy:
+                break
             cycle += 1
-            continue
-        issued.add(chosen)
-        order.append(ops[chosen])
-        latency = DIV_LATENCY if ops[chosen].kind == DIV else MAC_LATENCY
-        ready_at[chosen] = cycle + latency
-        cycle += DIV_LATENCY if ops[chosen].kind == DIV else 1
-    return order
+        issue[j] = cycle
+        lane[j] = 0 if op.kind in LANE0_ONLY else free[-1]
+        slots[cycle % INTERVAL].add(lane[j])
+        if op.kind == DIV:
+            divider.update((cycle + k) % INTERVAL for k in range(DIV_OCCUPANCY))
+    for j, op in enumerate(ops):
+        if op.dst in ACCUMULATORS and latency(op) > INTERVAL:
+            raise RuntimeError("accumulator recurrence longer than the interval")
+    return issue, lane
 
 
 # register allocation
 
-def fixed_registers():
-    names = list(POSE) + list(ACCUMULATORS) + list(CONSTANTS)
-    return {name: FIRST_REGISTER + index for index, name in enumerate(names)}
+@dataclass(frozen=True)
+class Register:
+    name: str
+    kind: str
+    width: int
+    index: int = 0
 
 
-def allocate(segments):
-    fixed = fixed_registers()
-    table = dict((name, index) for index, name in enumerate(SOURCES))
-    table.update(fixed)
-    first_free = FIRST_REGISTER + len(fixed)
-    placed = []
-    for ops in segments:
-        last_use = {}
-        for index, op in enumerate(ops):
-            for name in (op.a, op.b, op.c, op.dst):
-                if name is not None:
-                    last_use[name] = index
-        local = {}
-        free = list(range(first_free, FIRST_REGISTER + REGISTER_COUNT))
-        releases = {}
-        for index, op in enumerate(ops):
-            for name in (op.a, op.b, op.c, op.dst):
-                if name is None or name in table or name in local:
-                    continue
-                if not free:
-                    raise RuntimeError("register file too small")
-                local[name] = free.pop(0)
-                releases.setdefault(last_use[name], []).append(name)
-            for name in releases.get(index, []):
-                free.append(local[name])
-            free.sort()
+class RegisterFile:
+    def __init__(self):
+        self.registers = []
+        self.by_name = {}
 
-        def place(name):
+    def add(self, name, kind, width, index=0):
+        self.by_name[name] = len(self.registers)
+        self.registers.append(Register(name, kind, width, index))
+        return self.by_name[name]
+
+    def constant(self, name):
+        if name not in self.by_name:
+            self.add(name, "constant", 48, constant_value(name))
+        return self.by_name[name]
+
+
+def lifetimes(ops, issue, start):
+    """Landing cycle and last read of every temporary."""
+    written = {}
+    last_read = {}
+    for j, op in enumerate(ops):
+        for name in reads(op):
+            last_read[name] = max(last_read.get(name, -1), issue[j])
+        if op.dst is not None and op.dst not in FIXED:
+            written[op.dst] = issue[j] + latency(op) - 1
+    for name in start:
+        written[name] = start[name]
+    return {name: (land, max(last_read.get(name, land + 1), land + 1)) for name, land in written.items()}
+
+
+def build():
+    registers = RegisterFile()
+    registers.constant("zero")
+    registers.constant("one")
+    for index, name in enumerate(AXIS):
+        registers.add(name, "axis", 16, index)
+    for index, name in enumerate(POSE):
+        registers.add(name, "pose", POSE_WIDTHS[index], index)
+    for name in ACCUMULATORS:
+        registers.add(name, "accumulator", 48)
+    pools = {}
+
+    def take(width, occupied, cycles):
+        for index in pools.setdefault(width, []):
+            if not occupied[index] & cycles:
+                occupied[index] |= cycles
+                return index
+        index = registers.add(f"t{width}_{len(pools[width])}", "temporary", width)
+        pools[width].append(index)
+        occupied[index] = set(cycles)
+        return index
+
+    # inlier kernel
+    inlier = rename(inlier_program())
+    issue, lane = schedule_modulo(inlier)
+    spans = lifetimes(inlier, issue, {name: LOAD_LATENCY - 1 for name in FIELDS})
+    copies = max(max(1, -(-(last - land) // INTERVAL)) for land, last in spans.values())
+    ring = copies * INTERVAL
+    classes = {op.dst: value_class(op) for op in inlier if op.dst not in FIXED}
+    classes.update(dict(zip(FIELDS, FIELD_WIDTHS)))
+    occupied = {}
+    place = {}
+    for name in sorted(spans, key=lambda name: (spans[name][0], name)):
+        land, last = spans[name]
+        for copy in range(copies):
+            cycles = {(land + 1 + copy * INTERVAL + k) % ring for k in range(last - land)}
+            if name in FIELDS:
+                index = registers.add(f"{name}_{copy}", "field", classes[name], FIELDS.index(name))
+                occupied[index] = cycles
+            else:
+                index = take(classes[name], occupied, cycles)
+            place[name, copy] = index
+    stages = max(issue) // INTERVAL + 1
+    kernel = [[] for _ in range(ring)]
+    for j, op in enumerate(inlier):
+        for copy in range(copies):
+            def where(name):
+                if is_constant(name):
+                    return registers.constant(name)
+                if name in FIXED and name not in FIELDS:
+                    return registers.by_name[name]
+                return place[name, copy]
+            row = (issue[j] + copy * INTERVAL) % ring
+            physical = Op(op.kind, where(op.dst), where(op.a), where(op.b), where(op.c),
+                          op.imm, op.sh, op.neg, op.sat)
+            kernel[row].append((lane[j], physical, issue[j] // INTERVAL))
+    banks = [[place[name, copy] for name in FIELDS] for copy in range(copies)]
+
+    # straight segments, temporaries shared with the kernel's
+    straight = []
+    for program in (clear_program(), solve_program()):
+        ops = rename(program)
+        issue, lane = schedule_straight(ops)
+        spans = lifetimes(ops, issue, {})
+        occupied = {index: set() for width in pools for index in pools[width]}
+        place = {}
+        for name in sorted(spans, key=lambda name: (spans[name][0], name)):
+            land, last = spans[name]
+            producer = next(op for op in ops if op.dst == name)
+            place[name] = take(value_class(producer), occupied, set(range(land + 1, last + 1)))
+
+        def where(name):
             if name is None:
                 return None
-            return table[name] if name in table else local[name]
+            if is_constant(name):
+                return registers.constant(name)
+            return registers.by_name[name] if name in FIXED else place[name]
+        done = max(issue[j] + latency(op) for j, op in enumerate(ops))
+        cycles = sorted(set(issue))
+        rows = []
+        for position, cycle in enumerate(cycles):
+            following = cycles[position + 1] if position + 1 < len(cycles) else None
+            wait = following - cycle - 1 if following is not None else max(0, done - cycle - 2)
+            slots = [(lane[j], Op(op.kind, where(op.dst), where(op.a), where(op.b), where(op.c),
+                                  op.imm, op.sh, op.neg, op.sat), 0)
+                     for j, op in enumerate(ops) if issue[j] == cycle]
+            rows.append((slots, wait))
+        straight.append(rows)
+    return Machine(registers, straight[0], kernel, banks, stages, straight[1])
 
-        placed.append([Op(op.kind, place(op.dst), place(op.a), place(op.b), place(op.c),
-                          op.imm, op.sh, op.neg, op.sat) for op in ops])
-    return placed
 
+@dataclass
+class Machine:
+    registers: RegisterFile
+    clear: list
+    kernel: list
+    banks: list
+    stages: int
+    solve: list
 
-SEGMENT_NAMES = ("init", "clear", "inlier", "solve")
-SEGMENTS = allocate([schedule(program) for program in
-                     (init_program(), clear_program(), inlier_program(), solve_program())])
-INIT, CLEAR, INLIER, SOLVE = SEGMENTS
+    @property
+    def loop_drain(self):
+        return max(MAC_LATENCY, DIV_LATENCY) - 2
 
 
 # execution
 
-def execute(op, registers):
-    """Runs one operation; returns False when an exit is taken."""
-    a = registers[op.a]
+def execute(op, values):
+    """Result of one operation from the register values at its issue."""
+    a = values[op.a]
     if op.kind == EXIT:
         return a > 0
     if op.kind == EXP:
-        registers[op.dst] = abs(a).bit_length()
-    elif op.kind == DIV:
-        divisor = registers[op.b]
+        return abs(a).bit_length()
+    if op.kind == DIV:
+        divisor = values[op.b]
         limit = (1 << (QUOTIENT_BITS - 1)) - 1
         if divisor <= 0:
-            quotient = 0
-        elif abs(a) >= divisor:
+            return 0
+        if abs(a) >= divisor:
             quotient = limit
         else:
-            quotient = (abs(a) << QUOTIENT_BITS) // divisor
-            quotient = min(quotient, limit)
-        registers[op.dst] = -quotient if a < 0 else quotient
+            quotient = min((abs(a) << QUOTIENT_BITS) // divisor, limit)
+        return -quotient if a < 0 else quotient
+    b = saturate(values[op.b], OPERAND_B_WIDTH)
+    if op.kind == SHF:
+        sh = max(0, min(63, values[op.c] + op.imm + SHIFT_BIAS))
+        c = 0
     else:
-        if op.kind == SHF:
-            b = 1 << SHIFT_BIAS
-            sh = max(0, min(63, registers[op.c] + op.imm + SHIFT_BIAS))
-            c = 0
+        sh = op.sh
+        c = values[op.c]
+    product = -(a * b) if op.neg else a * b
+    return saturate(round_shift(product, sh) + c, op.sat)
+
+
+class Timed:
+    """Cycle by cycle run of the machine: operands read at issue, results land later."""
+
+    def __init__(self, machine, values):
+        self.machine = machine
+        self.values = values
+        self.landing = {}
+        self.cycle = 0
+
+    def step(self, slots, valid=None):
+        for index, value in self.landing.pop(self.cycle, []):
+            self.values[index] = value
+        ok = True
+        for _, op, stage in slots:
+            if valid is not None and not valid >> stage & 1:
+                continue
+            result = execute(op, self.values)
+            if op.kind == EXIT:
+                ok = ok and result
+            else:
+                self.landing.setdefault(self.cycle + latency(op), []).append((op.dst, result))
+        self.cycle += 1
+        return ok
+
+    def idle(self, count):
+        for _ in range(count):
+            self.step([])
+
+    def straight(self, rows):
+        for slots, wait in rows:
+            if not self.step(slots):
+                return False
+            self.idle(wait)
+        self.idle(1)
+        return True
+
+    def loop(self, inliers):
+        machine = self.machine
+        valid = 0
+        mask = (1 << machine.stages) - 1
+        period = 0
+        while True:
+            more = period < len(inliers)
+            valid = ((valid << 1) | more) & mask
+            if not valid:
+                break
+            base = (period % len(machine.banks)) * INTERVAL
+            for slot in range(INTERVAL):
+                self.step(machine.kernel[base + slot], valid)
+                if slot == 0 and more:
+                    match = inliers[period]
+                    for index, value in zip(machine.banks[period % len(machine.banks)],
+                                            (match.x, match.y, match.z, match.bx, match.by, match.bz)):
+                        self.landing.setdefault(self.cycle - 1 + LOAD_LATENCY, []).append((index, value))
+            period += 1
+        self.idle(1 + machine.loop_drain)
+
+
+MACHINE = build()
+
+
+def initial_values(machine, pose, axis):
+    values = []
+    for register in machine.registers.registers:
+        if register.kind == "constant":
+            values.append(register.index)
+        elif register.kind == "axis":
+            values.append(axis[register.index])
+        elif register.kind == "pose":
+            values.append((pose.c, pose.s, pose.tx, pose.ty, pose.tz)[register.index])
         else:
-            b = op.imm if op.b is None else saturate(registers[op.b], OPERAND_B_WIDTH)
-            sh = op.sh
-            c = registers[op.c]
-        product = -(a * b) if op.neg else a * b
-        registers[op.dst] = saturate(round_shift(product, sh) + c, op.sat)
-    registers[0] = 0
-    registers[1] = 1
-    return True
-
-
-def run_segment(ops, registers):
-    for op in ops:
-        if not execute(op, registers):
-            return False
-    return True
+            values.append(0)
+    return values
 
 
 def refit(pose, axis, inliers, iterations):
@@ -411,26 +682,46 @@ def refit(pose, axis, inliers, iterations):
     inliers = list(inliers)[:BUFFER_DEPTH]
     if iterations == 0 or len(inliers) < 2:
         return False, pose
-    registers = [0] * 64
-    registers[1] = 1
-    ax, ay, az = axis
-    for name, value in zip(("ax", "ay", "az"), (ax, ay, az)):
-        registers[SOURCES.index(name)] = value
-    fixed = fixed_registers()
-    for name, value in zip(POSE, (pose.c, pose.s, pose.tx, pose.ty, pose.tz)):
-        registers[fixed[name]] = value
-    run_segment(INIT, registers)
+    machine = MACHINE
+    timed = Timed(machine, initial_values(machine, pose, axis))
+    names = machine.registers.by_name
     for _ in range(iterations):
-        run_segment(CLEAR, registers)
-        for match in inliers:
-            for name, value in zip(("x", "y", "z", "bx", "by", "bz"),
-                                   (match.x, match.y, match.z, match.bx, match.by, match.bz)):
-                registers[SOURCES.index(name)] = value
-            run_segment(INLIER, registers)
-        if not run_segment(SOLVE, registers):
+        timed.straight(machine.clear)
+        timed.loop(inliers)
+        if not timed.straight(machine.solve):
             return False, pose
-    values = [registers[fixed[name]] for name in POSE]
-    return True, Hypothesis(*values)
+    timed.idle(DIV_LATENCY)
+    return True, Hypothesis(*[timed.values[names[name]] for name in POSE])
+
+
+def refit_sequential(pose, axis, inliers, iterations):
+    """The same refit with the programs run one operation after the other, by name."""
+    inliers = list(inliers)[:BUFFER_DEPTH]
+    if iterations == 0 or len(inliers) < 2:
+        return False, pose
+    values = {name: constant_value(name) for name in ("zero", "one")}
+    values.update(zip(AXIS, axis))
+    values.update(zip(POSE, (pose.c, pose.s, pose.tx, pose.ty, pose.tz)))
+
+    class Values(dict):
+        def __missing__(self, name):
+            return constant_value(name)
+    values = Values(values)
+    for _ in range(iterations):
+        for op in clear_program():
+            values[op.dst] = execute(op, values)
+        for match in inliers:
+            values.update(zip(FIELDS, (match.x, match.y, match.z, match.bx, match.by, match.bz)))
+            for op in inlier_program():
+                values[op.dst] = execute(op, values)
+        for op in solve_program():
+            result = execute(op, values)
+            if op.kind == EXIT:
+                if not result:
+                    return False, pose
+            else:
+                values[op.dst] = result
+    return True, Hypothesis(*[values[name] for name in POSE])
 
 
 # float reference
@@ -538,50 +829,284 @@ def pose_error(theta, t, truth):
     return angle, float(sum((a - b) ** 2 for a, b in zip(t, truth[1])) ** 0.5)
 
 
-def write_rom(path):
-    """SystemVerilog table of the program, for rtl/refit_program.sv."""
+def bits(count):
+    return max(1, (count - 1).bit_length())
+
+
+SELECT_BITS = 6
+
+
+def port_sources(machine):
+    """Registers read by every lane's a, b and c port, in select order."""
+    sources = {}
+    for rows in (machine.clear, machine.solve):
+        for slots, _ in rows:
+            for lane, op, _ in slots:
+                for port, index in zip("abc", (op.a, op.b, op.c)):
+                    sources.setdefault((lane, port), set()).add(index)
+    for slots in machine.kernel:
+        for lane, op, _ in slots:
+            for port, index in zip("abc", (op.a, op.b, op.c)):
+                sources.setdefault((lane, port), set()).add(index)
+    for lane in range(LANES):
+        for port in "abc":
+            sources[lane, port] = sorted(sources.get((lane, port), {0}))
+            if len(sources[lane, port]) > 1 << SELECT_BITS:
+                raise RuntimeError("too many registers on one read port")
+    return sources
+
+
+def word_layout(machine, sources):
+    stage_bits = bits(machine.stages)
+    fields = []
+    for lane in range(LANES):
+        fields += [(f"valid{lane}", 1), (f"stage{lane}", stage_bits)]
+        if lane == 0:
+            fields += [("kind0", 3), ("offset0", 6)]
+        fields += [(f"select_a{lane}", SELECT_BITS), (f"select_b{lane}", SELECT_BITS),
+                   (f"select_c{lane}", SELECT_BITS),
+                   (f"destination{lane}", 7), (f"shift{lane}", 6), (f"negate{lane}", 1),
+                   (f"saturation{lane}", 2)]
+    fields += [("load", 1), ("bank", 2), ("delay", 5), ("last", 1)]
+    return fields
+
+
+def encode(machine, sources, fields, slots, load=0, bank=0, wait=0, last=0):
+    values = {"load": load, "bank": bank, "delay": wait, "last": last}
+    for lane, op, stage in slots:
+        values[f"valid{lane}"] = 1
+        values[f"stage{lane}"] = stage
+        if lane == 0:
+            values["kind0"] = op.kind
+            values["offset0"] = op.imm
+        if op.kind != EXIT:
+            values[f"destination{lane}"] = op.dst
+        for port, index in zip("abc", (op.a, op.b, op.c)):
+            values[f"select_{port}{lane}"] = sources[lane, port].index(index)
+        values[f"shift{lane}"] = op.sh
+        values[f"negate{lane}"] = int(op.neg)
+        values[f"saturation{lane}"] = SAT_WIDTHS.index(op.sat)
+    word = 0
+    low = 0
+    for name, width in fields:
+        value = values.get(name, 0)
+        assert 0 <= value < 1 << width, (name, value)
+        word |= value << low
+        low += width
+    return word
+
+
+def write_program(machine, path):
+    sources = port_sources(machine)
+    fields = word_layout(machine, sources)
+    width = sum(width for _, width in fields)
     rows = []
-    starts = []
-    for segment in SEGMENTS:
-        starts.append(len(rows))
-        rows += segment
-    last = max(max(op.dst for op in segment) for segment in SEGMENTS)
+    starts = {}
+    starts["clear"] = len(rows)
+    rows += [encode(machine, sources, fields, slots, wait=wait) for slots, wait in machine.clear]
+    rows.append(encode(machine, sources, fields, [], last=1))
+    starts["kernel"] = len(rows)
+    for row, slots in enumerate(machine.kernel):
+        first = row % INTERVAL == 0
+        rows.append(encode(machine, sources, fields, slots, load=int(first), bank=row // INTERVAL))
+    starts["solve"] = len(rows)
+    rows += [encode(machine, sources, fields, slots, wait=wait) for slots, wait in machine.solve]
+    rows.append(encode(machine, sources, fields, [], last=1))
+    address_bits = bits(len(rows))
     lines = [
-        "// generated by model/refit.py --rom, do not edit",
+        "// generated by model/refit.py --rtl, do not edit",
         "module refit_program (",
-        "  input  logic [7:0]  address,",
-        "  output logic [60:0] word,",
-        "  output logic [7:0]  clear_start,",
-        "  output logic [7:0]  inlier_start,",
-        "  output logic [7:0]  solve_start,",
-        "  output logic [7:0]  program_end",
-        ");",
-        "",
-        f"  // registers {FIRST_REGISTER} to {last} are written",
-        f"  assign clear_start = 8'd{starts[1]};",
-        f"  assign inlier_start = 8'd{starts[2]};",
-        f"  assign solve_start = 8'd{starts[3]};",
-        f"  assign program_end = 8'd{len(rows)};",
+        f"  input  logic [{address_bits - 1}:0] address,",
     ]
+    ports = [f"  output logic [{width - 1}:0] {name}" if width > 1 else f"  output logic        {name}"
+             for name, width in fields]
+    lines += [port + "," for port in ports[:-1]] + [ports[-1], ");", ""]
+    package = [
+        "// generated by model/refit.py --rtl, do not edit",
+        "package refit_pkg;",
+        "",
+        f"  localparam int ADDRESS_BITS = {address_bits};",
+        f"  localparam int CLEAR_START = {starts['clear']};",
+        f"  localparam int KERNEL_START = {starts['kernel']};",
+        f"  localparam int KERNEL_END = {starts['solve'] - 1};",
+        f"  localparam int SOLVE_START = {starts['solve']};",
+        f"  localparam int INTERVAL = {INTERVAL};",
+        f"  localparam int STAGES = {machine.stages};",
+        f"  localparam int LOOP_DRAIN = {machine.loop_drain};",
+        "",
+        "endpackage",
+        "",
+    ]
+    with open(os.path.join(os.path.dirname(path), "refit_pkg.sv"), "w") as handle:
+        handle.write("\n".join(package))
+    lines += [
+        f"  logic [{width - 1}:0] word;",
+        "",
+    ]
+    low = 0
+    for name, field_width in fields:
+        if field_width == 1:
+            lines.append(f"  assign {name} = word[{low}];")
+        else:
+            lines.append(f"  assign {name} = word[{low + field_width - 1}:{low}];")
+        low += field_width
     lines += ["", "  always_comb begin", "    case (address)"]
-    for address, op in enumerate(rows):
-        b_immediate = op.b is None
-        b = 0 if b_immediate else op.b
-        word = op.kind
-        word |= op.dst << 3
-        word |= op.a << 9
-        word |= b << 15
-        word |= int(b_immediate) << 21
-        word |= op.c << 22
-        word |= (op.imm & 0xFFFFFF) << 28
-        word |= op.sh << 52
-        word |= int(op.neg) << 58
-        word |= SAT_WIDTHS.index(op.sat) << 59
-        lines.append(f"      8'd{address}: word = 61'h{word:016x};")
-    lines += ["      default: word = 61'h0;", "    endcase", "  end", "", "endmodule", ""]
+    digits = (width + 3) // 4
+    for address, word in enumerate(rows):
+        lines.append(f"      {address_bits}'d{address}: word = {width}'h{word:0{digits}x};")
+    lines += [f"      default: word = {width}'h0;", "    endcase", "  end", "", "endmodule", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
-    return starts + [len(rows)]
+    return starts, len(rows), width
+
+
+def writers(machine):
+    """Which lanes, the divider, the inlier load or the pose load write each register."""
+    table = {}
+    slots = [slot for rows in (machine.clear, machine.solve) for row, _ in rows for slot in row]
+    slots += [slot for row in machine.kernel for slot in row]
+    for lane, op, _ in slots:
+        if op.kind == EXIT:
+            continue
+        table.setdefault(op.dst, set()).add("divider" if op.kind == DIV else f"lane{lane}")
+    for bank, indices in enumerate(machine.banks):
+        for field_index, index in enumerate(indices):
+            table.setdefault(index, set()).add(f"load{bank}")
+    for index, register in enumerate(machine.registers.registers):
+        if register.kind == "pose":
+            table.setdefault(index, set()).add("pose")
+    return table
+
+
+FIELD_BITS = ((0, 18), (18, 18), (36, 18), (54, 13), (67, 13), (80, 13))
+POSE_BITS = ((0, 18), (18, 18), (36, 20), (56, 20), (76, 20))
+
+
+def write_registers(machine, path):
+    registers = machine.registers.registers
+    sources = port_sources(machine)
+    table = writers(machine)
+    lines = [
+        "// generated by model/refit.py --rtl, do not edit",
+        "module refit_registers (",
+        "  input  logic        clk,",
+        "  input  logic        rst_n,",
+        "  input  logic        scan_en,",
+    ]
+    for lane in range(LANES):
+        for port in "abc":
+            lines.append(f"  input  logic [{SELECT_BITS - 1}:0]  select_{port}{lane},")
+            lines.append(f"  output logic [47:0] value_{port}{lane},")
+    for lane in range(LANES):
+        lines += [f"  input  logic        write_next{lane},",
+                  f"  input  logic [6:0]  address_next{lane},",
+                  f"  input  logic [47:0] data{lane},"]
+    lines += [
+        "  input  logic        quotient_next,",
+        "  input  logic [6:0]  quotient_address_next,",
+        "  input  logic [23:0] quotient,",
+        "  input  logic        load_next,",
+        "  input  logic [1:0]  bank_next,",
+        "  input  logic [92:0] inlier,",
+        "  input  logic        pose_next,",
+        "  input  logic [95:0] pose,",
+        "  input  logic [47:0] axis,",
+        "  output logic [95:0] pose_value",
+        ");",
+        "",
+    ]
+    data_of = {f"lane{lane}": f"data{lane}" for lane in range(LANES)}
+    data_of["divider"] = "quotient"
+    condition_of = {f"lane{lane}": (f"write_next{lane}", f"address_next{lane}") for lane in range(LANES)}
+    condition_of["divider"] = ("quotient_next", "quotient_address_next")
+
+    def signal(index):
+        register = registers[index]
+        if register.kind == "constant":
+            return f"48'sd{register.index}" if register.index >= 0 else f"-48'sd{-register.index}"
+        if register.kind == "axis":
+            return f"48'($signed(axis[{16 * register.index + 15}:{16 * register.index}]))"
+        return f"48'($signed(r{index}))"
+
+    for index, register in enumerate(registers):
+        if register.kind in ("constant", "axis") or index not in table:
+            continue
+        name = f"r{index}"
+        width = register.width
+        lines.append(f"  // {register.name}")
+        lines.append(f"  logic [{width - 1}:0] {name};")
+        terms = []
+        for writer in sorted(table[index]):
+            enable = f"{name}_{writer}"
+            lines.append(f"  logic {enable};")
+            terms.append((writer, enable))
+        lines.append(f"  logic {name}_clock;")
+        lines.append("")
+        lines.append("  always_ff @(posedge clk) begin")
+        lines.append("    if (!rst_n) begin")
+        for _, enable in terms:
+            lines.append(f"      {enable} <= 1'b0;")
+        lines.append("    end else begin")
+        for writer, enable in terms:
+            if writer in condition_of:
+                valid, address = condition_of[writer]
+                lines.append(f"      {enable} <= {valid} && ({address} == 7'd{index});")
+            elif writer == "pose":
+                lines.append(f"      {enable} <= pose_next;")
+            else:
+                lines.append(f"      {enable} <= load_next && (bank_next == 2'd{int(writer[4:])});")
+        lines.append("    end")
+        lines.append("  end")
+        lines.append("")
+        lines.append(f"  sawyer_clock_gate u_{name}_gate (")
+        lines.append("    .clk          (clk),")
+        lines.append(f"    .enable       ({' | '.join(enable for _, enable in terms)}),")
+        lines.append("    .reset_active (!rst_n),")
+        lines.append("    .test_enable  (scan_en),")
+        lines.append(f"    .gclk         ({name}_clock)")
+        lines.append("  );")
+        lines.append("")
+        values = []
+        for writer, enable in terms:
+            if writer == "divider":
+                values.append((enable, f"{width}'($signed(quotient))"))
+            elif writer in data_of:
+                values.append((enable, f"{data_of[writer]}[{width - 1}:0]"))
+            elif writer == "pose":
+                low, size = POSE_BITS[register.index]
+                values.append((enable, f"pose[{low + size - 1}:{low}]"))
+            else:
+                low, size = FIELD_BITS[register.index]
+                values.append((enable, f"inlier[{low + size - 1}:{low}]"))
+        lines.append(f"  always_ff @(posedge {name}_clock) begin")
+        if len(values) == 1:
+            lines.append(f"    {name} <= {values[0][1]};")
+        else:
+            joined = "\n        | ".join(f"({{{width}{{{enable}}}}} & {value})" for enable, value in values)
+            lines.append(f"    {name} <= {joined};")
+        lines.append("  end")
+        lines.append("")
+    for lane in range(LANES):
+        for port in "abc":
+            lines.append("  always_comb begin")
+            lines.append(f"    case (select_{port}{lane})")
+            for position, index in enumerate(sources[lane, port]):
+                lines.append(f"      {SELECT_BITS}'d{position}: value_{port}{lane} = {signal(index)};")
+            lines.append(f"      default: value_{port}{lane} = 48'sd0;")
+            lines.append("    endcase")
+            lines.append("  end")
+            lines.append("")
+    names = machine.registers.by_name
+    pose = ", ".join(f"r{names[name]}" for name in reversed(POSE))
+    lines += [f"  assign pose_value = {{{pose}}};", "", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def write_rtl(folder):
+    starts, rows, width = write_program(MACHINE, os.path.join(folder, "refit_program.sv"))
+    write_registers(MACHINE, os.path.join(folder, "refit_registers.sv"))
+    return starts, rows, width
 
 
 def accuracy(trials, seed=1, iterations=7):
@@ -640,6 +1165,12 @@ def self_check():
     if refit(start, axis_int, [matches[0]] * 8, 3) != (False, start):
         failures.append("one repeated point did not give a zero pivot")
 
+    for trial in range(6):
+        truth, axis_int, _, matches = make_scene(rng, int(rng.integers(2, 120)), 1.0)
+        start = perturbed_pose(rng, truth, matches, 5000.0)
+        if refit(start, axis_int, matches, 3) != refit_sequential(start, axis_int, matches, 3):
+            failures.append(f"scheduled machine and program order differ in scene {trial}")
+
     ran, better, rows = accuracy(40, seed=3)
     if ran < 38 or better < 0.9 * ran:
         failures.append(f"accuracy: {better} of {ran} improved")
@@ -666,8 +1197,8 @@ if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "--accuracy":
         report(int(sys.argv[2]), int(sys.argv[3]))
         sys.exit(0)
-    if len(sys.argv) == 3 and sys.argv[1] == "--rom":
-        print(write_rom(sys.argv[2]))
+    if len(sys.argv) == 3 and sys.argv[1] == "--rtl":
+        print(write_rtl(sys.argv[2]))
         sys.exit(0)
     problems = self_check()
     for problem in problems:

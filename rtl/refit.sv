@@ -1,4 +1,6 @@
-module refit (
+module refit
+  import refit_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -16,19 +18,15 @@ module refit (
   output logic [95:0]  pose_out
 );
 
-  // register numbers of the program
-  localparam int POSE_FIRST = 11;
-  localparam int LAST_REGISTER = 51;
-
-  // operation kinds
-  localparam logic [2:0] OP_MAC = 3'd0;
   localparam logic [2:0] OP_SHIFT = 3'd1;
   localparam logic [2:0] OP_EXPONENT = 3'd2;
   localparam logic [2:0] OP_DIVIDE = 3'd3;
   localparam logic [2:0] OP_EXIT = 3'd4;
+  localparam int LANES = 3;
 
-  typedef enum logic [2:0] {IDLE, RUN, DRAIN, FINISH} phase_t;
-  typedef enum logic [1:0] {SEG_INIT, SEG_CLEAR, SEG_INLIER, SEG_SOLVE} segment_t;
+  typedef enum logic [1:0] {IDLE, RUN, DRAIN, FINISH} phase_t;
+
+  phase_t phase;
 
   // inlier buffer
   logic         write_buffer;
@@ -71,221 +69,133 @@ module refit (
     );
   end
 
-  // sequencer state
-  phase_t      phase;
-  segment_t    segment;
-  logic [7:0]  pc;
-  logic [2:0]  iterations_left;
-  logic [9:0]  inlier_index;
-  logic        success;
+  always_ff @(posedge clk) begin
+    if (read_buffer)
+      read_bank <= read_index[8];
+  end
+
+  // held inputs
+  logic        accept;
   logic [95:0] pose_start;
   logic [47:0] axis_held;
+  logic        held_clock;
 
-  logic [60:0] word;
-  logic [7:0]  clear_start;
-  logic [7:0]  inlier_start;
-  logic [7:0]  solve_start;
-  logic [7:0]  program_end;
+  assign accept = start && (phase == IDLE);
+
+  sawyer_clock_gate u_held_gate (
+    .clk          (clk),
+    .enable       (accept),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    pose_start <= pose_in;
+    axis_held <= axis;
+  end
+
+  // program
+  logic [ADDRESS_BITS-1:0] pc;
+  logic                    valid [LANES];
+  logic [2:0]              stage [LANES];
+  logic [2:0]              kind;
+  logic [5:0]              offset;
+  logic [5:0]              select_a [LANES];
+  logic [5:0]              select_b [LANES];
+  logic [5:0]              select_c [LANES];
+  logic [6:0]              destination [LANES];
+  logic [5:0]              shift [LANES];
+  logic                    negate [LANES];
+  logic [1:0]              saturation [LANES];
+  logic                    load;
+  logic [1:0]              bank;
+  logic [4:0]              delay;
+  logic                    last;
 
   refit_program u_program (
     .address      (pc),
-    .word         (word),
-    .clear_start  (clear_start),
-    .inlier_start (inlier_start),
-    .solve_start  (solve_start),
-    .program_end  (program_end)
+    .valid0       (valid[0]),
+    .stage0       (stage[0]),
+    .kind0        (kind),
+    .offset0      (offset),
+    .select_a0    (select_a[0]),
+    .select_b0    (select_b[0]),
+    .select_c0    (select_c[0]),
+    .destination0 (destination[0]),
+    .shift0       (shift[0]),
+    .negate0      (negate[0]),
+    .saturation0  (saturation[0]),
+    .valid1       (valid[1]),
+    .stage1       (stage[1]),
+    .select_a1    (select_a[1]),
+    .select_b1    (select_b[1]),
+    .select_c1    (select_c[1]),
+    .destination1 (destination[1]),
+    .shift1       (shift[1]),
+    .negate1      (negate[1]),
+    .saturation1  (saturation[1]),
+    .valid2       (valid[2]),
+    .stage2       (stage[2]),
+    .select_a2    (select_a[2]),
+    .select_b2    (select_b[2]),
+    .select_c2    (select_c[2]),
+    .destination2 (destination[2]),
+    .shift2       (shift[2]),
+    .negate2      (negate[2]),
+    .saturation2  (saturation[2]),
+    .load         (load),
+    .bank         (bank),
+    .delay        (delay),
+    .last         (last)
   );
 
-  // operation fields
-  logic [2:0]         kind;
-  logic [5:0]         destination;
-  logic [5:0]         source_a;
-  logic [5:0]         source_b;
-  logic               b_immediate;
-  logic [5:0]         source_c;
-  logic signed [23:0] immediate;
-  logic [5:0]         shift;
-  logic               negate;
-  logic [1:0]         saturation;
+  // sequencer state
+  logic [2:0]         iterations_left;
+  logic               success;
+  logic               looping;
+  logic               solving;
+  logic [4:0]         countdown;
+  logic [4:0]         slot;
+  logic [STAGES-1:0]  stage_valid;
+  logic [9:0]         next_index;
+  logic               exit_taken;
+  logic               busy;
 
-  assign kind = word[2:0];
-  assign destination = word[8:3];
-  assign source_a = word[14:9];
-  assign source_b = word[20:15];
-  assign b_immediate = word[21];
-  assign source_c = word[27:22];
-  assign immediate = word[51:28];
-  assign shift = word[57:52];
-  assign negate = word[58];
-  assign saturation = word[60:59];
+  // fetch: one program row a cycle into the issue register
+  logic               fetch;
+  logic               period_start;
+  logic               more;
+  logic [STAGES-1:0]  vector;
+  logic               loop_end;
+  logic               straight_row;
+  logic               issue_row;
+  logic               load_next;
 
-  // register file and inlier fields
-  logic signed [47:0] registers [POSE_FIRST:LAST_REGISTER];
-  logic signed [17:0] field_x;
-  logic signed [17:0] field_y;
-  logic signed [17:0] field_z;
-  logic signed [12:0] field_bx;
-  logic signed [12:0] field_by;
-  logic signed [12:0] field_bz;
+  assign fetch = (phase == RUN) && !exit_taken;
+  assign period_start = looping && (slot == 5'd0);
+  assign more = (next_index < inlier_count);
+  assign vector = period_start ? {stage_valid[STAGES-2:0], more} : stage_valid;
+  assign loop_end = period_start && (vector == '0);
+  assign straight_row = !looping && (countdown == 5'd0);
+  assign issue_row = fetch && ((looping && !loop_end) || (straight_row && !last));
+  assign load_next = fetch && period_start && more && !loop_end && load;
 
-  function automatic logic signed [47:0] read_register(input logic [5:0] index);
-    case (index)
-      6'd0: return 48'sd0;
-      6'd1: return 48'sd1;
-      6'd2: return 48'(field_x);
-      6'd3: return 48'(field_y);
-      6'd4: return 48'(field_z);
-      6'd5: return 48'(field_bx);
-      6'd6: return 48'(field_by);
-      6'd7: return 48'(field_bz);
-      6'd8: return 48'($signed(axis_held[15:0]));
-      6'd9: return 48'($signed(axis_held[31:16]));
-      6'd10: return 48'($signed(axis_held[47:32]));
-      default:
-        if (index <= 6'(LAST_REGISTER))
-          return registers[index];
-        else
-          return 48'sd0;
-    endcase
-  endfunction
-
-  logic signed [47:0] value_a;
-  logic signed [47:0] value_b;
-  logic signed [47:0] value_c;
-  logic signed [23:0] operand_b;
-
-  assign value_a = read_register(source_a);
-  assign value_b = read_register(source_b);
-  assign value_c = read_register(source_c);
-
-  always_comb begin
-    if (kind == OP_SHIFT)
-      operand_b = 24'sd4194304;
-    else if (b_immediate)
-      operand_b = immediate;
-    else if (value_b > 48'sd8388607)
-      operand_b = 24'sd8388607;
-    else if (value_b < -48'sd8388608)
-      operand_b = -24'sd8388608;
-    else
-      operand_b = 24'(value_b);
-  end
-
-  // issue
-  logic [63:0] pending;
-  logic        mac_busy;
-  logic        mac_write;
-  logic [5:0]  mac_address;
-  logic [47:0] mac_data;
-  logic        divider_busy;
-  logic        divider_done;
-  logic [47:0] quotient;
-  logic [5:0]  divider_destination;
-  logic        segment_end;
-  logic        hazard;
-  logic        issue;
-  logic        issue_mac;
-  logic        issue_divide;
-  logic        exit_taken;
-
-  assign segment_end = (pc == ((segment == SEG_INIT) ? clear_start :
-                               (segment == SEG_CLEAR) ? inlier_start :
-                               (segment == SEG_INLIER) ? solve_start : program_end));
-
-  always_comb begin
-    hazard = pending[source_a] | divider_busy;
-    case (kind)
-      OP_MAC:
-        hazard = hazard | (!b_immediate && pending[source_b]) | pending[source_c];
-      OP_SHIFT:
-        hazard = hazard | pending[source_c];
-      OP_DIVIDE:
-        hazard = hazard | pending[source_b];
-      default: ;
-    endcase
-  end
-
-  assign issue = (phase == RUN) && !segment_end && !hazard;
-  assign issue_mac = issue && (kind == OP_MAC || kind == OP_SHIFT || kind == OP_EXPONENT);
-  assign issue_divide = issue && (kind == OP_DIVIDE);
-  assign exit_taken = issue && (kind == OP_EXIT) && (value_a <= 48'sd0);
-
-  refit_mac u_mac (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .issue         (issue_mac),
-    .shift_op      (kind == OP_SHIFT),
-    .exponent_op   (kind == OP_EXPONENT),
-    .operand_a     (value_a),
-    .operand_b     (operand_b),
-    .operand_c     (value_c),
-    .immediate     (immediate),
-    .shift         (shift),
-    .negate        (negate),
-    .saturation    (saturation),
-    .destination   (destination),
-    .pending       (pending),
-    .busy          (mac_busy),
-    .write_valid   (mac_write),
-    .write_address (mac_address),
-    .write_data    (mac_data)
-  );
-
-  refit_divider u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .start    (issue_divide),
-    .dividend (value_a),
-    .divisor  (value_b),
-    .busy     (divider_busy),
-    .done     (divider_done),
-    .quotient (quotient)
-  );
-
-  always_ff @(posedge clk) begin
-    if (issue_divide)
-      divider_destination <= destination;
-  end
-
-  // sequencing
-  logic load_fields;
-  logic last_inlier;
-
-  assign last_inlier = (inlier_index + 10'd1 >= inlier_count);
-
-  always_comb begin
-    load_fields = 1'b0;
-    read_buffer = 1'b0;
-    read_index = '0;
-    if (phase == RUN && (segment_end || exit_taken)) begin
-      case (segment)
-        SEG_INIT, SEG_SOLVE:
-          read_buffer = 1'b1;
-        SEG_CLEAR: begin
-          load_fields = 1'b1;
-          read_buffer = 1'b1;
-          read_index = 9'd1;
-        end
-        default:
-          if (!last_inlier) begin
-            load_fields = 1'b1;
-            read_buffer = 1'b1;
-            read_index = 9'(inlier_index + 10'd2);
-          end
-      endcase
-    end
-  end
+  assign read_buffer = load_next;
+  assign read_index = next_index[8:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
-      segment <= SEG_INIT;
       pc <= '0;
       iterations_left <= '0;
-      inlier_index <= '0;
       success <= 1'b0;
+      looping <= 1'b0;
+      solving <= 1'b0;
+      countdown <= '0;
+      slot <= '0;
+      stage_valid <= '0;
+      next_index <= '0;
       done <= 1'b0;
       refined <= 1'b0;
     end else begin
@@ -298,49 +208,51 @@ module refit (
               phase <= FINISH;
             end else begin
               phase <= RUN;
-              segment <= SEG_INIT;
-              pc <= '0;
+              pc <= ADDRESS_BITS'(CLEAR_START);
               iterations_left <= iterations;
+              looping <= 1'b0;
+              solving <= 1'b0;
+              countdown <= '0;
             end
           end
         RUN:
-          if (segment_end || exit_taken) begin
-            case (segment)
-              SEG_INIT: begin
-                segment <= SEG_CLEAR;
-                pc <= clear_start;
-              end
-              SEG_CLEAR: begin
-                segment <= SEG_INLIER;
-                pc <= inlier_start;
-                inlier_index <= '0;
-              end
-              SEG_INLIER:
-                if (last_inlier) begin
-                  segment <= SEG_SOLVE;
-                  pc <= solve_start;
-                end else begin
-                  pc <= inlier_start;
-                  inlier_index <= inlier_index + 10'd1;
-                end
-              default:
-                if (exit_taken) begin
-                  success <= 1'b0;
-                  phase <= DRAIN;
-                end else if (iterations_left == 3'd1) begin
-                  success <= 1'b1;
-                  phase <= DRAIN;
-                end else begin
-                  iterations_left <= iterations_left - 3'd1;
-                  segment <= SEG_CLEAR;
-                  pc <= clear_start;
-                end
-            endcase
-          end else if (issue) begin
-            pc <= pc + 8'd1;
+          if (exit_taken) begin
+            success <= 1'b0;
+            phase <= DRAIN;
+          end else if (looping) begin
+            if (loop_end) begin
+              looping <= 1'b0;
+              solving <= 1'b1;
+              pc <= ADDRESS_BITS'(SOLVE_START);
+              countdown <= 5'(LOOP_DRAIN);
+            end else begin
+              stage_valid <= vector;
+              if (period_start && more)
+                next_index <= next_index + 10'd1;
+              pc <= (pc == ADDRESS_BITS'(KERNEL_END)) ? ADDRESS_BITS'(KERNEL_START) : pc + 1'b1;
+              slot <= (slot == 5'(INTERVAL - 1)) ? 5'd0 : slot + 5'd1;
+            end
+          end else if (countdown != 5'd0) begin
+            countdown <= countdown - 5'd1;
+          end else if (!last) begin
+            countdown <= delay;
+            pc <= pc + 1'b1;
+          end else if (!solving) begin
+            looping <= 1'b1;
+            pc <= ADDRESS_BITS'(KERNEL_START);
+            slot <= '0;
+            stage_valid <= '0;
+            next_index <= '0;
+          end else if (iterations_left == 3'd1) begin
+            success <= 1'b1;
+            phase <= DRAIN;
+          end else begin
+            iterations_left <= iterations_left - 3'd1;
+            solving <= 1'b0;
+            pc <= ADDRESS_BITS'(CLEAR_START);
           end
         DRAIN:
-          if (!mac_busy && !divider_busy)
+          if (!busy)
             phase <= FINISH;
         default: begin
           done <= 1'b1;
@@ -351,80 +263,182 @@ module refit (
     end
   end
 
-  // held inputs and inlier fields
-  logic field_clock;
-
-  sawyer_clock_gate u_field_gate (
-    .clk          (clk),
-    .enable       (load_fields | (start && phase == IDLE)),
-    .reset_active (!rst_n),
-    .test_enable  (scan_en),
-    .gclk         (field_clock)
-  );
-
-  always_ff @(posedge field_clock) begin
-    if (start && phase == IDLE) begin
-      pose_start <= pose_in;
-      axis_held <= axis;
-    end
-    if (load_fields) begin
-      field_x <= read_data[read_bank][17:0];
-      field_y <= read_data[read_bank][35:18];
-      field_z <= read_data[read_bank][53:36];
-      field_bx <= read_data[read_bank][66:54];
-      field_by <= read_data[read_bank][79:67];
-      field_bz <= read_data[read_bank][92:80];
-    end
-  end
+  // issue register
+  logic        issue_valid [LANES];
+  logic [2:0]  issue_kind;
+  logic [5:0]  issue_offset;
+  logic [5:0]  issue_select_a [LANES];
+  logic [5:0]  issue_select_b [LANES];
+  logic [5:0]  issue_select_c [LANES];
+  logic [6:0]  issue_destination [LANES];
+  logic [5:0]  issue_shift [LANES];
+  logic        issue_negate [LANES];
+  logic [1:0]  issue_saturation [LANES];
+  logic        issue_clock;
 
   always_ff @(posedge clk) begin
-    if (read_buffer)
-      read_bank <= read_index[8];
-  end
-
-  // register file writes
-  logic register_clock;
-  logic register_write;
-  logic load_pose;
-
-  assign load_pose = start && (phase == IDLE);
-  assign register_write = mac_write | divider_done | load_pose;
-
-  sawyer_clock_gate u_register_gate (
-    .clk          (clk),
-    .enable       (register_write),
-    .reset_active (!rst_n),
-    .test_enable  (scan_en),
-    .gclk         (register_clock)
-  );
-
-  always_ff @(posedge register_clock) begin
-    if (load_pose) begin
-      registers[POSE_FIRST] <= 48'($signed(pose_in[17:0]));
-      registers[POSE_FIRST + 1] <= 48'($signed(pose_in[35:18]));
-      registers[POSE_FIRST + 2] <= 48'($signed(pose_in[55:36]));
-      registers[POSE_FIRST + 3] <= 48'($signed(pose_in[75:56]));
-      registers[POSE_FIRST + 4] <= 48'($signed(pose_in[95:76]));
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++)
+        issue_valid[lane] <= 1'b0;
     end else begin
-      for (int index = POSE_FIRST; index <= LAST_REGISTER; index++) begin
-        if (mac_write && mac_address == 6'(index))
-          registers[index] <= mac_data;
-        else if (divider_done && divider_destination == 6'(index))
-          registers[index] <= quotient;
-      end
+      for (int lane = 0; lane < LANES; lane++)
+        issue_valid[lane] <= issue_row && valid[lane] && (!looping || vector[stage[lane]]);
     end
   end
+
+  sawyer_clock_gate u_issue_gate (
+    .clk          (clk),
+    .enable       (phase == RUN),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_kind <= kind;
+    issue_offset <= offset;
+    for (int lane = 0; lane < LANES; lane++) begin
+      issue_select_a[lane] <= select_a[lane];
+      issue_select_b[lane] <= select_b[lane];
+      issue_select_c[lane] <= select_c[lane];
+      issue_destination[lane] <= destination[lane];
+      issue_shift[lane] <= shift[lane];
+      issue_negate[lane] <= negate[lane];
+      issue_saturation[lane] <= saturation[lane];
+    end
+  end
+
+  // register file
+  logic [47:0] value_a [LANES];
+  logic [47:0] value_b [LANES];
+  logic [47:0] value_c [LANES];
+  logic        write_next [LANES];
+  logic [6:0]  address_next [LANES];
+  logic [47:0] result [LANES];
+  logic        quotient_next;
+  logic [6:0]  quotient_address_next;
+  logic [23:0] quotient;
+  logic [95:0] pose_value;
+
+  refit_registers u_registers (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .select_a0             (issue_select_a[0]),
+    .value_a0              (value_a[0]),
+    .select_b0             (issue_select_b[0]),
+    .value_b0              (value_b[0]),
+    .select_c0             (issue_select_c[0]),
+    .value_c0              (value_c[0]),
+    .select_a1             (issue_select_a[1]),
+    .value_a1              (value_a[1]),
+    .select_b1             (issue_select_b[1]),
+    .value_b1              (value_b[1]),
+    .select_c1             (issue_select_c[1]),
+    .value_c1              (value_c[1]),
+    .select_a2             (issue_select_a[2]),
+    .value_a2              (value_a[2]),
+    .select_b2             (issue_select_b[2]),
+    .value_b2              (value_b[2]),
+    .select_c2             (issue_select_c[2]),
+    .value_c2              (value_c[2]),
+    .write_next0           (write_next[0]),
+    .address_next0         (address_next[0]),
+    .data0                 (result[0]),
+    .write_next1           (write_next[1]),
+    .address_next1         (address_next[1]),
+    .data1                 (result[1]),
+    .write_next2           (write_next[2]),
+    .address_next2         (address_next[2]),
+    .data2                 (result[2]),
+    .quotient_next         (quotient_next),
+    .quotient_address_next (quotient_address_next),
+    .quotient              (quotient),
+    .load_next             (load_next),
+    .bank_next             (bank),
+    .inlier                (read_data[read_bank][92:0]),
+    .pose_next             (accept),
+    .pose                  (pose_start),
+    .axis                  (axis_held),
+    .pose_value            (pose_value)
+  );
+
+  // lanes and divider
+  logic lane_busy [LANES];
+  logic divider_busy;
+  logic issue_divide;
+
+  assign issue_divide = issue_valid[0] && !exit_taken && (issue_kind == OP_DIVIDE);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_issue;
+
+    if (lane == 0) begin : g_first
+      assign lane_issue = issue_valid[0] && !exit_taken && (issue_kind < OP_DIVIDE);
+    end else begin : g_other
+      assign lane_issue = issue_valid[lane] && !exit_taken;
+    end
+
+    refit_mac u_mac (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .issue        (lane_issue),
+      .shift_op     ((lane == 0) && (issue_kind == OP_SHIFT)),
+      .exponent_op  ((lane == 0) && (issue_kind == OP_EXPONENT)),
+      .operand_a    (value_a[lane]),
+      .operand_b    (value_b[lane]),
+      .operand_c    (value_c[lane]),
+      .offset       (issue_offset),
+      .shift        (issue_shift[lane]),
+      .negate       (issue_negate[lane]),
+      .saturation   (issue_saturation[lane]),
+      .destination  (issue_destination[lane]),
+      .busy         (lane_busy[lane]),
+      .write_next   (write_next[lane]),
+      .address_next (address_next[lane]),
+      .result       (result[lane])
+    );
+  end
+
+  refit_divider u_divider (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .start        (issue_divide),
+    .dividend     (value_a[0]),
+    .divisor      (value_b[0]),
+    .destination  (issue_destination[0]),
+    .busy         (divider_busy),
+    .write_next   (quotient_next),
+    .address_next (quotient_address_next),
+    .quotient     (quotient)
+  );
+
+  assign busy = lane_busy[0] | lane_busy[1] | lane_busy[2] | divider_busy;
+
+  // exit test, acted on in the next cycle; the compare is split around the register for timing
+  logic exit_check;
+  logic exit_negative;
+  logic exit_low_zero;
+  logic exit_high_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      exit_check <= 1'b0;
+    else
+      exit_check <= issue_valid[0] && !exit_taken && (issue_kind == OP_EXIT);
+    exit_negative <= value_a[0][47];
+    exit_low_zero <= (value_a[0][23:0] == 24'd0);
+    exit_high_zero <= (value_a[0][46:24] == 23'd0);
+  end
+
+  assign exit_taken = exit_check && (exit_negative || (exit_low_zero && exit_high_zero));
 
   // result
   always_ff @(posedge clk) begin
-    if (phase == FINISH) begin
-      if (success)
-        pose_out <= {registers[POSE_FIRST + 4][19:0], registers[POSE_FIRST + 3][19:0],
-                     registers[POSE_FIRST + 2][19:0], registers[POSE_FIRST + 1][17:0],
-                     registers[POSE_FIRST][17:0]};
-      else
-        pose_out <= pose_start;
-    end
+    if (phase == FINISH)
+      pose_out <= success ? pose_value : pose_start;
   end
 
 endmodule

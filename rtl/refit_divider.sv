@@ -5,9 +5,11 @@ module refit_divider (
   input  logic        start,
   input  logic [47:0] dividend,
   input  logic [47:0] divisor,
+  input  logic [6:0]  destination,
   output logic        busy,
-  output logic        done,
-  output logic [47:0] quotient
+  output logic        write_next,
+  output logic [6:0]  address_next,
+  output logic [23:0] quotient
 );
 
   localparam logic [23:0] LIMIT = 24'h7FFFFF;
@@ -15,15 +17,8 @@ module refit_divider (
   typedef enum logic [1:0] {IDLE, SETUP, DIVIDE, RESULT} state_t;
 
   state_t      state;
-  logic [4:0]  count;
+  logic [3:0]  count;
   logic        gclk;
-  logic [48:0] remainder;
-  logic [47:0] denominator;
-  logic [47:0] numerator;
-  logic [23:0] bits;
-  logic        negative;
-  logic        saturate;
-  logic        zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -35,12 +30,12 @@ module refit_divider (
           if (start)
             state <= SETUP;
         SETUP: begin
-          count <= 5'd0;
+          count <= 4'd0;
           state <= DIVIDE;
         end
         DIVIDE: begin
-          count <= count + 5'd1;
-          if (count == 5'd23)
+          count <= count + 4'd1;
+          if (count == 4'd11)
             state <= RESULT;
         end
         default:
@@ -50,7 +45,7 @@ module refit_divider (
   end
 
   assign busy = (state != IDLE);
-  assign done = (state == RESULT);
+  assign write_next = (state == RESULT);
 
   sawyer_clock_gate u_gate (
     .clk          (clk),
@@ -60,40 +55,62 @@ module refit_divider (
     .gclk         (gclk)
   );
 
+  // radix 4: two quotient bits a cycle from 4r - d, 4r - 2d and 4r - 3d
+  logic [47:0] numerator;
+  logic [47:0] denominator;
+  logic [49:0] triple;
+  logic [47:0] remainder;
+  logic [23:0] bits;
+  logic        negative;
+  logic        saturate;
+  logic        zero;
   logic [47:0] magnitude;
-  logic [48:0] doubled;
-  logic [48:0] difference;
+  logic [49:0] shifted;
+  logic [50:0] minus_one;
+  logic [50:0] minus_two;
+  logic [50:0] minus_three;
 
   assign magnitude = numerator[47] ? -numerator : numerator;
-  assign doubled = {remainder[47:0], 1'b0};
-  assign difference = doubled - {1'b0, denominator};
+  assign shifted = {remainder, 2'b00};
+  assign minus_one = {1'b0, shifted} - {3'b000, denominator};
+  assign minus_two = {1'b0, shifted} - {2'b00, denominator, 1'b0};
+  assign minus_three = {1'b0, shifted} - {1'b0, triple};
 
   always_ff @(posedge gclk) begin
     case (state)
       IDLE: begin
         numerator <= dividend;
         denominator <= divisor;
+        address_next <= destination;
       end
       SETUP: begin
         negative <= numerator[47];
         zero <= denominator[47] | (denominator == 48'd0);
         saturate <= ({1'b0, magnitude} >= {1'b0, denominator});
-        remainder <= {1'b0, magnitude};
+        remainder <= magnitude;
+        triple <= {2'b00, denominator} + {1'b0, denominator, 1'b0};
         bits <= '0;
       end
       DIVIDE: begin
-        if (!difference[48]) begin
-          remainder <= difference;
-          bits <= {bits[22:0], 1'b1};
+        if (minus_three[50:48] == 3'b000) begin
+          remainder <= minus_three[47:0];
+          bits <= {bits[21:0], 2'd3};
+        end else if (minus_two[50:48] == 3'b000) begin
+          remainder <= minus_two[47:0];
+          bits <= {bits[21:0], 2'd2};
+        end else if (minus_one[50:48] == 3'b000) begin
+          remainder <= minus_one[47:0];
+          bits <= {bits[21:0], 2'd1};
         end else begin
-          remainder <= doubled;
-          bits <= {bits[22:0], 1'b0};
+          remainder <= shifted[47:0];
+          bits <= {bits[21:0], 2'd0};
         end
       end
       default: ;
     endcase
   end
 
+  // result register, written to the register file in the next cycle
   logic [23:0] clipped;
 
   always_comb begin
@@ -103,7 +120,11 @@ module refit_divider (
       clipped = LIMIT;
     else
       clipped = bits;
-    quotient = negative ? -48'(clipped) : 48'(clipped);
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state == RESULT)
+      quotient <= negative ? -clipped : clipped;
   end
 
 endmodule

@@ -6,22 +6,21 @@ module refit_mac (
   input  logic        shift_op,
   input  logic        exponent_op,
   input  logic [47:0] operand_a,
-  input  logic [23:0] operand_b,
+  input  logic [47:0] operand_b,
   input  logic [47:0] operand_c,
-  input  logic [23:0] immediate,
+  input  logic [5:0]  offset,
   input  logic [5:0]  shift,
   input  logic        negate,
   input  logic [1:0]  saturation,
-  input  logic [5:0]  destination,
-  output logic [63:0] pending,
+  input  logic [6:0]  destination,
   output logic        busy,
-  output logic        write_valid,
-  output logic [5:0]  write_address,
-  output logic [47:0] write_data
+  output logic        write_next,
+  output logic [6:0]  address_next,
+  output logic [47:0] result
 );
 
-  logic [3:0] valid;
-  logic [5:0] destination_stage [4];
+  logic [4:0] valid;
+  logic [6:0] destination_stage [4];
   logic       gclk;
 
   // stage valids on the free clock
@@ -29,39 +28,48 @@ module refit_mac (
     if (!rst_n)
       valid <= '0;
     else
-      valid <= {valid[2:0], issue};
-  end
-
-  always_ff @(posedge clk) begin
-    destination_stage[0] <= destination;
-    destination_stage[1] <= destination_stage[0];
-    destination_stage[2] <= destination_stage[1];
-    destination_stage[3] <= destination_stage[2];
-  end
-
-  always_comb begin
-    pending = '0;
-    for (int stage = 0; stage < 4; stage++) begin
-      if (valid[stage])
-        pending[destination_stage[stage]] = 1'b1;
-    end
+      valid <= {valid[3:0], issue};
   end
 
   assign busy = |valid;
 
   sawyer_clock_gate u_gate (
     .clk          (clk),
-    .enable       (issue | busy),
+    .enable       (issue | (|valid[3:0])),
     .reset_active (!rst_n),
     .test_enable  (scan_en),
     .gclk         (gclk)
   );
 
-  // operands
+  always_ff @(posedge gclk) begin
+    destination_stage[0] <= destination;
+    destination_stage[1] <= destination_stage[0];
+    destination_stage[2] <= destination_stage[1];
+    destination_stage[3] <= destination_stage[2];
+  end
+
+  // the register file enables are taken one stage ahead of the write
+  assign write_next = valid[3];
+  assign address_next = destination_stage[3];
+
+  // operands, b saturated to 24 bits
+  logic signed [23:0] operand_b_saturated;
+
+  always_comb begin
+    if (shift_op)
+      operand_b_saturated = 24'sd4194304;
+    else if ($signed(operand_b) > 48'sd8388607)
+      operand_b_saturated = 24'sd8388607;
+    else if ($signed(operand_b) < -48'sd8388608)
+      operand_b_saturated = -24'sd8388608;
+    else
+      operand_b_saturated = 24'(operand_b);
+  end
+
   logic signed [47:0] a0;
   logic signed [23:0] b0;
   logic signed [47:0] c0;
-  logic signed [23:0] immediate0;
+  logic [5:0]         offset0;
   logic [5:0]         shift0;
   logic               negate0;
   logic [1:0]         saturation0;
@@ -70,9 +78,9 @@ module refit_mac (
 
   always_ff @(posedge gclk) begin
     a0 <= operand_a;
-    b0 <= operand_b;
+    b0 <= operand_b_saturated;
     c0 <= operand_c;
-    immediate0 <= immediate;
+    offset0 <= offset;
     shift0 <= shift;
     negate0 <= negate;
     saturation0 <= saturation;
@@ -93,7 +101,7 @@ module refit_mac (
   logic [5:0]         bit_length;
 
   always_comb begin
-    amount = 50'(c0) + 50'(immediate0) + 50'sd22;
+    amount = 50'(c0) + 50'(offset0) + 50'sd22;
     magnitude = a0[47] ? 48'(-a0) : 48'(a0);
     bit_length = 6'd0;
     for (int index = 0; index < 48; index++) begin
@@ -166,7 +174,7 @@ module refit_mac (
     exponent3 <= exponent2;
   end
 
-  // add and saturate into the register file
+  // add and saturate
   logic signed [72:0] sum;
   logic signed [72:0] high;
 
@@ -175,19 +183,20 @@ module refit_mac (
     case (saturation3)
       2'd1:    high = 73'sd524287;
       2'd2:    high = 73'sd131071;
+      2'd3:    high = 73'sd2147483647;
       default: high = 73'sd140737488355327;
     endcase
-    if (exponent_op3)
-      write_data = 48'(exponent3);
-    else if (sum > high)
-      write_data = 48'(high);
-    else if (sum < -high - 73'sd1)
-      write_data = 48'(-high - 73'sd1);
-    else
-      write_data = 48'(sum);
   end
 
-  assign write_valid = valid[3];
-  assign write_address = destination_stage[3];
+  always_ff @(posedge gclk) begin
+    if (exponent_op3)
+      result <= 48'(exponent3);
+    else if (sum > high)
+      result <= 48'(high);
+    else if (sum < -high - 73'sd1)
+      result <= 48'(-high - 73'sd1);
+    else
+      result <= 48'(sum);
+  end
 
 endmodule

@@ -1,7 +1,9 @@
 rtl/sawyer_pkg.sv
 rtl/sawyer_sram.sv
 rtl/sawyer_clock_gate.sv
+rtl/refit_pkg.sv
 rtl/refit_program.sv
+rtl/refit_registers.sv
 rtl/refit_mac.sv
 rtl/refit_divider.sv
 rtl/refit.sv
