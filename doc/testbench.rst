@@ -1,0 +1,226 @@
+Testbench
+=========
+
+The top-level testbench ``sawyer_tb`` (``tb/sawyer_tb.sv``) checks
+``sawyer_ransac`` through its ports alone.  It sends the frames of the test
+cases (Test cases, ``tests/cases``), writes each frame's settings over
+AXI4-Lite before its header and compares every pose record bit for bit with
+the record of the reference model.  It also reads the counters over AXI and
+checks them against the model.  It is built by Verilator with ``--binary
+--timing`` and run from the project root, once for each run in the table
+below, with ``+period_ns=`` giving the ``clk`` period (1 for 1.0 GHz).  A run
+passes when its last line is ``BENCH PASS``.  Before that line it prints a
+summary of the records checked and the mismatches of each kind.
+
+Clocks and sampling
+-------------------
+
+``clk`` has the period from ``+period_ns``.  ``aclk`` toggles on every rising
+edge of ``clk``, so it runs at half the frequency and rises with every
+second rising edge of ``clk``.  Inputs change on the falling edge of
+``clk``, and outputs are sampled a quarter period later.  Neither then
+meets an edge of either clock, which keeps the bench free of races on RTL
+and on zero-delay netlists.  A transfer is counted when both valid and
+ready are seen high at the sample point before the rising edge.
+
+Every run starts with both resets asserted from time 0.  No output is
+judged before a reset has had four cycles of its clock to act.  The design
+may therefore start from any state, including the random and all-ones
+starts of gate-level simulation.  A watchdog ends a run after 3,000,000
+``clk`` cycles, and a frame whose record has not arrived in time ends the
+run as a held match input.
+
+Stimulus
+--------
+
+A match source sends the beats of a frame in order and holds valid and data
+until each beat is taken.  Random gaps can be placed between beats.  The
+pose sink drives ``pose_ready`` always high, at random, or low.  An
+AXI4-Lite master on ``aclk`` sends address and data together or apart with
+chosen delays and takes every response at once.  It shares the register
+reset, so it drops its valids when ``aresetn`` is asserted.
+
+Some frames are changed in ways whose record follows from the interface:
+
+============================ ============================================
+Change                       Expected record
+============================ ============================================
+``match_last`` removed, the  model record with ``cut`` set
+next header follows
+a beat with bad parity after model record with ``parity`` set, and
+the header                   ``PARITY_ERRORS`` one higher
+``match_last`` moved to an   model record with ``parity`` set, and
+added beat with bad parity   ``PARITY_ERRORS`` one higher
+============================ ============================================
+
+Checks in every run
+-------------------
+
+================================ ===============================================
+Check                            Rule
+================================ ===============================================
+pose record                      equal to the model's record, in frame order;
+                                 a record without a frame fails
+pose stream                      valid and data held until accepted
+``match_ready`` after the end    low from the cycle after the beat with
+                                 ``match_last``, or after a header that cuts
+                                 a frame, until the frame's record is accepted
+``match_ready`` after the record high in the cycle after the record is
+                                 accepted (four cycles when a kept header
+                                 opens its frame)
+core reset                       ``match_ready`` and ``pose_valid`` low from
+                                 the fifth cycle of the reset on
+register reset                   every AXI ready and valid low from the fifth
+                                 ``aclk`` cycle of the reset on
+read latency                     ``axi_rvalid`` in the cycle after the read
+                                 address is accepted
+counters                         after each frame ``HYPS_SCORED`` and
+                                 ``FRAMES`` equal the sums since the last
+                                 clear, and ``PARITY_ERRORS`` the bad match
+                                 beats sent
+``STATUS``                       after each record: not busy, phase idle,
+                                 last status and frame number of the record
+                                 received
+================================ ===============================================
+
+A counter that disagrees is reported once, and its expected sum then
+restarts from the value read.
+
+Runs
+----
+
+=========================== ================================================
+Plusargs                    Frames and checks
+=========================== ================================================
+``+test=workload``          the four workload frames at N = 2,048, back to
+                            back with no gaps and ``pose_ready`` high; the
+                            throughput figure and its cross-check
+``+test=edges``             N = 0, 1, 2, 3, 255, 256, 257, 2,048, 2,047
+                            (sent after 2,048) and 2,100; random gaps,
+                            random ``pose_ready`` and setting writes during
+                            every other frame
+``+test=errors``            the errors folder (match, last-beat and header
+                            parity, cut frames, a cut header alone,
+                            parallel bearings, all pairs screened, outliers
+                            only, over 512 inliers, zero seed) with setting
+                            writes during every frame; each frame again cut
+                            by the next header, with and without added bad
+                            beats; N = 0 to 3 with added bad beats
+``+test=search``            the search folder (rejection limit, single
+                            batch, refit taken on a tie, above and below,
+                            refit off, seven iterations, confidence 0 and
+                            high, low ratio) with gaps, random
+                            ``pose_ready`` and setting writes during frames
+``+test=stress +seed=N``    20 frames of up to 200 matches from edges, errors
+                            and search in random order, sent back to back
+                            with the next settings written while the
+                            previous frame runs; random cuts, bad beats,
+                            setting writes, gaps and back-pressure
+``+test=reset_core``        core reset in search, collect, refit and output,
+                            with the next header in the first cycle after;
+                            an AXI write and read in the first cycle after;
+                            a core reset from each ``clk`` cycle of an AXI
+                            write and of a read; a core reset after an odd
+                            number of clears; a core reset in load, with the
+                            tail of the frame sent after it
+``+test=reset_axi``         register reset in load, search, collect and
+                            output of a running frame, with a write and a
+                            read in the first cycle after; a register reset
+                            from each ``clk`` cycle of an AXI write and of a
+                            read; a register reset after an odd number of
+                            clears
+``+test=reset_both``        both resets at their minimum lengths from the
+                            start state, then a full frame; both in search,
+                            released together and in either order; both
+                            from each ``clk`` cycle of an AXI write and of a
+                            read; each alone at its minimum
+``+test=registers``         reset values, fields and unused bits, byte
+                            enables, writes to read-only registers,
+                            unmapped and unaligned addresses, address and
+                            data apart in either order, a read and a write
+                            of one register in the same cycle, and the
+                            clear command
+=========================== ================================================
+
+The resets are held for their minimum lengths (16 ``clk`` cycles for
+``rst_n``, 8 ``aclk`` cycles for ``aresetn``) except where a longer one is
+named.  After a core reset the counters must read 0, the settings must keep
+their values, the abandoned frame must give no record, and the next whole
+frame must give its model record.  After a register reset the settings must
+read their reset values, the counters must keep their sums, and a running
+frame must give its record with the settings it sampled.  In the sweeps the
+reset is asserted 2 to 13 falling ``clk`` edges after the transfer starts,
+which covers both ``clk`` phases of every ``aclk`` cycle of a write and of
+a read.
+
+The clear command crosses to ``clk`` as a toggle.  For the reset tests the
+number of ``COMMAND`` writes is first made odd, so that a side which loses
+the toggle level in its reset would see a clear that nobody wrote.  After a
+register reset alone the counters must keep their sums.  After a core reset
+alone the next header and a beat with bad parity are sent in the first
+cycles after the reset, and the counters must then hold that frame's counts.
+A clear acted on within the first two cycles after the core reset cannot be
+told from the reset's own clear at the ports.
+
+Throughput figure
+-----------------
+
+The workload run clears the counters with ``COMMAND`` and reads
+``SEARCH_CYCLES`` and ``HYPS_SCORED`` after every frame.  It prints
+
+.. code-block:: text
+
+   FIGURE batch_cycles <SEARCH_CYCLES / (HYPS_SCORED / 2)>
+
+over the four frames, and fails above 520.  The same quotient must also be
+at most 520 for the low-inlier frame, the frame with the lowest count of
+those whose status is "confidence not met".  As a cross-check, the two
+frames that differ only in ``BATCH_LIMIT`` (8 and 16) are timed from the
+cycle their header is accepted to the cycle their record is accepted.  Their
+best pose is found in the first batch, so collect and refit are alike, and
+the difference in time over the difference in batches must lie within 3% of
+the figure.
+
+Review findings
+---------------
+
+=== ===================================== =========================================
+No. Finding                               Test that fails on the fault
+=== ===================================== =========================================
+1   a frame without a pose holds the      ``test=edges`` (N = 1, N = 2),
+    match input                           ``test=errors`` (parallel bearings, all
+                                          screened, zero seed), ``test=search``
+                                          (rejection limit first): the record is
+                                          awaited with a watchdog and
+                                          ``match_ready`` must return
+2   stale words                           ``test=edges``: N = 2,047 right after
+                                          N = 2,048 with other data must give the
+                                          model's record
+3   registers behind clock gates reset    ``test=reset_both``: both resets at
+                                          their minimum lengths from the start
+                                          state, then a full frame; every run
+                                          from the random and all-ones starts of
+                                          gate-level simulation
+4   reprojection-error inlier test        every record: the model scenes hold
+                                          off-axis points, and counts and poses
+                                          are compared bit for bit
+5   local frame range                     every record: the frames are the
+                                          model's scenes in a local frame
+6   two lanes                             ``test=workload``: ``batch_cycles``
+                                          near 516, not 1,032, and at most 520
+7   solver keeps the lanes fed            ``test=workload``: at most 520 cycles
+                                          a batch on the low-inlier frame
+8   figure from counters                  ``test=workload``: ``batch_cycles``
+                                          from ``SEARCH_CYCLES`` and
+                                          ``HYPS_SCORED``, cross-checked by
+                                          frame time
+=== ===================================== =========================================
+
+Not judged
+----------
+
+``PARITY_ERRORS`` is not judged after a frame whose header has bad parity,
+because whether that header counts is left open.  ``PAIRS_REJECTED`` and
+``SEARCH_CYCLES`` have no model value and are judged only where they must
+read 0.  ``pose_data`` is not judged while ``pose_valid`` is low.  Scan is
+not exercised, since ``scan_en`` and ``scan_mode`` are held at 0.
