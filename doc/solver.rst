@@ -12,8 +12,8 @@ so m . (R D) = 0, which gives
 
 This is the equation of the specification (section Solver) with d1 already
 eliminated, and it needs no axis, because the bearings are scaled to
-a.b' = 1 before they reach the engine.  The ``axis`` port is therefore not
-read.  The depths follow from d1 m = b'2 x R D and d2 m = b'1 x R D, projected
+a.b' = 1 before they reach the engine.  The solver therefore has no ``axis``
+port, although the model keeps the argument.  The depths follow from d1 m = b'2 x R D and d2 m = b'1 x R D, projected
 on the horizontal part of m, whose squared length is
 (alpha^2 + beta^2) / |D_h|^2.  One reciprocal thus serves both the rotation
 and the depth.
@@ -75,15 +75,75 @@ emitted.
 Sequencing
 ----------
 
-A product unit forms ±a0 b0 ± a1 b1 + addend on 28 x 25-bit operands, with a
-per-operation rounding shift, in four cycles (operand, partial products split
-at bit 14, sum, shift).  One operation issues a cycle from a fixed schedule of
-46 operations.  The divider and the square root produce two bits a cycle and
-take 13 and 11 cycles.  A pair is accepted in cycle 0, its results are
-written in cycle 60, and the next pair is accepted in cycle 61.  The
-initiation interval is therefore 61 cycles when results are taken at once.  A
-screened pair passes in one cycle.  The datapath registers sit behind one
-clock gate that is open while a pair is in progress.
+A product unit forms a0 b0 + a1 b1 + 2^16 c on 28 x 25-bit operands, either
+b negated, with a rounding right shift, in three registered stages (operand,
+partial products split at bit 14 of a, sum).  The shift acts on the sum
+extended by 9 zero bits, so that an amount from 9 down to 0 is a left shift,
+which the depth of step 15 needs.  One operation issues a step from a fixed
+schedule of 49 operations, and its result leaves the unit three steps later.
+An operand can be taken from the result as it leaves (forwarded), so that
+most short-lived values need no register.  The scaled baseline D' is formed
+in the unit as D 2^SD.  The lengths for steps 2 and 5 are taken from the
+sums as they leave, the normal is rounded in one step, and alpha, beta and
+gamma are rounded in place one a step by one shared shifter.  The divider
+and the square root take their operands from the sum and produce two bits a
+cycle in 13 and 11 cycles.
+
+A root's N1 <= 0 is found from the sum, and d1 >= 2^27 from the bit length
+of the sum, so that neither passes the output shifter.  When the depth shift
+of step 15 is below -9 the root is rejected without a product, because
+N1 >= 1 and w >= 2^17 then give d1 >= 2^27.
+
+======================== ==================================================
+Step                     Operations issued
+======================== ==================================================
+1 to 6                   m (three), D' (three)
+7                        normal rounded in place
+8 to 10                  alpha, beta, gamma
+11 to 29                 g, k, rho, h, g_alpha to k_gamma, W
+13 to 15                 alpha, beta, gamma rounded in place
+18, 19                   divider and square root start
+30 to 39                 cn, sn, w, cos and sin of both roots
+38 to 54                 N1, N2, d1, R X1, t of both roots
+58                       last step, results offered
+======================== ==================================================
+
+A pair is accepted in cycle 0 and its results are offered in cycle 58, and
+the next pair is accepted in cycle 59.  The initiation interval is therefore
+59 cycles when the results are taken within 33 cycles.  The pose registers
+hold the results while they are offered and are written again from step 36,
+so a pair waits in step 33 while results of the previous pair are still
+untaken.  A screened pair passes in one cycle.  The pair fields are taken
+into their registers on every cycle while the solver is idle.  The sequence
+and the units run behind one clock gate that is open while a pair is in
+progress and not waiting, and each working register behind its own clock
+gate, opened in the steps that write it.
+
+Cells and timing
+----------------
+
+Synthesis of the solver alone, ASAP7 SS (0.63 V), 1,000 ps clock, for the
+earlier sequence with one register for each value and for the sequence
+above.  The ideal-clock slack counts wires by fan-out alone, and the layout
+estimate adds wires, clock tree and port buffers.
+
+=================================== ============ ============
+Measure                             Before       After
+=================================== ============ ============
+RVT and LVT, effort high: cells     16,103       10,197
+registers                           2,613        1,551
+worst slack, ideal clock            -62 ps       -34 ps
+worst slack, layout estimate        +1 ps        +3 ps
+flow settings (R, L, SL; 5%         17,447       10,197
+derate): cells
+worst slack, ideal clock            +5 ps        -6 ps
+worst slack, layout estimate        -3 ps        +2 ps
+initiation interval                 61 cycles    59 cycles
+=================================== ============ ============
+
+The product unit holds about 4,400 of the cells.  The longest paths are the
+partial products of the product unit and the divider's two subtractions a
+cycle.
 
 Accuracy
 --------

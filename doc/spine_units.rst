@@ -37,7 +37,6 @@ Solver
 Port                  Dir   Width  Meaning
 ===================== ===== ====== ===============================================
 ``flush``             in    1      drop the pair in progress and untaken results
-``axis``              in    48     optical axis, stable during the search
 ``pair_valid``        in    1
 ``pair_ready``        out   1
 ``pair_first``        in    128

@@ -26,7 +26,6 @@ module solver_tb;
     .rst_n,
     .scan_en           (1'b0),
     .flush,
-    .axis              ({16'sd0, 16'sd0, 16'sd16384}),
     .pair_valid,
     .pair_ready,
     .pair_first,
@@ -72,8 +71,18 @@ module solver_tb;
     end
   end
 
+  // results refused now and then for long enough to hold the next pair
+  int stall_cycles = 0;
+  int hold_cycles = 0;
+
   always @(negedge clk) begin
-    result_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
+    if (stall_cycles > 0) stall_cycles--;
+    else if (random_ready && $urandom_range(0, 299) == 0) stall_cycles = $urandom_range(20, 150);
+    result_ready <= random_ready ? (stall_cycles == 0 && $urandom_range(0, 3) != 0) : 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (u_solver.hold) hold_cycles++;
   end
 
   // initiation interval
@@ -106,6 +115,12 @@ module solver_tb;
     @(negedge clk);
     pair_valid = 1'b0;
   endtask
+
+  // a pass that stops giving results must not hang
+  initial begin
+    #(2000 * MAX_PAIRS * 1ns);
+    $fatal(1, "solver: time-out after %0d of %0d results", result_index, result_total);
+  end
 
   initial begin
     $readmemh("build/unit/solver/pairs.hex", pairs);
@@ -144,9 +159,11 @@ module solver_tb;
 
     if (result_index != result_total) $error("%0d of %0d results seen", result_index, result_total);
     if (worst_interval > 64) $error("initiation interval %0d cycles", worst_interval);
-    $display("solver: %0d pairs twice, %0d results a pass, %0d mismatches, worst initiation interval %0d cycles",
-             pair_total, result_total, mismatches, worst_interval);
-    if (mismatches == 0 && result_index == result_total && worst_interval <= 64 && worst_interval > 0)
+    if (hold_cycles == 0) $error("no pair was held for its results");
+    $display("solver: %0d pairs twice, %0d results a pass, %0d mismatches, worst initiation interval %0d cycles, %0d cycles held",
+             pair_total, result_total, mismatches, worst_interval, hold_cycles);
+    if (mismatches == 0 && result_index == result_total && worst_interval <= 64 && worst_interval > 0
+        && hold_cycles > 0)
       $display("solver: 1 passed, 0 failed");
     else
       $error("solver: 0 passed, 1 failed");
