@@ -536,15 +536,7 @@ module sawyer_tb;
     if (!checking || rst_n !== 1'b1)
       return;
 
-    // pose output
-    if (pose_pending && (pose_valid !== 1'b1 || pose_data !== pose_held))
-      protocol_error("pose record withdrawn or changed before it was accepted");
-    if (pose_valid === 1'b1 && pose_ready === 1'b1)
-      accept_record();
-    pose_pending = pose_valid === 1'b1 && pose_ready !== 1'b1;
-    pose_held = pose_data;
-
-    // match input
+    // match input, judged from the cycle after a record is accepted
     if (records_pending > 0 && ready_due == 0 && match_ready === 1'b1)
       protocol_error("match_ready high while a frame waits for its record");
     if (ready_due > 0) begin
@@ -566,6 +558,15 @@ module sawyer_tb;
         ready_late++;
       end
     end
+
+    // pose output
+    if (pose_pending && (pose_valid !== 1'b1 || pose_data !== pose_held))
+      protocol_error("pose record withdrawn or changed before it was accepted");
+    if (pose_valid === 1'b1 && pose_ready === 1'b1)
+      accept_record();
+    pose_pending = pose_valid === 1'b1 && pose_ready !== 1'b1;
+    pose_held = pose_data;
+
     if (match_valid === 1'b1 && match_ready === 1'b1) begin
       if (match_first === 1'b1) begin
         headers_accepted++;
