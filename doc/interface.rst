@@ -121,7 +121,9 @@ Input rules
 - Good matches beyond 2,048 are dropped and set the overflow flag.
 - A header with a parity error still opens its frame.  Its matches are
   accepted and dropped, no search runs, and the record has status "no
-  hypothesis" with the parity and header-parity flags set.
+  hypothesis" with the parity and header-parity flags set.  This status takes
+  precedence over "too few matches", the frame number is taken from the bits
+  as received, and the overflow flag stays clear.
 - ``match_ready`` is low from the beat that carries ``match_last`` until the
   frame's pose record has been accepted.
 - A header that arrives while a frame is open (no ``match_last`` yet) is
@@ -175,7 +177,8 @@ Registers
 ---------
 
 Registers are 32 bits wide on ``aclk``.  Fields not listed read as 0 and
-ignore writes.  Writes honour ``axi_wstrb``.  An address that is not listed,
+ignore writes.  A write to a read-only register is answered with OKAY and
+changes nothing.  Writes honour ``axi_wstrb``.  An address that is not listed,
 or one that is not a multiple of 4, gives SLVERR and changes nothing (reads
 return 0).
 
@@ -193,24 +196,36 @@ Address Name               Type  Reset      Fields
                                             the refit
 0x14    ``PAIR_DISTANCE``  RW    0x00000004 [7:0] pairs closer than this in pixels
                                             are rejected; 0 rejects none
-0x18    ``COMMAND``        WO    --         [0] write 1 to clear the counters
+0x18    ``COMMAND``        WO    --         [0] write 1 (with ``axi_wstrb[0]``) to
+                                            clear the counters; reads return 0
 0x20    ``STATUS``         RO    --         [0] busy, [3:1] phase, [5:4] last status,
                                             [27:16] last frame number
 0x24    ``SEARCH_CYCLES``  RO    0          ``clk`` cycles spent in the search phase
 0x28    ``HYPS_SCORED``    RO    0          hypotheses whose counts reached the tally
 0x2C    ``PAIRS_REJECTED`` RO    0          pairs screened or rejected by the solver
-0x30    ``PARITY_ERRORS``  RO    0          match beats dropped for parity
+0x30    ``PARITY_ERRORS``  RO    0          headers and match beats of a frame
+                                            that failed parity
 0x34    ``FRAMES``         RO    0          pose records accepted
 ======= ================== ===== ========== ===========================================
 
-The settings are sampled in the ``clk`` domain when a header is accepted, so
-a write during a frame takes effect at the next frame.  The counters count in
+The settings are sampled in the ``clk`` domain in the cycle that a header is
+accepted, and a kept header keeps its own settings until its frame opens, so
+a write during a frame takes effect at the next header.  The counters count in
 the ``clk`` domain, wrap at 2^32, and are cleared by a core reset and by
 ``COMMAND``.  A read samples the counter in the cycle that the read is
 accepted.
 
 Phase in ``STATUS``: 0 idle, 1 load, 2 search, 3 collect, 4 refit, 5
-rescore, 6 output.
+rescore, 6 output.  Busy is set whenever the phase is not idle.  The last
+status and frame number change when a record is accepted, and a core reset
+clears them.
+
+``SEARCH_CYCLES`` counts the cycles in the search phase, the cycle of the
+final decision included.  ``HYPS_SCORED`` counts the hypotheses of the search
+batches whose counts reached the tally; the rescore batch is not counted.
+``PAIRS_REJECTED`` counts pairs as the solver returns them, so it depends on
+how far the solver has run ahead when the search stops.  Beats outside a
+frame are not parity-checked.
 
 Ordering
 ~~~~~~~~
@@ -219,9 +234,9 @@ Ordering
   same register accepted in the same ``aclk`` cycle return the value from
   before the write.
 - A write completes when both its address and its data have arrived, in
-  either order or together.  The response follows one cycle later at the
-  earliest, and the next write is accepted once ``axi_bvalid`` has been
-  taken.
+  either order or together.  The register is written one ``aclk`` cycle
+  later and the response follows in the cycle after that, and the next write
+  is accepted once ``axi_bvalid`` has been taken.
 - A read is answered one cycle after ``axi_arvalid`` is accepted, and the
   next read is accepted once ``axi_rvalid`` has been taken.
 - Two ``COMMAND`` writes each clear the counters once.  A counter event in
@@ -246,19 +261,22 @@ Reset            Minimum      What it does alone
 ================ ============ ==========================================================
 ``rst_n``        16 ``clk``   abandons the frame in progress and clears the partitions'
                  cycles       control, the hypothesis queue and the counters;
-                              ``match_ready`` and ``pose_valid`` are low while it is
-                              asserted and the match input then drops beats until the
-                              next header; the registers keep their values
+                              ``match_ready`` and ``pose_valid`` are low from the third
+                              cycle of the reset until its end, and the match input
+                              then drops beats until the next header; the registers
+                              keep their values
 ``aresetn``      8 ``aclk``   restores the register reset values and holds every AXI
-                 cycles       ready and valid low; a running frame continues with the
+                 cycles       ready and valid low from the third ``aclk`` cycle of the
+                              reset until its end; a running frame continues with the
                               settings it sampled, and no counter changes
 ================ ============ ==========================================================
 
 The minimum lengths cover the two synchronizer stages, the reset register in
 each partition, the clock gates (held open while their domain is in reset)
 and the longest pipeline, the scoring lane.  Both resets may be asserted and
-released in any order.  An access in the first cycle after a reset's
-synchronized release is handled normally.
+released in any order.  The readies rise in the first cycle after a
+reset's synchronized release, and an access in that cycle is handled
+normally.
 
 A ``COMMAND`` write crosses to ``clk`` as a toggle.  While either domain is in
 reset, and for two ``clk`` cycles after, the ``clk`` side follows the toggle

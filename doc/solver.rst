@@ -13,16 +13,18 @@ so m . (R D) = 0, which gives
 This is the equation of the specification (section Solver) with d1 already
 eliminated, and it needs no axis, because the bearings are scaled to
 a.b' = 1 before they reach the engine.  The solver therefore has no ``axis``
-port, although the model keeps the argument.  The depths follow from d1 m = b'2 x R D and d2 m = b'1 x R D, projected
+port, although the model keeps the argument.
+
+The depths follow from d1 m = b'2 x R D and d2 m = b'1 x R D, projected
 on the horizontal part of m, whose squared length is
-(alpha^2 + beta^2) / |D_h|^2.  One reciprocal thus serves both the rotation
+``(alpha^2 + beta^2) / |D_h|^2``.  One reciprocal thus serves both the rotation
 and the depth.
 
 Fixed-point sequence
 --------------------
 
 ``rs(x, k)`` is (x + 2^(k-1)) >>> k, rounding half up, and a negative k is a
-left shift.  ``len(x)`` is the bit length of |x|.  Every intermediate fits
+left shift.  ``len(x)`` is the bit length of ``|x|``.  Every intermediate fits
 the register width given, which the reference model asserts.
 
 ==== ======================================================== ====== ===========
@@ -60,7 +62,7 @@ The pair gives a single result without a hypothesis when:
 
 - ``pair_screened`` is set,
 - len(m) < 8 (the bearings are parallel to within 2^-15),
-- the horizontal baseline is zero, or |Dz'| >= 2^21 (the baseline is more than
+- the horizontal baseline is zero, or ``|Dz'| >= 2^21`` (the baseline is more than
   eight times steeper than it is long),
 - len(alpha, beta) <= 20 (the bearing plane is nearly horizontal, or the
   baseline nearly vertical, relative to their lengths),

@@ -82,9 +82,15 @@ A pair is screened out when (u_i - u_j)^2 + (v_i - v_j)^2 < PAIR_DISTANCE^2.
 Screened pairs and pairs that the solver rejects count alike as rejected
 pairs (``PAIRS_REJECTED``).
 
-The sampler and solver run ahead of scoring.  They stop drawing when the
-hypothesis queue holds eight entries, when the frame has decided to stop, or
-when 4 x BATCH_LIMIT (0 counts as 1) pairs in a row have been rejected.
+The sampler and solver run ahead of scoring.  Drawing starts in the load
+phase as soon as 256 good matches have arrived (M is then 256 whatever N
+becomes), or otherwise when the search opens, so the first pair is ready when
+the search begins.  The sampler keeps the PRNG state of the last pair that
+the solver took and returns to it whenever drawing is held, so the solver
+always receives the seed's draw sequence, whatever the timing.  Drawing
+stops when the hypothesis queue holds eight entries, when the frame has
+decided to stop, or when 4 x BATCH_LIMIT (0 counts as 1) pairs in a row have
+been rejected.
 
 Solver
 ------
@@ -103,9 +109,9 @@ Eliminating d1 leaves alpha cos + beta sin + gamma = 0, which meets the unit
 circle in up to two points.  Each root gives d1 and t.  A root is rejected
 when d1 <= 0 or the depth of match 2 is not positive (cheirality), and the
 pair is rejected when the system is degenerate (the bearings are parallel or
-alpha and beta vanish) or has no real root.  The fixed-point sequence,
-widths and rounding are defined by the reference model
-(``model/solver.py``) and the section Solver arithmetic below.
+alpha and beta vanish) or has no real root.  A double root gives one
+hypothesis.  The fixed-point sequence, widths and rounding are defined by
+the reference model (``model/solver.py``) and by Solver arithmetic.
 
 Hypothesis queue and batches
 ----------------------------
@@ -142,17 +148,21 @@ been scored in batches 1 to k.  The search stops after batch k when
 T(s) approximates N sqrt(1 - (1 - p)^(1/s)) = N sqrt(1 - exp(-K / s)), the
 smallest best count that meets the confidence p after s samples.  T(0) is
 above any count.  The tally computes T for the next decision while the batch
-runs, so the decision itself is one comparison.  The fixed-point algorithm is
-defined by the reference model (``model/tally.py``).
+runs, so the decision itself is one comparison.  The fixed-point algorithm,
+which rounds every step toward a higher threshold so that the confidence is
+never overstated, is defined by the reference model (``model/tally.py``) and
+by Sampler and stop threshold.
 
 A stop aborts the batch in flight.  Its counts are discarded, and it does
-not count in ``HYPS_SCORED``.  When no hypothesis was ever scored, the frame
-ends with status "no hypothesis".
+not count in ``HYPS_SCORED``.  No batch starts beyond the batch limit.  When
+the sampler has stopped on rejections with nothing queued or in flight, the
+tally stops without another batch.  When no hypothesis was ever scored, the
+frame ends with status "no hypothesis".
 
 ``SEARCH_CYCLES`` counts ``clk`` cycles from the first cycle of the search
 phase to the cycle of its final decision, inclusive.  ``HYPS_SCORED`` counts
-the hypotheses of every batch whose counts were used, one for a single
-hypothesis.
+the hypotheses of every search batch whose counts were used, one for a
+single hypothesis.  The rescore batch is not counted.
 
 Keep/stop loop
 ~~~~~~~~~~~~~~
@@ -224,7 +234,7 @@ cannot overflow for any value of the fields.
    inlier = (d > 0) and (mx^2 + my^2 + mz^2 <= q^2)
 
 The test is the pinhole reprojection error on the normalized image plane,
-|P - (a.P) b'| <= tau (a.P), with a point behind the camera rejected.  The
+``|P - (a.P) b'| <= tau (a.P)``, with a point behind the camera rejected.  The
 saturation at 32,767 (8.2 m) lies above the largest threshold that matters,
 since tau is at most 0.0625.
 
@@ -246,8 +256,8 @@ equations J^T J delta = -J^T r are accumulated over all buffered inliers and
 solved by Gaussian elimination without pivoting; a zero pivot ends the refit
 and keeps the unrefined pose.  The yaw update is applied to cos and sin and
 renormalized, so that cos^2 + sin^2 stays 1.  The fixed-point sequence is
-defined by the reference model (``model/refit.py``) and the section Refit
-arithmetic below.
+defined by the reference model (``model/refit.py``) and by Refit
+arithmetic.
 
 Clocks and resets
 -----------------
