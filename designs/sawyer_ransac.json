@@ -13,10 +13,10 @@
     "rtl/match_mem.sv",
     "rtl/pose_out.sv",
     "rtl/refit.sv",
+    "rtl/refit_datapath.sv",
+    "rtl/refit_adder.sv",
     "rtl/refit_divider.sv",
     "rtl/refit_mac.sv",
-    "rtl/refit_program.sv",
-    "rtl/refit_registers.sv",
     "rtl/sampler.sv",
     "rtl/sawyer_clock_gate.sv",
     "rtl/sawyer_ransac.sv",

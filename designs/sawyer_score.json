@@ -34,10 +34,10 @@
       "rtl/match_in.sv",
       "rtl/pose_out.sv",
       "rtl/refit.sv",
+      "rtl/refit_datapath.sv",
+      "rtl/refit_adder.sv",
       "rtl/refit_divider.sv",
       "rtl/refit_mac.sv",
-      "rtl/refit_program.sv",
-      "rtl/refit_registers.sv",
       "rtl/sampler.sv",
       "rtl/sawyer_ransac.sv",
       "rtl/sawyer_sync.sv",

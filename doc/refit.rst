@@ -1,25 +1,23 @@
 Refit arithmetic
 ================
 
-The refit unit runs Gauss-Newton on (theta, tx, ty, tz) as a fixed program of
-register operations.  Three pipelined multiply-add lanes, one radix-4 divider
-and a register file carry out every step.  The reference model
-(``model/refit.py``) schedules the program, assigns its registers and writes
-the generated sources with ``python3 model/refit.py --rtl rtl``: the program
-table ``refit_program.sv``, the register file ``refit_registers.sv`` and the
-constants ``refit_pkg.sv``.  The model then runs the same table cycle by cycle,
-so the model and the hardware execute the same operations in the same cycles.
-The hardware has no hazard logic.
+The refit unit runs Gauss-Newton on (theta, tx, ty, tz) as a fixed list of
+register operations, INLIER once per buffered inlier and iteration and SOLVE
+once per iteration.  The reference model (``model/refit.py``) defines the
+operations and runs them in list order.  The hardware is a fixed datapath for
+the same operations: two multipliers, an adder and a divider, each with its
+operands wired by time slot.  INLIER is modulo-scheduled with a new inlier
+every 24 cycles, and SOLVE runs on multiplier 0, the adder and the divider.
+The model schedules both, sizes every register and writes
+``refit_datapath.sv`` (registers, operand routing, SOLVE row sequence) and
+``refit_pkg.sv`` with ``python3 model/refit.py --rtl rtl``.  The units, the
+sequencer and the inlier buffer are written by hand.  The hardware has no
+hazard logic.
 
 Operations
 ----------
 
-A program row issues up to one operation in each lane.  Operands are read in
-the issue cycle from the register file, whose read sources are the registers
-of the program, the constants it uses (0, 1 and the immediates), the fields
-X, Y, Z, b'x, b'y, b'z of the inliers in flight and the axis.  Cos, sin, tx,
-ty and tz are loaded from ``pose_in`` at ``start``.  Every result is rounded
-half up, ``rs(v, n) = (v + 2^(n-1)) >> n`` for n > 0.
+Every result is rounded half up, ``rs(v, n) = (v + 2^(n-1)) >> n`` for n > 0.
 
 ========= ===================================================================
 Operation Result
@@ -28,27 +26,39 @@ mac       sat_W(rs(+-A * B, n) + C), B saturated to 24 bits,
           W = 48, 32, 20 or 18
 shf       sat_48(rs(+-A * 2^22, clamp(C + m + 22, 0, 63))), a shift by a
           register amount
-exp       bit length of abs(A) (lane 0)
+exp       bit length of abs(A)
 div       sign(A) min(floor(abs(A) 2^24 / B), 2^23 - 1); 0 when B <= 0
-          (lane 0 issue slot)
-exit      ends the refit when A <= 0 (lane 0, SOLVE only)
+exit      ends the refit when A <= 0 (SOLVE only)
 ========= ===================================================================
 
-A multiply-add takes six cycles from issue to a dependent issue: operand
-read, four 12 x 24 partial products, their sum, sign and rounding shift, add
-and saturation into a result register, and the register file write.  The
-register file enables are registered one cycle ahead of the write, and every
-register has its own clock gate.  The divider produces two quotient bits a
-cycle from 4r - d, 4r - 2d and 4r - 3d.  Its result can be read 16 cycles
-after issue, and it takes a new operation every 15 cycles.
+A mac whose factor B is a constant power of two, or whose operand A is a
+constant, runs on the adder.  Every other mac, shf, exp and exit runs on a
+multiplier.
+
+=============== ======================================= ========== =======
+Unit            Operations                              Operands   Latency
+=============== ======================================= ========== =======
+multiplier 0    mac, shf, exp, exit; INLIER and SOLVE   A 48 bits  5
+multiplier 1    mac; INLIER                             A 32 bits  5
+adder           mac with a constant factor; both        48 bits    4
+divider         div; both                               48 bits    15
+=============== ======================================= ========== =======
+
+The latency counts from issue to the first dependent issue.  A multiplier
+registers its operands with B saturated and negated, so that the sign is part
+of the product, and forms partial products of 12-bit slices of A.  The addend
+enters the sum above the rounding bit, since
+``rs(p, n) + c = (p + 2^(n-1) + c 2^n) >> n``.  The next stages add, shift and
+saturate into the result register.  The adder rounds the magnitude and takes
+the sign in its final add, ``rs(-v, n) = -((v + 2^(n-1) - 1) >> n)``.  The
+divider produces two quotient bits a cycle from 4r - d, 4r - 2d and 4r - 3d,
+and takes a new operation every 15 cycles.
 
 Sequence
 --------
 
-The program has three segments.  CLEAR and SOLVE run once per iteration, and
-INLIER once per buffered inlier and iteration.  P is kept
-with an LSB of 2^-4 mm, and the normalized quantities (q, r, the lever arm
-G = g / d) with an LSB of 2^-20.
+P is kept with an LSB of 2^-4 mm, and the normalized quantities (q, r, the
+lever arm G = g / d) with an LSB of 2^-20.
 
 =================================== ===========================================
 Step                                Format
@@ -94,33 +104,58 @@ mm), and the pose is updated:
 Schedule
 --------
 
-CLEAR and SOLVE are list-scheduled over the three lanes.  A row holds a delay
-field for the idle cycles up to the next row, and the last row waits until
-every result of its segment is written.  Operations after an exit issue after
-it.
+INLIER holds 46 products, 11 additions and one division.  A new inlier starts
+every 24 cycles, and up to four inliers are in flight (stages 0 to 3).  The
+products fill 46 of the 48 multiplier slots of a period.  In each slot of the
+period every unit reads its operands from fixed registers, so the operand
+multiplexers are selected by the slot counter.  The inlier is read from the
+buffer in the first cycle of its period and written into the field registers
+at the end of the second.
 
-INLIER is modulo-scheduled: a new inlier starts every 20 cycles, so a row of
-the loop holds operations of up to five inliers in flight (stages 0 to 4).
-Each operation carries its stage, and it issues only while that stage holds
-an inlier, which fills and drains the loop.  Values that live longer than 20
-cycles have up to four copies, and the loop body is unrolled four times
-(80 rows).  The inlier is read from the buffer one cycle before the first row
-of its period and written into the field registers of its copy.  Each
-accumulator is updated once per inlier, so the accumulation order follows the
-inlier order.  An inlier with d <= 0 gets k = 0 from the divider, and every
-one of its accumulator terms is then exactly 0.  The inlier temporaries
-saturate at 32 bits, about 2^4 above the largest value seen in the accuracy
-scenes, and k^2 at 48 bits.
+An accumulator update issues only while its stage holds an inlier, so the
+accumulation order follows the inlier order.  Every other operation issues in
+every period of the loop, including those that fill and drain it, because the
+copy chains below shift on each write.  An inlier with d <= 0 gets k = 0 from
+the divider, and every one of its accumulator terms is then exactly 0.  The
+accumulators are cleared in one cycle at the start of each iteration.
 
-=============== ===== =============================================
-Register        Count Use
-=============== ===== =============================================
-accumulators    15    48 bits, cleared by CLEAR
-pose            5     cos, sin 18 bits, t 20 bits
-fields          24    four copies of X, Y, Z (18 bits), b' (13 bits)
-temporaries     23    32 bits, inlier values and SOLVE divisions
-temporaries     19    48 bits, SOLVE and k^2
-=============== ===== =============================================
+SOLVE is list-scheduled into 114 rows of 314 cycles.  A row issues up to one
+operation on each of multiplier 0, the adder and the divider, and holds the
+number of idle cycles up to the next row.  The last row waits until every
+result is written.  Operations after an exit issue after it, and operations
+already issued when an exit is taken complete without their results being
+used.
+
+Registers
+---------
+
+Every register is as wide as the range of its value over all inputs, found by
+interval arithmetic over the operation list from the input widths, the
+saturation points and 512 inliers for the accumulators.  The results therefore
+equal the model's for any input, not only for the scenes measured.
+
+=============== ===== ========= ===============================================
+Register        Count Bits      Use
+=============== ===== ========= ===============================================
+accumulators    15    41 to 48  running sums; SOLVE temporaries once read
+pose            5     18, 20    cos, sin, t, loaded from ``pose_in`` at start
+fields          6     18, 13    X, Y, Z; b' with three copies
+inlier values   19    23 to 37  shared within a unit by the slots they live in
+scratch         5     8, 48     SOLVE temporaries
+=============== ===== ========= ===============================================
+
+The 1,843 register bits of the datapath include the copies.  A value read
+within 24 cycles of its write shares a register of its unit with values that
+live in other slots.  A value read later (rx, ry, px, py, pz, k and b') has a
+chain of copies, shifted by every write, and each read takes the copy of its
+period.  SOLVE places its temporaries by lifetime in the accumulators, once
+they have been read, and in five scratch registers, preferring a register that
+the reading ports already reach.
+
+Every register has its own clock gate, whose enable is registered a cycle
+ahead of the write from the destination that the unit carries down its
+pipeline.  The units' gates are enabled by a registered flag while the refit
+runs and until their last stage has drained.
 
 Skip rules
 ----------
@@ -130,50 +165,83 @@ The refit is skipped, with ``refined`` at 0 and ``pose_out`` equal to
 It ends the same way on a zero pivot in any iteration, also after earlier
 iterations have updated the pose.  Inliers with d <= 0 at the current pose are
 left out of that iteration.  An iteration in which every inlier is left out
-ends on a zero pivot.  Operations already issued when an exit is taken
-complete, and their results are not used.
+ends on a zero pivot.
 
 Buffer
 ------
 
 ``collect_start`` empties the buffer.  Inlier i is written to word i mod 256
 of SRAM i div 256, up to 512 inliers, and ``truncated`` is set by any inlier
-beyond that.  During the refit each inlier is read once per iteration, one
-cycle before its first row, so a read costs no cycle.
+beyond that.  During the refit each inlier is read once per iteration.
 
 Cycles
 ------
 
-An iteration takes 10 cycles of CLEAR, 20 (N + 4) + 15 cycles of the loop
-over N inliers and 364 cycles of SOLVE, about 20 N + 390.  Measured in the unit
-testbench (``make unit-refit``):
+An iteration over N inliers takes one cycle of CLEAR, 24 (N + 3) + 1 cycles
+of the loop, one cycle to SOLVE and 314 cycles of SOLVE, that is 24 N + 389.
+Measured in the unit testbench (``make unit-refit``), against the three-lane
+programmable machine at 20 cycles per inlier:
 
 ================== ========== ======= ========== ========
 Case               Iterations Inliers Cycles     Before
 ================== ========== ======= ========== ========
-scene_120_iter3    3          120     8,611      39,353
-scene_300_iter7    7          300     45,287     224,113
-stream_600_iter2   2          512     21,422     108,558
+scene_120_iter3    3          120     9,810      8,611
+scene_300_iter7    7          300     53,126     45,287
+stream_600_iter2   2          512     25,357     21,422
 ================== ========== ======= ========== ========
 
-A full buffer takes about 32,000 cycles at three iterations and 75,000 at
-seven, against 163,000 and 385,000 with one operation at a time.
+A full buffer takes about 38,000 cycles at three iterations and 88,700 at
+seven.
 
 Synthesis
 ---------
 
-Scratch synthesis of the unit with the ASAP7 RVT and LVT libraries at the SS
-corner, a 1.0 ns clock and 30 ps of uncertainty:
+Scratch synthesis of the unit's sources with the ASAP7 RVT and LVT libraries
+at the SS corner, a 1.0 ns clock, 30 ps of uncertainty and ports constrained
+at half the period:
 
-=============== ========= ========= =====================================
-Design          Cells     Registers Slack
-=============== ========= ========= =====================================
-one lane        19,290    3,168     -60 ps, program counter to clock gate
-three lanes     34,603    5,611     +12 ps, partial product in a lane
-=============== ========= ========= =====================================
+========================== ====== ========= =========== ========
+Design                     Cells  Registers Area (um^2) Slack
+========================== ====== ========= =========== ========
+programmable, one lane     19,290 3,168     -           -60 ps
+programmable, three lanes  34,603 5,611     7,035       +12 ps
+fixed datapath             21,325 3,635     5,427       +1 ps
+========================== ====== ========= =========== ========
 
-The read ports are the largest part of the three-lane design.  Each of the
-nine ports selects among 25 to 50 registers and constants.
+The project's synthesis script (``SYNTH_RUN``, registers kept as written)
+gives 20,787 cells, 3,696 registers, 5,811 um^2 and +2 ps for the fixed
+datapath, against 32,681 cells and 7,609 um^2 for the three-lane machine.
+The longest paths have 18 to 22 cells, in the slice products of multiplier 1
+and the shift and round of the adder.
+
+With the hierarchy kept (22,323 cells in all) the parts are:
+
+=================================== ======
+Part                                Cells
+=================================== ======
+multiplier 0                        5,938
+multiplier 1                        3,689
+adder                               1,668
+divider                             1,654
+registers and operand routing       8,356
+sequencer, buffer control, outputs  906
+=================================== ======
+
+The operand multiplexers of multiplier 0 and the adder select among 22 to 29
+sources each, about half of them SOLVE values, and the multipliers are sized
+for SOLVE's 48-bit operands.
+
+Testbenches
+-----------
+
+``make unit-refit`` runs the unit on twelve cases from the model (scenes of 2
+to 600 inliers, one to seven iterations, points behind the camera, a repeated
+point and the skip rules) and compares ``refined``, ``pose_out``,
+``inlier_count`` and ``truncated`` with the model's.  ``make unit-refit_lanes``
+issues 5,800 single operations to the two multipliers and the adder, with
+random operands, rounding ties, saturation at every width, shf and exp, and
+compares each result with the model's operation.  Ties in the adder's
+negative rounding change the pose in few scenes, so they are checked there.
 
 Accuracy
 --------

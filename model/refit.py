@@ -1,10 +1,12 @@
 """Gauss-Newton refit of (theta, tx, ty, tz): integer reference and float reference.
 
-The integer refit is a short program of register operations, run once per
-iteration (CLEAR and SOLVE) and once per buffered inlier and iteration
-(INLIER, software-pipelined over three lanes).  The hardware runs the same
-schedule from its own table and register file, which
-``python3 model/refit.py --rtl FOLDER`` writes.
+The integer refit is a short list of register operations, run once per
+buffered inlier and iteration (INLIER) and once per iteration (SOLVE).  The
+hardware is a fixed datapath for the same operations: INLIER is
+modulo-scheduled over two multipliers, an adder and a divider, and SOLVE runs
+on one of the multipliers, the adder and the divider.  The schedule, the
+register widths and the operand routing are written by
+``python3 model/refit.py --rtl FOLDER``.
 """
 
 import math
@@ -90,10 +92,6 @@ def round_shift(value, sh):
 
 
 # programs
-
-def clear_program():
-    return [mac(name, "zero", 0) for name in ACCUMULATORS]
-
 
 def inlier_program():
     ops = []
@@ -266,35 +264,38 @@ def solve_program():
 
 # machine
 
-LANES = 3
-INTERVAL = 20
-MAC_LATENCY = 6
-DIV_LATENCY = 16
+INTERVAL = 24
+LATENCY = {"mul": 5, "add": 4, "div": 15}
 DIV_OCCUPANCY = 15
-LOAD_LATENCY = 1
-LANE0_ONLY = (SHF, EXP, DIV, EXIT)
+FIELD_WRITE = 1
+KERNEL_LANES = ("m0", "m1", "add", "div")
+SOLVE_LANES = ("m0", "add", "div")
+UNIT_LANES = {"mul": ("m1", "m0"), "add": ("add",), "div": ("div",)}
+
+
+def power_of_two(value):
+    value = abs(value)
+    return value != 0 and value & (value - 1) == 0
+
+
+def unit(op):
+    if op.kind == DIV:
+        return "div"
+    if op.kind == MAC and (is_constant(op.a) or (is_constant(op.b) and power_of_two(constant_value(op.b)))):
+        return "add"
+    return "mul"
 
 
 def latency(op):
-    return DIV_LATENCY if op.kind == DIV else MAC_LATENCY
+    return LATENCY[unit(op)]
 
 
 def reads(op):
-    if op.kind == MAC:
-        names = [op.a, op.b, op.c]
-    elif op.kind == SHF:
-        names = [op.a, op.b, op.c]
-    elif op.kind == DIV:
-        names = [op.a, op.b]
-    else:
-        names = [op.a]
-    return names
-
-
-def value_class(op):
-    if op.kind == MAC:
-        return op.sat if op.sat in (32, 48) else 48
-    return 32 if op.kind in (DIV, EXP) else 48
+    if op.kind in (MAC, SHF):
+        return [op.a, op.b, op.c]
+    if op.kind == DIV:
+        return [op.a, op.b]
+    return [op.a]
 
 
 def rename(ops):
@@ -313,7 +314,7 @@ def rename(ops):
         dst = op.dst
         if dst is not None and dst not in FIXED:
             count[dst] = count.get(dst, 0) + 1
-            dst = f"{dst}.{count[dst]}"
+            dst = f"{dst}_{count[dst]}"
             current[op.dst] = dst
         renamed.append(Op(op.kind, dst, a, b, c, op.imm, op.sh, op.neg, op.sat))
     return renamed
@@ -359,7 +360,7 @@ def heights(ops, after):
 
 
 def schedule_straight(ops):
-    """List schedule of a segment; returns issue cycle and lane of every op."""
+    """List schedule of SOLVE on one multiplier, the adder and the divider."""
     after = constraints(ops)
     height = heights(ops, after)
     issue = [None] * len(ops)
@@ -373,17 +374,16 @@ def schedule_straight(ops):
         ready.sort(key=lambda j: (-height[j], j))
         for j in ready:
             op = ops[j]
-            if op.kind == DIV and divider_free > cycle:
+            kind = unit(op)
+            if kind == "div" and divider_free > cycle:
                 continue
-            free = [index for index in range(LANES) if index not in used]
-            if op.kind in LANE0_ONLY:
-                free = [index for index in free if index == 0]
+            free = [name for name in UNIT_LANES[kind] if name in SOLVE_LANES and name not in used]
             if not free:
                 continue
             issue[j] = cycle
-            lane[j] = free[-1] if op.kind not in LANE0_ONLY else 0
+            lane[j] = free[0]
             used.add(lane[j])
-            if op.kind == DIV:
+            if kind == "div":
                 divider_free = cycle + DIV_OCCUPANCY
             if op.kind == EXIT:
                 break
@@ -397,182 +397,401 @@ def schedule_modulo(ops):
     height = heights(ops, after)
     issue = [None] * len(ops)
     lane = [None] * len(ops)
-    slots = [set() for _ in range(INTERVAL)]
-    divider = set()
-    if len(ops) > LANES * INTERVAL:
-        raise RuntimeError("inlier program does not fit the interval")
+    busy = {name: set() for name in KERNEL_LANES}
+    sources = {name: set() for name in KERNEL_LANES}
     while None in issue:
         ready = [j for j in range(len(ops)) if issue[j] is None
                  and all(issue[i] is not None for i, _ in after[j])]
         j = min(ready, key=lambda j: (-height[j], j))
         op = ops[j]
-        cycle = max([LOAD_LATENCY] + [issue[i] + d for i, d in after[j]])
+        kind = unit(op)
+        cycle = max([FIELD_WRITE + 1] + [issue[i] + d for i, d in after[j]])
         while True:
-            row = cycle % INTERVAL
-            free = [index for index in range(LANES) if index not in slots[row]]
-            if op.kind in LANE0_ONLY:
-                free = [index for index in free if index == 0]
-            busy = op.kind == DIV and any((cycle + k) % INTERVAL in divider for k in range(DIV_OCCUPANCY))
-            if free and not busy:
+            if kind == "div":
+                rows = {(cycle + k) % INTERVAL for k in range(DIV_OCCUPANCY)}
+                free = ["div"] if not rows & busy["div"] else []
+            else:
+                free = [name for name in UNIT_LANES[kind] if cycle % INTERVAL not in busy[name]]
+            if free:
                 break
             cycle += 1
+
+        # the lane that already reads most of these operands, to keep its multiplexers small
+        operands = {(port, name) for port, name in zip("abc", (op.a, op.b, op.c))}
+        choice = min(free, key=lambda name: len(operands - sources[name]))
         issue[j] = cycle
-        lane[j] = 0 if op.kind in LANE0_ONLY else free[-1]
-        slots[cycle % INTERVAL].add(lane[j])
-        if op.kind == DIV:
-            divider.update((cycle + k) % INTERVAL for k in range(DIV_OCCUPANCY))
+        lane[j] = choice
+        sources[choice] |= operands
+        if kind == "div":
+            busy["div"] |= {(cycle + k) % INTERVAL for k in range(DIV_OCCUPANCY)}
+        else:
+            busy[choice].add(cycle % INTERVAL)
     for j, op in enumerate(ops):
         if op.dst in ACCUMULATORS and latency(op) > INTERVAL:
             raise RuntimeError("accumulator recurrence longer than the interval")
     return issue, lane
 
 
-# register allocation
+# value ranges, for the register widths
 
-@dataclass(frozen=True)
+def width_of(value_range):
+    low, high = value_range
+    width = 1
+    while low < -(1 << (width - 1)) or high > (1 << (width - 1)) - 1:
+        width += 1
+    return width
+
+
+def signed_range(width):
+    return -(1 << (width - 1)), (1 << (width - 1)) - 1
+
+
+def clamp_range(value_range, width):
+    return saturate(value_range[0], width), saturate(value_range[1], width)
+
+
+def operation_range(op, ranges, accumulate=False):
+    def get(name):
+        if is_constant(name):
+            return constant_value(name), constant_value(name)
+        return ranges[name]
+    if op.kind == EXP:
+        return 0, 48
+    if op.kind == DIV:
+        limit = (1 << (QUOTIENT_BITS - 1)) - 1
+        return (0, limit) if get(op.a)[0] >= 0 else (-limit, limit)
+    b = clamp_range(get(op.b), OPERAND_B_WIDTH)
+    corners = [x * y for x in get(op.a) for y in b]
+    low, high = (-max(corners), -min(corners)) if op.neg else (min(corners), max(corners))
+    if op.kind == SHF:
+        return clamp_range((min(low, 0), max(high, 0)), 48)
+    low, high = round_shift(low, op.sh), round_shift(high, op.sh)
+    if accumulate:
+        return clamp_range((min(0, low * BUFFER_DEPTH), max(0, high * BUFFER_DEPTH)), op.sat)
+    c = get(op.c)
+    return clamp_range((low + c[0], high + c[1]), op.sat)
+
+
+def input_ranges():
+    ranges = {}
+    for names, widths in ((FIELDS, FIELD_WIDTHS), (POSE, POSE_WIDTHS), (AXIS, (16, 16, 16))):
+        for name, width in zip(names, widths):
+            ranges[name] = signed_range(width)
+    return ranges
+
+
+# machine description
+
+@dataclass
 class Register:
     name: str
-    kind: str
     width: int
+    kind: str
+    copies: int = 1
     index: int = 0
 
 
-class RegisterFile:
-    def __init__(self):
-        self.registers = []
-        self.by_name = {}
-
-    def add(self, name, kind, width, index=0):
-        self.by_name[name] = len(self.registers)
-        self.registers.append(Register(name, kind, width, index))
-        return self.by_name[name]
-
-    def constant(self, name):
-        if name not in self.by_name:
-            self.add(name, "constant", 48, constant_value(name))
-        return self.by_name[name]
-
-
-def lifetimes(ops, issue, start):
-    """Landing cycle and last read of every temporary."""
-    written = {}
-    last_read = {}
-    for j, op in enumerate(ops):
-        for name in reads(op):
-            last_read[name] = max(last_read.get(name, -1), issue[j])
-        if op.dst is not None and op.dst not in FIXED:
-            written[op.dst] = issue[j] + latency(op) - 1
-    for name in start:
-        written[name] = start[name]
-    return {name: (land, max(last_read.get(name, land + 1), land + 1)) for name, land in written.items()}
-
-
-def build():
-    registers = RegisterFile()
-    registers.constant("zero")
-    registers.constant("one")
-    for index, name in enumerate(AXIS):
-        registers.add(name, "axis", 16, index)
-    for index, name in enumerate(POSE):
-        registers.add(name, "pose", POSE_WIDTHS[index], index)
-    for name in ACCUMULATORS:
-        registers.add(name, "accumulator", 48)
-    pools = {}
-
-    def take(width, occupied, cycles):
-        for index in pools.setdefault(width, []):
-            if not occupied[index] & cycles:
-                occupied[index] |= cycles
-                return index
-        index = registers.add(f"t{width}_{len(pools[width])}", "temporary", width)
-        pools[width].append(index)
-        occupied[index] = set(cycles)
-        return index
-
-    # inlier kernel
-    inlier = rename(inlier_program())
-    issue, lane = schedule_modulo(inlier)
-    spans = lifetimes(inlier, issue, {name: LOAD_LATENCY - 1 for name in FIELDS})
-    copies = max(max(1, -(-(last - land) // INTERVAL)) for land, last in spans.values())
-    ring = copies * INTERVAL
-    classes = {op.dst: value_class(op) for op in inlier if op.dst not in FIXED}
-    classes.update(dict(zip(FIELDS, FIELD_WIDTHS)))
-    occupied = {}
-    place = {}
-    for name in sorted(spans, key=lambda name: (spans[name][0], name)):
-        land, last = spans[name]
-        for copy in range(copies):
-            cycles = {(land + 1 + copy * INTERVAL + k) % ring for k in range(last - land)}
-            if name in FIELDS:
-                index = registers.add(f"{name}_{copy}", "field", classes[name], FIELDS.index(name))
-                occupied[index] = cycles
-            else:
-                index = take(classes[name], occupied, cycles)
-            place[name, copy] = index
-    stages = max(issue) // INTERVAL + 1
-    kernel = [[] for _ in range(ring)]
-    for j, op in enumerate(inlier):
-        for copy in range(copies):
-            def where(name):
-                if is_constant(name):
-                    return registers.constant(name)
-                if name in FIXED and name not in FIELDS:
-                    return registers.by_name[name]
-                return place[name, copy]
-            row = (issue[j] + copy * INTERVAL) % ring
-            physical = Op(op.kind, where(op.dst), where(op.a), where(op.b), where(op.c),
-                          op.imm, op.sh, op.neg, op.sat)
-            kernel[row].append((lane[j], physical, issue[j] // INTERVAL))
-    banks = [[place[name, copy] for name in FIELDS] for copy in range(copies)]
-
-    # straight segments, temporaries shared with the kernel's
-    straight = []
-    for program in (clear_program(), solve_program()):
-        ops = rename(program)
-        issue, lane = schedule_straight(ops)
-        spans = lifetimes(ops, issue, {})
-        occupied = {index: set() for width in pools for index in pools[width]}
-        place = {}
-        for name in sorted(spans, key=lambda name: (spans[name][0], name)):
-            land, last = spans[name]
-            producer = next(op for op in ops if op.dst == name)
-            place[name] = take(value_class(producer), occupied, set(range(land + 1, last + 1)))
-
-        def where(name):
-            if name is None:
-                return None
-            if is_constant(name):
-                return registers.constant(name)
-            return registers.by_name[name] if name in FIXED else place[name]
-        done = max(issue[j] + latency(op) for j, op in enumerate(ops))
-        cycles = sorted(set(issue))
-        rows = []
-        for position, cycle in enumerate(cycles):
-            following = cycles[position + 1] if position + 1 < len(cycles) else None
-            wait = following - cycle - 1 if following is not None else max(0, done - cycle - 2)
-            slots = [(lane[j], Op(op.kind, where(op.dst), where(op.a), where(op.b), where(op.c),
-                                  op.imm, op.sh, op.neg, op.sat), 0)
-                     for j, op in enumerate(ops) if issue[j] == cycle]
-            rows.append((slots, wait))
-        straight.append(rows)
-    return Machine(registers, straight[0], kernel, banks, stages, straight[1])
+@dataclass
+class Issue:
+    lane: str
+    op: Op
+    sources: tuple
+    destination: int = None
+    stage: int = 0
+    gated: bool = False
+    left: int = 0
+    negate: bool = False
 
 
 @dataclass
 class Machine:
-    registers: RegisterFile
-    clear: list
+    registers: list
+    writers: dict
     kernel: list
-    banks: list
     stages: int
     solve: list
-
-    @property
-    def loop_drain(self):
-        return max(MAC_LATENCY, DIV_LATENCY) - 2
+    loop_drain: int
 
 
-# execution
+def resolve_add(op):
+    """Adder form of a mac with a constant factor: the operand, its left shift and its sign."""
+    if is_constant(op.a):
+        value = constant_value(op.a) * saturate(constant_value(op.b), OPERAND_B_WIDTH)
+        return constant(value), 0, op.neg
+    factor = constant_value(op.b)
+    return op.a, abs(factor).bit_length() - 1, op.neg != (factor < 0)
+
+
+def build():
+    registers = []
+    writers = {}
+
+    def add(name, width, kind, index=0):
+        registers.append(Register(name, width, kind, 1, index))
+        writers[len(registers) - 1] = set()
+        return len(registers) - 1
+
+    ranges = input_ranges()
+    inlier = rename(inlier_program())
+    for op in inlier:
+        ranges[op.dst] = operation_range(op, ranges, accumulate=op.dst in ACCUMULATORS)
+    solve = rename(solve_program())
+    solve_ranges = dict(ranges)
+    for op in solve:
+        if op.kind != EXIT:
+            solve_ranges[op.dst] = operation_range(op, solve_ranges)
+    for name, width in zip(POSE, POSE_WIDTHS):
+        assert width_of(solve_ranges[name]) <= width
+
+    fixed = {}
+    for index, (name, width) in enumerate(zip(POSE, POSE_WIDTHS)):
+        fixed[name] = add(name, width, "pose", index)
+        writers[fixed[name]].add("pose")
+    for name in ACCUMULATORS:
+        fixed[name] = add(name, width_of(ranges[name]), "accumulator")
+        writers[fixed[name]].add("clear")
+
+    # inlier kernel: a value that outlives the interval gets a chain of copies, shifted by every write
+    issue, lane = schedule_modulo(inlier)
+    written = {name: FIELD_WRITE for name in FIELDS}
+    for j, op in enumerate(inlier):
+        if op.dst not in FIXED:
+            written[op.dst] = issue[j] + latency(op) - 1
+    copies = {name: 1 for name in written}
+    for j, op in enumerate(inlier):
+        for name in reads(op):
+            if name in written:
+                assert issue[j] > written[name]
+                copies[name] = max(copies[name], (issue[j] - written[name] - 1) // INTERVAL + 1)
+    values = {}
+    for index, name in enumerate(FIELDS):
+        values[name] = add(name, FIELD_WIDTHS[index], "field", index)
+        writers[values[name]].add("load")
+        registers[values[name]].copies = copies[name]
+    last = {}
+    for j, op in enumerate(inlier):
+        for name in reads(op):
+            last[name] = max(last.get(name, -1), issue[j])
+
+    # a value read within one interval shares a register of its own lane by the slots it is live in
+    pools = {name: [] for name in KERNEL_LANES}
+    live = {}
+    for j, op in enumerate(inlier):
+        if op.dst in FIXED:
+            continue
+        width = width_of(ranges[op.dst])
+        if copies[op.dst] > 1:
+            values[op.dst] = add(op.dst, width, "value")
+            registers[values[op.dst]].copies = copies[op.dst]
+            continue
+        slots = {cycle % INTERVAL for cycle in range(written[op.dst] + 1, last.get(op.dst, written[op.dst] + 1) + 1)}
+        fits = [index for index in pools[lane[j]] if not live[index] & slots]
+        if fits:
+            index = min(fits, key=lambda index: (max(0, width - registers[index].width), index))
+            registers[index].width = max(registers[index].width, width)
+        else:
+            index = add(f"{lane[j]}_{len(pools[lane[j]])}", width, "value")
+            pools[lane[j]].append(index)
+            live[index] = set()
+        live[index] |= slots
+        writers[index].add(lane[j])
+        values[op.dst] = index
+
+    def kernel_source(name, cycle):
+        if is_constant(name):
+            return ("constant", constant_value(name))
+        if name in AXIS:
+            return ("axis", AXIS.index(name))
+        if name in fixed:
+            return ("register", fixed[name], 0)
+        return ("register", values[name], (cycle - written[name] - 1) // INTERVAL)
+
+    stages = max(issue) // INTERVAL + 1
+    kernel = [[] for _ in range(INTERVAL)]
+    for j, op in enumerate(inlier):
+        destination = fixed[op.dst] if op.dst in fixed else values[op.dst]
+        writers[destination].add(lane[j])
+        kernel[issue[j] % INTERVAL].append(make_issue(lane[j], op, destination, issue[j] // INTERVAL,
+                                                      op.dst in ACCUMULATORS,
+                                                      lambda name, cycle=issue[j]: kernel_source(name, cycle)))
+    loop_drain = max(0, max(issue[j] + latency(op) for j, op in enumerate(inlier)) - stages * INTERVAL - 2)
+
+    # SOLVE: temporaries share registers by lifetime, the accumulators among them once read; a register
+    # that the reading ports and the writing lane already reach costs the least
+    issue, lane = schedule_straight(solve)
+    land = {}
+    last_read = {}
+    readers = {}
+    producer = {}
+    for j, op in enumerate(solve):
+        for port, name in read_ports(op, lane[j]):
+            last_read[name] = max(last_read.get(name, -1), issue[j])
+            readers.setdefault(name, set()).add(port)
+        if op.dst is not None and op.dst not in FIXED:
+            land[op.dst] = issue[j] + latency(op) - 1
+            producer[op.dst] = lane[j]
+    reached = {}
+    for row in kernel:
+        for entry in row:
+            for port, source in zip(("a", "b", "c"), entry.sources):
+                if source is not None and source[0] == "register":
+                    reached.setdefault((entry.lane, port), set()).add(source[1])
+    for name, ports in readers.items():
+        if name in fixed:
+            for port in ports:
+                reached.setdefault(port, set()).add(fixed[name])
+    occupied = {fixed[name]: set(range(0, last_read.get(name, -1) + 1)) for name in ACCUMULATORS}
+    scratch = []
+    place = {}
+    for name in sorted(land, key=lambda name: (land[name], name)):
+        cycles = set(range(land[name] + 1, max(last_read.get(name, land[name] + 1), land[name] + 1) + 1))
+        need = width_of(solve_ranges[name])
+        ports = readers.get(name, set())
+
+        def cost(index):
+            width = registers[index].width
+            missing = sum(index not in reached.get(port, set()) for port in ports)
+            return (missing + (producer[name] not in writers[index])) * width
+        fits = [index for index in occupied if registers[index].width >= need and not occupied[index] & cycles]
+        fresh = min(48, -(-need // 8) * 8)
+        if fits and min(map(cost, fits)) <= (len(ports) + 3) * fresh:
+            index = min(fits, key=lambda index: (cost(index), registers[index].width, index))
+        else:
+            index = add(f"scratch_{len(scratch)}", fresh, "scratch")
+            scratch.append(index)
+            occupied[index] = set()
+        for port in ports:
+            reached.setdefault(port, set()).add(index)
+        writers[index].add(producer[name])
+        occupied[index] |= cycles
+        place[name] = index
+
+    def solve_source(name):
+        if is_constant(name):
+            return ("constant", constant_value(name))
+        if name in AXIS:
+            return ("axis", AXIS.index(name))
+        if name in fixed:
+            return ("register", fixed[name], 0)
+        return ("register", place[name], 0)
+
+    first_division = min(issue[j] for j, op in enumerate(solve) if op.kind == DIV)
+    assert first_division + loop_drain + 2 > DIV_OCCUPANCY
+    done = max(issue[j] + latency(op) for j, op in enumerate(solve))
+    cycles = sorted(set(issue))
+    rows = []
+    for position, cycle in enumerate(cycles):
+        following = cycles[position + 1] if position + 1 < len(cycles) else None
+        wait = following - cycle - 1 if following is not None else max(0, done - cycle - 2)
+        slots = []
+        for j, op in enumerate(solve):
+            if issue[j] != cycle:
+                continue
+            destination = None
+            if op.kind != EXIT:
+                destination = fixed[op.dst] if op.dst in fixed else place[op.dst]
+                writers[destination].add(lane[j])
+            slots.append(make_issue(lane[j], op, destination, 0, False, solve_source))
+        rows.append((slots, wait))
+    rows.append(([], 0))
+    return Machine(registers, writers, kernel, stages, rows, loop_drain)
+
+
+def read_ports(op, lane):
+    """(lane, port) and name of every register read."""
+    if lane == "add":
+        return [(("add", "a"), resolve_add(op)[0]), (("add", "c"), op.c)]
+    return [((lane, port), name) for port, name in zip("abc", reads(op))]
+
+
+def make_issue(lane, op, destination, stage, gated, source):
+    if lane == "add":
+        operand, left, negate = resolve_add(op)
+        if left > 9 or op.sh > 15:
+            raise RuntimeError("adder shift out of range")
+        return Issue(lane, op, (source(operand), None, source(op.c)), destination, stage, gated, left, negate)
+    sources = tuple(source(name) for name in reads(op)) + (None,) * (3 - len(reads(op)))
+    return Issue(lane, op, sources, destination, stage, gated, 0, op.neg)
+
+
+MACHINE = build()
+
+
+def check_machine(machine, count):
+    """Runs the schedule on value tags for count inliers and one SOLVE; returns the faults found."""
+    faults = []
+    state = {}
+    pending = {}
+    registers = machine.registers
+
+    def write(cycle, index, tag):
+        pending.setdefault(cycle, []).append((index, tag))
+
+    def settle(cycle):
+        for index, tag in pending.pop(cycle, []):
+            for copy in range(registers[index].copies - 1, 0, -1):
+                state[index, copy] = state.get((index, copy - 1))
+            state[index, 0] = tag
+
+    def expect(issue, inlier):
+        for name, source in zip(reads(issue.op) if issue.lane != "add" else [resolve_add(issue.op)[0], issue.op.c],
+                                [s for s in issue.sources if s is not None]):
+            if source[0] != "register":
+                continue
+            index, copy = source[1], source[2]
+            if name in ACCUMULATORS:
+                wanted = (name, inlier if inlier is not None else count)
+            elif name in POSE:
+                wanted = (name,)
+            else:
+                wanted = (inlier, name)
+            if state.get((index, copy)) != wanted:
+                faults.append(f"{issue.op} reads {state.get((index, copy))} for {wanted}")
+
+    for name in POSE:
+        state[registers.index(next(r for r in registers if r.name == name and r.kind == "pose")), 0] = (name,)
+    for index, register in enumerate(registers):
+        if register.kind == "accumulator":
+            state[index, 0] = (register.name, 0)
+    cycle = 0
+    periods = count + machine.stages - 1
+    for period in range(periods):
+        for slot in range(INTERVAL):
+            for issue in machine.kernel[slot]:
+                inlier = period - issue.stage
+                real = 0 <= inlier < count
+                if issue.gated and not real:
+                    continue
+                if real:
+                    expect(issue, inlier)
+                if issue.op.dst in ACCUMULATORS:
+                    tag = (issue.op.dst, inlier + 1)
+                else:
+                    tag = (inlier, issue.op.dst)
+                write(cycle + latency(issue.op) - 1, issue.destination, tag)
+            if slot == FIELD_WRITE:
+                for index, register in enumerate(registers):
+                    if register.kind == "field":
+                        write(cycle, index, (period, register.name))
+            settle(cycle)
+            cycle += 1
+    start = cycle + machine.loop_drain + 2
+    while cycle < start:
+        settle(cycle)
+        cycle += 1
+    for slots, wait in machine.solve:
+        for issue in slots:
+            expect(issue, None)
+            if issue.op.kind != EXIT:
+                tag = (issue.op.dst,) if issue.op.dst in POSE else (None, issue.op.dst)
+                write(cycle + latency(issue.op) - 1, issue.destination, tag)
+        for _ in range(wait + 1):
+            settle(cycle)
+            cycle += 1
+    while pending:
+        settle(min(pending))
+    return faults
+
 
 def execute(op, values):
     """Result of one operation from the register values at its issue."""
@@ -602,100 +821,8 @@ def execute(op, values):
     return saturate(round_shift(product, sh) + c, op.sat)
 
 
-class Timed:
-    """Cycle by cycle run of the machine: operands read at issue, results land later."""
-
-    def __init__(self, machine, values):
-        self.machine = machine
-        self.values = values
-        self.landing = {}
-        self.cycle = 0
-
-    def step(self, slots, valid=None):
-        for index, value in self.landing.pop(self.cycle, []):
-            self.values[index] = value
-        ok = True
-        for _, op, stage in slots:
-            if valid is not None and not valid >> stage & 1:
-                continue
-            result = execute(op, self.values)
-            if op.kind == EXIT:
-                ok = ok and result
-            else:
-                self.landing.setdefault(self.cycle + latency(op), []).append((op.dst, result))
-        self.cycle += 1
-        return ok
-
-    def idle(self, count):
-        for _ in range(count):
-            self.step([])
-
-    def straight(self, rows):
-        for slots, wait in rows:
-            if not self.step(slots):
-                return False
-            self.idle(wait)
-        self.idle(1)
-        return True
-
-    def loop(self, inliers):
-        machine = self.machine
-        valid = 0
-        mask = (1 << machine.stages) - 1
-        period = 0
-        while True:
-            more = period < len(inliers)
-            valid = ((valid << 1) | more) & mask
-            if not valid:
-                break
-            base = (period % len(machine.banks)) * INTERVAL
-            for slot in range(INTERVAL):
-                self.step(machine.kernel[base + slot], valid)
-                if slot == 0 and more:
-                    match = inliers[period]
-                    for index, value in zip(machine.banks[period % len(machine.banks)],
-                                            (match.x, match.y, match.z, match.bx, match.by, match.bz)):
-                        self.landing.setdefault(self.cycle - 1 + LOAD_LATENCY, []).append((index, value))
-            period += 1
-        self.idle(1 + machine.loop_drain)
-
-
-MACHINE = build()
-
-
-def initial_values(machine, pose, axis):
-    values = []
-    for register in machine.registers.registers:
-        if register.kind == "constant":
-            values.append(register.index)
-        elif register.kind == "axis":
-            values.append(axis[register.index])
-        elif register.kind == "pose":
-            values.append((pose.c, pose.s, pose.tx, pose.ty, pose.tz)[register.index])
-        else:
-            values.append(0)
-    return values
-
-
 def refit(pose, axis, inliers, iterations):
     """Bit-exact refit; returns (refined, pose)."""
-    inliers = list(inliers)[:BUFFER_DEPTH]
-    if iterations == 0 or len(inliers) < 2:
-        return False, pose
-    machine = MACHINE
-    timed = Timed(machine, initial_values(machine, pose, axis))
-    names = machine.registers.by_name
-    for _ in range(iterations):
-        timed.straight(machine.clear)
-        timed.loop(inliers)
-        if not timed.straight(machine.solve):
-            return False, pose
-    timed.idle(DIV_LATENCY)
-    return True, Hypothesis(*[timed.values[names[name]] for name in POSE])
-
-
-def refit_sequential(pose, axis, inliers, iterations):
-    """The same refit with the programs run one operation after the other, by name."""
     inliers = list(inliers)[:BUFFER_DEPTH]
     if iterations == 0 or len(inliers) < 2:
         return False, pose
@@ -707,14 +834,15 @@ def refit_sequential(pose, axis, inliers, iterations):
         def __missing__(self, name):
             return constant_value(name)
     values = Values(values)
+    inlier = inlier_program()
+    solve = solve_program()
     for _ in range(iterations):
-        for op in clear_program():
-            values[op.dst] = execute(op, values)
+        values.update((name, 0) for name in ACCUMULATORS)
         for match in inliers:
             values.update(zip(FIELDS, (match.x, match.y, match.z, match.bx, match.by, match.bz)))
-            for op in inlier_program():
+            for op in inlier:
                 values[op.dst] = execute(op, values)
-        for op in solve_program():
+        for op in solve:
             result = execute(op, values)
             if op.kind == EXIT:
                 if not result:
@@ -829,284 +957,417 @@ def pose_error(theta, t, truth):
     return angle, float(sum((a - b) ** 2 for a, b in zip(t, truth[1])) ** 0.5)
 
 
+# generated sources
+
+FIELD_BITS = ((0, 18), (18, 18), (36, 18), (54, 13), (67, 13), (80, 13))
+POSE_BITS = ((0, 18), (18, 18), (36, 20), (56, 20), (76, 20))
+PREFIX = {"pose": "pose", "accumulator": "sum", "field": "field", "value": "value", "scratch": ""}
+
+
 def bits(count):
     return max(1, (count - 1).bit_length())
 
 
-SELECT_BITS = 6
+def register_name(register, copy=0):
+    name = f"{PREFIX[register.kind]}_{register.name}" if PREFIX[register.kind] else register.name
+    return name if copy == 0 else f"{name}_copy{copy}"
 
 
-def port_sources(machine):
-    """Registers read by every lane's a, b and c port, in select order."""
-    sources = {}
-    for rows in (machine.clear, machine.solve):
-        for slots, _ in rows:
-            for lane, op, _ in slots:
-                for port, index in zip("abc", (op.a, op.b, op.c)):
-                    sources.setdefault((lane, port), set()).add(index)
-    for slots in machine.kernel:
-        for lane, op, _ in slots:
-            for port, index in zip("abc", (op.a, op.b, op.c)):
-                sources.setdefault((lane, port), set()).add(index)
-    for lane in range(LANES):
-        for port in "abc":
-            sources[lane, port] = sorted(sources.get((lane, port), {0}))
-            if len(sources[lane, port]) > 1 << SELECT_BITS:
-                raise RuntimeError("too many registers on one read port")
-    return sources
+def literal(value, width=48):
+    return f"{width}'sd{value}" if value >= 0 else f"-{width}'sd{-value}"
 
 
-def word_layout(machine, sources):
-    stage_bits = bits(machine.stages)
-    fields = []
-    for lane in range(LANES):
-        fields += [(f"valid{lane}", 1), (f"stage{lane}", stage_bits)]
-        if lane == 0:
-            fields += [("kind0", 3), ("offset0", 6)]
-        fields += [(f"select_a{lane}", SELECT_BITS), (f"select_b{lane}", SELECT_BITS),
-                   (f"select_c{lane}", SELECT_BITS),
-                   (f"destination{lane}", 7), (f"shift{lane}", 6), (f"negate{lane}", 1),
-                   (f"saturation{lane}", 2)]
-    fields += [("load", 1), ("bank", 2), ("delay", 5), ("last", 1)]
+def source_text(machine, source, width=48):
+    if source[0] == "constant":
+        return literal(source[1], width)
+    if source[0] == "axis":
+        return f"{width}'($signed(axis[{16 * source[1] + 15}:{16 * source[1]}]))"
+    return f"{width}'($signed({register_name(machine.registers[source[1]], source[2])}))"
+
+
+def source_width(machine, source):
+    if source[0] == "constant":
+        return width_of((source[1], source[1]))
+    if source[0] == "axis":
+        return 16
+    return machine.registers[source[1]].width
+
+
+def lane_fields(machine, issue, address_bits, a_width=48):
+    """Assignments of one issue to its lane's inputs."""
+    lane = issue.lane
+    op = issue.op
+    a, b, c = issue.sources
+    fields = {"valid": "1'b1"}
+    if issue.gated:
+        fields["valid"] = f"stage_valid[{issue.stage}]"
+    if lane == "div":
+        fields.update(a=source_text(machine, a), b=source_text(machine, b),
+                      destination=f"{address_bits}'d{issue.destination}")
+        return fields
+    if op.kind == EXIT:
+        return {"exit": "1'b1", "a": source_text(machine, a, a_width)}
+    fields["a"] = source_text(machine, a, a_width)
+    if c is not None:
+        fields["c"] = source_text(machine, c)
+    fields["destination"] = f"{address_bits}'d{issue.destination}"
+    fields["saturation"] = f"2'd{SAT_WIDTHS.index(op.sat)}"
+    if issue.negate:
+        fields["negate"] = "1'b1"
+    if lane == "add":
+        if issue.left:
+            fields["left"] = f"4'd{issue.left}"
+        if op.sh:
+            fields["shift"] = f"4'd{op.sh}"
+        return fields
+    if b is not None:
+        fields["b"] = source_text(machine, b)
+    if op.kind == EXP:
+        fields["exponent"] = "1'b1"
+    elif op.kind == SHF:
+        fields["shift_op"] = "1'b1"
+        fields["offset"] = f"6'd{op.imm}"
+    elif op.sh:
+        fields["shift"] = f"6'd{op.sh}"
     return fields
 
 
-def encode(machine, sources, fields, slots, load=0, bank=0, wait=0, last=0):
-    values = {"load": load, "bank": bank, "delay": wait, "last": last}
-    for lane, op, stage in slots:
-        values[f"valid{lane}"] = 1
-        values[f"stage{lane}"] = stage
-        if lane == 0:
-            values["kind0"] = op.kind
-            values["offset0"] = op.imm
-        if op.kind != EXIT:
-            values[f"destination{lane}"] = op.dst
-        for port, index in zip("abc", (op.a, op.b, op.c)):
-            values[f"select_{port}{lane}"] = sources[lane, port].index(index)
-        values[f"shift{lane}"] = op.sh
-        values[f"negate{lane}"] = int(op.neg)
-        values[f"saturation{lane}"] = SAT_WIDTHS.index(op.sat)
-    word = 0
-    low = 0
-    for name, width in fields:
-        value = values.get(name, 0)
-        assert 0 <= value < 1 << width, (name, value)
-        word |= value << low
-        low += width
-    return word
+LANE_SIGNALS = {
+    "m0": [("valid", 1), ("a", 48), ("b", 48), ("c", 48), ("shift", 6), ("negate", 1), ("saturation", 2),
+           ("shift_op", 1), ("exponent", 1), ("offset", 6), ("exit", 1)],
+    "m1": [("valid", 1), ("a", 48), ("b", 48), ("c", 48), ("shift", 6), ("negate", 1), ("saturation", 2)],
+    "add": [("valid", 1), ("a", 48), ("c", 48), ("left", 4), ("shift", 4), ("negate", 1), ("saturation", 2)],
+    "div": [("valid", 1), ("a", 48), ("b", 48)],
+}
+LANE_TITLES = {"m0": "multiplier 0", "m1": "multiplier 1", "add": "adder", "div": "divider"}
 
 
-def write_program(machine, path):
-    sources = port_sources(machine)
-    fields = word_layout(machine, sources)
-    width = sum(width for _, width in fields)
-    rows = []
-    starts = {}
-    starts["clear"] = len(rows)
-    rows += [encode(machine, sources, fields, slots, wait=wait) for slots, wait in machine.clear]
-    rows.append(encode(machine, sources, fields, [], last=1))
-    starts["kernel"] = len(rows)
-    for row, slots in enumerate(machine.kernel):
-        first = row % INTERVAL == 0
-        rows.append(encode(machine, sources, fields, slots, load=int(first), bank=row // INTERVAL))
-    starts["solve"] = len(rows)
-    rows += [encode(machine, sources, fields, slots, wait=wait) for slots, wait in machine.solve]
-    rows.append(encode(machine, sources, fields, [], last=1))
-    address_bits = bits(len(rows))
+def multiplier_widths(machine):
+    """Operand A width and sum width of each multiplier; the addend enters the sum shifted by n."""
+    widths = {"m0": 0, "m1": 0}
+    sums = {"m0": 0, "m1": 0}
+    for entries in machine.kernel + [slots for slots, _ in machine.solve]:
+        for issue in entries:
+            if issue.lane in widths and issue.op.kind in (MAC, SHF, EXP):
+                widths[issue.lane] = max(widths[issue.lane], source_width(machine, issue.sources[0]))
+            if issue.lane in widths and issue.op.kind == MAC:
+                sums[issue.lane] = max(sums[issue.lane], source_width(machine, issue.sources[2]) + issue.op.sh)
+    for lane in sums:
+        sums[lane] = max(sums[lane], widths[lane] + 25) + 2
+    return widths, sums
+
+
+def write_datapath(machine, path):
+    registers = machine.registers
+    address_bits = bits(len(registers))
+    row_bits = bits(len(machine.solve))
     lines = [
         "// generated by model/refit.py --rtl, do not edit",
-        "module refit_program (",
-        f"  input  logic [{address_bits - 1}:0] address,",
-    ]
-    ports = [f"  output logic [{width - 1}:0] {name}" if width > 1 else f"  output logic        {name}"
-             for name, width in fields]
-    lines += [port + "," for port in ports[:-1]] + [ports[-1], ");", ""]
-    package = [
-        "// generated by model/refit.py --rtl, do not edit",
-        "package refit_pkg;",
-        "",
-        f"  localparam int ADDRESS_BITS = {address_bits};",
-        f"  localparam int CLEAR_START = {starts['clear']};",
-        f"  localparam int KERNEL_START = {starts['kernel']};",
-        f"  localparam int KERNEL_END = {starts['solve'] - 1};",
-        f"  localparam int SOLVE_START = {starts['solve']};",
-        f"  localparam int INTERVAL = {INTERVAL};",
-        f"  localparam int STAGES = {machine.stages};",
-        f"  localparam int LOOP_DRAIN = {machine.loop_drain};",
-        "",
-        "endpackage",
-        "",
-    ]
-    with open(os.path.join(os.path.dirname(path), "refit_pkg.sv"), "w") as handle:
-        handle.write("\n".join(package))
-    lines += [
-        f"  logic [{width - 1}:0] word;",
-        "",
-    ]
-    low = 0
-    for name, field_width in fields:
-        if field_width == 1:
-            lines.append(f"  assign {name} = word[{low}];")
-        else:
-            lines.append(f"  assign {name} = word[{low + field_width - 1}:{low}];")
-        low += field_width
-    lines += ["", "  always_comb begin", "    case (address)"]
-    digits = (width + 3) // 4
-    for address, word in enumerate(rows):
-        lines.append(f"      {address_bits}'d{address}: word = {width}'h{word:0{digits}x};")
-    lines += [f"      default: word = {width}'h0;", "    endcase", "  end", "", "endmodule", ""]
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines))
-    return starts, len(rows), width
-
-
-def writers(machine):
-    """Which lanes, the divider, the inlier load or the pose load write each register."""
-    table = {}
-    slots = [slot for rows in (machine.clear, machine.solve) for row, _ in rows for slot in row]
-    slots += [slot for row in machine.kernel for slot in row]
-    for lane, op, _ in slots:
-        if op.kind == EXIT:
-            continue
-        table.setdefault(op.dst, set()).add("divider" if op.kind == DIV else f"lane{lane}")
-    for bank, indices in enumerate(machine.banks):
-        for field_index, index in enumerate(indices):
-            table.setdefault(index, set()).add(f"load{bank}")
-    for index, register in enumerate(machine.registers.registers):
-        if register.kind == "pose":
-            table.setdefault(index, set()).add("pose")
-    return table
-
-
-FIELD_BITS = ((0, 18), (18, 18), (36, 18), (54, 13), (67, 13), (80, 13))
-POSE_BITS = ((0, 18), (18, 18), (36, 20), (56, 20), (76, 20))
-
-
-def write_registers(machine, path):
-    registers = machine.registers.registers
-    sources = port_sources(machine)
-    table = writers(machine)
-    lines = [
-        "// generated by model/refit.py --rtl, do not edit",
-        "module refit_registers (",
-        "  input  logic        clk,",
-        "  input  logic        rst_n,",
-        "  input  logic        scan_en,",
-    ]
-    for lane in range(LANES):
-        for port in "abc":
-            lines.append(f"  input  logic [{SELECT_BITS - 1}:0]  select_{port}{lane},")
-            lines.append(f"  output logic [47:0] value_{port}{lane},")
-    for lane in range(LANES):
-        lines += [f"  input  logic        write_next{lane},",
-                  f"  input  logic [6:0]  address_next{lane},",
-                  f"  input  logic [47:0] data{lane},"]
-    lines += [
-        "  input  logic        quotient_next,",
-        "  input  logic [6:0]  quotient_address_next,",
-        "  input  logic [23:0] quotient,",
-        "  input  logic        load_next,",
-        "  input  logic [1:0]  bank_next,",
-        "  input  logic [92:0] inlier,",
-        "  input  logic        pose_next,",
-        "  input  logic [95:0] pose,",
-        "  input  logic [47:0] axis,",
-        "  output logic [95:0] pose_value",
+        "module refit_datapath",
+        "  import refit_pkg::*;",
+        "(",
+        "  input  logic                clk,",
+        "  input  logic                rst_n,",
+        "  input  logic                scan_en,",
+        "  input  logic                running,",
+        "  input  logic                looping,",
+        "  input  logic                kernel_issue,",
+        "  input  logic [4:0]          slot,",
+        "  input  logic [STAGES-1:FIRST_GATED] stage_valid,",
+        "  input  logic                solve_issue,",
+        "  input  logic [ROW_BITS-1:0] row,",
+        "  input  logic                load_next,",
+        "  input  logic [92:0]         inlier,",
+        "  input  logic                clear_next,",
+        "  input  logic                pose_next,",
+        "  input  logic [95:0]         pose,",
+        "  input  logic [47:0]         axis,",
+        "  output logic [4:0]          delay,",
+        "  output logic                last,",
+        "  output logic                exit_taken,",
+        "  output logic                busy,",
+        "  output logic [95:0]         pose_value",
         ");",
         "",
     ]
-    data_of = {f"lane{lane}": f"data{lane}" for lane in range(LANES)}
-    data_of["divider"] = "quotient"
-    condition_of = {f"lane{lane}": (f"write_next{lane}", f"address_next{lane}") for lane in range(LANES)}
-    condition_of["divider"] = ("quotient_next", "quotient_address_next")
 
-    def signal(index):
-        register = registers[index]
-        if register.kind == "constant":
-            return f"48'sd{register.index}" if register.index >= 0 else f"-48'sd{-register.index}"
-        if register.kind == "axis":
-            return f"48'($signed(axis[{16 * register.index + 15}:{16 * register.index}]))"
-        return f"48'($signed(r{index}))"
+    # register declarations, ahead of their readers
+    for register in registers:
+        for copy in range(register.copies):
+            lines.append(f"  logic [{register.width - 1}:0] {register_name(register, copy)};")
+    lines.append("")
 
+    # lane inputs by slot and row
+    rows_of = {"kernel": machine.kernel, "solve": [slots for slots, _ in machine.solve]}
+    widths, sums = multiplier_widths(machine)
+    for lane in ("m0", "m1", "add", "div"):
+        lines.append(f"  // {LANE_TITLES[lane]} inputs")
+        for name, width in LANE_SIGNALS[lane]:
+            if name == "a" and lane in widths:
+                width = widths[lane]
+            if width == 1:
+                lines.append(f"  logic        {lane}_{name};")
+            else:
+                lines.append(f"  logic [{width - 1}:0] {lane}_{name};")
+        lines.append(f"  logic [{address_bits - 1}:0]  {lane}_destination;")
+        lines.append("")
+        lines.append("  always_comb begin")
+        for name, width in LANE_SIGNALS[lane]:
+            lines.append(f"    {lane}_{name} = '0;")
+        lines.append(f"    {lane}_destination = '0;")
+        for mode, selector, size, table in (("kernel", "slot", 5, rows_of["kernel"]),
+                                             ("solve", "row", row_bits, rows_of["solve"])):
+            items = []
+            for index, entries in enumerate(table):
+                assignments = []
+                for issue in entries:
+                    if issue.lane != lane:
+                        continue
+                    for name, text in lane_fields(machine, issue, address_bits, widths.get(lane, 48)).items():
+                        assignments.append(f"{lane}_{name} = {text};")
+                if assignments:
+                    items.append((index, assignments))
+            if not items:
+                continue
+            condition = "looping" if mode == "kernel" else "!looping"
+            lines.append(f"    if ({condition}) begin")
+            lines.append(f"      case ({selector})")
+            for index, assignments in items:
+                lines.append(f"        {size}'d{index}: begin")
+                for assignment in assignments:
+                    lines.append(f"          {assignment}")
+                lines.append("        end")
+            lines.append("        default: ;")
+            lines.append("      endcase")
+            lines.append("    end")
+        lines.append("  end")
+        lines.append("")
+
+    # row sequence
+    lines += ["  // SOLVE row sequence", "  always_comb begin", "    delay = '0;", "    last = 1'b0;",
+              "    case (row)"]
+    for row, (slots, wait) in enumerate(machine.solve):
+        if row == len(machine.solve) - 1:
+            lines.append(f"      {row_bits}'d{row}: last = 1'b1;")
+        elif wait:
+            lines.append(f"      {row_bits}'d{row}: delay = 5'd{wait};")
+    lines += ["      default: ;", "    endcase", "  end", ""]
+
+    # lanes
+    lines += [
+        "  // lanes",
+        "  logic                   issue_m0;",
+        "  logic                   issue_m1;",
+        "  logic                   issue_add;",
+        "  logic                   issue_div;",
+        "  logic                   busy_m0;",
+        "  logic                   busy_m1;",
+        "  logic                   busy_add;",
+        "  logic                   busy_div;",
+    ]
+    for lane in ("m0", "m1", "add", "div"):
+        lines.append(f"  logic                   write_{lane};")
+        lines.append(f"  logic [{address_bits - 1}:0] address_{lane};")
+    lines += [
+        "  logic [47:0]            result_m0;",
+        "  logic [47:0]            result_m1;",
+        "  logic [47:0]            result_add;",
+        "  logic [23:0]            quotient;",
+        "",
+    ]
+    for lane in ("m0", "m1", "add", "div"):
+        lines.append(f"  assign issue_{lane} = {lane}_valid && (looping ? kernel_issue : solve_issue);")
+    lines.append("")
+    for lane in ("m0", "m1"):
+        exp = "m0_exponent" if lane == "m0" else "1'b0"
+        shift_op = "m0_shift_op" if lane == "m0" else "1'b0"
+        offset = "m0_offset" if lane == "m0" else "6'd0"
+        lines += [
+            f"  refit_mac #(",
+            f"    .A_WIDTH      ({lane.upper()}_WIDTH),",
+            f"    .SUM_WIDTH    ({lane.upper()}_SUM_WIDTH),",
+            f"    .ADDRESS_BITS ({address_bits})",
+            f"  ) u_{lane} (",
+            "    .clk          (clk),",
+            "    .rst_n        (rst_n),",
+            "    .scan_en      (scan_en),",
+            "    .running      (running),",
+            f"    .issue        (issue_{lane}),",
+            f"    .shift_op     ({shift_op}),",
+            f"    .exponent_op  ({exp}),",
+            f"    .operand_a    ({lane}_a),",
+            f"    .operand_b    ({lane}_b),",
+            f"    .operand_c    ({lane}_c),",
+            f"    .offset       ({offset}),",
+            f"    .shift        ({lane}_shift),",
+            f"    .negate       ({lane}_negate),",
+            f"    .saturation   ({lane}_saturation),",
+            f"    .destination  ({lane}_destination),",
+            f"    .busy         (busy_{lane}),",
+            f"    .write_next   (write_{lane}),",
+            f"    .address_next (address_{lane}),",
+            f"    .result       (result_{lane})",
+            "  );",
+            "",
+        ]
+    lines += [
+        "  refit_adder #(",
+        f"    .ADDRESS_BITS ({address_bits})",
+        "  ) u_add (",
+        "    .clk          (clk),",
+        "    .rst_n        (rst_n),",
+        "    .scan_en      (scan_en),",
+        "    .running      (running),",
+        "    .issue        (issue_add),",
+        "    .operand_a    (add_a),",
+        "    .operand_c    (add_c),",
+        "    .left         (add_left),",
+        "    .shift        (add_shift),",
+        "    .negate       (add_negate),",
+        "    .saturation   (add_saturation),",
+        "    .destination  (add_destination),",
+        "    .busy         (busy_add),",
+        "    .write_next   (write_add),",
+        "    .address_next (address_add),",
+        "    .result       (result_add)",
+        "  );",
+        "",
+        "  refit_divider #(",
+        f"    .ADDRESS_BITS ({address_bits})",
+        "  ) u_div (",
+        "    .clk          (clk),",
+        "    .rst_n        (rst_n),",
+        "    .scan_en      (scan_en),",
+        "    .running      (running),",
+        "    .start        (issue_div),",
+        "    .dividend     (div_a),",
+        "    .divisor      (div_b),",
+        "    .destination  (div_destination),",
+        "    .busy         (busy_div),",
+        "    .write_next   (write_div),",
+        "    .address_next (address_div),",
+        "    .quotient     (quotient)",
+        "  );",
+        "",
+        "  assign busy = busy_m0 | busy_m1 | busy_add | busy_div;",
+        "",
+        "  // exit test, acted on in the next cycle; the compare is split around the register for timing",
+        "  logic exit_check;",
+        "  logic exit_negative;",
+        "  logic exit_low_zero;",
+        "  logic exit_high_zero;",
+        "",
+        "  always_ff @(posedge clk) begin",
+        "    if (!rst_n)",
+        "      exit_check <= 1'b0;",
+        "    else",
+        "      exit_check <= solve_issue && !looping && m0_exit;",
+        "    exit_negative <= m0_a[47];",
+        "    exit_low_zero <= (m0_a[23:0] == 24'd0);",
+        "    exit_high_zero <= (m0_a[46:24] == 23'd0);",
+        "  end",
+        "",
+        "  assign exit_taken = exit_check && (exit_negative || (exit_low_zero && exit_high_zero));",
+        "",
+    ]
+
+    # registers
+    data_of = {"m0": "result_m0", "m1": "result_m1", "add": "result_add", "div": "quotient"}
     for index, register in enumerate(registers):
-        if register.kind in ("constant", "axis") or index not in table:
-            continue
-        name = f"r{index}"
+        name = register_name(register)
         width = register.width
+        terms = sorted(machine.writers[index])
         lines.append(f"  // {register.name}")
-        lines.append(f"  logic [{width - 1}:0] {name};")
-        terms = []
-        for writer in sorted(table[index]):
-            enable = f"{name}_{writer}"
-            lines.append(f"  logic {enable};")
-            terms.append((writer, enable))
+        for writer in terms:
+            lines.append(f"  logic {name}_{writer};")
         lines.append(f"  logic {name}_clock;")
         lines.append("")
         lines.append("  always_ff @(posedge clk) begin")
         lines.append("    if (!rst_n) begin")
-        for _, enable in terms:
-            lines.append(f"      {enable} <= 1'b0;")
+        for writer in terms:
+            lines.append(f"      {name}_{writer} <= 1'b0;")
         lines.append("    end else begin")
-        for writer, enable in terms:
-            if writer in condition_of:
-                valid, address = condition_of[writer]
-                lines.append(f"      {enable} <= {valid} && ({address} == 7'd{index});")
-            elif writer == "pose":
-                lines.append(f"      {enable} <= pose_next;")
+        for writer in terms:
+            if writer in data_of:
+                lines.append(f"      {name}_{writer} <= write_{writer} && (address_{writer} == "
+                             f"{address_bits}'d{index});")
             else:
-                lines.append(f"      {enable} <= load_next && (bank_next == 2'd{int(writer[4:])});")
+                lines.append(f"      {name}_{writer} <= {writer}_next;")
         lines.append("    end")
         lines.append("  end")
         lines.append("")
         lines.append(f"  sawyer_clock_gate u_{name}_gate (")
         lines.append("    .clk          (clk),")
-        lines.append(f"    .enable       ({' | '.join(enable for _, enable in terms)}),")
+        lines.append(f"    .enable       ({' | '.join(f'{name}_{writer}' for writer in terms)}),")
         lines.append("    .reset_active (!rst_n),")
         lines.append("    .test_enable  (scan_en),")
         lines.append(f"    .gclk         ({name}_clock)")
         lines.append("  );")
         lines.append("")
         values = []
-        for writer, enable in terms:
-            if writer == "divider":
-                values.append((enable, f"{width}'($signed(quotient))"))
+        for writer in terms:
+            if writer == "div":
+                values.append((writer, f"{width}'($signed(quotient))"))
             elif writer in data_of:
-                values.append((enable, f"{data_of[writer]}[{width - 1}:0]"))
+                values.append((writer, f"{data_of[writer]}[{width - 1}:0]"))
             elif writer == "pose":
                 low, size = POSE_BITS[register.index]
-                values.append((enable, f"pose[{low + size - 1}:{low}]"))
-            else:
+                values.append((writer, f"pose[{low + size - 1}:{low}]"))
+            elif writer == "load":
                 low, size = FIELD_BITS[register.index]
-                values.append((enable, f"inlier[{low + size - 1}:{low}]"))
+                values.append((writer, f"inlier[{low + size - 1}:{low}]"))
         lines.append(f"  always_ff @(posedge {name}_clock) begin")
-        if len(values) == 1:
+        if not values:
+            lines.append(f"    {name} <= '0;")
+        elif len(values) == 1 and len(terms) == 1:
             lines.append(f"    {name} <= {values[0][1]};")
         else:
-            joined = "\n        | ".join(f"({{{width}{{{enable}}}}} & {value})" for enable, value in values)
+            joined = "\n        | ".join(f"({{{width}{{{name}_{writer}}}}} & {value})" for writer, value in values)
             lines.append(f"    {name} <= {joined};")
+        for copy in range(1, register.copies):
+            lines.append(f"    {register_name(register, copy)} <= {register_name(register, copy - 1)};")
         lines.append("  end")
         lines.append("")
-    for lane in range(LANES):
-        for port in "abc":
-            lines.append("  always_comb begin")
-            lines.append(f"    case (select_{port}{lane})")
-            for position, index in enumerate(sources[lane, port]):
-                lines.append(f"      {SELECT_BITS}'d{position}: value_{port}{lane} = {signal(index)};")
-            lines.append(f"      default: value_{port}{lane} = 48'sd0;")
-            lines.append("    endcase")
-            lines.append("  end")
-            lines.append("")
-    names = machine.registers.by_name
-    pose = ", ".join(f"r{names[name]}" for name in reversed(POSE))
+    pose = ", ".join(register_name(registers[index]) for index in reversed(range(len(POSE))))
     lines += [f"  assign pose_value = {{{pose}}};", "", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    return widths, sums
+
+
+def write_package(machine, path, widths, sums):
+    lines = [
+        "// generated by model/refit.py --rtl, do not edit",
+        "package refit_pkg;",
+        "",
+        f"  localparam int INTERVAL = {INTERVAL};",
+        f"  localparam int STAGES = {machine.stages};",
+        f"  localparam int LOOP_DRAIN = {machine.loop_drain};",
+        f"  localparam int FIRST_GATED = {min(issue.stage for row in machine.kernel for issue in row if issue.gated)};",
+        f"  localparam int ROW_BITS = {bits(len(machine.solve))};",
+        f"  localparam int M0_WIDTH = {widths['m0']};",
+        f"  localparam int M0_SUM_WIDTH = {sums['m0']};",
+        f"  localparam int M1_WIDTH = {widths['m1']};",
+        f"  localparam int M1_SUM_WIDTH = {sums['m1']};",
+        "",
+        "endpackage",
+        "",
+    ]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
 
 def write_rtl(folder):
-    starts, rows, width = write_program(MACHINE, os.path.join(folder, "refit_program.sv"))
-    write_registers(MACHINE, os.path.join(folder, "refit_registers.sv"))
-    return starts, rows, width
+    widths, sums = write_datapath(MACHINE, os.path.join(folder, "refit_datapath.sv"))
+    write_package(MACHINE, os.path.join(folder, "refit_pkg.sv"), widths, sums)
+    return summary(MACHINE, widths)
+
+
+def summary(machine, widths=None):
+    registers = machine.registers
+    flops = sum(register.width * register.copies for register in registers)
+    return {"registers": len(registers), "bits": flops, "stages": machine.stages,
+            "rows": len(machine.solve), "loop_drain": machine.loop_drain, "multiplier widths": widths}
 
 
 def accuracy(trials, seed=1, iterations=7):
@@ -1165,11 +1426,9 @@ def self_check():
     if refit(start, axis_int, [matches[0]] * 8, 3) != (False, start):
         failures.append("one repeated point did not give a zero pivot")
 
-    for trial in range(6):
-        truth, axis_int, _, matches = make_scene(rng, int(rng.integers(2, 120)), 1.0)
-        start = perturbed_pose(rng, truth, matches, 5000.0)
-        if refit(start, axis_int, matches, 3) != refit_sequential(start, axis_int, matches, 3):
-            failures.append(f"scheduled machine and program order differ in scene {trial}")
+    for count in (1, 2, 3, 7):
+        for fault in check_machine(MACHINE, count)[:3]:
+            failures.append(f"schedule with {count} inliers: {fault}")
 
     ran, better, rows = accuracy(40, seed=3)
     if ran < 38 or better < 0.9 * ran:

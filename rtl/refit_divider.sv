@@ -1,15 +1,18 @@
-module refit_divider (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        start,
-  input  logic [47:0] dividend,
-  input  logic [47:0] divisor,
-  input  logic [6:0]  destination,
-  output logic        busy,
-  output logic        write_next,
-  output logic [6:0]  address_next,
-  output logic [23:0] quotient
+module refit_divider #(
+  parameter int ADDRESS_BITS = 7
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    running,
+  input  logic                    start,
+  input  logic [47:0]             dividend,
+  input  logic [47:0]             divisor,
+  input  logic [ADDRESS_BITS-1:0] destination,
+  output logic                    busy,
+  output logic                    write_next,
+  output logic [ADDRESS_BITS-1:0] address_next,
+  output logic [23:0]             quotient
 );
 
   localparam logic [23:0] LIMIT = 24'h7FFFFF;
@@ -45,18 +48,25 @@ module refit_divider (
   end
 
   assign busy = (state != IDLE);
-  assign write_next = (state == RESULT);
+
+  // the operand registers are clocked only while the refit runs
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!start || running);
+  end
+
+  // the quotient is complete after the last DIVIDE cycle and is written at the end of RESULT
+  assign write_next = (state == DIVIDE) && (count == 4'd11);
 
   sawyer_clock_gate u_gate (
     .clk          (clk),
-    .enable       (start | busy),
+    .enable       (running | busy),
     .reset_active (!rst_n),
     .test_enable  (scan_en),
     .gclk         (gclk)
   );
 
   // radix 4: two quotient bits a cycle from 4r - d, 4r - 2d and 4r - 3d
-  logic [47:0] numerator;
   logic [47:0] denominator;
   logic [49:0] triple;
   logic [47:0] remainder;
@@ -70,7 +80,7 @@ module refit_divider (
   logic [50:0] minus_two;
   logic [50:0] minus_three;
 
-  assign magnitude = numerator[47] ? -numerator : numerator;
+  assign magnitude = remainder[47] ? -remainder : remainder;
   assign shifted = {remainder, 2'b00};
   assign minus_one = {1'b0, shifted} - {3'b000, denominator};
   assign minus_two = {1'b0, shifted} - {2'b00, denominator, 1'b0};
@@ -79,12 +89,12 @@ module refit_divider (
   always_ff @(posedge gclk) begin
     case (state)
       IDLE: begin
-        numerator <= dividend;
+        remainder <= dividend;
         denominator <= divisor;
         address_next <= destination;
       end
       SETUP: begin
-        negative <= numerator[47];
+        negative <= remainder[47];
         zero <= denominator[47] | (denominator == 48'd0);
         saturate <= ({1'b0, magnitude} >= {1'b0, denominator});
         remainder <= magnitude;
@@ -110,7 +120,7 @@ module refit_divider (
     endcase
   end
 
-  // result register, written to the register file in the next cycle
+  // result, written to its register at the end of RESULT
   logic [23:0] clipped;
 
   always_comb begin
@@ -120,11 +130,7 @@ module refit_divider (
       clipped = LIMIT;
     else
       clipped = bits;
-  end
-
-  always_ff @(posedge gclk) begin
-    if (state == RESULT)
-      quotient <= negative ? -clipped : clipped;
+    quotient = negative ? -clipped : clipped;
   end
 
 endmodule

@@ -1,41 +1,56 @@
-module refit_mac (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        issue,
-  input  logic        shift_op,
-  input  logic        exponent_op,
-  input  logic [47:0] operand_a,
-  input  logic [47:0] operand_b,
-  input  logic [47:0] operand_c,
-  input  logic [5:0]  offset,
-  input  logic [5:0]  shift,
-  input  logic        negate,
-  input  logic [1:0]  saturation,
-  input  logic [6:0]  destination,
-  output logic        busy,
-  output logic        write_next,
-  output logic [6:0]  address_next,
-  output logic [47:0] result
+module refit_mac #(
+  parameter int A_WIDTH = 48,
+  parameter int SUM_WIDTH = 82,
+  parameter int ADDRESS_BITS = 7
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    running,
+  input  logic                    issue,
+  input  logic                    shift_op,
+  input  logic                    exponent_op,
+  input  logic [A_WIDTH-1:0]      operand_a,
+  input  logic [47:0]             operand_b,
+  input  logic [47:0]             operand_c,
+  input  logic [5:0]              offset,
+  input  logic [5:0]              shift,
+  input  logic                    negate,
+  input  logic [1:0]              saturation,
+  input  logic [ADDRESS_BITS-1:0] destination,
+  output logic                    busy,
+  output logic                    write_next,
+  output logic [ADDRESS_BITS-1:0] address_next,
+  output logic [47:0]             result
 );
 
-  logic [4:0] valid;
-  logic [6:0] destination_stage [4];
-  logic       gclk;
+  localparam int SLICE = 12;
+  localparam int SLICES = (A_WIDTH + SLICE - 2) / SLICE;
+  localparam int TOP = A_WIDTH - SLICE * (SLICES - 1);
+
+  logic [3:0]              valid;
+  logic [ADDRESS_BITS-1:0] destination_stage [3];
+  logic                    gclk;
 
   // stage valids on the free clock
   always_ff @(posedge clk) begin
     if (!rst_n)
       valid <= '0;
     else
-      valid <= {valid[3:0], issue};
+      valid <= {valid[2:0], issue};
   end
 
   assign busy = |valid;
 
+  // the operand registers are clocked only while the refit runs
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!issue || running);
+  end
+
   sawyer_clock_gate u_gate (
     .clk          (clk),
-    .enable       (issue | (|valid[3:0])),
+    .enable       (running | busy),
     .reset_active (!rst_n),
     .test_enable  (scan_en),
     .gclk         (gclk)
@@ -45,15 +60,15 @@ module refit_mac (
     destination_stage[0] <= destination;
     destination_stage[1] <= destination_stage[0];
     destination_stage[2] <= destination_stage[1];
-    destination_stage[3] <= destination_stage[2];
   end
 
-  // the register file enables are taken one stage ahead of the write
-  assign write_next = valid[3];
-  assign address_next = destination_stage[3];
+  // the register enables are taken one stage ahead of the write
+  assign write_next = valid[2];
+  assign address_next = destination_stage[2];
 
-  // operands, b saturated to 24 bits
+  // operands: b saturated to 24 bits, then negated, so that the sign is part of the product
   logic signed [23:0] operand_b_saturated;
+  logic signed [24:0] operand_b_signed;
 
   always_comb begin
     if (shift_op)
@@ -64,139 +79,135 @@ module refit_mac (
       operand_b_saturated = -24'sd8388608;
     else
       operand_b_saturated = 24'(operand_b);
+    operand_b_signed = negate ? -25'(operand_b_saturated) : 25'(operand_b_saturated);
   end
 
-  logic signed [47:0] a0;
-  logic signed [23:0] b0;
-  logic signed [47:0] c0;
-  logic [5:0]         offset0;
-  logic [5:0]         shift0;
-  logic               negate0;
-  logic [1:0]         saturation0;
-  logic               shift_op0;
-  logic               exponent_op0;
+  logic signed [A_WIDTH-1:0] a0;
+  logic signed [24:0]        b0;
+  logic signed [47:0]        c0;
+  logic [5:0]                offset0;
+  logic [5:0]                shift0;
+  logic [1:0]                saturation0;
+  logic                      shift_op0;
+  logic                      exponent_op0;
 
   always_ff @(posedge gclk) begin
     a0 <= operand_a;
-    b0 <= operand_b_saturated;
+    b0 <= operand_b_signed;
     c0 <= operand_c;
     offset0 <= offset;
     shift0 <= shift;
-    negate0 <= negate;
     saturation0 <= saturation;
     shift_op0 <= shift_op;
     exponent_op0 <= exponent_op;
   end
 
-  // partial products of 12-bit slices of a
-  logic signed [36:0] partial [4];
-  logic signed [47:0] addend1;
-  logic [5:0]         shift1;
-  logic               negate1;
-  logic [1:0]         saturation1;
-  logic               exponent_op1;
-  logic [5:0]         exponent1;
-  logic signed [49:0] amount;
-  logic [47:0]        magnitude;
-  logic [5:0]         bit_length;
+  // partial products of slices of a; the addend enters above the rounding bit,
+  // rs(p, n) + c = (p + 2^(n-1) + c 2^n) >> n
+  logic signed [37:0]          partial [SLICES];
+  logic signed [SUM_WIDTH-1:0] addend1;
+  logic [5:0]                  shift1;
+  logic [1:0]                  saturation1;
+  logic                        exponent_op1;
+  logic [5:0]                  exponent1;
+  logic signed [49:0]          amount;
+  logic [5:0]                  clamped;
+  logic [5:0]                  shift_next;
+  logic [SUM_WIDTH-1:0]        half;
+  logic [A_WIDTH-1:0]          magnitude;
+  logic [5:0]                  bit_length;
 
   always_comb begin
     amount = 50'(c0) + 50'(offset0) + 50'sd22;
-    magnitude = a0[47] ? 48'(-a0) : 48'(a0);
+    if (amount < 0)
+      clamped = 6'd0;
+    else if (amount > 63)
+      clamped = 6'd63;
+    else
+      clamped = amount[5:0];
+    shift_next = shift_op0 ? clamped : shift0;
+    half = (shift_next == 6'd0) ? '0 : (SUM_WIDTH'(1) << (shift_next - 6'd1));
+    magnitude = a0[A_WIDTH-1] ? A_WIDTH'(-a0) : A_WIDTH'(a0);
     bit_length = 6'd0;
-    for (int index = 0; index < 48; index++) begin
+    for (int index = 0; index < A_WIDTH; index++) begin
       if (magnitude[index])
         bit_length = 6'(index + 1);
     end
-    if (a0 == {1'b1, 47'd0})
-      bit_length = 6'd48;
+  end
+
+  for (genvar index = 0; index < SLICES; index++) begin : g_slice
+    if (index == SLICES - 1) begin : g_top
+      logic signed [TOP-1:0] slice;
+
+      assign slice = a0[A_WIDTH-1:SLICE*index];
+
+      always_ff @(posedge gclk) begin
+        partial[index] <= 38'(slice * b0);
+      end
+    end else begin : g_low
+      logic signed [SLICE:0] slice;
+
+      assign slice = {1'b0, a0[SLICE*index+SLICE-1:SLICE*index]};
+
+      always_ff @(posedge gclk) begin
+        partial[index] <= 38'(slice * b0);
+      end
+    end
   end
 
   always_ff @(posedge gclk) begin
-    partial[0] <= $signed({1'b0, a0[11:0]}) * b0;
-    partial[1] <= $signed({1'b0, a0[23:12]}) * b0;
-    partial[2] <= $signed({1'b0, a0[35:24]}) * b0;
-    partial[3] <= $signed(a0[47:36]) * b0;
-    addend1 <= shift_op0 ? 48'sd0 : c0;
-    negate1 <= negate0;
+    addend1 <= (shift_op0 ? '0 : (SUM_WIDTH'(c0) <<< shift0)) | $signed(half);
+    shift1 <= shift_next;
     saturation1 <= saturation0;
     exponent_op1 <= exponent_op0;
     exponent1 <= bit_length;
-    if (!shift_op0)
-      shift1 <= shift0;
-    else if (amount < 0)
-      shift1 <= 6'd0;
-    else if (amount > 63)
-      shift1 <= 6'd63;
-    else
-      shift1 <= amount[5:0];
   end
 
-  // full product
-  logic signed [71:0] product2;
-  logic signed [47:0] addend2;
-  logic [5:0]         shift2;
-  logic               negate2;
-  logic [1:0]         saturation2;
-  logic               exponent_op2;
-  logic [5:0]         exponent2;
+  // full sum
+  logic signed [SUM_WIDTH-1:0] sum2;
+  logic signed [SUM_WIDTH-1:0] total;
+  logic [5:0]                  shift2;
+  logic [1:0]                  saturation2;
+  logic                        exponent_op2;
+  logic [5:0]                  exponent2;
+
+  always_comb begin
+    total = addend1;
+    for (int index = 0; index < SLICES; index++)
+      total = total + (SUM_WIDTH'(partial[index]) <<< (SLICE * index));
+  end
 
   always_ff @(posedge gclk) begin
-    product2 <= 72'(partial[0]) + (72'(partial[1]) <<< 12) + (72'(partial[2]) <<< 24)
-              + (72'(partial[3]) <<< 36);
-    addend2 <= addend1;
+    sum2 <= total;
     shift2 <= shift1;
-    negate2 <= negate1;
     saturation2 <= saturation1;
     exponent_op2 <= exponent_op1;
     exponent2 <= exponent1;
   end
 
-  // sign, round half up, shift
-  logic signed [71:0] rounded3;
-  logic signed [47:0] addend3;
-  logic [1:0]         saturation3;
-  logic               exponent_op3;
-  logic [5:0]         exponent3;
-  logic signed [72:0] biased;
-  logic [72:0]        half;
+  // shift and saturate
+  logic signed [SUM_WIDTH-1:0] shifted;
+  logic signed [SUM_WIDTH-1:0] high;
 
   always_comb begin
-    half = (shift2 == 6'd0) ? 73'd0 : (73'd1 << (shift2 - 6'd1));
-    biased = (negate2 ? ~73'(product2) : 73'(product2)) + $signed(half) + 73'(negate2);
-  end
-
-  always_ff @(posedge gclk) begin
-    rounded3 <= 72'(biased >>> shift2);
-    addend3 <= addend2;
-    saturation3 <= saturation2;
-    exponent_op3 <= exponent_op2;
-    exponent3 <= exponent2;
-  end
-
-  // add and saturate
-  logic signed [72:0] sum;
-  logic signed [72:0] high;
-
-  always_comb begin
-    sum = 73'(rounded3) + 73'(addend3);
-    case (saturation3)
-      2'd1:    high = 73'sd524287;
-      2'd2:    high = 73'sd131071;
-      2'd3:    high = 73'sd2147483647;
-      default: high = 73'sd140737488355327;
+    shifted = sum2 >>> shift2;
+    case (saturation2)
+      2'd1:    high = SUM_WIDTH'(20'sh7ffff);
+      2'd2:    high = SUM_WIDTH'(18'sh1ffff);
+      2'd3:    high = SUM_WIDTH'(32'sh7fffffff);
+      default: high = SUM_WIDTH'(48'sh7fffffffffff);
     endcase
   end
 
   always_ff @(posedge gclk) begin
-    if (exponent_op3)
-      result <= 48'(exponent3);
-    else if (sum > high)
+    if (exponent_op2)
+      result <= 48'(exponent2);
+    else if (shifted > high)
       result <= 48'(high);
-    else if (sum < -high - 73'sd1)
-      result <= 48'(-high - 73'sd1);
+    else if (shifted < -high - 1)
+      result <= 48'(-high - 1);
     else
-      result <= 48'(sum);
+      result <= 48'(shifted);
   end
 
 endmodule

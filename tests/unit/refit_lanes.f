@@ -1,0 +1,6 @@
+rtl/sawyer_clock_gate.sv
+rtl/refit_pkg.sv
+rtl/refit_mac.sv
+rtl/refit_adder.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tests/unit/refit_lanes_tb.sv
