@@ -215,6 +215,6 @@ module sampler
   end
 
   // loading and drawing never overlap on the one memory port
-  assert property (@(posedge clk) disable iff (!rst_n) !(sample_write && draw_enable));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sample_write && draw_enable));
 
 endmodule
