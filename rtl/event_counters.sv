@@ -25,6 +25,22 @@ module event_counters (
   logic       toggle_seen;
   logic [1:0] settle;
   logic       clear;
+  logic       record_seen;
+  logic [1:0] record_status_seen;
+  logic [11:0] record_frame_seen;
+
+  // the accept comes straight from pose_ready, so it is registered before the counter
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      record_seen <= 1'b0;
+    else
+      record_seen <= record_accept;
+  end
+
+  always_ff @(posedge clk) begin
+    record_status_seen <= record_status;
+    record_frame_seen  <= record_frame;
+  end
 
   // command toggle, sampled directly because the clk and aclk edges are aligned
   always_ff @(posedge clk)
@@ -52,7 +68,7 @@ module event_counters (
       hyps_scored    <= hyps_scored + 32'(hyps_scored_add);
       pairs_rejected <= pairs_rejected + 32'(pair_rejected);
       parity_errors  <= parity_errors + 32'(parity_error);
-      frames         <= frames + 32'(record_accept);
+      frames         <= frames + 32'(record_seen);
     end
   end
 
@@ -60,9 +76,9 @@ module event_counters (
     if (!rst_n) begin
       last_status <= '0;
       last_frame  <= '0;
-    end else if (record_accept) begin
-      last_status <= record_status;
-      last_frame  <= record_frame;
+    end else if (record_seen) begin
+      last_status <= record_status_seen;
+      last_frame  <= record_frame_seen;
     end
   end
 
