@@ -19,3 +19,19 @@ cases:
 
 model-test:
 	$(PYTHON) -m unittest tests.test_model
+
+# layout pictures for the documents
+asap7_lef    = $(FLOW_HOME)/platforms/asap7/lef
+picture_lefs = $(asap7_lef)/asap7_tech_1x_201209.lef $(asap7_lef)/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(asap7_lef)/asap7sc7p5t_28_L_1x_220121a.lef $(asap7_lef)/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(asap7_lef)/fakeram_256x128.lef
+
+.PHONY: pictures
+pictures:
+	mkdir -p build/pictures
+	LEF_FILES='$(picture_lefs)' DEF_FILE=$(score_results)/6_final.def IMAGE_RESOLUTION=0.25 \
+	  IMAGE_FILE=$(CURDIR)/build/pictures/sawyer_score.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl
+	LEF_FILES='$(picture_lefs) $(abstract_dir)/sawyer_score.lef' DEF_FILE=$(top_results)/6_final.def \
+	  IMAGE_RESOLUTION=0.5 IMAGE_FILE=$(CURDIR)/build/pictures/sawyer_ransac.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl

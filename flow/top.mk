@@ -55,13 +55,14 @@ top_cts_inputs       = $(top_results)/3_place.odb flow/sawyer_ransac/cts_pre.tcl
 top_grt_inputs       = $(top_results)/4_cts.odb
 top_route_inputs     = $(top_results)/5_1_grt.odb
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(top_build)/synth/synth.v
 top-floorplan: $(top_build)/floorplan.done
 top-place: $(top_build)/place.done
 top-cts: $(top_build)/cts.done
 top-grt: $(top_build)/grt.done
 top-route: $(top_build)/route.done
+top-final: $(top_build)/final.done
 
 # the partition is a black box, timed by its slow view
 $(top_build)/synth.hash: FORCE
@@ -115,6 +116,15 @@ $(top_build)/route.hash: FORCE | $(top_build)/grt.done
 $(top_build)/route.done: $(top_build)/route.hash
 	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	SAWYER_STAGE=5_route $(top_report) RUN_LOG_NAME_STEM=5_report
+	touch $@
+
+$(top_build)/final.hash: FORCE | $(top_build)/route.done
+	$(call content_hash,$(top_results)/5_route.odb $(top_results)/5_route.sdc $(top_config))
+
+# the partition's layout is merged into the top's GDS
+$(top_build)/final.done: $(top_build)/final.hash
+	$(top_orfs) ADDITIONAL_GDS=$(CURDIR)/$(score_results)/6_final.gds do-finish do-gds
+	SAWYER_STAGE=6_final $(top_report) RUN_LOG_NAME_STEM=6_report_own
 	touch $@
 
 # own checks across the levels
