@@ -123,7 +123,8 @@ $(top_build)/final.hash: FORCE | $(top_build)/route.done
 
 # the partition's layout is merged into the top's GDS
 $(top_build)/final.done: $(top_build)/final.hash
-	$(top_orfs) ADDITIONAL_GDS=$(CURDIR)/$(score_results)/6_final.gds do-finish do-gds
+	$(top_orfs) ADDITIONAL_GDS=$(CURDIR)/$(score_results)/6_final.gds \
+	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/sawyer_ransac/final_report_pre.tcl do-finish do-gds
 	SAWYER_STAGE=6_final $(top_report) RUN_LOG_NAME_STEM=6_report_own
 	touch $@
 
