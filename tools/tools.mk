@@ -16,3 +16,10 @@ EQUIV_RUN      = $(EQUIV) --config
 
 # the synthesis summary line: cells, registers, area and estimated slack
 SYNTH_SUMMARY  = grep FLOW-040
+
+# own checks (flow/checks.mk)
+# the placed netlist against the RTL, on the job that equiv_rtl_job.py writes
+EQUIV_RTL_JOB  = $(PYTHON) tools/equiv_rtl_job.py --synth '$(SYNTH)' --synth-script tools/synth.tcl \
+                 --pnr '$(PNR_EXE)'
+SIM_ZERO_START = --x-initial 0
+SIM_NO_TIMING  = -nospecify
