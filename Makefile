@@ -3,6 +3,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
 
 .PHONY: unit
 
@@ -35,3 +36,7 @@ pictures:
 	LEF_FILES='$(picture_lefs) $(abstract_dir)/sawyer_score.lef' DEF_FILE=$(top_results)/6_final.def \
 	  IMAGE_RESOLUTION=0.5 IMAGE_FILE=$(CURDIR)/build/pictures/sawyer_ransac.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl
+
+.PHONY: ci
+ci:
+	MAKE='$(MAKE)' bash scripts/ci.sh
