@@ -21,7 +21,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # floorplan
 export SAWYER_UTILIZATION  = 52
-export SAWYER_CORE_HEIGHT  = 208
+export SAWYER_CORE_HEIGHT  = 221.7
 export SAWYER_CORE_MARGIN  = 1.08
 export SAWYER_M6_BAND      = 32
 export SAWYER_M6_PERIOD    = 96
