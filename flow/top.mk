@@ -147,3 +147,8 @@ flat-timing-%:
 
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/sawyer_score build/signoff/sawyer_ransac
+
+# bump feed points for the top's static drop, from its final M9 straps
+.PHONY: bumps
+bumps: $(top_build)/final.done
+	$(PYTHON) scripts/bump_sources.py $(top_results)/6_final.def signoff/sawyer_ransac.bumps.toml

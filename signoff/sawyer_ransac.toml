@@ -1,4 +1,4 @@
-include = "signoff/sawyer_ransac.limits.toml"
+include = ["signoff/sawyer_ransac.limits.toml", "signoff/sawyer_ransac.bumps.toml"]
 design = "designs/sawyer_ransac.json"
 patience = 4
 
