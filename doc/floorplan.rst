@@ -21,23 +21,26 @@ the scan flip-flop that replaces it, and the three SRAMs.
 ============================== ============ ===============================
 Quantity                       Value        Derivation
 ============================== ============ ===============================
-partition outline              65.394 x     partition floorplan at 52%
-                               210.060 um
-spine standard-cell area       7,863 um2    synthesized netlist, scan flops
+partition outline              60.966 x     partition floorplan at 52%
+                               223.830 um
+spine standard-cell area       7,344 um2    synthesized netlist, scan flops
 SRAM area                      4,213 um2    3 x 16.72 x 84 um
-spine width                    104.64 um    (7,863 + 4,213) / 0.55 / 210.06
+spine width                    93.888 um    (7,344 + 4,213) / 0.55 / 223.83
 channel between neighbours     7.0 um       6 to 8 um, never over 12 um
 west and east edge margin      3.0 um       room for the stream pins
 north and south margin         4.032 um     21 tracks of 0.192 um
-die                            400.320 x    sum of the above, rounded up to
-                               218.304 um   0.192 um
+die                            371.904 x    sum of the above, rounded up to
+                               231.936 um   0.192 um
 core                           die less     1.08 um on every side
                                1.08 um
 ============================== ============ ===============================
 
-The aspect ratio is 1.83:1.  The first estimate of 1.6:1 assumed a spine of
-70 um for 17,000 cells, and the spine now holds about 49,000 cells, so the
-die is longer than estimated while its height is set by the partitions.
+The aspect ratio is 1.60:1.  The first estimate assumed a spine of 70 um
+for 17,000 cells.  The spine holds about 44,000 cells and needs 94 um, so
+the partitions are made taller and narrower at the same utilization until
+the die comes to 1.6:1.  With a partition height h, the die is
+34 + (4 x 13,646 + 21,014) / h um wide and h + 8.06 um tall, which gives
+1.6:1 at h = 223.8 um (a partition core of 221.7 um, 821 rows).
 
 Every partition and SRAM is placed on a 0.192 um grid, the common multiple
 of the M4 pitch (0.048 um) and the M6 pitch (0.064 um).  The partitions' M4
@@ -47,12 +50,12 @@ pins and M6 bands then fall on the top's own tracks.
 Instance     Orient  Lower left     Region
 ============ ======= ============== ==========
 u_score0     R0      3.072, 4.032   partition
-u_score1     R0      75.456, 4.032  partition
-u_score2     MY      259.392, 4.032 partition
-u_score3     MY      331.776, 4.032 partition
+u_score1     R0      71.040, 4.032  partition
+u_score2     MY      239.808, 4.032 partition
+u_score3     MY      307.776, 4.032 partition
 ============ ======= ============== ==========
 
-The channels measure 6.99 um between ``u_score0`` and ``u_score1`` and
+The channels measure 7.0 um between ``u_score0`` and ``u_score1`` and
 between ``u_score2`` and ``u_score3``.  Rows are cut 4 um around every
 macro, so the channels and the edge margins carry no rows and no cells,
 because rows shorter than 14 um beside a macro get no taps.  The channels
@@ -69,9 +72,9 @@ columns.  The pins of every SRAM face the middle of the spine.
 ====================== ======= ================= ==============================
 SRAM                   Orient  Lower left        Neighbour
 ====================== ======= ================= ==============================
-sample memory          MY      161.856, 130.176  solver, north-west of the spine
-refit buffer, bank 0   R0      221.760, 4.032    refit unit, south-east
-refit buffer, bank 1   R0      221.760, 96.000   refit unit, east
+sample memory          MY      153.024, 143.808  solver, north-west of the spine
+refit buffer, bank 0   R0      202.176, 4.032    refit unit, south-east
+refit buffer, bank 1   R0      202.176, 96.000   refit unit, east
 ====================== ======= ================= ==============================
 
 The SRAMs are found by their place in the hierarchy (``u_sampler`` and
@@ -90,7 +93,7 @@ north       M5      144    ``axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``
 =========== ======= ====== ======================================================
 
 The stream pins stand on every second M6 track of the reserved bands nearest
-mid-height, from 84.4 um to 134.0 um, so that each stream runs straight over
+mid-height, from 91.2 um to 140.8 um, so that each stream runs straight over
 two partitions on its own track and leaves the other half of the band tracks
 to the partitions' own connections.  The south edge carries no pins.
 
@@ -98,7 +101,7 @@ Track reservation
 -----------------
 
 Each partition keeps 32 of every 96 M6 tracks free for the top, a band of
-2.048 um in every 6.144 um, 34 bands over its height.  The partition places
+2.048 um in every 6.144 um, 37 bands over its height.  The partition places
 routing blockages on the bands, and its abstract obstructs M1 to M5 over the
 whole outline and M6 everywhere but the bands and its own supply straps.
 Top nets cross a partition only on the bands or on M7, and both levels are
