@@ -52,7 +52,8 @@ cells is held at 28% or less (``scripts/check_vt.py``).
 Floorplan
 ---------
 
-The core height is fixed by the floorplan row at 770 rows (207.9 um).  Its
+The core height is fixed at 821 rows (221.67 um), which brings the top's die
+to 1.6:1 (Top-level floorplan).  Its
 width follows from the synthesized area at 52% utilization, counted as
 standard cells, taps and SRAMs over the core, with every flip-flop taken at
 the area of the scan flip-flop that replaces it.  ``core_size.tcl`` measures
@@ -64,18 +65,18 @@ Quantity               Value            Derivation
 ====================== ================ =========================================
 cell area              6,700.8 um2      netlist, 3,779 scan flops, two SRAMs
                                         of 1,404.5 um2
-taps                   67.5 um2         2,310 estimated, one per 50 um of row and
+taps                   71.9 um2         2,463 estimated, one per 50 um of row and
                                         one for the row's ends
-core area              13,023 um2       (6,700.8 + 67.5) / 0.52, rounded up to a
+core area              13,035 um2       (6,700.8 + 71.9) / 0.52, rounded up to a
                                         whole site
-core                   62.640 x         1,160 sites of 0.054 um by 770 rows of
-                       207.900 um       0.27 um
+core                   58.806 x         1,089 sites of 0.054 um by 821 rows of
+                       221.670 um       0.27 um
 margin                 1.08 um          on every side
-die                    64.800 x         core and margins
-                       210.060 um
+die                    60.966 x         core and margins
+                       223.830 um
 ====================== ================ =========================================
 
-Utilization is 51.9% after the floorplan and 53.9% after routing, when port
+Utilization is 51.9% after the floorplan and 54% after routing, when port
 buffers, repair and hold buffers have been added.  The check allows 52% with
 a tolerance of 3 points.
 
