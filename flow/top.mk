@@ -139,7 +139,7 @@ check-m6: $(abstract_dir)/sawyer_score.lef
 	$(check_m6) partition --def $(score_results)/6_final.def
 	$(check_m6) top --def $(top_results)/6_final.def
 
-flat-timing-%:
+flat-timing-SS flat-timing-FF: flat-timing-%:
 	FLAT_CORNER=$* FLAT_LIBS='$(call corner_libs,$*)' FLAT_SDC=constraints/sawyer_ransac_func.sdc \
 	  FLAT_TOP_NETLIST=$(top_results)/6_final.v FLAT_TOP_SPEF=$(top_results)/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(score_results)/6_final.v FLAT_PARTITION_SPEF=$(score_results)/6_final.spef \

@@ -32,12 +32,19 @@ set_propagated_clock [all_clocks]
 set report_dir $::env(FLAT_REPORT_DIR)
 file mkdir $report_dir
 set summary [open $report_dir/flat_$corner.txt w]
+set violated {}
 foreach {check delay} {setup max hold min} {
   set worst [worst_slack -$delay]
   set total [total_negative_slack -$delay]
   puts $summary [format "%s %s wns %.1f tns %.1f" $corner $check $worst $total]
+  if {$worst < 0.0} {
+    lappend violated $check
+  }
   report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -digits 1 \
     > $report_dir/flat_${corner}_$check.rpt
 }
 close $summary
 puts [read [open $report_dir/flat_$corner.txt]]
+if {[llength $violated] > 0} {
+  error "flat timing: $corner misses [join $violated { and }]"
+}
