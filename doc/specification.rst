@@ -316,15 +316,29 @@ refit buffer                2        the first 512 inliers
 Floorplan
 ---------
 
+The RTL is frozen at commit ``0f58882``, and from there on an RTL change
+needs a reason from a report, a review or a failing test.  The outline was
+fixed with it from the measured area at 52% partition utilization and the
+1.6:1 aspect (runs record Top level, 1.6:1 outline):
+
+============== ==================== ========================================
+Outline        Size                 Derivation
+============== ==================== ========================================
+partition      60.966 x 223.830 um  core of 821 rows by 1,089 sites at 52%
+spine          93.888 um wide       spine cells and SRAMs at 55%
+die            371.904 x 231.936 um 1.60:1, four partitions, spine,
+                                    channels of 7.0 um and edge margins
+============== ==================== ========================================
+
 The outline is about 1.6:1 with the long side east-west.  Five regions stand
 in one row: ``u_score0``, ``u_score1``, the spine, ``u_score2`` and
 ``u_score3``.  The two eastern copies are mirrored about the vertical axis
 (MY), so that every partition's pin edge faces the spine.  Channels between
 neighbours are 6 to 8 um and never over 12 um.  The first estimate is about
 355 x 218 um, with each partition about 60 x 208 um and the spine about
-70 um wide.  The outline is fixed at RTL freeze from the measured area at
-52% partition utilization (standard cells, taps and SRAMs over the
-partition's core area).
+70 um wide.  The spine came out at about 44,000 cells instead of 17,000, so
+the partitions were made taller at the same utilization to keep the die at
+1.6:1.
 
 Inside a partition the two SRAMs are stacked on the edge away from the pins,
 with their pins facing the logic.  The lanes lie between the SRAMs and the

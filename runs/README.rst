@@ -21,6 +21,9 @@ score, M5 straps at 2.7 um    final     +14.6    0          +10.8    0        0 
 score, M5 straps at 1.35 um   final     +24.0    0          +11.0    4        0     53.9%   Partition power grid
 top, early abstract           grt       -229.8   -33,886    --       9        --    79%     Top level on the early partition
                                                                                             abstract
+top, first routed             final     +9.8     0          +8.3     8        0     80%     Top level, first routed layout
+score, 821 rows               final     +15.6    0          +11.0    6        0     54%     Top level, 1.6:1 outline
+top, 1.6:1 outline            final     +14.2    0          +9.1     4        0     79%     Top level, 1.6:1 outline
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the
