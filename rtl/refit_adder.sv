@@ -32,12 +32,6 @@ module refit_adder #(
 
   assign busy = |valid;
 
-  // the operand registers are clocked only while the refit runs
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!issue || running);
-  end
-
   sawyer_clock_gate u_gate (
     .clk          (clk),
     .enable       (running | busy),

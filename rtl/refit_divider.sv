@@ -49,12 +49,6 @@ module refit_divider #(
 
   assign busy = (state != IDLE);
 
-  // the operand registers are clocked only while the refit runs
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!start || running);
-  end
-
   // the quotient is complete after the last DIVIDE cycle and is written at the end of RESULT
   assign write_next = (state == DIVIDE) && (count == 4'd11);
 

@@ -85,7 +85,7 @@ for list in tests/unit/*.f; do
   run "ci-unit-$name" $make_command "unit-$name"
 done
 
-run_signoff signoff-top signoff run signoff/sawyer_ransac.toml --only lock,design,bench,mutants \
+run_signoff signoff-top signoff run signoff/sawyer_ransac.toml --only lock,design,bench,coverage,mutants \
   --out "$log_dir/signoff-top" -j 4
 run_signoff signoff-score signoff run signoff/sawyer_score.toml --only lock,design,bench \
   --out "$log_dir/signoff-score" -j 4
@@ -102,6 +102,7 @@ run ci-score-check $make_command score-check
 
 run ci-xcheck $make_command xcheck
 run ci-roundtrip $make_command roundtrip
+run ci-roundtrip-small $make_command roundtrip 'ROUNDTRIP_ARGS=+folder=search +frame=9'
 run ci-score-scan $make_command score-scan
 
 echo

@@ -28,6 +28,10 @@ lef = "build/flow/abstract/sawyer_score.lef"
 gds = "build/flow/sawyer_score/orfs/results/asap7/sawyer_score/base/6_final.gds"
 lib = { slow = "build/flow/abstract/sawyer_score_SS.lib", typical = "build/flow/abstract/sawyer_score_TT.lib", fast = "build/flow/abstract/sawyer_score_FF.lib" }
 
+# each SRAM counts 3.5 mW; Liberty gives it 2.84 mW under the workload (power/instances.tsv of the partition's run)
+[power]
+macro_mw.fakeram_256x128 = 0.66
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]

@@ -47,3 +47,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the flops after the floorplan and the chains are stitched after placement"
+
+# each SRAM counts 3.5 mW; Liberty gives it 2.84 mW under the workload (power/instances.tsv of the partition's run)
+[power]
+macro_mw.fakeram_256x128 = 0.66

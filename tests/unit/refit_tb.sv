@@ -35,6 +35,20 @@ module refit_tb;
     .pose_out      (pose_out)
   );
 
+  // the units' operand registers are clocked only while the refit runs, so no unit may start outside it
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      if (dut.u_datapath.u_m0.issue && !dut.u_datapath.u_m0.running)
+        $error("multiplier 0 issued outside a refit");
+      if (dut.u_datapath.u_m1.issue && !dut.u_datapath.u_m1.running)
+        $error("multiplier 1 issued outside a refit");
+      if (dut.u_datapath.u_add.issue && !dut.u_datapath.u_add.running)
+        $error("adder issued outside a refit");
+      if (dut.u_datapath.u_div.start && !dut.u_datapath.u_div.running)
+        $error("divider started outside a refit");
+    end
+  end
+
   int          file;
   int          cases;
   int          passed = 0;
