@@ -109,8 +109,10 @@ Plusargs                    Frames and checks
 ``+test=search``            the search folder (rejection limit, single
                             batch, refit taken on a tie, above and below,
                             refit off, seven iterations, confidence 0 and
-                            high, low ratio) with gaps, random
-                            ``pose_ready`` and setting writes during frames
+                            high, low ratio), then the corners folder (odd
+                            batch length, points behind the camera), with
+                            gaps, random ``pose_ready`` and setting writes
+                            during frames
 ``+test=stress +seed=N``    20 frames of up to 200 matches from edges, errors
                             and search in random order, sent back to back
                             with the next settings written while the
@@ -215,6 +217,71 @@ No. Finding                               Test that fails on the fault
                                           ``HYPS_SCORED``, cross-checked by
                                           frame time
 === ===================================== =========================================
+
+Mutants
+-------
+
+Two faults of the mutation run are seen only by the corners frames, which
+fail ``test=search`` on each of them.
+
+=================== ======================= ===================================
+Signal              Fault                   Test that fails on it
+=================== ======================= ===================================
+``loaded_single``   inverted in every cycle "odd batch length": R = 65, so a
+                    of ``batch_ctl``        loaded batch waits an odd number
+                    without a load          of cycles for its start and leaves
+                                            as a single batch.
+                                            ``HYPS_SCORED`` reads fewer than
+                                            the model's 12.
+``ahead_8``         stuck at 1 in lane 0 of "behind the camera": sixteen
+                    partition 3             points (ranks 256 to 271, never
+                                            sampled) lie 0.5 m to 4.25 m
+                                            behind the camera with a zero
+                                            bearing.  Their error is P itself,
+                                            under 8.2 m, and the bound is
+                                            saturated when d is read as 24
+                                            bits without sign, so only the
+                                            sign of d keeps them out.  The
+                                            record count and ``HYPS_SCORED``
+                                            differ from the model.
+=================== ======================= ===================================
+
+The four other faults cannot be seen at the ports.
+
+=================== ======================= ===================================
+Signal              Fault                   Reason
+=================== ======================= ===================================
+``stage_scored``    bit 12 stuck at 1 in    The mark masks slots at or above
+                    partition 0             the own count.  Partition 0 holds
+                                            n0 = ceil(N / 4) = R matches, so
+                                            none of its batch or stream slots
+                                            is masked, and a frame with N < 2
+                                            runs neither.  The same fault in
+                                            all four partitions fails
+                                            ``test=edges`` (N = 255, 257 and
+                                            2,047).
+SRAM ``ce``         held high for bank 0 in The bank is then also read in idle
+                    partition 2             cycles.  The write enable is
+                                            unchanged, and the word and record
+                                            registers take the bank's data
+                                            only in the cycle after their own
+                                            read of it, so only the power
+                                            changes.
+``command_toggle``  kept through the        The clear is taken from the edges
+                    register reset          of the toggle, and its level is in
+                                            no register.  The edge made by the
+                                            reset itself falls while the clear
+                                            is masked for the reset, so the
+                                            counters see the same clears with
+                                            the fault as without it.
+``entry_valid``     of the tally, kept set  There is one rescore a frame, the
+                    after the rescore       last use of the tally, and the
+                    result                  next frame start clears both
+                                            entries before any search.
+                                            Repeated rescore results come
+                                            after the frame control has taken
+                                            the first.
+=================== ======================= ===================================
 
 Not judged
 ----------

@@ -1,12 +1,17 @@
 """Writes the test case folders under tests/cases from the reference model."""
 
 import dataclasses
+import math
 import sys
 from pathlib import Path
 
+import numpy as np
+
+from model import lane
 from model.frame import Registers, run_frame, run_stream
-from model.records import STATUS_FOUND, STATUS_NO_HYPOTHESIS, STATUS_NOT_MET, STATUS_TOO_FEW
-from model.scene import make_scene
+from model.records import (Match, STATUS_FOUND, STATUS_NO_HYPOTHESIS, STATUS_NOT_MET,
+                           STATUS_TOO_FEW)
+from model.scene import CENTRE_U, CENTRE_V, make_scene
 
 STATUS_NAMES = {STATUS_FOUND: "found", STATUS_NOT_MET: "not met",
                 STATUS_NO_HYPOTHESIS: "no hypothesis", STATUS_TOO_FEW: "too few"}
@@ -223,8 +228,58 @@ def build_search():
     return case
 
 
+# corners
+
+def behind_camera(scene, ranks, distances):
+    """Puts the matches of `ranks` behind the camera on its optical axis, with bearing 0."""
+    rotation = np.array([[math.cos(scene.yaw), -math.sin(scene.yaw), 0.0],
+                         [math.sin(scene.yaw), math.cos(scene.yaw), 0.0], [0.0, 0.0, 1.0]])
+    matches = list(scene.matches)
+    inlier = list(scene.inlier)
+    for rank, distance in zip(ranks, distances):
+        point = -distance * scene.axis
+        world = np.rint(rotation.T @ (point - scene.translation) * 1000).astype(int)
+        matches[rank] = Match(int(world[0]), int(world[1]), int(world[2]), 0, 0, 0,
+                              int(CENTRE_U), int(CENTRE_V), rank)
+        inlier[rank] = False
+    return dataclasses.replace(scene, matches=matches, inlier=inlier)
+
+
+def build_corners():
+    case = Case("corners")
+
+    # R = 65 with partitions 2 and 3 one short, so a batch waits an odd number
+    # of cycles for its start
+    scene = make_scene(501, 258, 0.5, frame=case.next_frame_number())
+    case.add("odd batch length", scene.beats(), Registers(seed=0x0DD, confidence=0xFFFF,
+                                                          batch_limit=6),
+             lambda record, info: info["batches"] == 6 and info["hyps_scored"] == 12)
+
+    # a depth read without its sign would give these a saturated bound above their error
+    ranks = range(256, 272)
+    distances = [0.5 + 0.25 * k for k in range(len(ranks))]
+    scene = behind_camera(make_scene(502, 304, 0.7, frame=case.next_frame_number()),
+                          ranks, distances)
+
+    registers = Registers(seed=0xBAC, confidence=0xC000)
+
+    def behind_kept_out(record, info):
+        good = [hypothesis for hypothesis, count in info["scored"] if 2 * count >= record.count]
+        for hypothesis in [record.pose] + good:
+            for rank in ranks:
+                d, error, _ = lane.reprojection(hypothesis, scene.header.axis, registers.tau,
+                                                scene.matches[rank])
+                unsigned_bound = min((registers.tau * (d % (1 << 24))) >> 16, lane.SATURATION)
+                if d >= 0 or error > unsigned_bound ** 2:
+                    return False
+        return record.refined and info["batches"] > 1
+
+    case.add("behind the camera", scene.beats(), registers, behind_kept_out)
+    return case
+
+
 BUILDERS = {"workload": build_workload, "edges": build_edges, "errors": build_errors,
-            "search": build_search}
+            "search": build_search, "corners": build_corners}
 
 
 def write_case(case, root):

@@ -5,7 +5,7 @@ module sawyer_tb;
 
   localparam int MAX_BEATS = 65536;
   localparam int MAX_FRAMES = 256;
-  localparam int FOLDERS = 4;
+  localparam int FOLDERS = 5;
   localparam int REGISTERS = 6;
   localparam int MAX_MATCHES = 2048;
 
@@ -48,6 +48,7 @@ module sawyer_tb;
   localparam int EDGES = 1;
   localparam int ERRORS = 2;
   localparam int SEARCH = 3;
+  localparam int CORNERS = 4;
 
   // ports
 
@@ -357,7 +358,8 @@ module sawyer_tb;
       WORKLOAD: folder = "workload";
       EDGES: folder = "edges";
       ERRORS: folder = "errors";
-      default: folder = "search";
+      SEARCH: folder = "search";
+      default: folder = "corners";
     endcase
     return $sformatf("%s frame %0d", folder, id - folder_base[frame_folder[id]]);
   endfunction
@@ -383,7 +385,8 @@ module sawyer_tb;
       WORKLOAD: return "workload";
       EDGES: return "edges";
       ERRORS: return "errors";
-      default: return "search";
+      SEARCH: return "search";
+      default: return "corners";
     endcase
   endfunction
 
@@ -1449,12 +1452,14 @@ module sawyer_tb;
 
   task automatic test_search();
     load_folder(SEARCH);
+    load_folder(CORNERS);
     initial_reset(32, 16);
     clear_counters();
     gap_percent = 20;
     pose_ready_mode = 1;
     pose_ready_percent = 50;
     play_folder(SEARCH, 60);
+    play_folder(CORNERS, 60);
   endtask
 
   // random mix with frames sent back to back

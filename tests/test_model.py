@@ -6,6 +6,8 @@ from unittest import mock
 import numpy as np
 
 from model import frame as frame_model
+from model import lane
+from model.make_cases import behind_camera
 from model.frame import Registers, run_frame, run_stream
 from model.records import (
     Header, Hypothesis, Match, PoseRecord, ZERO_POSE, parity_ok,
@@ -139,6 +141,24 @@ class FrameTest(unittest.TestCase):
             _, info = run_frame(scene.beats(), Registers(batch_limit=3, pair_distance=0))
         self.assertEqual(samples, [1, 3, 4])
         self.assertEqual(info["hyps_scored"], 6)
+
+
+class CornersTest(unittest.TestCase):
+    def test_behind_camera_rejected_by_depth_sign(self):
+        ranks = range(256, 264)
+        scene = behind_camera(make_scene(41, 300, 0.8), ranks, [0.5 * (k + 1) for k in range(8)])
+        registers = Registers(seed=3)
+        record, _ = run_frame(scene.beats(), registers)
+        behind = [scene.matches[rank] for rank in ranks]
+        for match in behind:
+            d, error, _ = lane.reprojection(record.pose, scene.header.axis, registers.tau, match)
+            unsigned_bound = min((registers.tau * (d % (1 << 24))) >> 16, lane.SATURATION) ** 2
+            self.assertLess(d, 0)
+            self.assertLessEqual(error, unsigned_bound)
+            self.assertFalse(lane.is_inlier(record.pose, scene.header.axis, registers.tau, match))
+        words = [match.pack() for match in behind]
+        inliers = lane.collect(record.pose, scene.header.axis, registers.tau, words, len(words))
+        self.assertEqual(inliers, [])
 
 
 if __name__ == "__main__":
