@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: unit
 
