@@ -41,3 +41,11 @@ pictures:
 .PHONY: ci
 ci:
 	MAKE='$(MAKE)' bash scripts/ci.sh
+
+# both levels from RTL to GDS, the sign-off command at each level, partition first, and the own checks
+.PHONY: signoff
+signoff: score-final abstract top-final
+	signoff run signoff/sawyer_score.toml -j 8
+	signoff run signoff/sawyer_ransac.toml -j 8
+	$(MAKE) flat-timing-SS flat-timing-FF check-m6 ir-sum score-check score-scan xcheck roundtrip
+	$(PYTHON) scripts/check_vt.py $(top_results)/6_final.def

@@ -38,12 +38,6 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "both resets are outside pins, each synchronized by two flops in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "scan_mode forces the synchronized resets inactive, so the reset pins reach no register function in shift"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
