@@ -110,9 +110,10 @@ Plusargs                    Frames and checks
                             batch, refit taken on a tie, above and below,
                             refit off, seven iterations, confidence 0 and
                             high, low ratio), then the corners folder (odd
-                            batch length, points behind the camera), with
-                            gaps, random ``pose_ready`` and setting writes
-                            during frames
+                            batch length, points behind the camera) and the
+                            boundary folder (matches on the depth edge of
+                            the inlier test), with gaps, random
+                            ``pose_ready`` and setting writes during frames
 ``+test=stress +seed=N``    20 frames of up to 200 matches from edges, errors
                             and search in random order, sent back to back
                             with the next settings written while the
@@ -221,6 +222,9 @@ No. Finding                               Test that fails on the fault
 Mutants
 -------
 
+Top level
+~~~~~~~~~
+
 Two faults of the mutation run are seen only by the corners frames, which
 fail ``test=search`` on each of them.
 
@@ -281,6 +285,97 @@ SRAM ``ce``         held high for bank 0 in The bank is then also read in idle
                                             Repeated rescore results come
                                             after the frame control has taken
                                             the first.
+=================== ======================= ===================================
+
+Scoring partition
+~~~~~~~~~~~~~~~~~
+
+The partition's mutation run judges each fault at the top's ports.  Two
+faults in the depth of lane 1 are seen by the
+boundary frame "lane 1 best, axis near y", which fails ``test=search`` on
+each of them.  The frame has a single batch (``CONFIDENCE`` 0) with the
+refit off, so its record gives the lane-1 count of hypothesis B.  The axis
+lies 16 degrees from the y axis, so a_y P_y is the main term of d.  The
+64 matches from rank 256 on are never sampled, and each is an inlier of B
+at its depth d and an outlier at d - 1 and at d + 1.
+
+=================== ======================= ===================================
+Signal              Fault                   Test that fails on it
+=================== ======================= ===================================
+``axis_y_low_3``    bit 14 stuck at 0 in    d is one LSB low whenever the bit
+                    lane 1                  is set, and the record count reads
+                                            190 instead of 201.
+``axis_y_high_3``   bit 3 stuck at 1 in     d is two LSB high whenever the bit
+                    lane 1                  is clear, and the record count
+                                            reads 188 instead of 201.
+=================== ======================= ===================================
+
+The eight other faults cannot be seen at the ports.  Each was also
+applied by hand to ``u_score0`` alone, and the stop fault to all four
+partitions as well, and every run passed.
+
+=================== ======================= ===================================
+Signal              Fault                   Reason
+=================== ======================= ===================================
+``bearing_z_low_5`` bit 2 inverted in lane  This partial product enters e_z
+                    1                       only through floor(d b_z / 2^11),
+                                            and the high partial product is
+                                            added 12 bits up.  Inverting bit 2
+                                            adds or removes 4 and leaves every
+                                            other bit, so bits 11 and up of
+                                            d b_z, and with them every
+                                            verdict, are unchanged.
+``cnt_lane0``       bit 3 cleared in the    The spine registers the counts in
+                    cycles without          every cycle, and the tally takes
+                    ``count_done``          them only in the cycle in which
+                                            all four ``cnt_valid`` are high.
+                                            That cycle holds the value loaded
+                                            with ``cnt_valid``, and the bit is
+                                            cleared only from the next one.
+``stop``            stuck at 0, so the      The partition goes on with the
+                    partition never aborts  batch in flight until it ends or
+                                            ``ctl_collect`` restarts the issue
+                                            from slot 0.  The stop has already
+                                            cleared the tally's entries, so
+                                            counts reported after it are not
+                                            taken, and the inlier stream is
+                                            the same as before.  Only the SRAM
+                                            activity changes.
+``fetch_pending``   reset lost              The register follows
+                                            ``fetch_enable``, which the reset
+                                            clears, so it is low from the
+                                            second cycle of the reset on.  The
+                                            record register behind its gate is
+                                            clocked during the reset in either
+                                            case, and ``inl_data`` is used only
+                                            with ``inl_valid``.
+count gate of       ``reset_active`` stuck  The own count and R then keep
+``load_port``       at 0                    their values through a core reset.
+                                            They are read only when a batch or
+                                            the collect starts, and every frame
+                                            sends its COUNT beats before its
+                                            search.
+beat gate of        ``reset_active``        The gate then opens in every cycle
+``load_port``       inverted                outside the reset and, during the
+                                            reset, only with ``load_valid``.
+                                            The beat registers hold data that
+                                            is decoded only with
+                                            ``beat_valid``, and the settings
+                                            and hypotheses taken from them in
+                                            the reset are loaded again before
+                                            they are used.
+``cnt_error``       cleared in every cycle  The flag is never set in the
+                                            design either.  A match beat is
+                                            stored only after it has passed
+                                            the same parity check at the
+                                            input, slots at or above the own
+                                            count are masked, and every slot
+                                            below it was written in the same
+                                            frame, so no port can make a word
+                                            in the match memory fail parity.
+``tally_use``       the parity term stuck   A word with bad parity would
+                    at 1 in lane 1          count in lane 1.  For the reason
+                                            above no such word is read.
 =================== ======================= ===================================
 
 Not judged

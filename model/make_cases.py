@@ -11,7 +11,7 @@ from model import lane
 from model.frame import Registers, run_frame, run_stream
 from model.records import (Match, STATUS_FOUND, STATUS_NO_HYPOTHESIS, STATUS_NOT_MET,
                            STATUS_TOO_FEW)
-from model.scene import CENTRE_U, CENTRE_V, make_scene
+from model.scene import AXIS_ONE, CENTRE_U, CENTRE_V, FOCAL, camera_axes, make_scene
 
 STATUS_NAMES = {STATUS_FOUND: "found", STATUS_NOT_MET: "not met",
                 STATUS_NO_HYPOTHESIS: "no hypothesis", STATUS_TOO_FEW: "too few"}
@@ -278,8 +278,98 @@ def build_corners():
     return case
 
 
+# boundary
+
+def verdict_at_depth(hypothesis, axis, tau, match, offset=0):
+    """Inlier test of the lane with the depth d taken as d + offset."""
+    point = lane.camera_point(hypothesis, match)
+    d = lane.depth(axis, point) + offset
+    error = 0
+    for p, b in zip(point, (match.bx, match.by, match.bz)):
+        error += min(abs(p - ((d * b) >> 11)), lane.SATURATION) ** 2
+    bound = min((tau * d) >> 16, lane.SATURATION)
+    return d > 0 and error <= bound * bound
+
+
+def on_depth_edge(hypothesis, axis, tau, match):
+    return (verdict_at_depth(hypothesis, axis, tau, match)
+            and not verdict_at_depth(hypothesis, axis, tau, match, -1)
+            and not verdict_at_depth(hypothesis, axis, tau, match, 1))
+
+
+def depth_edge_matches(scene, hypothesis, tau, count, seed, first_rank):
+    """Matches that are inliers of `hypothesis` at their depth d and outliers at d - 1 and d + 1.
+
+    Each point lies 0.5 m to 4 m in front of the hypothesis's camera, and its
+    bearing is the exact one moved by up to 12 LSB in each component.
+    """
+    rng = np.random.default_rng(seed)
+    axis = scene.header.axis
+    yaw = math.atan2(hypothesis.s, hypothesis.c)
+    rotation = np.array([[math.cos(yaw), -math.sin(yaw), 0.0],
+                         [math.sin(yaw), math.cos(yaw), 0.0], [0.0, 0.0, 1.0]])
+    translation = np.array([hypothesis.tx, hypothesis.ty, hypothesis.tz]) / 4000
+    right, down, forward = camera_axes(scene.axis, 0.0)
+    matches = []
+    while len(matches) < count:
+        pixel = rng.uniform([40.0, 40.0], [600.0, 440.0])
+        ray = (((pixel[0] - CENTRE_U) / FOCAL) * right + ((pixel[1] - CENTRE_V) / FOCAL) * down
+               + forward)
+        point = rng.uniform(0.5, 4.0) * ray / np.linalg.norm(ray)
+        world = np.rint(rotation.T @ (point - translation) * 1000).astype(int)
+        rank = first_rank + len(matches)
+        match = Match(int(world[0]), int(world[1]), int(world[2]), 0, 0, 0,
+                      int(pixel[0]), int(pixel[1]), rank % 2048)
+        camera = lane.camera_point(hypothesis, match)
+        d = lane.depth(axis, camera)
+        exact = [round(value * 2048 / d) for value in camera]
+        for _ in range(200):
+            bearing = [value + int(step) for value, step in zip(exact, rng.integers(-12, 13, 3))]
+            moved = dataclasses.replace(match, bx=bearing[0], by=bearing[1], bz=bearing[2])
+            if on_depth_edge(hypothesis, axis, tau, moved):
+                matches.append(moved)
+                break
+    return matches
+
+
+def build_boundary():
+    case = Case("boundary")
+    edge_count = 64
+
+    # one batch, refit off: the record gives the winning lane's own count
+    for best_lane, axis_index, name in ((1, 1, "lane 1 best, axis near y"),
+                                        (0, 0, "lane 0 best, axis near x")):
+        for attempt in range(200):
+            scene = make_scene(700 + 50 * best_lane + attempt, 256, 0.7,
+                               frame=case.next_frame_number())
+            if abs(scene.header.axis[axis_index]) < 0.9 * AXIS_ONE:
+                continue
+            registers = Registers(seed=0xED6E + attempt, confidence=0, refit_iters=0)
+            _, info = run_frame(scene.beats(), registers)
+            if len(info["scored"]) < 2:
+                continue
+            counts = [count for _, count in info["scored"]]
+            if counts[best_lane] >= counts[1 - best_lane] + edge_count:
+                break
+        else:
+            raise SystemExit(f"boundary/{name}: no scene with a clear best in lane {best_lane}")
+        best = info["scored"][best_lane][0]
+        edges = depth_edge_matches(scene, best, registers.tau, edge_count, attempt, 256)
+        scene = dataclasses.replace(scene, matches=scene.matches + edges,
+                                    inlier=scene.inlier + [True] * edge_count)
+
+        def on_edge(record, info, best=best, base=counts[best_lane]):
+            return (record.pose == best and record.count == base + edge_count
+                    and info["batches"] == 1 and info["hyps_scored"] == 2
+                    and not record.refined)
+
+        case.add(name, scene.beats(), registers, on_edge)
+    return case
+
+
 BUILDERS = {"workload": build_workload, "edges": build_edges, "errors": build_errors,
-            "search": build_search, "corners": build_corners}
+            "search": build_search, "corners": build_corners,
+            "boundary": build_boundary}
 
 
 def write_case(case, root):

@@ -5,7 +5,7 @@ module sawyer_tb;
 
   localparam int MAX_BEATS = 65536;
   localparam int MAX_FRAMES = 256;
-  localparam int FOLDERS = 5;
+  localparam int FOLDERS = 6;
   localparam int REGISTERS = 6;
   localparam int MAX_MATCHES = 2048;
 
@@ -49,6 +49,7 @@ module sawyer_tb;
   localparam int ERRORS = 2;
   localparam int SEARCH = 3;
   localparam int CORNERS = 4;
+  localparam int BOUNDARY = 5;
 
   // ports
 
@@ -359,7 +360,8 @@ module sawyer_tb;
       EDGES: folder = "edges";
       ERRORS: folder = "errors";
       SEARCH: folder = "search";
-      default: folder = "corners";
+      CORNERS: folder = "corners";
+      default: folder = "boundary";
     endcase
     return $sformatf("%s frame %0d", folder, id - folder_base[frame_folder[id]]);
   endfunction
@@ -386,7 +388,8 @@ module sawyer_tb;
       EDGES: return "edges";
       ERRORS: return "errors";
       SEARCH: return "search";
-      default: return "corners";
+      CORNERS: return "corners";
+      default: return "boundary";
     endcase
   endfunction
 
@@ -1453,6 +1456,7 @@ module sawyer_tb;
   task automatic test_search();
     load_folder(SEARCH);
     load_folder(CORNERS);
+    load_folder(BOUNDARY);
     initial_reset(32, 16);
     clear_counters();
     gap_percent = 20;
@@ -1460,6 +1464,7 @@ module sawyer_tb;
     pose_ready_percent = 50;
     play_folder(SEARCH, 60);
     play_folder(CORNERS, 60);
+    play_folder(BOUNDARY, 60);
   endtask
 
   // random mix with frames sent back to back

@@ -7,7 +7,7 @@ import numpy as np
 
 from model import frame as frame_model
 from model import lane
-from model.make_cases import behind_camera
+from model.make_cases import behind_camera, depth_edge_matches, verdict_at_depth
 from model.frame import Registers, run_frame, run_stream
 from model.records import (
     Header, Hypothesis, Match, PoseRecord, ZERO_POSE, parity_ok,
@@ -159,6 +159,34 @@ class CornersTest(unittest.TestCase):
         words = [match.pack() for match in behind]
         inliers = lane.collect(record.pose, scene.header.axis, registers.tau, words, len(words))
         self.assertEqual(inliers, [])
+
+
+class BoundaryTest(unittest.TestCase):
+    def test_verdict_at_depth_is_the_lane_test(self):
+        scene = make_scene(43, 200, 0.6)
+        axis = scene.header.axis
+        verdicts = [verdict_at_depth(scene.pose, axis, 200, match) for match in scene.matches]
+        self.assertEqual(verdicts,
+                         [lane.is_inlier(scene.pose, axis, 200, match) for match in scene.matches])
+        self.assertIn(True, verdicts)
+        self.assertIn(False, verdicts)
+
+    def test_depth_edge_matches(self):
+        scene = make_scene(44, 256, 0.7)
+        axis = scene.header.axis
+        tau = Registers().tau
+        edges = depth_edge_matches(scene, scene.pose, tau, 16, 1, 256)
+        self.assertEqual([match.index for match in edges], list(range(256, 272)))
+        for match in edges:
+            self.assertTrue(lane.is_inlier(scene.pose, axis, tau, match))
+            self.assertFalse(verdict_at_depth(scene.pose, axis, tau, match, -1))
+            self.assertFalse(verdict_at_depth(scene.pose, axis, tau, match, 1))
+        words = [match.pack() for match in scene.matches]
+        edge_words = [match.pack() for match in edges]
+        before = lane.batch_counts([scene.pose], axis, tau, words, len(words))[0]
+        after = lane.batch_counts([scene.pose], axis, tau, words + edge_words,
+                                  len(words) + len(edge_words))[0]
+        self.assertEqual(after, before + 16)
 
 
 if __name__ == "__main__":
