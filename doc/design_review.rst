@@ -28,7 +28,7 @@ Serious findings
        M - 1 matches, a zero seed maps to a nonzero state, screened and
        rejected pairs count toward one limit, and a batch limit of 0 means 1.
      - ``test=edges``, ``test=errors``, ``test=search``; model test
-       ``test_too_few_matches``
+       ``test_too_few``
    * - 2
      - Lockstep batches read stale words: at N = 2,047 ``u_score3`` holds
        511 matches but reads slot 511, a word of an earlier frame.
@@ -92,7 +92,7 @@ Minor findings
    * - 9
      - A bearing component of +1.0 did not fit 13 bits at 2^-12.
      - b' at LSB 2^-11, saturated by the source.
-     - scene generator saturation; model test ``test_records``
+     - scene generator saturation; model test ``test_round_trip``
    * - 10
      - 1 mm steps failed an exact match at 0.5 m and 1 px.
      - t at 0.25 mm; the smallest tau x depth is stated.
@@ -166,6 +166,9 @@ Minor findings
 Second review
 -------------
 
+Each of these cases loses a record's pose, its confidence or a frame, so
+all six count as serious.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 26 20
@@ -179,14 +182,14 @@ Second review
        clean scene the refit never took effect.
      - The refined pose is taken when its count is equal to or higher than
        the best count.
-     - model test ``test_refined_pose_on_tie``; ``test=search``
+     - model test ``test_refined_tie``; ``test=search``
    * - R2
      - The sample count s in the stop threshold was undefined while the
        solver runs ahead of scoring; reading s as pairs drawn stopped the
        search after one pair.
      - s counts pairs whose last hypothesis has been scored; each queue
        entry carries a last-of-pair mark.
-     - model test ``test_sample_count``; ``test=search``
+     - model test ``test_samples_count_pairs``; ``test=search``
    * - R3
      - A run of rejected pairs after a good pair ended the frame as "no
        hypothesis" and lost the best pose.
