@@ -107,7 +107,9 @@ Bits    Field            Format
 The front-end places the local frame's origin near the expected camera
 position, so that points up to about 100 m from the camera lie in range.
 The source saturates each b' component to the field.  The match index is
-carried unchanged and is not used by the search.
+carried unchanged and is not used by the search.  Every field value is
+accepted, also a bearing that no front-end would send (such as zero), and is
+scored by the same arithmetic.
 
 Input rules
 ~~~~~~~~~~~
