@@ -2,8 +2,8 @@ Design review
 =============
 
 The architecture was reviewed before design work by reviewers who had only
-the requirements and the plan, each hunting one kind of fault: ordinary
-operation, limits and errors, and budgets.  A second review of the plan
+the requirements and the draft specification, each hunting one kind of fault: ordinary
+operation, limits and errors, and budgets.  A second review of the draft
 added six cases.  Every case below changed the specification as stated.
 Runs of the top-level testbench are named by their plusargs (``test=...``),
 unit benches by their make target and model tests by their unittest name.

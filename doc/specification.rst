@@ -168,7 +168,7 @@ Keep/stop loop
 ~~~~~~~~~~~~~~
 
 The round trip from the farthest lane's final count to the decision back at
-every lane is at most 8 cycles.  The plan uses 7.
+every lane is at most 8 cycles.  The design uses 7.
 
 ===== ==================================================
 Cycle Register
@@ -317,7 +317,10 @@ Floorplan
 ---------
 
 The RTL is frozen at commit ``0f58882``, and from there on an RTL change
-needs a reason from a report, a review or a failing test.  The outline was
+needs a reason from a report, a review or a failing test.  One change
+followed: commit ``9f43579`` moved three assertions of the refit's units to
+the unit bench, because sign-off's gate-level runs from random states fired
+them before the reset had acted.  The synthesized logic did not change.  The outline was
 fixed with it from the measured area at 52% partition utilization and the
 1.6:1 aspect (runs record Top level, 1.6:1 outline):
 
