@@ -24,10 +24,14 @@ top, early abstract           grt       -229.8   -33,886    --       9        --
 top, first routed             final     +9.8     0          +8.3     8        0     80%     Top level, first routed layout
 score, 821 rows               final     +15.6    0          +11.0    6        0     54%     Top level, 1.6:1 outline
 top, 1.6:1 outline            final     +14.2    0          +9.1     4        0     79%     Top level, 1.6:1 outline
+score, sign-off               signoff   +21.3    0          +11.0    --       0     54.0%   First whole sign-off
+top, sign-off                 signoff   +23.1    0          +9.9     --       0     --      First whole sign-off
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the
-last three the RTL with 3,779.  The top's timing is that of its clock tree
+later ones the RTL with 3,779.  The sign-off rows are the command's own
+figures (func mode, setup at SS and hold at FF, extracted afresh), from its
+second whole run at each level, which passed (``runs/excerpts``).  The top's timing is that of its clock tree
 stage, and its overflow that of global routing.  The run with a hold margin of 25 ps was
 judged by the router's own extraction, since the stage report of that time
 did not annotate the routed wires.

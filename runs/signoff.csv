@@ -1,4 +1,18 @@
 name,figure,value
+sawyer_ransac,bench_batch_cycles,517.4
+sawyer_ransac,cell_area_um2,8604.3
+sawyer_ransac,core_area_um2,22916.8
+sawyer_ransac,die_area_um2,86257.9
+sawyer_ransac,excepted_endpoints,8
+sawyer_ransac,exceptions,8
+sawyer_ransac,hold_slack_ns,0.009879
+sawyer_ransac,max_delays_ns,11
+sawyer_ransac,period_ns,1
+sawyer_ransac,power_mw,62.0267
+sawyer_ransac,setup_slack_ns,0.023149
+sawyer_ransac,synth_cells,43971
+sawyer_ransac,timed_endpoints,39866
+sawyer_ransac,wire_length_um,636785
 sawyer_score,bench_batch_cycles,517.4
 sawyer_score,cell_area_um2,4166.69
 sawyer_score,core_area_um2,13035.5

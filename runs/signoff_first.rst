@@ -53,3 +53,15 @@ lines, branches covered          --            99.2%, 98.1%
 The partition's power of this run counted its SRAMs at their Liberty power
 alone (2.84 mW each).  From the next run on each SRAM counts 3.5 mW through
 ``power.macro_mw``.
+
+Second run
+----------
+
+With those fixes the second whole run passed at both levels: SIGNOFF PASS
+for ``sawyer_score`` (27 checks passed, the rest not applicable) and then for
+``sawyer_ransac`` (29 passed, with ``levels`` taken from the partition's
+run).  The partition's power rose to 10.5 mW with each SRAM at 3.5 mW, and
+the top's to 62.0 mW.  The top's worst static drop stayed at 0.80% (VSS),
+0.89% with the partition's.  Both runs wrote their figures to
+``runs/signoff.csv``, and their verdict lines are kept in
+``runs/excerpts``.
