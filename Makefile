@@ -47,5 +47,5 @@ ci:
 signoff: score-final abstract top-final
 	signoff run signoff/sawyer_score.toml -j 8
 	signoff run signoff/sawyer_ransac.toml -j 8
-	$(MAKE) flat-timing-SS flat-timing-FF check-m6 ir-sum score-check score-scan xcheck roundtrip
+	$(MAKE) flat-timing-SS flat-timing-FF check-m6 ir-sum score-check score-scan top-scan xcheck roundtrip
 	$(PYTHON) scripts/check_vt.py $(top_results)/6_final.def

@@ -8,7 +8,9 @@ start of the design from unknown state in a four-state simulator, the scan
 chains in shift mode, the placed partition against its RTL, and the
 constraints, macros and supplies of the placed partition.  The project
 checks these itself.  Each check is a make target, and CI runs them beside
-the sign-off steps.
+the sign-off steps.  The exception is ``top-scan``, which needs the routed
+top that CI does not build, and which the ``signoff`` target runs after the
+sign-off command.
 
 Checks
 ------
@@ -20,8 +22,11 @@ keep/stop loop                  ``roundtrip``           RTL of the top, ``tests/
                                                         frame of ``tests/cases``
 four-state start                ``xcheck``              RTL of the top, ``tests/xcheck``, one
                                                         frame of ``tests/cases/edges``
-scan shift                      ``score-scan``          ``3_place.odb`` of the partition, the
+scan shift of the partition     ``score-scan``          ``3_place.odb`` of the partition, the
                                                         platform's cell models, ``tests/scan``
+scan shift of the top           ``top-scan``            ``6_final.v`` of the top, the
+                                                        partition's abstract, the platform's
+                                                        cell models, ``tests/scan``
 placed partition against RTL    ``score-equiv-rtl``     RTL of the partition, ``3_place.odb``
 constraints, macros, supplies   ``score-place-check``   ``3_place.odb``,
                                                         ``constraints/sawyer_score_flow.sdc``
@@ -92,34 +97,59 @@ timing, is not yet part of CI.
 Scan shift
 ~~~~~~~~~~
 
-``tests/scan/write_netlist.tcl`` writes the placed partition netlist
-without tap and fill cells.  ``tests/scan/chains.py`` traces each chain from
+``score-scan`` reads the placed partition, from which
+``tests/scan/write_netlist.tcl`` writes a netlist without tap and fill
+cells.  ``top-scan`` reads ``6_final.v`` of the routed top.  The four
+partitions stay black boxes there, modelled by ``tests/scan/black_box.py``
+from the pins of the abstract with every output tied low.  Chains 0 to 15
+are therefore not judged at the top.  Each of them is one of the four
+chains of a partition and covered by ``score-scan``.
+
+``tests/scan/chains.py`` traces each chain named on its command line from
 ``scan_in[j]`` through the SI pin and QN output of every scan flop, and
 through any buffers and inverters between them, to ``scan_out[j]``.  It
-fails when a net has no successor or more than one, when a chain loops or
-when it ends on another chain's port.  It writes the chain lengths and
-whether each chain inverts (every scan flop inverts, and so does every
-inverter on the path) for the testbench, and maps the LVT and SLVT cells to
-the RVT models of the same function.
+follows the clock pin of every flop back through clock buffers and clock
+gates to a port.  It fails when a net has no successor or more than one,
+when a chain loops, when it ends on another chain's port, and when the
+flops of one chain are not all on ``clk`` or all on ``aclk``.  For the
+testbench it writes the length and clock of each chain and whether it
+inverts (every scan flop inverts, and so does every inverter on the path),
+and it declares the other ports of the design with every input at 0.  It
+maps the LVT and SLVT cells to the RVT models of the same function.
 
-``scan_tb`` holds ``scan_en`` and ``scan_mode`` at 1 and shifts a random
-pattern into all four chains at once with a 10 ns clock, for the longest
-chain plus 256 cycles.  From cycle L of a chain of length L on, ``scan_out``
-must equal the bit shifted in L cycles earlier, inverted when the chain
-inverts.  The platform's cell models run without their timing.
+``scan_tb`` holds ``scan_en`` and ``scan_mode`` at 1 and both resets at 0,
+which have no effect because ``scan_mode`` forces the synchronized resets
+inactive.  ``clk`` has a period of 10 ns and ``aclk`` rises with every
+second rising edge of ``clk``, as at the ports.  A random pattern is
+shifted into all chains at once, each chain on its own clock, for the
+longest chain plus 256 cycles of that clock.  From cycle L of a chain of
+length L on, ``scan_out`` must equal the bit shifted in L cycles earlier,
+inverted when the chain inverts.  The platform's cell models and the SRAM
+model run without their timing.
 
-================== ======== ============
-Chain              Flops    Inverts
-================== ======== ============
-0                  944      no
-1                  945      yes
-2                  945      yes
-3                  945      yes
-================== ======== ============
+============== ======== ======= ======== ============
+Level          Chain    Clock   Flops    Inverts
+============== ======== ======= ======== ============
+sawyer_score   0        clk     944      no
+sawyer_score   1        clk     945      yes
+sawyer_score   2        clk     945      yes
+sawyer_score   3        clk     945      yes
+sawyer_ransac  16       clk     3,052    no
+sawyer_ransac  17       clk     3,052    no
+sawyer_ransac  18       clk     3,053    yes
+sawyer_ransac  19       aclk    174      no
+============== ======== ======= ======== ============
 
-The check was seen to fail with the length of chain 0 set to 943 (124 of
-257 bits wrong) and with the inversion of chain 3 flipped (all 256 bits
-wrong).
+No chain has an inverter between its flops, so a chain inverts
+when its length is odd.  The top level runs in about 4 s.
+
+The partition check was seen to fail with the length of chain 0 set to 943
+(124 of 257 bits wrong) and with the inversion of chain 3 flipped (all 256
+bits wrong).  The top-level check was seen to fail with the length of
+chain 16 set to 3,051 (124 of 3,906 bits wrong), with the length of chain
+19 set to 175 (1,568 of 3,904), with the inversion of chain 18 flipped (all
+256 bits wrong), with the inversion of chain 19 flipped (all 3,135 bits
+wrong) and with chain 19 shifted on ``clk`` (1,636 of 3,905 bits wrong).
 
 Placed partition against RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -78,7 +78,9 @@ Scan
 ----
 
 The block has 20 scan chains, four in each partition and four in the spine
-(three on ``clk``, one on ``aclk``).  Every chain inverts, because the scan
-flip-flop has only an inverted output.  ``scan_mode`` must be high during
+(three on ``clk``, one on ``aclk``).  The scan flip-flop has only an
+inverted output, so a chain of an odd number of flops inverts.  Chains 1 to
+3 of each partition (945 flops) and chain 18 (3,053) invert, and chains 0
+(944), 16 and 17 (3,052) and 19 (174) do not.  ``scan_mode`` must be high during
 scan test, which holds the internal resets inactive, and ``scan_en`` selects
 shift.

@@ -58,8 +58,9 @@ ready.  ``pose_valid`` and ``pose_data`` follow those rules on the output.
 
 Scan chains 0 to 15 belong to the partitions, four to each copy (chain
 ``4k + j`` is chain ``j`` of ``u_score<k>``).  Chains 16 to 18 are the spine's
-``clk`` chains and chain 19 is its ``aclk`` chain.  Every chain inverts,
-because the scan flop has only an inverted output.
+``clk`` chains and chain 19 is its ``aclk`` chain.  The scan flop has only
+an inverted output, so a chain of an odd number of flops inverts and one of
+an even number does not.
 
 Match stream
 ------------

@@ -293,7 +293,7 @@ shift     clk and aclk at 10 ns    scan_en = 1, scan_mode = 1
 ========= ======================== ==============================
 
 Scan is full at both levels.  The scan flop has only QN and no asynchronous
-reset, so resets are synchronous and chains invert.  Chains do not mix
+reset, so resets are synchronous and a chain of odd length inverts.  Chains do not mix
 clocks.  In ``scan_mode`` the synchronized resets are forced inactive, and
 clock gates take their test enable from ``scan_en``.
 

@@ -3,7 +3,7 @@ checks_build = build/checks
 design_files = $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
 top_sources  = $(call design_files,designs/sawyer_ransac.json) $(wildcard tb/models/*.sv)
 
-.PHONY: score-place-check score-equiv-rtl score-scan xcheck roundtrip
+.PHONY: score-place-check score-equiv-rtl score-scan top-scan xcheck roundtrip
 
 # constraints, macros and supplies of the placed partition
 score-place-check: $(score_build)/place.done
@@ -40,7 +40,17 @@ score-scan: $(score_build)/place.done
 	SCAN_LAYOUT=$(score_results)/$(SCAN_STAGE).odb SCAN_NETLIST=$(scan_dir)/layout.v \
 	  $(PNR_EXE) -exit -no_init -threads 4 tests/scan/write_netlist.tcl > $(scan_dir)/netlist.log 2>&1 \
 	  || (tail -20 $(scan_dir)/netlist.log; exit 1)
-	$(PYTHON) tests/scan/chains.py $(scan_dir)/layout.v $(scan_dir)
+	$(PYTHON) tests/scan/chains.py $(scan_dir)/layout.v $(scan_dir) 0 1 2 3
 	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(scan_dir)/netlist.v tests/scan/scan_tb.sv \
 	  > $(scan_dir)/files.f
 	$(SIM_RUN) -f $(scan_dir)/files.f $(SIM_NO_TIMING) +incdir+$(scan_dir) --top scan_tb --seed 1 $(SCAN_ARGS)
+
+# scan shift through the spine's own chains of the routed top, the partitions as port-only black boxes
+top_scan_dir = $(checks_build)/top_scan
+top-scan: $(top_build)/final.done $(abstract_dir)/sawyer_score.lef
+	@mkdir -p $(top_scan_dir)
+	$(PYTHON) tests/scan/black_box.py $(abstract_dir)/sawyer_score.lef sawyer_score $(top_scan_dir)/sawyer_score.v
+	$(PYTHON) tests/scan/chains.py $(top_results)/6_final.v $(top_scan_dir) 16 17 18 19
+	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(top_scan_dir)/sawyer_score.v $(top_scan_dir)/netlist.v \
+	  tests/scan/scan_tb.sv > $(top_scan_dir)/files.f
+	$(SIM_RUN) -f $(top_scan_dir)/files.f $(SIM_NO_TIMING) +incdir+$(top_scan_dir) --top scan_tb --seed 1 $(SCAN_ARGS)
