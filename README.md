@@ -43,8 +43,11 @@ Open items, each in `signoff/pending` or below:
   cells holds.
 - The top's placement estimate read -127.5 ps on the stream ports, which
   lie two partitions from the spine; the routed layout meets timing.
-- The four-state check runs on the RTL only, and the scan shift simulation
-  covers the partition's four chains, not the spine's.
+- The four-state check runs on the RTL only.  The scan shift simulation
+  covers the partition's four chains and the spine's four (`make score-scan`,
+  `make top-scan`); the partition chains are not shifted through the top.
+- The flat timing reads each level's final extraction by the flow, not the
+  sign-off command's own.
 - The SRAM timing views are typical only, so every path through an SRAM is
   an estimate (10% derate).
 
