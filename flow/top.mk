@@ -65,7 +65,7 @@ top-route: $(top_build)/route.done
 top-final: $(top_build)/final.done
 
 # the partition is a black box, timed by its slow view
-$(top_build)/synth.hash: FORCE
+$(top_build)/synth.hash: FORCE | $(abstract_dir)/sawyer_score_SS.lib
 	$(call content_hash,$(top_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib)
 
 $(top_build)/synth/synth.v: $(top_build)/synth.hash
