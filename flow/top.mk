@@ -11,6 +11,10 @@ corner_libs     = $(foreach vt,R L SL,$(foreach group,$(asap7_groups), \
 abstract_pnr    = ABSTRACT_DB=$(CURDIR)/$(abstract_db) ABSTRACT_DIR=$(CURDIR)/$(abstract_dir) \
                   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
+# the partition's databases come from its own stages
+$(addprefix $(score_results)/,6_final.odb 6_final.spef 6_final.gds 6_final.def 6_final.v): $(score_build)/final.done ;
+$(score_results)/4_cts.odb: $(score_build)/cts.done ;
+
 .PHONY: abstract
 abstract: $(abstract_dir)/sawyer_score.lef $(addprefix $(abstract_dir)/sawyer_score_,SS.lib TT.lib FF.lib)
 
