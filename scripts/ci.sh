@@ -95,7 +95,7 @@ run ci-score-place $make_command score-place score-place-check
 run ci-score-equiv-rtl $make_command score-equiv-rtl
 
 run_signoff early-score $make_command score-early
-run_signoff early-top bash -c "$make_command top-synth && signoff run signoff/sawyer_ransac.toml \
+run_signoff early-top bash -c "$make_command top-synth abstract && signoff run signoff/sawyer_ransac.toml \
   --early build/flow/sawyer_ransac/synth/synth.v --out $log_dir/early-top -j 4"
 
 run ci-score-check $make_command score-check
