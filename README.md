@@ -30,7 +30,9 @@ layouts that the flow of commit `264a1a9` built.  The RTL changed after that
 only by moving three assertions into a unit bench, and the sign-off rtl and
 equivalence checks passed on those layouts.  The layouts were built stage by
 stage in one build folder; a single `make signoff` from a clean checkout has
-not been run yet.  `runs/README.rst` lists every run.
+not been run yet.  `runs/README.rst` lists every run.  `make ci` (run by
+`.ci/run`) passed in a clean clone in about 26 minutes, with the keep/stop
+check on small frames as its one listed miss.
 
 Open items, each in `signoff/pending` or below:
 
