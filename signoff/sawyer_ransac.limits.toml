@@ -71,3 +71,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_batch_cycles"
 max = 520
+
+# outline fixed at RTL freeze, from 52% partition utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 86258
