@@ -286,184 +286,260 @@ module solver (
     case (step)
       // bearing plane normal
       6'd1: begin
-        first_a = 28'(first_by); first_b = 25'(second_bz);
-        second_a = 28'(first_bz); second_b = 25'(second_by); second_negate = 1'b1;
+        first_a = 28'(first_by);
+        first_b = 25'(second_bz);
+        second_a = 28'(first_bz);
+        second_b = 25'(second_by);
+        second_negate = 1'b1;
       end
       6'd2: begin
-        first_a = 28'(first_bz); first_b = 25'(second_bx);
-        second_a = 28'(first_bx); second_b = 25'(second_bz); second_negate = 1'b1;
+        first_a = 28'(first_bz);
+        first_b = 25'(second_bx);
+        second_a = 28'(first_bx);
+        second_b = 25'(second_bz);
+        second_negate = 1'b1;
       end
       6'd3: begin
-        first_a = 28'(first_bx); first_b = 25'(second_by);
-        second_a = 28'(first_by); second_b = 25'(second_bx); second_negate = 1'b1;
+        first_a = 28'(first_bx);
+        first_b = 25'(second_by);
+        second_a = 28'(first_by);
+        second_b = 25'(second_bx);
+        second_negate = 1'b1;
       end
 
       // scaled baseline
       6'd4: begin
-        first_a = 28'(base_x); first_b = 25'(1) <<< baseline_shift;
+        first_a = 28'(base_x);
+        first_b = 25'(1) <<< baseline_shift;
       end
       6'd5: begin
-        first_a = 28'(base_y); first_b = 25'(1) <<< baseline_shift;
+        first_a = 28'(base_y);
+        first_b = 25'(1) <<< baseline_shift;
       end
       6'd6: begin
-        first_a = 28'(base_z); first_b = 25'(1) <<< baseline_shift;
+        first_a = 28'(base_z);
+        first_b = 25'(1) <<< baseline_shift;
       end
 
       // alpha from the result, beta, gamma
       6'd8: begin
-        first_a = 28'(base_x); first_b = 25'(plane_x);
-        forward[2] = 1'b1; second_b = 25'(plane_y);
+        first_a = 28'(base_x);
+        first_b = 25'(plane_x);
+        forward[2] = 1'b1;
+        second_b = 25'(plane_y);
       end
       6'd9: begin
-        first_a = 28'(base_x); first_b = 25'(plane_y);
-        second_a = 28'(base_y); second_b = 25'(plane_x); second_negate = 1'b1;
+        first_a = 28'(base_x);
+        first_b = 25'(plane_y);
+        second_a = 28'(base_y);
+        second_b = 25'(plane_x);
+        second_negate = 1'b1;
       end
       6'd10: begin
-        first_a = 28'(base_z); first_b = 25'(plane_z);
+        first_a = 28'(base_z);
+        first_b = 25'(plane_z);
       end
 
       // g = m'h x b'2
       6'd11: begin
-        first_a = 28'(second_bz); first_b = 25'(plane_y);
+        first_a = 28'(second_bz);
+        first_b = 25'(plane_y);
         amount = SHIFT_11;
       end
       6'd12: begin
-        first_a = 28'(second_bz); first_b = 25'(plane_x); first_negate = 1'b1;
+        first_a = 28'(second_bz);
+        first_b = 25'(plane_x);
+        first_negate = 1'b1;
         amount = SHIFT_11;
       end
       6'd14: begin
-        first_a = 28'(second_by); first_b = 25'(plane_x);
-        second_a = 28'(second_bx); second_b = 25'(plane_y); second_negate = 1'b1;
+        first_a = 28'(second_by);
+        first_b = 25'(plane_x);
+        second_a = 28'(second_bx);
+        second_b = 25'(plane_y);
+        second_negate = 1'b1;
         amount = SHIFT_11;
       end
 
       // radius and chord
       6'd15: begin
-        first_a = 28'(alpha); first_b = 25'(alpha);
-        second_a = 28'(beta); second_b = 25'(beta);
+        first_a = 28'(alpha);
+        first_b = 25'(alpha);
+        second_a = 28'(beta);
+        second_b = 25'(beta);
       end
       6'd16: begin
-        first_a = 28'(alpha) - 28'(gamma); first_b = 25'(alpha) + 25'(gamma);
-        second_a = 28'(beta); second_b = 25'(beta);
+        first_a = 28'(alpha) - 28'(gamma);
+        first_b = 25'(alpha) + 25'(gamma);
+        second_a = 28'(beta);
+        second_b = 25'(beta);
       end
 
       // g_gamma from the result, g_alpha, g_beta
       6'd17: begin
-        first_a = 28'(base_z); forward[1] = 1'b1;
+        first_a = 28'(base_z);
+        forward[1] = 1'b1;
         amount = SHIFT_17;
       end
       6'd18: begin
-        first_a = 28'(base_x); first_b = cross_x;
-        second_a = 28'(base_y); second_b = cross_y;
+        first_a = 28'(base_x);
+        first_b = cross_x;
+        second_a = 28'(base_y);
+        second_b = cross_y;
         amount = SHIFT_17;
       end
       6'd19: begin
-        first_a = 28'(base_x); first_b = cross_y;
-        second_a = 28'(base_y); second_b = cross_x; second_negate = 1'b1;
+        first_a = 28'(base_x);
+        first_b = cross_y;
+        second_a = 28'(base_y);
+        second_b = cross_x;
+        second_negate = 1'b1;
         amount = SHIFT_17;
       end
 
       // k = m'h x b'1
       6'd20: begin
-        first_a = 28'(first_bz); first_b = 25'(plane_y);
+        first_a = 28'(first_bz);
+        first_b = 25'(plane_y);
         amount = SHIFT_11;
       end
       6'd21: begin
-        first_a = 28'(first_bz); first_b = 25'(plane_x); first_negate = 1'b1;
+        first_a = 28'(first_bz);
+        first_b = 25'(plane_x);
+        first_negate = 1'b1;
         amount = SHIFT_11;
       end
       6'd22: begin
-        first_a = 28'(first_by); first_b = 25'(plane_x);
-        second_a = 28'(first_bx); second_b = 25'(plane_y); second_negate = 1'b1;
+        first_a = 28'(first_by);
+        first_b = 25'(plane_x);
+        second_a = 28'(first_bx);
+        second_b = 25'(plane_y);
+        second_negate = 1'b1;
         amount = SHIFT_11;
       end
 
       // k_alpha with k_y from the result, k_gamma with k_z from the result, k_beta
       6'd24: begin
-        first_a = 28'(base_x); first_b = cross_x;
-        second_a = 28'(base_y); forward[3] = 1'b1;
+        first_a = 28'(base_x);
+        first_b = cross_x;
+        second_a = 28'(base_y);
+        forward[3] = 1'b1;
         amount = SHIFT_17;
       end
       6'd25: begin
-        first_a = 28'(base_z); forward[1] = 1'b1;
+        first_a = 28'(base_z);
+        forward[1] = 1'b1;
         amount = SHIFT_17;
       end
       6'd26: begin
-        first_a = 28'(base_x); first_b = cross_y;
-        second_a = 28'(base_y); second_b = cross_x; second_negate = 1'b1;
+        first_a = 28'(base_x);
+        first_b = cross_y;
+        second_a = 28'(base_y);
+        second_b = cross_x;
+        second_negate = 1'b1;
         amount = SHIFT_17;
       end
 
       // baseline square
       6'd28: begin
-        first_a = 28'(base_x); first_b = 25'(base_x);
-        second_a = 28'(base_y); second_b = 25'(base_y);
+        first_a = 28'(base_x);
+        first_b = 25'(base_x);
+        second_a = 28'(base_y);
+        second_b = 25'(base_y);
         amount = SHIFT_10;
       end
 
       // cos and sin numerators, sigma = +1 then -1
       6'd30, 6'd34: begin
-        first_a = 28'(alpha); first_b = 25'(gamma); first_negate = 1'b1;
-        second_a = 28'(beta); second_b = 25'({1'b0, root}); second_negate = step == 6'd34;
+        first_a = 28'(alpha);
+        first_b = 25'(gamma);
+        first_negate = 1'b1;
+        second_a = 28'(beta);
+        second_b = 25'({1'b0, root});
+        second_negate = step == 6'd34;
         amount = SHIFT_14;
       end
       6'd32, 6'd36: begin
-        first_a = 28'(beta); first_b = 25'(gamma); first_negate = 1'b1;
-        second_a = 28'(alpha); second_b = 25'({1'b0, root}); second_negate = step == 6'd32;
+        first_a = 28'(beta);
+        first_b = 25'(gamma);
+        first_negate = 1'b1;
+        second_a = 28'(alpha);
+        second_b = 25'({1'b0, root});
+        second_negate = step == 6'd32;
         amount = SHIFT_14;
       end
 
       // depth scale with the baseline square from the result, cos and sin from the result
       6'd31, 6'd33, 6'd35, 6'd37, 6'd39: begin
-        forward[0] = 1'b1; first_b = 25'({1'b0, reciprocal});
+        forward[0] = 1'b1;
+        first_b = 25'({1'b0, reciprocal});
         amount = SHIFT_26;
       end
 
       // depth numerators, the sine of N1 from the result
       6'd38, 6'd42: begin
-        first_a = g_alpha; first_b = 25'(cosine[step == 6'd42]);
-        second_a = g_beta; forward[3] = 1'b1;
+        first_a = g_alpha;
+        first_b = 25'(cosine[step == 6'd42]);
+        second_a = g_beta;
+        forward[3] = 1'b1;
         addend = g_gamma;
         amount = SHIFT_16;
       end
       6'd40, 6'd49: begin
-        first_a = k_alpha; first_b = 25'(cosine[step == 6'd49]);
-        second_a = k_beta; second_b = 25'(sine[step == 6'd49]);
+        first_a = k_alpha;
+        first_b = 25'(cosine[step == 6'd49]);
+        second_a = k_beta;
+        second_b = 25'(sine[step == 6'd49]);
         addend = k_gamma;
       end
 
       // depth from N1 in the result
       6'd41, 6'd45: begin
-        forward[0] = 1'b1; first_b = depth_scale;
+        forward[0] = 1'b1;
+        first_b = depth_scale;
         amount = depth_amount;
       end
 
       // rotated first point
       6'd43, 6'd50: begin
-        first_a = 28'(first_x); first_b = 25'(cosine[step == 6'd50]);
-        second_a = 28'(first_y); second_b = 25'(sine[step == 6'd50]); second_negate = 1'b1;
+        first_a = 28'(first_x);
+        first_b = 25'(cosine[step == 6'd50]);
+        second_a = 28'(first_y);
+        second_b = 25'(sine[step == 6'd50]);
+        second_negate = 1'b1;
         amount = SHIFT_10;
       end
       6'd44, 6'd51: begin
-        first_a = 28'(first_x); first_b = 25'(sine[step == 6'd51]);
-        second_a = 28'(first_y); second_b = 25'(cosine[step == 6'd51]);
+        first_a = 28'(first_x);
+        first_b = 25'(sine[step == 6'd51]);
+        second_a = 28'(first_y);
+        second_b = 25'(cosine[step == 6'd51]);
         amount = SHIFT_10;
       end
 
       // translation, the rotated point from the result
       6'd46, 6'd53: begin
-        first_a = 28'(depth); first_b = 25'(first_bx);
-        forward[2] = 1'b1; second_b = 25'sd2048; second_negate = 1'b1;
+        first_a = 28'(depth);
+        first_b = 25'(first_bx);
+        forward[2] = 1'b1;
+        second_b = 25'sd2048;
+        second_negate = 1'b1;
         amount = SHIFT_15;
       end
       6'd47, 6'd54: begin
-        first_a = 28'(depth); first_b = 25'(first_by);
-        forward[2] = 1'b1; second_b = 25'sd2048; second_negate = 1'b1;
+        first_a = 28'(depth);
+        first_b = 25'(first_by);
+        forward[2] = 1'b1;
+        second_b = 25'sd2048;
+        second_negate = 1'b1;
         amount = SHIFT_15;
       end
       6'd48, 6'd52: begin
-        first_a = 28'(depth); first_b = 25'(first_bz);
-        second_a = 28'(first_z); second_b = 25'sd131072; second_negate = 1'b1;
+        first_a = 28'(depth);
+        first_b = 25'(first_bz);
+        second_a = 28'(first_z);
+        second_b = 25'sd131072;
+        second_negate = 1'b1;
         amount = SHIFT_15;
       end
       default: ;
