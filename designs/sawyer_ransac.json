@@ -2,7 +2,6 @@
   "top": "sawyer_ransac",
   "files": [
     "rtl/sawyer_pkg.sv",
-    "rtl/refit_pkg.sv",
     "rtl/axi_regs.sv",
     "rtl/batch_ctl.sv",
     "rtl/event_counters.sv",
@@ -13,10 +12,14 @@
     "rtl/match_mem.sv",
     "rtl/pose_out.sv",
     "rtl/refit.sv",
-    "rtl/refit_datapath.sv",
-    "rtl/refit_adder.sv",
+    "rtl/refit_accumulate.sv",
     "rtl/refit_divider.sv",
     "rtl/refit_mac.sv",
+    "rtl/refit_multiply_add.sv",
+    "rtl/refit_point.sv",
+    "rtl/refit_solve.sv",
+    "rtl/refit_terms.sv",
+    "rtl/refit_update.sv",
     "rtl/sampler.sv",
     "rtl/sawyer_clock_gate.sv",
     "rtl/sawyer_ransac.sv",

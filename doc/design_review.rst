@@ -216,3 +216,80 @@ all six count as serious.
        error the frame's beats are taken, no search runs, and the record
        has status "no hypothesis" with the parity and header flags.
      - model test ``test_header_parity``; ``test=errors``
+
+Refit plan review
+-----------------
+
+The hand-written refit was planned in Refit arithmetic (Architecture) before
+its RTL, and the plan was reviewed with only the specification and the plan
+at hand.  Case F1 stands as a known limit.  Every other case changed the plan
+or the unit testbench as stated, and every case is a vector of ``make
+unit-refit`` or ``make unit-refit_lanes`` checked against the model bit for
+bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - With the camera 20 m or more from the map origin, the B operands
+       of the point stage exceed 24 bits and saturate, so the refit's
+       updates are poorer than the float reference's.
+     - Known limit, listed in the specification.  The RTL saturates exactly
+       as the model does.
+     - ``camera_20m_0``, ``camera_20m_1``, ``camera_50m_0``,
+       ``camera_50m_1`` (each checks that B saturates)
+   * - F2
+     - A zero pivot in the second iteration could return the pose of the
+       first update.
+     - The input pose is held for the whole refit and returned on any zero
+       pivot.
+     - ``pair_update``, ``pair_pivot_after_update``
+   * - F3
+     - With points near the vertical through the origin the theta diagonal
+       is below 256, and the scaling shift amount would be negative.
+     - The shift operation clamps the amount at 0, stated under Sequence.
+     - ``shift_clamp`` (checks h00 < 256)
+   * - F4
+     - Accumulators that saturate at 48 bits give a sum that depends on the
+       order of the inliers.
+     - The accumulate stage adds in buffer order, so the result equals the
+       model's for either order.
+     - ``saturated_sums``, ``saturated_sums_reversed`` (checks that the two
+       results differ)
+   * - F5
+     - The 513th inlier, or the inlier at index 511, could be mishandled at
+       the bank boundary of the buffer.
+     - Inlier i goes to word i mod 256 of SRAM i div 256, and inliers beyond
+       512 only set ``truncated``.
+     - ``buffer_512``, ``buffer_513``, ``index_511``
+   * - F6
+     - An inlier behind the camera (d <= 0) gives a negative reciprocal.
+     - The divider returns k = 0 for d <= 0, and every term of that inlier is
+       then exactly 0.
+     - ``points_behind``
+   * - F7
+     - An iteration in which every inlier is left out has an all-zero matrix.
+     - It ends on a zero pivot, and the input pose is returned.
+     - ``all_behind``
+   * - F8
+     - One point repeated gives a singular matrix.
+     - A pivot of 64 or less counts as zero and ends the refit.
+     - ``repeated_point``
+   * - F9
+     - The pipeline and SOLVE share the wide multiply-add and the divider,
+       and a late request of one phase could collide with the other.
+     - SOLVE starts only after the pipeline has drained, and the next
+       iteration waits until SOLVE and the update are idle.
+     - ``make unit-refit`` assertions (no issue of either phase while the
+       other runs, no unit issue outside a refit)
+   * - F10
+     - Negation before rounding differs from negation after it on ties, so
+       a unit that negates the result would differ from the model.
+     - Every multiply-add negates operand B before the product, so the tie
+       rounds as in the model.
+     - ``make unit-refit_lanes`` (tie vectors on all three multiply-adds)

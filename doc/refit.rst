@@ -1,18 +1,17 @@
 Refit arithmetic
 ================
 
-The refit unit runs Gauss-Newton on (theta, tx, ty, tz) as a fixed list of
-register operations, INLIER once per buffered inlier and iteration and SOLVE
-once per iteration.  The reference model (``model/refit.py``) defines the
-operations and runs them in list order.  The hardware is a fixed datapath for
-the same operations: two multipliers, an adder and a divider, each with its
-operands wired by time slot.  INLIER is modulo-scheduled with a new inlier
-every 24 cycles, and SOLVE runs on multiplier 0, the adder and the divider.
-The model schedules both, sizes every register and writes
-``refit_datapath.sv`` (registers, operand routing, SOLVE row sequence) and
-``refit_pkg.sv`` with ``python3 model/refit.py --rtl rtl``.  The units, the
-sequencer and the inlier buffer are written by hand.  The hardware has no
-hazard logic.
+The refit unit runs Gauss-Newton on (theta, tx, ty, tz) over the buffered
+inliers.  Each iteration passes every inlier once through a residual and
+Jacobian pipeline into fifteen accumulators, and then solves the 4 x 4
+normal equations and updates the pose.  The arithmetic is defined as a list
+of register operations in the reference model (``model/refit.py``, the
+INLIER list once per inlier and the SOLVE list once per iteration), and the
+RTL computes exactly the same values: every operation below, with its widths,
+rounding and saturation, gives the model's result for any input, so that
+every test vector matches bit for bit.  The RTL is written by hand, one
+module for each function, and the order in which a unit issues its
+operations is its own.
 
 Operations
 ----------
@@ -30,29 +29,6 @@ exp       bit length of abs(A)
 div       sign(A) min(floor(abs(A) 2^24 / B), 2^23 - 1); 0 when B <= 0
 exit      ends the refit when A <= 0 (SOLVE only)
 ========= ===================================================================
-
-A mac whose factor B is a constant power of two, or whose operand A is a
-constant, runs on the adder.  Every other mac, shf, exp and exit runs on a
-multiplier.
-
-=============== ======================================= ========== =======
-Unit            Operations                              Operands   Latency
-=============== ======================================= ========== =======
-multiplier 0    mac, shf, exp, exit; INLIER and SOLVE   A 48 bits  5
-multiplier 1    mac; INLIER                             A 32 bits  5
-adder           mac with a constant factor; both        48 bits    4
-divider         div; both                               48 bits    15
-=============== ======================================= ========== =======
-
-The latency counts from issue to the first dependent issue.  A multiplier
-registers its operands with B saturated and negated, so that the sign is part
-of the product, and forms partial products of 12-bit slices of A.  The addend
-enters the sum above the rounding bit, since
-``rs(p, n) + c = (p + 2^(n-1) + c 2^n) >> n``.  The next stages add, shift and
-saturate into the result register.  The adder rounds the magnitude and takes
-the sign in its final add, ``rs(-v, n) = -((v + 2^(n-1) - 1) >> n)``.  The
-divider produces two quotient bits a cycle from 4r - d, 4r - 2d and 4r - 3d,
-and takes a new operation every 15 cycles.
 
 Sequence
 --------
@@ -87,9 +63,11 @@ normal matrix H and gradient g with the axis.  With M = (I - q a^T) / d:
 
 SOLVE then scales H symmetrically by powers of two, so that the theta
 diagonal and the trace of the translation block lie in [2^30, 2^32), and the
-gradient with it.  Gaussian elimination without pivoting uses multipliers
+gradient with it.  A diagonal or trace below 256 needs a negative shift
+amount, which the shift operation clamps at 0, so that block is then scaled
+by 2^22 only and stays below 2^30.  Gaussian elimination without pivoting uses multipliers
 with an LSB of 2^-16 from the divider, and the back-substitution returns the
-scaled unknowns with an LSB of 2^-33.  A pivot below 64, that is below about
+scaled unknowns with an LSB of 2^-33.  A pivot of 64 or less, that is about
 2^-24 of the scaled diagonal, counts as zero and ends the refit.  The step is
 shifted back to dtheta (LSB 2^-24 rad, at most 0.5 rad) and dt (LSB 2^-10
 mm), and the pose is updated:
@@ -101,61 +79,132 @@ mm), and the pose is updated:
    c' = sat_18(rs(c1 f, 22))          s' = sat_18(rs(s1 f, 22))
    t' = sat_20(t + rs(dt, 8))
 
-Schedule
---------
+Architecture
+------------
 
-INLIER holds 46 products, 11 additions and one division.  A new inlier starts
-every 24 cycles, and up to four inliers are in flight (stages 0 to 3).  The
-products fill 46 of the 48 multiplier slots of a period.  In each slot of the
-period every unit reads its operands from fixed registers, so the operand
-multiplexers are selected by the slot counter.  The inlier is read from the
-buffer in the first cycle of its period and written into the field registers
-at the end of the second.
+====================== ======================================================== ==============
+Module                 Function                                                 Multiply-add
+====================== ======================================================== ==============
+``refit``              inlier buffer, iteration sequence, sharing of the wide   -
+                       multiply-add and the divider between the phases
+``refit_point``        P = R(theta) X + t and d = a.P                           own, 25 x 18
+``refit_terms``        q, G, r, and the products gamma to k^2                   own, 32 x 24
+``refit_accumulate``   w, v, beta - w, the two theta terms and the fifteen      wide, shared
+                       accumulators
+``refit_solve``        H and g from the accumulators, scaling, elimination,     wide, shared
+                       back substitution and the step
+``refit_update``       rotation, renormalization and translation of the pose    wide, shared
+``refit_divider``      k = 2^11 / d for each inlier, and SOLVE's quotients      -
+====================== ======================================================== ==============
 
-An accumulator update issues only while its stage holds an inlier, so the
-accumulation order follows the inlier order.  Every other operation issues in
-every period of the loop, including those that fill and drain it, because the
-copy chains below shift on each write.  An inlier with d <= 0 gets k = 0 from
-the divider, and every one of its accumulator terms is then exactly 0.  The
-accumulators are cleared in one cycle at the start of each iteration.
+The inlier pipeline has four stages of one period each: ``refit_point``,
+the division for k (d has 27 bits), ``refit_terms`` and ``refit_accumulate``.  A new inlier
+enters every period of 32 cycles, and each stage holds one inlier for the
+whole period.  A stage reads its inputs from registers that were loaded at
+the period boundary, and at the next boundary its results, with every value
+that a later stage still reads, are copied into the next stage's input
+registers.  The values passed on in this way are rx, ry, px, py and pz
+through the divide stage, k through the terms stage, and the fields bx, by
+and bz from the buffer read to the terms stage.  No stage needs hazard logic
+beyond the order of its own operations.
 
-SOLVE is list-scheduled into 114 rows of 314 cycles.  A row issues up to one
-operation on each of multiplier 0, the adder and the divider, and holds the
-number of idle cycles up to the next row.  The last row waits until every
-result is written.  Operations after an exit issue after it, and operations
-already issued when an exit is taken complete without their results being
-used.
+Each stage issues its operations from a fixed step list indexed by the slot
+counter (0 to 31), at most one a cycle on its multiply-add.  A dependent
+operation issues no earlier than the multiply-add's latency after the
+operation that it reads, the latency being counted from the issue to the
+first cycle in which a dependent operation may issue.  The longest chain is
+the point stage's (rx, rx, px and the three terms of d).  Because d never
+comes near its 32-bit limit, its three terms may be added in any order, and
+the pz and py terms go first.  Every multiply-add computes
+``sat_W(rs(+-A sat_24(B), n) + C)``, so additions and shifts by constants run
+on it with a constant B (``px = tx * 4 + rx`` takes B = 4).  Its operand A is
+only as wide as the range of the unit's A operands, which the model derives by
+interval arithmetic over the operation list from the input widths
+(``python3 model/refit.py --ranges``), and it implements only the shifts and
+saturation widths that its unit uses.
 
-Registers
----------
+================== ====== ======== ========== ============================
+Stage              Ops    A (bits) Shifts     Saturation
+================== ====== ======== ========== ============================
+point              11     25       0, 12, 14  32
+divide             1      -        -          quotient, 24
+terms              23     32       0, 10,     32, 48
+                                   14, 15, 20
+accumulate         23     37       0, 7, 19,  32, 48
+                                   20
+================== ====== ======== ========== ============================
 
-Every register is as wide as the range of its value over all inputs, found by
-interval arithmetic over the operation list from the input widths, the
-saturation points and 512 inliers for the accumulators.  The results therefore
-equal the model's for any input, not only for the scenes measured.
+The accumulate stage updates an accumulator only while it holds an inlier, so
+the accumulation order is the inlier order.  An inlier with d <= 0 gets
+k = 0 from the divider, and every one of its accumulator terms is then
+exactly 0.  The accumulators are cleared at the start of each iteration.
 
-=============== ===== ========= ===============================================
-Register        Count Bits      Use
-=============== ===== ========= ===============================================
-accumulators    15    41 to 48  running sums; SOLVE temporaries once read
-pose            5     18, 20    cos, sin, t, loaded from ``pose_in`` at start
-fields          6     18, 13    X, Y, Z; b' with three copies
-inlier values   19    23 to 37  shared within a unit by the slots they live in
-scratch         5     8, 48     SOLVE temporaries
-=============== ===== ========= ===============================================
+The input pose is held for the whole refit, because a zero pivot in any
+iteration returns it unchanged.
 
-The 1,843 register bits of the datapath include the copies.  A value read
-within 24 cycles of its write shares a register of its unit with values that
-live in other slots.  A value read later (rx, ry, px, py, pz, k and b') has a
-chain of copies, shifted by every write, and each read takes the copy of its
-period.  SOLVE places its temporaries by lifetime in the accumulators, once
-they have been read, and in five scratch registers, preferring a register that
-the reading ports already reach.
+SOLVE and the pose update run after the pipeline has drained, on the wide
+multiply-add of the accumulate stage and on the divider, which are idle by
+then.  ``refit_solve`` keeps the upper triangle of the 4 x 4 matrix and the
+right-hand side in a register array indexed by row and column, and steps
+through elimination and back substitution with row, column and pivot
+counters, so that the sequence follows the loops of the SOLVE list.  Besides
+the array it holds the products of the axis components (aa), the scale
+exponents and their sums, the numerator and the pivot, the multipliers l, the
+solution u and the step (dtheta, dt).  The divider latches its operands, so
+that the numerator register can be reused while a division runs.  A zero
+pivot ends the refit.  ``refit_update`` computes the new pose from the step
+and the pose registers.  Both c1 and s1 are formed from the old c and s before
+either is written back, and the translation update is independent of the
+rotation.  The next iteration starts from the new pose.
 
-Every register has its own clock gate, whose enable is registered a cycle
-ahead of the write from the destination that the unit carries down its
-pipeline.  The units' gates are enabled by a registered flag while the refit
-runs and until their last stage has drained.
+Cycles
+------
+
+An iteration over N inliers takes 32 (N + 4) cycles in the pipeline, one
+period to fill each stage and the drain, followed by SOLVE and the update.
+SOLVE issues 112 operations on one multiply-add, ten divisions of 15 cycles
+(six in the elimination and four chained in the back substitution) and four
+pivot tests, and the update issues 14 operations one after another.  SOLVE
+is planned at 600 cycles with the update.  The unit testbench measures 323
+(16,835 cycles for one iteration over 512 inliers, against 32 x 516 = 16,512
+for the pipeline).
+
+============== ========== ============================ ==================== ============
+Inliers        Iterations Cycles, planned              Cycles, measured     Time at 1 GHz
+============== ========== ============================ ==================== ============
+512            3          3 (32 x 516 + 600) = 51,336  3 x 16,835 = 50,505  51 us
+512            7          7 (32 x 516 + 600) = 119,784 7 x 16,835 = 117,845 118 us
+============== ========== ============================ ==================== ============
+
+The refit follows the search of a frame, and its time adds to the frame time
+but not to the batch interval of the search.
+
+Planned size
+------------
+
+The planned cells count the multiply-adds from their operand widths, at
+about 4.8 cells per bit of the A x B product array and 600 cells for the
+rounding, addend and saturation, and every register at one cell a bit with
+its share of the operand selection.
+
+================================== ====== ==================================
+Part                               Cells  Basis
+================================== ====== ==================================
+point multiply-add                 2,800  25 x 18 product
+terms multiply-add                 4,300  32 x 24 product
+wide multiply-add                  6,100  48 x 24, for SOLVE
+divider                            1,650  two quotient bits a cycle
+pipeline registers                 1,900  four stages and the values passed on
+accumulators                       700    fifteen, 37 to 48 bits
+SOLVE registers                    1,300  matrix, right-hand side, l, u, step
+operand selection                  2,500  17 to 35 sources a multiply-add
+sequence and buffer control        600
+total                              21,850
+================================== ====== ==================================
+
+The wide multiply-add serves both the accumulate stage and SOLVE, which never
+run at the same time, and the divider serves both the division stage and
+SOLVE.
 
 Skip rules
 ----------
@@ -173,63 +222,6 @@ Buffer
 ``collect_start`` empties the buffer.  Inlier i is written to word i mod 256
 of SRAM i div 256, up to 512 inliers, and ``truncated`` is set by any inlier
 beyond that.  During the refit each inlier is read once per iteration.
-
-Cycles
-------
-
-An iteration over N inliers takes one cycle of CLEAR, 24 (N + 3) + 1 cycles
-of the loop, one cycle to SOLVE and 314 cycles of SOLVE, that is 24 N + 389.
-Measured in the unit testbench (``make unit-refit``), against the three-lane
-programmable machine at 20 cycles per inlier:
-
-================== ========== ======= ========== ========
-Case               Iterations Inliers Cycles     Before
-================== ========== ======= ========== ========
-scene_120_iter3    3          120     9,810      8,611
-scene_300_iter7    7          300     53,126     45,287
-stream_600_iter2   2          512     25,357     21,422
-================== ========== ======= ========== ========
-
-A full buffer takes about 38,000 cycles at three iterations and 88,700 at
-seven.
-
-Synthesis
----------
-
-Scratch synthesis of the unit's sources with the ASAP7 RVT and LVT libraries
-at the SS corner, a 1.0 ns clock, 30 ps of uncertainty and ports constrained
-at half the period:
-
-========================== ====== ========= =========== ========
-Design                     Cells  Registers Area (um^2) Slack
-========================== ====== ========= =========== ========
-programmable, one lane     19,290 3,168     -           -60 ps
-programmable, three lanes  34,603 5,611     7,035       +12 ps
-fixed datapath             21,325 3,635     5,427       +1 ps
-========================== ====== ========= =========== ========
-
-The project's synthesis script (``SYNTH_RUN``, registers kept as written)
-gives 20,787 cells, 3,696 registers, 5,811 um^2 and +2 ps for the fixed
-datapath, against 32,681 cells and 7,609 um^2 for the three-lane machine.
-The longest paths have 18 to 22 cells, in the slice products of multiplier 1
-and the shift and round of the adder.
-
-With the hierarchy kept (22,323 cells in all) the parts are:
-
-=================================== ======
-Part                                Cells
-=================================== ======
-multiplier 0                        5,938
-multiplier 1                        3,689
-adder                               1,668
-divider                             1,654
-registers and operand routing       8,356
-sequencer, buffer control, outputs  906
-=================================== ======
-
-The operand multiplexers of multiplier 0 and the adder select among 22 to 29
-sources each, about half of them SOLVE values, and the multipliers are sized
-for SOLVE's 48-bit operands.
 
 Testbenches
 -----------

@@ -2,11 +2,9 @@
 
 The integer refit is a short list of register operations, run once per
 buffered inlier and iteration (INLIER) and once per iteration (SOLVE).  The
-hardware is a fixed datapath for the same operations: INLIER is
-modulo-scheduled over two multipliers, an adder and a divider, and SOLVE runs
-on one of the multipliers, the adder and the divider.  The schedule, the
-register widths and the operand routing are written by
-``python3 model/refit.py --rtl FOLDER``.
+RTL computes every operation with the same widths, rounding and saturation,
+so that its results match ``refit`` bit for bit.  The register widths follow
+from interval arithmetic over both lists (``python3 model/refit.py --ranges``).
 """
 
 import math
@@ -262,41 +260,7 @@ def solve_program():
     return ops
 
 
-# machine
-
-INTERVAL = 24
-LATENCY = {"mul": 5, "add": 4, "div": 15}
-DIV_OCCUPANCY = 15
-FIELD_WRITE = 1
-KERNEL_LANES = ("m0", "m1", "add", "div")
-SOLVE_LANES = ("m0", "add", "div")
-UNIT_LANES = {"mul": ("m1", "m0"), "add": ("add",), "div": ("div",)}
-
-
-def power_of_two(value):
-    value = abs(value)
-    return value != 0 and value & (value - 1) == 0
-
-
-def unit(op):
-    if op.kind == DIV:
-        return "div"
-    if op.kind == MAC and (is_constant(op.a) or (is_constant(op.b) and power_of_two(constant_value(op.b)))):
-        return "add"
-    return "mul"
-
-
-def latency(op):
-    return LATENCY[unit(op)]
-
-
-def reads(op):
-    if op.kind in (MAC, SHF):
-        return [op.a, op.b, op.c]
-    if op.kind == DIV:
-        return [op.a, op.b]
-    return [op.a]
-
+# value ranges, for the register widths
 
 def rename(ops):
     """Gives every write of a temporary its own name; fixed registers keep theirs."""
@@ -320,119 +284,6 @@ def rename(ops):
     return renamed
 
 
-def constraints(ops):
-    """Earliest issue of op j relative to op i: (i, distance) pairs."""
-    after = [[] for _ in ops]
-    last_write = {}
-    readers = {}
-    last_exit = None
-    for j, op in enumerate(ops):
-        for name in reads(op):
-            if name in last_write:
-                i = last_write[name]
-                after[j].append((i, latency(ops[i])))
-        if op.dst in FIXED:
-            for i in readers.get(op.dst, []):
-                after[j].append((i, 1 - latency(op)))
-            if op.dst in last_write:
-                i = last_write[op.dst]
-                after[j].append((i, latency(ops[i]) - latency(op) + 1))
-        if last_exit is not None:
-            after[j].append((last_exit, 1))
-        if op.kind == EXIT:
-            for i in range(j):
-                after[j].append((i, 0))
-            last_exit = j
-        for name in reads(op):
-            readers.setdefault(name, []).append(j)
-        if op.dst is not None:
-            last_write[op.dst] = j
-            readers[op.dst] = []
-    return after
-
-
-def heights(ops, after):
-    height = [latency(op) for op in ops]
-    for j in range(len(ops) - 1, -1, -1):
-        for i, distance in after[j]:
-            height[i] = max(height[i], height[j] + max(distance, 0))
-    return height
-
-
-def schedule_straight(ops):
-    """List schedule of SOLVE on one multiplier, the adder and the divider."""
-    after = constraints(ops)
-    height = heights(ops, after)
-    issue = [None] * len(ops)
-    lane = [None] * len(ops)
-    divider_free = 0
-    cycle = 0
-    while None in issue:
-        used = set()
-        ready = [j for j in range(len(ops)) if issue[j] is None
-                 and all(issue[i] is not None and issue[i] + d <= cycle for i, d in after[j])]
-        ready.sort(key=lambda j: (-height[j], j))
-        for j in ready:
-            op = ops[j]
-            kind = unit(op)
-            if kind == "div" and divider_free > cycle:
-                continue
-            free = [name for name in UNIT_LANES[kind] if name in SOLVE_LANES and name not in used]
-            if not free:
-                continue
-            issue[j] = cycle
-            lane[j] = free[0]
-            used.add(lane[j])
-            if kind == "div":
-                divider_free = cycle + DIV_OCCUPANCY
-            if op.kind == EXIT:
-                break
-        cycle += 1
-    return issue, lane
-
-
-def schedule_modulo(ops):
-    """Modulo schedule of one inlier with a new inlier every INTERVAL cycles."""
-    after = constraints(ops)
-    height = heights(ops, after)
-    issue = [None] * len(ops)
-    lane = [None] * len(ops)
-    busy = {name: set() for name in KERNEL_LANES}
-    sources = {name: set() for name in KERNEL_LANES}
-    while None in issue:
-        ready = [j for j in range(len(ops)) if issue[j] is None
-                 and all(issue[i] is not None for i, _ in after[j])]
-        j = min(ready, key=lambda j: (-height[j], j))
-        op = ops[j]
-        kind = unit(op)
-        cycle = max([FIELD_WRITE + 1] + [issue[i] + d for i, d in after[j]])
-        while True:
-            if kind == "div":
-                rows = {(cycle + k) % INTERVAL for k in range(DIV_OCCUPANCY)}
-                free = ["div"] if not rows & busy["div"] else []
-            else:
-                free = [name for name in UNIT_LANES[kind] if cycle % INTERVAL not in busy[name]]
-            if free:
-                break
-            cycle += 1
-
-        # the lane that already reads most of these operands, to keep its multiplexers small
-        operands = {(port, name) for port, name in zip("abc", (op.a, op.b, op.c))}
-        choice = min(free, key=lambda name: len(operands - sources[name]))
-        issue[j] = cycle
-        lane[j] = choice
-        sources[choice] |= operands
-        if kind == "div":
-            busy["div"] |= {(cycle + k) % INTERVAL for k in range(DIV_OCCUPANCY)}
-        else:
-            busy[choice].add(cycle % INTERVAL)
-    for j, op in enumerate(ops):
-        if op.dst in ACCUMULATORS and latency(op) > INTERVAL:
-            raise RuntimeError("accumulator recurrence longer than the interval")
-    return issue, lane
-
-
-# value ranges, for the register widths
 
 def width_of(value_range):
     low, high = value_range
@@ -480,317 +331,41 @@ def input_ranges():
     return ranges
 
 
-# machine description
 
-@dataclass
-class Register:
-    name: str
-    width: int
-    kind: str
-    copies: int = 1
-    index: int = 0
-
-
-@dataclass
-class Issue:
-    lane: str
-    op: Op
-    sources: tuple
-    destination: int = None
-    stage: int = 0
-    gated: bool = False
-    left: int = 0
-    negate: bool = False
-
-
-@dataclass
-class Machine:
-    registers: list
-    writers: dict
-    kernel: list
-    stages: int
-    solve: list
-    loop_drain: int
-
-
-def resolve_add(op):
-    """Adder form of a mac with a constant factor: the operand, its left shift and its sign."""
-    if is_constant(op.a):
-        value = constant_value(op.a) * saturate(constant_value(op.b), OPERAND_B_WIDTH)
-        return constant(value), 0, op.neg
-    factor = constant_value(op.b)
-    return op.a, abs(factor).bit_length() - 1, op.neg != (factor < 0)
-
-
-def build():
-    registers = []
-    writers = {}
-
-    def add(name, width, kind, index=0):
-        registers.append(Register(name, width, kind, 1, index))
-        writers[len(registers) - 1] = set()
-        return len(registers) - 1
-
+def value_ranges():
+    """Range of every value that INLIER and SOLVE write, in program order, with temporaries renamed."""
     ranges = input_ranges()
-    inlier = rename(inlier_program())
-    for op in inlier:
+    inlier = []
+    for op in rename(inlier_program()):
         ranges[op.dst] = operation_range(op, ranges, accumulate=op.dst in ACCUMULATORS)
-    solve = rename(solve_program())
-    solve_ranges = dict(ranges)
-    for op in solve:
+        inlier.append((op.dst, ranges[op.dst]))
+    solve = []
+    for op in rename(solve_program()):
         if op.kind != EXIT:
-            solve_ranges[op.dst] = operation_range(op, solve_ranges)
-    for name, width in zip(POSE, POSE_WIDTHS):
-        assert width_of(solve_ranges[name]) <= width
-
-    fixed = {}
-    for index, (name, width) in enumerate(zip(POSE, POSE_WIDTHS)):
-        fixed[name] = add(name, width, "pose", index)
-        writers[fixed[name]].add("pose")
-    for name in ACCUMULATORS:
-        fixed[name] = add(name, width_of(ranges[name]), "accumulator")
-        writers[fixed[name]].add("clear")
-
-    # inlier kernel: a value that outlives the interval gets a chain of copies, shifted by every write
-    issue, lane = schedule_modulo(inlier)
-    written = {name: FIELD_WRITE for name in FIELDS}
-    for j, op in enumerate(inlier):
-        if op.dst not in FIXED:
-            written[op.dst] = issue[j] + latency(op) - 1
-    copies = {name: 1 for name in written}
-    for j, op in enumerate(inlier):
-        for name in reads(op):
-            if name in written:
-                assert issue[j] > written[name]
-                copies[name] = max(copies[name], (issue[j] - written[name] - 1) // INTERVAL + 1)
-    values = {}
-    for index, name in enumerate(FIELDS):
-        values[name] = add(name, FIELD_WIDTHS[index], "field", index)
-        writers[values[name]].add("load")
-        registers[values[name]].copies = copies[name]
-    last = {}
-    for j, op in enumerate(inlier):
-        for name in reads(op):
-            last[name] = max(last.get(name, -1), issue[j])
-
-    # a value read within one interval shares a register of its own lane by the slots it is live in
-    pools = {name: [] for name in KERNEL_LANES}
-    live = {}
-    for j, op in enumerate(inlier):
-        if op.dst in FIXED:
-            continue
-        width = width_of(ranges[op.dst])
-        if copies[op.dst] > 1:
-            values[op.dst] = add(op.dst, width, "value")
-            registers[values[op.dst]].copies = copies[op.dst]
-            continue
-        slots = {cycle % INTERVAL for cycle in range(written[op.dst] + 1, last.get(op.dst, written[op.dst] + 1) + 1)}
-        fits = [index for index in pools[lane[j]] if not live[index] & slots]
-        if fits:
-            index = min(fits, key=lambda index: (max(0, width - registers[index].width), index))
-            registers[index].width = max(registers[index].width, width)
-        else:
-            index = add(f"{lane[j]}_{len(pools[lane[j]])}", width, "value")
-            pools[lane[j]].append(index)
-            live[index] = set()
-        live[index] |= slots
-        writers[index].add(lane[j])
-        values[op.dst] = index
-
-    def kernel_source(name, cycle):
-        if is_constant(name):
-            return ("constant", constant_value(name))
-        if name in AXIS:
-            return ("axis", AXIS.index(name))
-        if name in fixed:
-            return ("register", fixed[name], 0)
-        return ("register", values[name], (cycle - written[name] - 1) // INTERVAL)
-
-    stages = max(issue) // INTERVAL + 1
-    kernel = [[] for _ in range(INTERVAL)]
-    for j, op in enumerate(inlier):
-        destination = fixed[op.dst] if op.dst in fixed else values[op.dst]
-        writers[destination].add(lane[j])
-        kernel[issue[j] % INTERVAL].append(make_issue(lane[j], op, destination, issue[j] // INTERVAL,
-                                                      op.dst in ACCUMULATORS,
-                                                      lambda name, cycle=issue[j]: kernel_source(name, cycle)))
-    loop_drain = max(0, max(issue[j] + latency(op) for j, op in enumerate(inlier)) - stages * INTERVAL - 2)
-
-    # SOLVE: temporaries share registers by lifetime, the accumulators among them once read; a register
-    # that the reading ports and the writing lane already reach costs the least
-    issue, lane = schedule_straight(solve)
-    land = {}
-    last_read = {}
-    readers = {}
-    producer = {}
-    for j, op in enumerate(solve):
-        for port, name in read_ports(op, lane[j]):
-            last_read[name] = max(last_read.get(name, -1), issue[j])
-            readers.setdefault(name, set()).add(port)
-        if op.dst is not None and op.dst not in FIXED:
-            land[op.dst] = issue[j] + latency(op) - 1
-            producer[op.dst] = lane[j]
-    reached = {}
-    for row in kernel:
-        for entry in row:
-            for port, source in zip(("a", "b", "c"), entry.sources):
-                if source is not None and source[0] == "register":
-                    reached.setdefault((entry.lane, port), set()).add(source[1])
-    for name, ports in readers.items():
-        if name in fixed:
-            for port in ports:
-                reached.setdefault(port, set()).add(fixed[name])
-    occupied = {fixed[name]: set(range(0, last_read.get(name, -1) + 1)) for name in ACCUMULATORS}
-    scratch = []
-    place = {}
-    for name in sorted(land, key=lambda name: (land[name], name)):
-        cycles = set(range(land[name] + 1, max(last_read.get(name, land[name] + 1), land[name] + 1) + 1))
-        need = width_of(solve_ranges[name])
-        ports = readers.get(name, set())
-
-        def cost(index):
-            width = registers[index].width
-            missing = sum(index not in reached.get(port, set()) for port in ports)
-            return (missing + (producer[name] not in writers[index])) * width
-        fits = [index for index in occupied if registers[index].width >= need and not occupied[index] & cycles]
-        fresh = min(48, -(-need // 8) * 8)
-        if fits and min(map(cost, fits)) <= (len(ports) + 3) * fresh:
-            index = min(fits, key=lambda index: (cost(index), registers[index].width, index))
-        else:
-            index = add(f"scratch_{len(scratch)}", fresh, "scratch")
-            scratch.append(index)
-            occupied[index] = set()
-        for port in ports:
-            reached.setdefault(port, set()).add(index)
-        writers[index].add(producer[name])
-        occupied[index] |= cycles
-        place[name] = index
-
-    def solve_source(name):
-        if is_constant(name):
-            return ("constant", constant_value(name))
-        if name in AXIS:
-            return ("axis", AXIS.index(name))
-        if name in fixed:
-            return ("register", fixed[name], 0)
-        return ("register", place[name], 0)
-
-    first_division = min(issue[j] for j, op in enumerate(solve) if op.kind == DIV)
-    assert first_division + loop_drain + 2 > DIV_OCCUPANCY
-    done = max(issue[j] + latency(op) for j, op in enumerate(solve))
-    cycles = sorted(set(issue))
-    rows = []
-    for position, cycle in enumerate(cycles):
-        following = cycles[position + 1] if position + 1 < len(cycles) else None
-        wait = following - cycle - 1 if following is not None else max(0, done - cycle - 2)
-        slots = []
-        for j, op in enumerate(solve):
-            if issue[j] != cycle:
-                continue
-            destination = None
-            if op.kind != EXIT:
-                destination = fixed[op.dst] if op.dst in fixed else place[op.dst]
-                writers[destination].add(lane[j])
-            slots.append(make_issue(lane[j], op, destination, 0, False, solve_source))
-        rows.append((slots, wait))
-    rows.append(([], 0))
-    return Machine(registers, writers, kernel, stages, rows, loop_drain)
+            ranges[op.dst] = operation_range(op, ranges)
+            solve.append((op.dst, ranges[op.dst]))
+    return inlier, solve
 
 
-def read_ports(op, lane):
-    """(lane, port) and name of every register read."""
-    if lane == "add":
-        return [(("add", "a"), resolve_add(op)[0]), (("add", "c"), op.c)]
-    return [((lane, port), name) for port, name in zip("abc", reads(op))]
+def register_widths(values):
+    """Width of each register: the widest of the values written to it."""
+    widths = {}
+    for name, value_range in values:
+        register = name if name in FIXED else name.rsplit("_", 1)[0]
+        widths[register] = max(widths.get(register, 1), width_of(value_range))
+    return widths
 
 
-def make_issue(lane, op, destination, stage, gated, source):
-    if lane == "add":
-        operand, left, negate = resolve_add(op)
-        if left > 9 or op.sh > 15:
-            raise RuntimeError("adder shift out of range")
-        return Issue(lane, op, (source(operand), None, source(op.c)), destination, stage, gated, left, negate)
-    sources = tuple(source(name) for name in reads(op)) + (None,) * (3 - len(reads(op)))
-    return Issue(lane, op, sources, destination, stage, gated, 0, op.neg)
+def print_ranges():
+    inlier, solve = value_ranges()
+    for title, values in (("INLIER", inlier), ("SOLVE", solve)):
+        print(title)
+        for name, (low, high) in values:
+            print(f"  {name:10s} {low:20d} {high:20d} {width_of((low, high)):3d}")
+        print(f"{title} registers")
+        for name, width in register_widths(values).items():
+            print(f"  {name:10s} {width:3d}")
 
-
-MACHINE = build()
-
-
-def check_machine(machine, count):
-    """Runs the schedule on value tags for count inliers and one SOLVE; returns the faults found."""
-    faults = []
-    state = {}
-    pending = {}
-    registers = machine.registers
-
-    def write(cycle, index, tag):
-        pending.setdefault(cycle, []).append((index, tag))
-
-    def settle(cycle):
-        for index, tag in pending.pop(cycle, []):
-            for copy in range(registers[index].copies - 1, 0, -1):
-                state[index, copy] = state.get((index, copy - 1))
-            state[index, 0] = tag
-
-    def expect(issue, inlier):
-        for name, source in zip(reads(issue.op) if issue.lane != "add" else [resolve_add(issue.op)[0], issue.op.c],
-                                [s for s in issue.sources if s is not None]):
-            if source[0] != "register":
-                continue
-            index, copy = source[1], source[2]
-            if name in ACCUMULATORS:
-                wanted = (name, inlier if inlier is not None else count)
-            elif name in POSE:
-                wanted = (name,)
-            else:
-                wanted = (inlier, name)
-            if state.get((index, copy)) != wanted:
-                faults.append(f"{issue.op} reads {state.get((index, copy))} for {wanted}")
-
-    for name in POSE:
-        state[registers.index(next(r for r in registers if r.name == name and r.kind == "pose")), 0] = (name,)
-    for index, register in enumerate(registers):
-        if register.kind == "accumulator":
-            state[index, 0] = (register.name, 0)
-    cycle = 0
-    periods = count + machine.stages - 1
-    for period in range(periods):
-        for slot in range(INTERVAL):
-            for issue in machine.kernel[slot]:
-                inlier = period - issue.stage
-                real = 0 <= inlier < count
-                if issue.gated and not real:
-                    continue
-                if real:
-                    expect(issue, inlier)
-                if issue.op.dst in ACCUMULATORS:
-                    tag = (issue.op.dst, inlier + 1)
-                else:
-                    tag = (inlier, issue.op.dst)
-                write(cycle + latency(issue.op) - 1, issue.destination, tag)
-            if slot == FIELD_WRITE:
-                for index, register in enumerate(registers):
-                    if register.kind == "field":
-                        write(cycle, index, (period, register.name))
-            settle(cycle)
-            cycle += 1
-    start = cycle + machine.loop_drain + 2
-    while cycle < start:
-        settle(cycle)
-        cycle += 1
-    for slots, wait in machine.solve:
-        for issue in slots:
-            expect(issue, None)
-            if issue.op.kind != EXIT:
-                tag = (issue.op.dst,) if issue.op.dst in POSE else (None, issue.op.dst)
-                write(cycle + latency(issue.op) - 1, issue.destination, tag)
-        for _ in range(wait + 1):
-            settle(cycle)
-            cycle += 1
-    while pending:
-        settle(min(pending))
-    return faults
 
 
 def execute(op, values):
@@ -957,418 +532,6 @@ def pose_error(theta, t, truth):
     return angle, float(sum((a - b) ** 2 for a, b in zip(t, truth[1])) ** 0.5)
 
 
-# generated sources
-
-FIELD_BITS = ((0, 18), (18, 18), (36, 18), (54, 13), (67, 13), (80, 13))
-POSE_BITS = ((0, 18), (18, 18), (36, 20), (56, 20), (76, 20))
-PREFIX = {"pose": "pose", "accumulator": "sum", "field": "field", "value": "value", "scratch": ""}
-
-
-def bits(count):
-    return max(1, (count - 1).bit_length())
-
-
-def register_name(register, copy=0):
-    name = f"{PREFIX[register.kind]}_{register.name}" if PREFIX[register.kind] else register.name
-    return name if copy == 0 else f"{name}_copy{copy}"
-
-
-def literal(value, width=48):
-    return f"{width}'sd{value}" if value >= 0 else f"-{width}'sd{-value}"
-
-
-def source_text(machine, source, width=48):
-    if source[0] == "constant":
-        return literal(source[1], width)
-    if source[0] == "axis":
-        return f"{width}'($signed(axis[{16 * source[1] + 15}:{16 * source[1]}]))"
-    return f"{width}'($signed({register_name(machine.registers[source[1]], source[2])}))"
-
-
-def source_width(machine, source):
-    if source[0] == "constant":
-        return width_of((source[1], source[1]))
-    if source[0] == "axis":
-        return 16
-    return machine.registers[source[1]].width
-
-
-def lane_fields(machine, issue, address_bits, a_width=48):
-    """Assignments of one issue to its lane's inputs."""
-    lane = issue.lane
-    op = issue.op
-    a, b, c = issue.sources
-    fields = {"valid": "1'b1"}
-    if issue.gated:
-        fields["valid"] = f"stage_valid[{issue.stage}]"
-    if lane == "div":
-        fields.update(a=source_text(machine, a), b=source_text(machine, b),
-                      destination=f"{address_bits}'d{issue.destination}")
-        return fields
-    if op.kind == EXIT:
-        return {"exit": "1'b1", "a": source_text(machine, a, a_width)}
-    fields["a"] = source_text(machine, a, a_width)
-    if c is not None:
-        fields["c"] = source_text(machine, c)
-    fields["destination"] = f"{address_bits}'d{issue.destination}"
-    fields["saturation"] = f"2'd{SAT_WIDTHS.index(op.sat)}"
-    if issue.negate:
-        fields["negate"] = "1'b1"
-    if lane == "add":
-        if issue.left:
-            fields["left"] = f"4'd{issue.left}"
-        if op.sh:
-            fields["shift"] = f"4'd{op.sh}"
-        return fields
-    if b is not None:
-        fields["b"] = source_text(machine, b)
-    if op.kind == EXP:
-        fields["exponent"] = "1'b1"
-    elif op.kind == SHF:
-        fields["shift_op"] = "1'b1"
-        fields["offset"] = f"6'd{op.imm}"
-    elif op.sh:
-        fields["shift"] = f"6'd{op.sh}"
-    return fields
-
-
-LANE_SIGNALS = {
-    "m0": [("valid", 1), ("a", 48), ("b", 48), ("c", 48), ("shift", 6), ("negate", 1), ("saturation", 2),
-           ("shift_op", 1), ("exponent", 1), ("offset", 6), ("exit", 1)],
-    "m1": [("valid", 1), ("a", 48), ("b", 48), ("c", 48), ("shift", 6), ("negate", 1), ("saturation", 2)],
-    "add": [("valid", 1), ("a", 48), ("c", 48), ("left", 4), ("shift", 4), ("negate", 1), ("saturation", 2)],
-    "div": [("valid", 1), ("a", 48), ("b", 48)],
-}
-LANE_TITLES = {"m0": "multiplier 0", "m1": "multiplier 1", "add": "adder", "div": "divider"}
-
-
-def multiplier_widths(machine):
-    """Operand A width and sum width of each multiplier; the addend enters the sum shifted by n."""
-    widths = {"m0": 0, "m1": 0}
-    sums = {"m0": 0, "m1": 0}
-    for entries in machine.kernel + [slots for slots, _ in machine.solve]:
-        for issue in entries:
-            if issue.lane in widths and issue.op.kind in (MAC, SHF, EXP):
-                widths[issue.lane] = max(widths[issue.lane], source_width(machine, issue.sources[0]))
-            if issue.lane in widths and issue.op.kind == MAC:
-                sums[issue.lane] = max(sums[issue.lane], source_width(machine, issue.sources[2]) + issue.op.sh)
-    for lane in sums:
-        sums[lane] = max(sums[lane], widths[lane] + 25) + 2
-    return widths, sums
-
-
-def write_datapath(machine, path):
-    registers = machine.registers
-    address_bits = bits(len(registers))
-    row_bits = bits(len(machine.solve))
-    lines = [
-        "// generated by model/refit.py --rtl, do not edit",
-        "module refit_datapath",
-        "  import refit_pkg::*;",
-        "(",
-        "  input  logic                clk,",
-        "  input  logic                rst_n,",
-        "  input  logic                scan_en,",
-        "  input  logic                running,",
-        "  input  logic                looping,",
-        "  input  logic                kernel_issue,",
-        "  input  logic [4:0]          slot,",
-        "  input  logic [STAGES-1:FIRST_GATED] stage_valid,",
-        "  input  logic                solve_issue,",
-        "  input  logic [ROW_BITS-1:0] row,",
-        "  input  logic                load_next,",
-        "  input  logic [92:0]         inlier,",
-        "  input  logic                clear_next,",
-        "  input  logic                pose_next,",
-        "  input  logic [95:0]         pose,",
-        "  input  logic [47:0]         axis,",
-        "  output logic [4:0]          delay,",
-        "  output logic                last,",
-        "  output logic                exit_taken,",
-        "  output logic                busy,",
-        "  output logic [95:0]         pose_value",
-        ");",
-        "",
-    ]
-
-    # register declarations, ahead of their readers
-    for register in registers:
-        for copy in range(register.copies):
-            lines.append(f"  logic [{register.width - 1}:0] {register_name(register, copy)};")
-    lines.append("")
-
-    # lane inputs by slot and row
-    rows_of = {"kernel": machine.kernel, "solve": [slots for slots, _ in machine.solve]}
-    widths, sums = multiplier_widths(machine)
-    for lane in ("m0", "m1", "add", "div"):
-        lines.append(f"  // {LANE_TITLES[lane]} inputs")
-        for name, width in LANE_SIGNALS[lane]:
-            if name == "a" and lane in widths:
-                width = widths[lane]
-            if width == 1:
-                lines.append(f"  logic        {lane}_{name};")
-            else:
-                lines.append(f"  logic [{width - 1}:0] {lane}_{name};")
-        lines.append(f"  logic [{address_bits - 1}:0]  {lane}_destination;")
-        lines.append("")
-        lines.append("  always_comb begin")
-        for name, width in LANE_SIGNALS[lane]:
-            lines.append(f"    {lane}_{name} = '0;")
-        lines.append(f"    {lane}_destination = '0;")
-        for mode, selector, size, table in (("kernel", "slot", 5, rows_of["kernel"]),
-                                             ("solve", "row", row_bits, rows_of["solve"])):
-            items = []
-            for index, entries in enumerate(table):
-                assignments = []
-                for issue in entries:
-                    if issue.lane != lane:
-                        continue
-                    for name, text in lane_fields(machine, issue, address_bits, widths.get(lane, 48)).items():
-                        assignments.append(f"{lane}_{name} = {text};")
-                if assignments:
-                    items.append((index, assignments))
-            if not items:
-                continue
-            condition = "looping" if mode == "kernel" else "!looping"
-            lines.append(f"    if ({condition}) begin")
-            lines.append(f"      case ({selector})")
-            for index, assignments in items:
-                lines.append(f"        {size}'d{index}: begin")
-                for assignment in assignments:
-                    lines.append(f"          {assignment}")
-                lines.append("        end")
-            lines.append("        default: ;")
-            lines.append("      endcase")
-            lines.append("    end")
-        lines.append("  end")
-        lines.append("")
-
-    # row sequence
-    lines += ["  // SOLVE row sequence", "  always_comb begin", "    delay = '0;", "    last = 1'b0;",
-              "    case (row)"]
-    for row, (slots, wait) in enumerate(machine.solve):
-        if row == len(machine.solve) - 1:
-            lines.append(f"      {row_bits}'d{row}: last = 1'b1;")
-        elif wait:
-            lines.append(f"      {row_bits}'d{row}: delay = 5'd{wait};")
-    lines += ["      default: ;", "    endcase", "  end", ""]
-
-    # lanes
-    lines += [
-        "  // lanes",
-        "  logic                   issue_m0;",
-        "  logic                   issue_m1;",
-        "  logic                   issue_add;",
-        "  logic                   issue_div;",
-        "  logic                   busy_m0;",
-        "  logic                   busy_m1;",
-        "  logic                   busy_add;",
-        "  logic                   busy_div;",
-    ]
-    for lane in ("m0", "m1", "add", "div"):
-        lines.append(f"  logic                   write_{lane};")
-        lines.append(f"  logic [{address_bits - 1}:0] address_{lane};")
-    lines += [
-        "  logic [47:0]            result_m0;",
-        "  logic [47:0]            result_m1;",
-        "  logic [47:0]            result_add;",
-        "  logic [23:0]            quotient;",
-        "",
-    ]
-    for lane in ("m0", "m1", "add", "div"):
-        lines.append(f"  assign issue_{lane} = {lane}_valid && (looping ? kernel_issue : solve_issue);")
-    lines.append("")
-    for lane in ("m0", "m1"):
-        exp = "m0_exponent" if lane == "m0" else "1'b0"
-        shift_op = "m0_shift_op" if lane == "m0" else "1'b0"
-        offset = "m0_offset" if lane == "m0" else "6'd0"
-        lines += [
-            f"  refit_mac #(",
-            f"    .A_WIDTH      ({lane.upper()}_WIDTH),",
-            f"    .SUM_WIDTH    ({lane.upper()}_SUM_WIDTH),",
-            f"    .ADDRESS_BITS ({address_bits})",
-            f"  ) u_{lane} (",
-            "    .clk          (clk),",
-            "    .rst_n        (rst_n),",
-            "    .scan_en      (scan_en),",
-            "    .running      (running),",
-            f"    .issue        (issue_{lane}),",
-            f"    .shift_op     ({shift_op}),",
-            f"    .exponent_op  ({exp}),",
-            f"    .operand_a    ({lane}_a),",
-            f"    .operand_b    ({lane}_b),",
-            f"    .operand_c    ({lane}_c),",
-            f"    .offset       ({offset}),",
-            f"    .shift        ({lane}_shift),",
-            f"    .negate       ({lane}_negate),",
-            f"    .saturation   ({lane}_saturation),",
-            f"    .destination  ({lane}_destination),",
-            f"    .busy         (busy_{lane}),",
-            f"    .write_next   (write_{lane}),",
-            f"    .address_next (address_{lane}),",
-            f"    .result       (result_{lane})",
-            "  );",
-            "",
-        ]
-    lines += [
-        "  refit_adder #(",
-        f"    .ADDRESS_BITS ({address_bits})",
-        "  ) u_add (",
-        "    .clk          (clk),",
-        "    .rst_n        (rst_n),",
-        "    .scan_en      (scan_en),",
-        "    .running      (running),",
-        "    .issue        (issue_add),",
-        "    .operand_a    (add_a),",
-        "    .operand_c    (add_c),",
-        "    .left         (add_left),",
-        "    .shift        (add_shift),",
-        "    .negate       (add_negate),",
-        "    .saturation   (add_saturation),",
-        "    .destination  (add_destination),",
-        "    .busy         (busy_add),",
-        "    .write_next   (write_add),",
-        "    .address_next (address_add),",
-        "    .result       (result_add)",
-        "  );",
-        "",
-        "  refit_divider #(",
-        f"    .ADDRESS_BITS ({address_bits})",
-        "  ) u_div (",
-        "    .clk          (clk),",
-        "    .rst_n        (rst_n),",
-        "    .scan_en      (scan_en),",
-        "    .running      (running),",
-        "    .start        (issue_div),",
-        "    .dividend     (div_a),",
-        "    .divisor      (div_b),",
-        "    .destination  (div_destination),",
-        "    .busy         (busy_div),",
-        "    .write_next   (write_div),",
-        "    .address_next (address_div),",
-        "    .quotient     (quotient)",
-        "  );",
-        "",
-        "  assign busy = busy_m0 | busy_m1 | busy_add | busy_div;",
-        "",
-        "  // exit test, acted on in the next cycle; the compare is split around the register for timing",
-        "  logic exit_check;",
-        "  logic exit_negative;",
-        "  logic exit_low_zero;",
-        "  logic exit_high_zero;",
-        "",
-        "  always_ff @(posedge clk) begin",
-        "    if (!rst_n)",
-        "      exit_check <= 1'b0;",
-        "    else",
-        "      exit_check <= solve_issue && !looping && m0_exit;",
-        "    exit_negative <= m0_a[47];",
-        "    exit_low_zero <= (m0_a[23:0] == 24'd0);",
-        "    exit_high_zero <= (m0_a[46:24] == 23'd0);",
-        "  end",
-        "",
-        "  assign exit_taken = exit_check && (exit_negative || (exit_low_zero && exit_high_zero));",
-        "",
-    ]
-
-    # registers
-    data_of = {"m0": "result_m0", "m1": "result_m1", "add": "result_add", "div": "quotient"}
-    for index, register in enumerate(registers):
-        name = register_name(register)
-        width = register.width
-        terms = sorted(machine.writers[index])
-        lines.append(f"  // {register.name}")
-        for writer in terms:
-            lines.append(f"  logic {name}_{writer};")
-        lines.append(f"  logic {name}_clock;")
-        lines.append("")
-        lines.append("  always_ff @(posedge clk) begin")
-        lines.append("    if (!rst_n) begin")
-        for writer in terms:
-            lines.append(f"      {name}_{writer} <= 1'b0;")
-        lines.append("    end else begin")
-        for writer in terms:
-            if writer in data_of:
-                lines.append(f"      {name}_{writer} <= write_{writer} && (address_{writer} == "
-                             f"{address_bits}'d{index});")
-            else:
-                lines.append(f"      {name}_{writer} <= {writer}_next;")
-        lines.append("    end")
-        lines.append("  end")
-        lines.append("")
-        lines.append(f"  sawyer_clock_gate u_{name}_gate (")
-        lines.append("    .clk          (clk),")
-        lines.append(f"    .enable       ({' | '.join(f'{name}_{writer}' for writer in terms)}),")
-        lines.append("    .reset_active (!rst_n),")
-        lines.append("    .test_enable  (scan_en),")
-        lines.append(f"    .gclk         ({name}_clock)")
-        lines.append("  );")
-        lines.append("")
-        values = []
-        for writer in terms:
-            if writer == "div":
-                values.append((writer, f"{width}'($signed(quotient))"))
-            elif writer in data_of:
-                values.append((writer, f"{data_of[writer]}[{width - 1}:0]"))
-            elif writer == "pose":
-                low, size = POSE_BITS[register.index]
-                values.append((writer, f"pose[{low + size - 1}:{low}]"))
-            elif writer == "load":
-                low, size = FIELD_BITS[register.index]
-                values.append((writer, f"inlier[{low + size - 1}:{low}]"))
-        lines.append(f"  always_ff @(posedge {name}_clock) begin")
-        if not values:
-            lines.append(f"    {name} <= '0;")
-        elif len(values) == 1 and len(terms) == 1:
-            lines.append(f"    {name} <= {values[0][1]};")
-        else:
-            joined = "\n        | ".join(f"({{{width}{{{name}_{writer}}}}} & {value})" for writer, value in values)
-            lines.append(f"    {name} <= {joined};")
-        for copy in range(1, register.copies):
-            lines.append(f"    {register_name(register, copy)} <= {register_name(register, copy - 1)};")
-        lines.append("  end")
-        lines.append("")
-    pose = ", ".join(register_name(registers[index]) for index in reversed(range(len(POSE))))
-    lines += [f"  assign pose_value = {{{pose}}};", "", "endmodule", ""]
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines))
-    return widths, sums
-
-
-def write_package(machine, path, widths, sums):
-    lines = [
-        "// generated by model/refit.py --rtl, do not edit",
-        "package refit_pkg;",
-        "",
-        f"  localparam int INTERVAL = {INTERVAL};",
-        f"  localparam int STAGES = {machine.stages};",
-        f"  localparam int LOOP_DRAIN = {machine.loop_drain};",
-        f"  localparam int FIRST_GATED = {min(issue.stage for row in machine.kernel for issue in row if issue.gated)};",
-        f"  localparam int ROW_BITS = {bits(len(machine.solve))};",
-        f"  localparam int M0_WIDTH = {widths['m0']};",
-        f"  localparam int M0_SUM_WIDTH = {sums['m0']};",
-        f"  localparam int M1_WIDTH = {widths['m1']};",
-        f"  localparam int M1_SUM_WIDTH = {sums['m1']};",
-        "",
-        "endpackage",
-        "",
-    ]
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines))
-
-
-def write_rtl(folder):
-    widths, sums = write_datapath(MACHINE, os.path.join(folder, "refit_datapath.sv"))
-    write_package(MACHINE, os.path.join(folder, "refit_pkg.sv"), widths, sums)
-    return summary(MACHINE, widths)
-
-
-def summary(machine, widths=None):
-    registers = machine.registers
-    flops = sum(register.width * register.copies for register in registers)
-    return {"registers": len(registers), "bits": flops, "stages": machine.stages,
-            "rows": len(machine.solve), "loop_drain": machine.loop_drain, "multiplier widths": widths}
-
 
 def accuracy(trials, seed=1, iterations=7):
     import numpy as np
@@ -1403,6 +566,37 @@ def accuracy(trials, seed=1, iterations=7):
     return ran, better, rows
 
 
+def traced_refit(pose, axis, inliers, iterations):
+    """The refit over the renamed lists; returns every value written, by name."""
+    values = {name: constant_value(name) for name in ("zero", "one")}
+    values.update(zip(AXIS, axis))
+    values.update(zip(POSE, (pose.c, pose.s, pose.tx, pose.ty, pose.tz)))
+
+    class Values(dict):
+        def __missing__(self, name):
+            return constant_value(name)
+    values = Values(values)
+    written = {}
+    inlier = rename(inlier_program())
+    solve = rename(solve_program())
+    for _ in range(iterations):
+        values.update((name, 0) for name in ACCUMULATORS)
+        for match in inliers:
+            values.update(zip(FIELDS, (match.x, match.y, match.z, match.bx, match.by, match.bz)))
+            for op in inlier:
+                values[op.dst] = execute(op, values)
+                written.setdefault(op.dst, []).append(values[op.dst])
+        for op in solve:
+            result = execute(op, values)
+            if op.kind == EXIT:
+                if not result:
+                    return written
+            else:
+                values[op.dst] = result
+                written.setdefault(op.dst, []).append(result)
+    return written
+
+
 def self_check():
     import numpy as np
     failures = []
@@ -1426,9 +620,17 @@ def self_check():
     if refit(start, axis_int, [matches[0]] * 8, 3) != (False, start):
         failures.append("one repeated point did not give a zero pivot")
 
-    for count in (1, 2, 3, 7):
-        for fault in check_machine(MACHINE, count)[:3]:
-            failures.append(f"schedule with {count} inliers: {fault}")
+    # the intervals bound every value that a scene writes, and the pose keeps its field widths
+    inlier, solve = value_ranges()
+    bounds = dict(inlier + solve)
+    for name, width in zip(POSE, POSE_WIDTHS):
+        if width_of(bounds[name]) > width:
+            failures.append(f"{name} needs {width_of(bounds[name])} bits")
+    written = traced_refit(start, axis_int, matches, 5)
+    for name, results in written.items():
+        low, high = bounds[name]
+        if min(results) < low or max(results) > high:
+            failures.append(f"{name} outside its range: {min(results)} to {max(results)}")
 
     ran, better, rows = accuracy(40, seed=3)
     if ran < 38 or better < 0.9 * ran:
@@ -1438,6 +640,7 @@ def self_check():
     if worst_angle > 1e-4:
         failures.append(f"float agreement {worst_angle:.2e} rad")
     return failures
+
 
 
 def report(trials, iterations):
@@ -1456,8 +659,8 @@ if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "--accuracy":
         report(int(sys.argv[2]), int(sys.argv[3]))
         sys.exit(0)
-    if len(sys.argv) == 3 and sys.argv[1] == "--rtl":
-        print(write_rtl(sys.argv[2]))
+    if len(sys.argv) == 2 and sys.argv[1] == "--ranges":
+        print_ranges()
         sys.exit(0)
     problems = self_check()
     for problem in problems:

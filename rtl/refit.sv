@@ -1,6 +1,4 @@
-module refit
-  import refit_pkg::*;
-(
+module refit (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -18,14 +16,14 @@ module refit
   output logic [95:0]  pose_out
 );
 
-  typedef enum logic [2:0] {IDLE, CLEAR, LOOP, SETTLE, SOLVE, DRAIN, FINISH} phase_t;
+  typedef enum logic [2:0] {IDLE, LOOP, SOLVE, RESUME, FINISH} phase_t;
 
   phase_t phase;
 
   // inlier buffer
   logic         write_buffer;
   logic         read_buffer;
-  logic [8:0]   read_index;
+  logic [9:0]   next_index;
   logic         read_bank;
   logic [127:0] read_data [2];
 
@@ -51,13 +49,13 @@ module refit
     logic select_read;
 
     assign select_write = write_buffer && (inlier_count[8] == bank[0]);
-    assign select_read = read_buffer && (read_index[8] == bank[0]);
+    assign select_read = read_buffer && (next_index[8] == bank[0]);
 
     sawyer_sram u_sram (
       .clk   (clk),
       .ce    (select_write | select_read),
       .we    (select_write),
-      .addr  (select_write ? inlier_count[7:0] : read_index[7:0]),
+      .addr  (select_write ? inlier_count[7:0] : next_index[7:0]),
       .wdata (inlier_data),
       .rdata (read_data[bank])
     );
@@ -65,14 +63,19 @@ module refit
 
   always_ff @(posedge clk) begin
     if (read_buffer)
-      read_bank <= read_index[8];
+      read_bank <= next_index[8];
   end
 
-  // held inputs
+  // held inputs and the current pose; a zero pivot in any iteration returns the input pose
   logic        accept;
+  logic        held_clock;
   logic [95:0] pose_start;
   logic [47:0] axis_held;
-  logic        held_clock;
+  logic        solve_done;
+  logic        solve_success;
+  logic [95:0] pose_next;
+  logic        pose_clock;
+  logic [95:0] pose;
 
   assign accept = start && (phase == IDLE);
 
@@ -89,56 +92,57 @@ module refit
     axis_held <= axis;
   end
 
-  // sequencer
-  logic [2:0]          iterations_left;
-  logic                success;
-  logic [4:0]          slot;
-  logic [STAGES-1:0]   stage_valid;
-  logic [9:0]          next_index;
-  logic [4:0]          countdown;
-  logic [ROW_BITS-1:0] row;
-  logic [4:0]          delay;
-  logic                last;
-  logic                exit_taken;
-  logic                busy;
-  logic [95:0]         pose_value;
+  sawyer_clock_gate u_pose_gate (
+    .clk          (clk),
+    .enable       (accept | (solve_done & solve_success)),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (pose_clock)
+  );
 
-  logic                running;
-  logic                looping;
-  logic                period_start;
-  logic                more;
-  logic [STAGES-1:0]   vector;
-  logic                loop_end;
-  logic                kernel_issue;
-  logic                solve_issue;
-  logic                load_next;
+  always_ff @(posedge pose_clock) begin
+    pose <= accept ? pose_in : pose_next;
+  end
 
-  assign period_start = looping && (slot == 5'd0);
-  assign more = (next_index < inlier_count);
-  assign vector = period_start ? {stage_valid[STAGES-2:0], more} : stage_valid;
-  assign loop_end = period_start && (vector == '0);
-  assign kernel_issue = looping && !loop_end;
-  assign solve_issue = (phase == SOLVE) && (countdown == 5'd0) && !last && !exit_taken;
-  assign load_next = period_start && !loop_end;
+  // sequence: a new inlier enters every period of 32 slots, and the stages hand on at slot 31
+  logic [2:0] iterations_left;
+  logic       success;
+  logic       running;
+  logic [4:0] slot;
+  logic       fetched;
+  logic       point_valid;
+  logic       divide_valid;
+  logic       terms_valid;
+  logic       accumulate_valid;
+  logic       solve_start;
+  logic       solve_busy;
+  logic       looping;
+  logic       boundary;
+  logic       drained;
 
-  assign read_buffer = period_start && more;
-  assign read_index = next_index[8:0];
+  assign looping = (phase == LOOP);
+  assign boundary = looping && (slot == 5'd31);
+  assign read_buffer = looping && (slot == 5'd30) && (next_index < inlier_count);
+  assign drained = !fetched && !point_valid && !divide_valid && !terms_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
-      running <= 1'b0;
-      looping <= 1'b0;
       iterations_left <= '0;
       success <= 1'b0;
+      running <= 1'b0;
       slot <= '0;
-      stage_valid <= '0;
       next_index <= '0;
-      countdown <= '0;
-      row <= '0;
+      fetched <= 1'b0;
+      point_valid <= 1'b0;
+      divide_valid <= 1'b0;
+      terms_valid <= 1'b0;
+      accumulate_valid <= 1'b0;
+      solve_start <= 1'b0;
       done <= 1'b0;
       refined <= 1'b0;
     end else begin
+      solve_start <= 1'b0;
       done <= 1'b0;
       case (phase)
         IDLE:
@@ -149,92 +153,344 @@ module refit
             end else begin
               iterations_left <= iterations;
               running <= 1'b1;
-              phase <= CLEAR;
+              slot <= 5'd30;
+              next_index <= '0;
+              phase <= LOOP;
             end
           end
-        CLEAR: begin
-          slot <= '0;
-          stage_valid <= '0;
-          next_index <= '0;
-          looping <= 1'b1;
-          phase <= LOOP;
+        LOOP: begin
+          slot <= slot + 5'd1;
+          fetched <= read_buffer;
+          if (read_buffer)
+            next_index <= next_index + 10'd1;
+          if (boundary) begin
+            point_valid <= fetched;
+            divide_valid <= point_valid;
+            terms_valid <= divide_valid;
+            accumulate_valid <= terms_valid;
+            if (drained) begin
+              solve_start <= 1'b1;
+              phase <= SOLVE;
+            end
+          end
         end
-        LOOP:
-          if (loop_end) begin
-            looping <= 1'b0;
-            countdown <= 5'(LOOP_DRAIN);
-            phase <= SETTLE;
-          end else begin
-            stage_valid <= vector;
-            if (period_start && more)
-              next_index <= next_index + 10'd1;
-            slot <= (slot == 5'(INTERVAL - 1)) ? 5'd0 : slot + 5'd1;
-          end
-        SETTLE:
-          if (countdown != 5'd0) begin
-            countdown <= countdown - 5'd1;
-          end else begin
-            row <= '0;
-            phase <= SOLVE;
-          end
         SOLVE:
-          if (exit_taken) begin
-            success <= 1'b0;
-            running <= 1'b0;
-            phase <= DRAIN;
-          end else if (countdown != 5'd0) begin
-            countdown <= countdown - 5'd1;
-          end else if (!last) begin
-            countdown <= delay;
-            row <= row + 1'b1;
-          end else if (iterations_left == 3'd1) begin
-            success <= 1'b1;
-            running <= 1'b0;
-            phase <= DRAIN;
-          end else begin
-            iterations_left <= iterations_left - 3'd1;
-            phase <= CLEAR;
+          if (solve_done) begin
+            if (!solve_success) begin
+              success <= 1'b0;
+              phase <= FINISH;
+            end else if (iterations_left == 3'd1) begin
+              success <= 1'b1;
+              phase <= FINISH;
+            end else begin
+              iterations_left <= iterations_left - 3'd1;
+              phase <= RESUME;
+            end
           end
-        DRAIN:
-          if (!busy)
-            phase <= FINISH;
+        RESUME:
+          if (!solve_busy) begin
+            slot <= 5'd30;
+            next_index <= '0;
+            phase <= LOOP;
+          end
         default: begin
           done <= 1'b1;
           refined <= success;
+          running <= 1'b0;
           phase <= IDLE;
         end
       endcase
     end
   end
 
-  refit_datapath u_datapath (
+  assign pose_out = refined ? pose : pose_start;
+
+  // point stage
+  logic [23:0] point_rx;
+  logic [24:0] point_ry;
+  logic [24:0] point_px;
+  logic [24:0] point_py;
+  logic [22:0] point_pz;
+  logic [26:0] point_d;
+  logic [12:0] point_bx;
+  logic [12:0] point_by;
+  logic [12:0] point_bz;
+
+  refit_point u_point (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (boundary && fetched),
+    .fields  (read_data[read_bank][92:0]),
+    .valid   (point_valid),
+    .slot    (slot),
+    .pose    (pose),
+    .axis    (axis_held),
+    .rx      (point_rx),
+    .ry      (point_ry),
+    .px      (point_px),
+    .py      (point_py),
+    .pz      (point_pz),
+    .d       (point_d),
+    .bx      (point_bx),
+    .by      (point_by),
+    .bz      (point_bz)
+  );
+
+  // divide stage: k = 2^11 / d, started in slot 0 from the point stage's d, which that
+  // stage writes again only late in the period
+  logic        divide_start;
+  logic        divide_clock;
+  logic        k_write;
+  logic        k_clock;
+  logic [22:0] divide_k;
+  logic [23:0] divide_rx;
+  logic [24:0] divide_ry;
+  logic [24:0] divide_px;
+  logic [24:0] divide_py;
+  logic [22:0] divide_pz;
+  logic [12:0] divide_bx;
+  logic [12:0] divide_by;
+  logic [12:0] divide_bz;
+  logic        div_write_next;
+  logic [23:0] div_quotient;
+
+  assign divide_start = divide_valid && (slot == 5'd0);
+
+  sawyer_clock_gate u_divide_gate (
+    .clk          (clk),
+    .enable       (boundary && point_valid),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (divide_clock)
+  );
+
+  always_ff @(posedge divide_clock) begin
+    divide_rx <= point_rx;
+    divide_ry <= point_ry;
+    divide_px <= point_px;
+    divide_py <= point_py;
+    divide_pz <= point_pz;
+    divide_bx <= point_bx;
+    divide_by <= point_by;
+    divide_bz <= point_bz;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      k_write <= 1'b0;
+    else
+      k_write <= divide_valid && div_write_next;
+  end
+
+  sawyer_clock_gate u_k_gate (
+    .clk          (clk),
+    .enable       (k_write),
+    .reset_active (!rst_n),
+    .test_enable  (scan_en),
+    .gclk         (k_clock)
+  );
+
+  always_ff @(posedge k_clock) begin
+    divide_k <= div_quotient[22:0];
+  end
+
+  // terms stage
+  logic [22:0] terms_k;
+  logic [31:0] terms_qx;
+  logic [31:0] terms_qy;
+  logic [30:0] terms_qz;
+  logic [31:0] terms_gx;
+  logic [31:0] terms_gy;
+  logic [31:0] terms_ex;
+  logic [31:0] terms_ey;
+  logic [31:0] terms_ez;
+  logic [31:0] terms_gamma;
+  logic [31:0] terms_beta;
+  logic [31:0] terms_qq;
+  logic [31:0] terms_qr;
+  logic [31:0] terms_gr;
+  logic [31:0] terms_gg;
+  logic [35:0] terms_k2;
+
+  refit_terms u_terms (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (boundary && divide_valid),
+    .k_in    (divide_k),
+    .rx_in   (divide_rx),
+    .ry_in   (divide_ry),
+    .px_in   (divide_px),
+    .py_in   (divide_py),
+    .pz_in   (divide_pz),
+    .bx_in   (divide_bx),
+    .by_in   (divide_by),
+    .bz_in   (divide_bz),
+    .valid   (terms_valid),
+    .slot    (slot),
+    .axis    (axis_held),
+    .k       (terms_k),
+    .qx      (terms_qx),
+    .qy      (terms_qy),
+    .qz      (terms_qz),
+    .gx      (terms_gx),
+    .gy      (terms_gy),
+    .ex      (terms_ex),
+    .ey      (terms_ey),
+    .ez      (terms_ez),
+    .gamma   (terms_gamma),
+    .beta    (terms_beta),
+    .qq      (terms_qq),
+    .qr      (terms_qr),
+    .gr      (terms_gr),
+    .gg      (terms_gg),
+    .k2      (terms_k2)
+  );
+
+  // accumulate stage
+  logic         accumulate_issue;
+  logic [47:0]  accumulate_a;
+  logic [47:0]  accumulate_b;
+  logic [47:0]  accumulate_c;
+  logic [5:0]   accumulate_shift;
+  logic         accumulate_negate;
+  logic [1:0]   accumulate_saturation;
+  logic [6:0]   accumulate_destination;
+  logic         mac_write_next;
+  logic [6:0]   mac_address_next;
+  logic [47:0]  mac_result;
+  logic [719:0] sums;
+
+  refit_accumulate u_accumulate (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .restart          (!looping),
+    .load             (boundary && terms_valid),
+    .k_in             (terms_k),
+    .qx_in            (terms_qx),
+    .qy_in            (terms_qy),
+    .qz_in            (terms_qz),
+    .gx_in            (terms_gx),
+    .gy_in            (terms_gy),
+    .ex_in            (terms_ex),
+    .ey_in            (terms_ey),
+    .ez_in            (terms_ez),
+    .gamma_in         (terms_gamma),
+    .beta_in          (terms_beta),
+    .qq_in            (terms_qq),
+    .qr_in            (terms_qr),
+    .gr_in            (terms_gr),
+    .gg_in            (terms_gg),
+    .k2_in            (terms_k2),
+    .valid            (accumulate_valid),
+    .slot             (slot),
+    .mac_issue        (accumulate_issue),
+    .mac_a            (accumulate_a),
+    .mac_b            (accumulate_b),
+    .mac_c            (accumulate_c),
+    .mac_shift        (accumulate_shift),
+    .mac_negate       (accumulate_negate),
+    .mac_saturation   (accumulate_saturation),
+    .mac_destination  (accumulate_destination),
+    .mac_write_next   (mac_write_next),
+    .mac_address_next (mac_address_next),
+    .mac_result       (mac_result),
+    .sums             (sums)
+  );
+
+  // SOLVE and the pose update
+  logic        solve_mac_issue;
+  logic        solve_mac_shift_op;
+  logic        solve_mac_exponent_op;
+  logic        solve_mac_negate;
+  logic [47:0] solve_mac_a;
+  logic [47:0] solve_mac_b;
+  logic [47:0] solve_mac_c;
+  logic [5:0]  solve_mac_offset;
+  logic [5:0]  solve_mac_shift;
+  logic [1:0]  solve_mac_saturation;
+  logic [6:0]  solve_mac_destination;
+  logic        solve_div_start;
+  logic [47:0] solve_div_dividend;
+  logic [47:0] solve_div_divisor;
+  logic [6:0]  solve_div_destination;
+  logic [6:0]  div_address_next;
+
+  refit_solve u_solve (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .start            (solve_start),
+    .sums             (sums),
+    .axis             (axis_held),
+    .pose             (pose),
+    .done             (solve_done),
+    .success          (solve_success),
+    .pose_next        (pose_next),
+    .busy             (solve_busy),
+    .mac_issue        (solve_mac_issue),
+    .mac_shift_op     (solve_mac_shift_op),
+    .mac_exponent_op  (solve_mac_exponent_op),
+    .mac_negate       (solve_mac_negate),
+    .mac_a            (solve_mac_a),
+    .mac_b            (solve_mac_b),
+    .mac_c            (solve_mac_c),
+    .mac_offset       (solve_mac_offset),
+    .mac_shift        (solve_mac_shift),
+    .mac_saturation   (solve_mac_saturation),
+    .mac_destination  (solve_mac_destination),
+    .mac_write_next   (mac_write_next),
+    .mac_address_next (mac_address_next),
+    .mac_result       (mac_result),
+    .div_start        (solve_div_start),
+    .div_dividend     (solve_div_dividend),
+    .div_divisor      (solve_div_divisor),
+    .div_destination  (solve_div_destination),
+    .div_write_next   (div_write_next),
+    .div_address_next (div_address_next),
+    .div_quotient     (div_quotient)
+  );
+
+  // shared units, taken by the pipeline while it loops and by SOLVE otherwise
+  refit_mac #(
+    .A_WIDTH (48)
+  ) u_mac (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .running      (running),
-    .looping      (looping),
-    .kernel_issue (kernel_issue),
-    .slot         (slot),
-    .stage_valid  (vector[STAGES-1:FIRST_GATED]),
-    .solve_issue  (solve_issue),
-    .row          (row),
-    .load_next    (load_next),
-    .inlier       (read_data[read_bank][92:0]),
-    .clear_next   (phase == CLEAR),
-    .pose_next    (accept),
-    .pose         (pose_start),
-    .axis         (axis_held),
-    .delay        (delay),
-    .last         (last),
-    .exit_taken   (exit_taken),
-    .busy         (busy),
-    .pose_value   (pose_value)
+    .issue        (looping ? accumulate_issue : solve_mac_issue),
+    .shift_op     (looping ? 1'b0 : solve_mac_shift_op),
+    .exponent_op  (looping ? 1'b0 : solve_mac_exponent_op),
+    .operand_a    (looping ? accumulate_a : solve_mac_a),
+    .operand_b    (looping ? accumulate_b : solve_mac_b),
+    .operand_c    (looping ? accumulate_c : solve_mac_c),
+    .offset       (looping ? 6'd0 : solve_mac_offset),
+    .shift        (looping ? accumulate_shift : solve_mac_shift),
+    .negate       (looping ? accumulate_negate : solve_mac_negate),
+    .saturation   (looping ? accumulate_saturation : solve_mac_saturation),
+    .destination  (looping ? accumulate_destination : solve_mac_destination),
+    .busy         (),
+    .write_next   (mac_write_next),
+    .address_next (mac_address_next),
+    .result       (mac_result)
   );
 
-  // result
-  always_ff @(posedge clk) begin
-    if (phase == FINISH)
-      pose_out <= success ? pose_value : pose_start;
-  end
+  refit_divider u_divider (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .running      (running),
+    .start        (looping ? divide_start : solve_div_start),
+    .dividend     (looping ? 48'd2048 : solve_div_dividend),
+    .divisor      (looping ? 48'($signed(point_d)) : solve_div_divisor),
+    .destination  (looping ? 7'd0 : solve_div_destination),
+    .busy         (),
+    .write_next   (div_write_next),
+    .address_next (div_address_next),
+    .quotient     (div_quotient)
+  );
 
 endmodule

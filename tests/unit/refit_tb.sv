@@ -35,17 +35,22 @@ module refit_tb;
     .pose_out      (pose_out)
   );
 
-  // the units' operand registers are clocked only while the refit runs, so no unit may start outside it
+  // the units' operand registers are clocked only while the refit runs, so no unit may start
+  // outside it, and the pipeline and SOLVE never use the shared units at the same time
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
-      if (dut.u_datapath.u_m0.issue && !dut.u_datapath.u_m0.running)
-        $error("multiplier 0 issued outside a refit");
-      if (dut.u_datapath.u_m1.issue && !dut.u_datapath.u_m1.running)
-        $error("multiplier 1 issued outside a refit");
-      if (dut.u_datapath.u_add.issue && !dut.u_datapath.u_add.running)
-        $error("adder issued outside a refit");
-      if (dut.u_datapath.u_div.start && !dut.u_datapath.u_div.running)
+      if (dut.u_mac.issue && !dut.u_mac.running)
+        $error("multiply-add issued outside a refit");
+      if (dut.u_divider.start && !dut.u_divider.running)
         $error("divider started outside a refit");
+      if (dut.u_point.u_multiply_add.issue && !dut.running)
+        $error("point stage issued outside a refit");
+      if (dut.u_terms.u_multiply_add.issue && !dut.running)
+        $error("terms stage issued outside a refit");
+      if ((dut.u_solve.mac_issue || dut.u_solve.div_start) && dut.looping)
+        $error("SOLVE issued while the pipeline runs");
+      if ((dut.accumulate_issue || dut.divide_start) && dut.solve_busy)
+        $error("the pipeline issued while SOLVE runs");
     end
   end
 

@@ -14,11 +14,14 @@ rtl/solver_product.sv
 rtl/solver_divider.sv
 rtl/solver_sqrt.sv
 rtl/solver.sv
-rtl/refit_pkg.sv
 rtl/refit_mac.sv
-rtl/refit_adder.sv
 rtl/refit_divider.sv
-rtl/refit_datapath.sv
+rtl/refit_accumulate.sv
+rtl/refit_multiply_add.sv
+rtl/refit_point.sv
+rtl/refit_solve.sv
+rtl/refit_terms.sv
+rtl/refit_update.sv
 rtl/refit.sv
 rtl/stop_threshold.sv
 rtl/match_in.sv
