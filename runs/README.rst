@@ -26,6 +26,10 @@ score, 821 rows               final     +15.6    0          +11.0    6        0 
 top, 1.6:1 outline            final     +14.2    0          +9.1     4        0     79%     Top level, 1.6:1 outline
 score, sign-off               signoff   +21.3    0          +11.0    --       0     54.0%   First whole sign-off
 top, sign-off                 signoff   +23.1    0          +9.9     --       0     --      First whole sign-off
+score, clean checkout         signoff   +21.3    0          +11.0    --       0     54.0%   First sign-off from a clean
+                                                                                            checkout
+top, clean checkout           signoff   +23.1    0          +9.9     --       0     --      First sign-off from a clean
+                                                                                            checkout
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the
