@@ -596,13 +596,17 @@ module refit_solve (
   logic       div_write;
   logic [4:0] div_write_address;
 
+  logic [127:0] pending_at;
+
+  assign pending_at = 128'(pending);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mac_write <= 1'b0;
       div_write <= 1'b0;
     end else begin
-      mac_write <= mac_write_next && (mac_address_next < 7'(REGISTERS)) && pending[mac_address_next[4:0]];
-      div_write <= div_write_next && (div_address_next < 7'(REGISTERS)) && pending[div_address_next[4:0]];
+      mac_write <= mac_write_next && pending_at[mac_address_next];
+      div_write <= div_write_next && pending_at[div_address_next];
     end
     mac_write_address <= mac_address_next[4:0];
     div_write_address <= div_address_next[4:0];
