@@ -1,86 +1,288 @@
 Integration notes
 =================
 
-Sawyer-RANSAC is delivered as one hard macro, ``sawyer_ransac``, with its
-four scoring partitions and eleven SRAMs inside.  This page lists what the
-chip top level must provide and what it receives.  Ports, records and
-registers are given in Interface, and the physical figures in Top-level
-floorplan and Physical flow.
+Sawyer-RANSAC is delivered as one hard block, ``sawyer_ransac``, built in
+ASAP7 for 1.0 GHz.  It measures 371.904 x 231.936 um and contains the spine
+logic, three SRAMs and four copies of the hardened scoring partition
+``sawyer_score`` (``u_score0`` to ``u_score3``, west to east), each with two
+SRAMs of its own.  This page gives what the chip top level must provide to
+the block and what it receives from it.  Ports, records and registers are
+defined in Interface, and the block's own floorplan in Top-level floorplan.
 
-Hand-off views
---------------
+This page is a draft.  Figures marked as measured come from a scratch build
+of commit ``c800a9b`` and will be replaced by those of the release run.  All
+other figures are requirements of the design.
 
-``make handoff`` builds every view into ``build/handoff`` from a clean
-checkout.
+Pins
+----
 
-=================== ==================================================
-View                Contents
-=================== ==================================================
-GDS                 merged layout of the top with the partitions and
-                    SRAMs placed
-LEF                 abstract of the top level
-Liberty             timing models at SS, TT and FF, each written in a
-                    session with only that corner loaded
-netlist             final Verilog of the top and of the partition
-SPEF                extracted parasitics of both levels
-SDC                 constraints of both modes (func, shift)
-=================== ==================================================
+Coordinates are in um from the lower left corner of the block.  The south
+edge carries no pins.
 
-The SRAM timing view is typical only, so every figure that includes an SRAM
-path is an estimate, derated by 10% in both directions.
+=========== ======= ====== =============================================== =========================
+Edge        Layer   Count  Ports                                           Position
+=========== ======= ====== =============================================== =========================
+west        M6      132    ``match_*``                                     y = 91.216 to 140.752
+east        M6      130    ``pose_*``                                      y = 91.344 to 140.624
+north       M5      162    ``axi_*``, ``clk``, ``aclk``, ``rst_n``,        over the spine,
+                           ``aresetn``, ``scan_*``                         x = 139.0 to 232.8
+=========== ======= ====== =============================================== =========================
 
-Clocks and resets
------------------
+Positions are measured on the scratch build, whose layout has 20 scan
+chains.  The stream pins stand on every second M6 track of the reserved
+bands nearest mid-height, so their positions follow the partition's band
+grid.  Each is 0.512 um long and 0.032 um wide.  The north pins are
+0.024 um wide and 0.084 um deep, and the pin placer orders them inside the
+spine's span, so they will move when the release run places 29 chains.  The
+clock, reset and test-mode pins were placed as below.
 
-``clk`` must run at 1.0 GHz and ``aclk`` at half that frequency, derived
-from ``clk`` so that ``aclk`` rises with every second rising edge of ``clk``
-at the block's pins.  The block has no asynchronous clock crossing and
-relies on that phase relation.  Both clocks must run during a reset.
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``aresetn`` for
-at least 8 ``aclk`` cycles.  The resets may be driven asynchronously,
-because each is synchronized inside the block.
+=============== ========= =========
+Pin             x (um)    Edge
+=============== ========= =========
+``clk``         203.532   north
+``aclk``        195.948   north
+``rst_n``       180.396   north
+``aresetn``     196.716   north
+``scan_en``     181.548   north
+``scan_mode``   189.420   north
+=============== ========= =========
+
+Clocks
+------
+
+=========== ========= ======================================================
+Clock       Period    Source
+=========== ========= ======================================================
+``clk``     1.0 ns    chip clock
+``aclk``    2.0 ns    ``clk`` divided by two outside the block
+=========== ========= ======================================================
+
+``aclk`` must rise with every second rising edge of ``clk`` at the block's
+pins.  The block has no asynchronous crossing.  Every path between the two
+clocks is timed as a single-cycle path of 1 ns, so the block relies on that
+phase relation.  The sign-off constraints take 30 ps of setup and 8 ps of hold
+uncertainty on both clocks.
+
+The block has one clock tree for each clock, each driven from its own pin.
+The chip's tree should treat each clock pin as a sink with the mean
+insertion delay below, because the port budgets count from the mean clock
+arrival at the block's registers (Port timing).  The insertion was measured
+on the routed trees of both levels, with every partition copy in full and
+without derates.
+
+======= ====== ========== ======= ========== ========== ==========
+Corner  Clock  Sinks      Count   Earliest   Mean       Latest
+======= ====== ========== ======= ========== ========== ==========
+SS      clk    registers  24,273  334.6 ps   365.5 ps   413.5 ps
+SS      clk    SRAMs      11      357.2 ps   381.2 ps   406.8 ps
+SS      aclk   registers  174     105.8 ps   116.7 ps   125.1 ps
+FF      clk    registers  24,273  185.1 ps   201.4 ps   225.4 ps
+FF      clk    SRAMs      11      198.0 ps   215.5 ps   231.5 ps
+FF      aclk   registers  174     54.6 ps    59.8 ps    64.1 ps
+======= ====== ========== ======= ========== ========== ==========
+
+Measured on the scratch build (``clock_insertion_SS.txt`` and
+``clock_insertion_FF.txt`` of the hand-off).
+
+The crossings between the two clocks leave the slack below, with the
+sign-off derates and uncertainty applied.  An offset of ``aclk`` against
+the matching edge of ``clk`` at the pins moves these slacks one for one.
+With d the delay of the ``aclk`` edge behind the ``clk`` edge, the crossings
+hold for -47 ps <= d <= +163 ps, set by the hold of ``aclk`` to ``clk`` and
+of ``clk`` to ``aclk`` at FF.
+
+================ ======= =========== ===========
+Crossing         Check   SS          FF
+================ ======= =========== ===========
+clk to aclk      setup   399.3 ps    671.1 ps
+clk to aclk      hold    297.4 ps    163.6 ps
+aclk to clk      setup   343.7 ps    675.3 ps
+aclk to clk      hold    153.0 ps    47.2 ps
+================ ======= =========== ===========
+
+Measured on the scratch build.
+
+Resets
+------
+
+Both resets are active low.  Each is synchronized inside the block by a
+two-flop synchronizer on its own clock and used synchronously, so it may be
+asserted and released asynchronously and in either order.  The clocks must
+run while a reset is asserted.
+
+================ ======== ===================
+Reset            Clock    Minimum assertion
+================ ======== ===================
+``rst_n``        clk      16 ``clk`` cycles
+``aresetn``      aclk     8 ``aclk`` cycles
+================ ======== ===================
+
+The minimum lengths cover the synchronizer, the reset register in each
+partition, the clock gates and the scoring pipeline.  The path from each
+reset pin to its synchronizer is held to 1 ns (10 ns in shift mode) and
+carries no hold check.  In scan mode the synchronized resets are forced
+inactive.  What each reset clears is given in Interface.
 
 Port timing
 -----------
 
-========================== ========== ==========================================
-Ports                      Budget     Reference
-========================== ========== ==========================================
-``match_*`` inputs         450 ps     input delay against ``clk``
-``match_ready``            550 ps     output delay against ``clk``
-``pose_*`` outputs         550 ps     output delay against ``clk``
-``pose_ready``             450 ps     input delay against ``clk``
-``axi_*``                  900 ps     both ways against ``aclk``
-``scan_*``, other ports    500 ps     func; 2 ns in shift
-========================== ========== ==========================================
+Every budget is the share of the cycle that the chip may use outside the
+block, counted from the clock edge at the block's registers at their mean
+arrival.  Every ``-min`` budget is 0.  The inputs are taken as driven by
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF.
 
-Budgets count from the mean clock arrival at the block's registers.  The
-drivers are taken as BUFx4 RVT and the loads as 10 fF.
-
-Power
------
-
-The block takes one supply, VDD at 0.63 V (SS) to 0.77 V (FF), and VSS.  Its
-supply pins are the M9 straps of the top grid.  The bumps are expected on a
-50 um grid per rail, VDD and VSS offset by 25 um in both directions, with
-pads of 16 um.  The static IR drop inside the block is held to 3% of the
-supply, 0.8% in each partition and 2.2% at the top, with each SRAM counted at
-3.5 mW.
-
-Routing
--------
-
-The block uses M1 to M7 for signals and M8 and M9 for its own grid.  Chip
-nets may cross the block on M8 and M9 only where the top grid leaves room,
-which the block does not reserve.
+========================================== ======== ======= =======
+Ports                                      Clock    func    shift
+========================================== ======== ======= =======
+``match_*`` inputs, ``pose_ready``         clk      450 ps  2 ns
+``match_ready``, ``pose_*`` outputs        clk      550 ps  2 ns
+``axi_*``                                  aclk     900 ps  2 ns
+``aresetn``, ``scan_*[28]``                aclk     500 ps  2 ns
+other ports                                clk      500 ps  2 ns
+========================================== ======== ======= =======
 
 Scan
 ----
 
-The block has 20 scan chains, four in each partition and four in the spine
-(three on ``clk``, one on ``aclk``).  The scan flip-flop has only an
-inverted output, so a chain of an odd number of flops inverts.  Chains 1 to
-3 of each partition (945 flops) and chain 18 (3,053) invert, and chains 0
-(944), 16 and 17 (3,052) and 19 (174) do not.  ``scan_mode`` must be high during
-scan test, which holds the internal resets inactive, and ``scan_en`` selects
-shift.
+The block has full scan at both levels, with 29 chains between
+``scan_in[j]`` and ``scan_out[j]``.  ``scan_mode`` must be high throughout
+scan test, which holds the internal resets inactive, and ``scan_en`` high
+selects shift.  Both must be low in functional operation.  The shift mode
+times both clocks at 10 ns (100 MHz), and each chain shifts on the clock of
+its flops, because chains do not mix clocks.  With the divider outside the
+block, the ``aclk`` chain shifts at half the rate of the others.  The scan
+flip-flop has only an inverted output, so a chain of an odd number of flops
+inverts.
+
+Chains 0 to 15 belong to the partitions, four to each copy, and chain
+``4k + j`` is chain ``j`` of ``u_score<k>``.  Chains 16 to 27 are the spine's
+``clk`` chains and chain 28 its ``aclk`` chain.  No chain is longer than 945
+flops.  The table of chain lengths, clocks and inversion is filled from the
+release run, whose stitch sets the spine's chain lengths.
+
+============== ============ ========== ============= =============
+Chains         Owner        Clock      Flops         Inverts
+============== ============ ========== ============= =============
+0 to 15        partitions   ``clk``    release run   release run
+16 to 27       spine        ``clk``    release run   release run
+28             spine        ``aclk``   release run   release run
+============== ============ ========== ============= =============
+
+Power
+-----
+
+The block has one supply, ``VDD``, and its ground ``VSS``, at 0.63 V (SS),
+0.70 V (TT) and 0.77 V (FF).  The supply pins are the block's M9 straps,
+which run over the full height of the block.  Each strap is 1.6 um wide,
+and each net has 29 straps at a pitch of 12.8 um.  In the scratch build's
+abstract the left edges of the ``VSS`` straps lie at x = 3.48 + 12.8 k um
+and those of the ``VDD`` straps at x = 6.68 + 12.8 k um (k = 0 to 28).  The
+M7 and M8 straps of the block's grid end at its outline.
+
+The block was analysed with power entering from a bump array above it.  The
+``VDD`` bumps and the ``VSS`` bumps each lie on a square grid of 50 um, the
+``VDD`` grid from (25, 25) um and the ``VSS`` grid from (50, 50) um in the
+block's coordinates.  Each bump has a pad of 16 x 16 um, under which at
+least one M9 strap of its net runs.  Another bump pattern needs the block's
+static drop to be analysed again.
+
+The static drop is held to 3% of the supply on each rail, shared as 0.8%
+inside each partition and 2.2% at the top, with each SRAM counted at
+3.5 mW.
+
+=============== =========== =========== ===========
+Rail            Partition   Top         Sum
+=============== =========== =========== ===========
+limit           0.8%        2.2%        3.0%
+measured, VDD   0.085%      0.49%       0.57%
+measured, VSS   0.087%      0.77%       0.86%
+=============== =========== =========== ===========
+
+Measured on the scratch build by the sign-off command's static analysis at
+0.70 V, and added per rail by ``scripts/ir_sum.py``.  The worst points lie
+at clock tree leaf buffers in the spine (3.41 mV on ``VDD``, 5.41 mV on
+``VSS``).
+
+Routing and obstructions
+------------------------
+
+The block routes signals on M1 to M7 and uses M8 and M9 for its own power
+grid.  Its abstract obstructs M1 to M9 over the whole outline, and the
+threshold-voltage layers as well, so no chip net can cross the block.  The
+chip connects to the pins at the edges and to the M9 supply straps from
+above.  The abstract carries no antenna data.
+
+Inside the block, one third of the M6 tracks over each partition is reserved
+for the top's nets, as 37 horizontal bands of 2.048 um in every 6.144 um.
+The partition's abstract obstructs M1 to M5 over its whole outline and M6
+everywhere but the bands, so the top routes across a partition only on the
+bands or on M7.  The partition's abstract and timing views are delivered for
+flat timing of the block and are not needed to place it.
+
+Known limits
+------------
+
+- The SRAM model ``fakeram_256x128`` has a typical timing view only, so
+  every timing view and report at SS and FF is an estimate, with the SRAM
+  derated by 10% in both directions.  The TT views use the SRAM at its own
+  conditions.
+- The SRAM has no layout.  Its cell in the GDS is empty, and the chip must
+  supply the memory's layout before the GDS can be checked or taped out.
+- The platform's extraction rules hold a single RC model, so the SPEF of
+  the three corners differs only through the libraries read with the
+  layout, by less than 1 part in 10^5.
+- The hand-off SPEF and flat timing use the project's own extraction with
+  the platform's rules, not the extraction of the sign-off command.
+- The block's timing model covers the func mode only.  The shift mode is
+  covered by its SDC and the flat timing reports.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff`` from the final
+databases of both levels, and ``scripts/handoff_manifest.py`` then writes
+``MANIFEST.txt``.  For every view the manifest gives its contents, the make
+target and the script that write it, its size and its SHA-256, and it names
+the commit and every path in which the work tree differs from it.  A timing
+view whose corner reads the SRAM's typical view at other conditions is
+marked as an estimate.  Each timing model and each SPEF is written in a
+session of its own with that corner's libraries alone, because with several
+corners loaded the fast view takes the slow delays and hides hold misses.
+
+================================== ============================================ ===================== ===================================
+View                               Contents                                     Target                Script
+================================== ============================================ ===================== ===================================
+``sawyer_ransac.gds``              layout of the block, the partition's layout  ``top-final``         final stage of the platform flow
+                                   merged in
+``sawyer_ransac.v``                final netlist of the top                     ``top-final``         final stage of the platform flow
+``sawyer_score.v``                 final netlist of the partition               ``score-final``       final stage of the platform flow
+``sawyer_ransac.lef``              abstract of the block                        ``handoff``           ``flow/handoff/top_lef.tcl``
+``sawyer_ransac_<corner>.lib``     timing model of the block, func mode         ``handoff``           ``flow/handoff/top_views.tcl``
+``sawyer_score.lef``               abstract of the partition                    ``abstract``          ``flow/abstract/lef.tcl``,
+                                                                                                      ``flow/abstract/obstruct.py``
+``sawyer_score_<corner>.lib``      timing model of the partition                ``abstract``          ``flow/abstract/views.tcl``
+``<level>_<corner>.spef``          parasitics of one level                      ``handoff``           ``flow/handoff/spef.tcl``
+``<level>_<mode>.sdc``             constraints of one level and mode, the       ``handoff``           copied from ``constraints/``
+                                   partition's with its port budgets
+``flat/flat_<run>.txt``            worst and total slack of setup and hold,     ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
+                                   and the worst path across a partition        ``flat-timing-FF``
+                                   boundary
+``flat/flat_<run>_setup.rpt``      twenty worst setup paths in full             ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
+                                                                                ``flat-timing-FF``
+``flat/flat_<run>_hold.rpt``       twenty worst hold paths in full              ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
+                                                                                ``flat-timing-FF``
+``flat/flat_<run>_worst.txt``      five worst paths of the signed-off check,    ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
+                                   with the copy that holds each end            ``flat-timing-FF``
+``flat/flat_<run>_boundary.txt``   worst path into and out of each partition    ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
+                                   copy, from the spine and from the ports      ``flat-timing-FF``
+``clock_insertion_<corner>.txt``   clock insertion and crossing slack at SS     ``handoff``           ``scripts/clock_insertion.tcl``
+                                   and FF
+================================== ============================================ ===================== ===================================
+
+Corners are SS, TT and FF for the timing models and the SPEF.  Modes are
+func and shift, and a run (``<run>``) is a mode at SS or FF, such as
+``func_SS``.  The flat timing signs off setup at SS and hold at FF in
+both modes, with every partition copy in full, and a miss of either stops
+the build.  ``make worst-paths`` collects the five worst paths of each level
+and mode and the flat tables into ``build/handoff/worst_paths.txt``, as
+tables that a run record can take as they are.

@@ -136,18 +136,16 @@ $(top_build)/final.done: $(top_build)/final.hash
 tech_lef      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 check_m6      = $(PYTHON) scripts/check_m6_reservation.py --tech-lef $(tech_lef) \
                   --abstract $(abstract_dir)/sawyer_score.lef
-flat_dir      = $(FLOW_BUILD)/flat
+flat_dir      = build/handoff/flat
 
 .PHONY: check-m6 flat-timing-SS flat-timing-FF ir-sum
 check-m6: $(abstract_dir)/sawyer_score.lef
 	$(check_m6) partition --def $(score_results)/6_final.def
 	$(check_m6) top --def $(top_results)/6_final.def
 
-flat-timing-SS flat-timing-FF: flat-timing-%:
-	FLAT_CORNER=$* FLAT_LIBS='$(call corner_libs,$*)' FLAT_SDC=constraints/sawyer_ransac_func.sdc \
-	  FLAT_TOP_NETLIST=$(top_results)/6_final.v FLAT_TOP_SPEF=$(top_results)/6_final.spef \
-	  FLAT_PARTITION_NETLIST=$(score_results)/6_final.v FLAT_PARTITION_SPEF=$(score_results)/6_final.spef \
-	  FLAT_REPORT_DIR=$(flat_dir) $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) scripts/flat_timing.tcl
+# flat timing of both modes on the hand-off parasitics, setup signed off at SS and hold at FF
+flat-timing-SS flat-timing-FF: flat-timing-%: $(flat_dir)/flat_func_%.txt $(flat_dir)/flat_shift_%.txt
+	cat $^
 
 ir-sum:
 	$(PYTHON) scripts/ir_sum.py build/signoff/sawyer_score build/signoff/sawyer_ransac
