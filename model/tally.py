@@ -9,6 +9,11 @@ SCALE_FRACTION = 16
 LOG_STEPS = 32
 RANGE_STEPS = 5
 
+# from step 16 on the table entries are powers of two, so the steps read the bits of the
+# residual and are taken four at a time, each from the power before its group
+SERIAL_STEPS = 15
+GROUP_STEPS = 4
+
 LN2 = math.floor(math.log(2) * 2**FRACTION)
 
 
@@ -45,10 +50,16 @@ def stop_threshold(confidence, n_matches, samples, trace=None):
             remainder -= LN2 << j
             power >>= 1 << j
     exponent = LN2 - remainder
-    for i in range(1, LOG_STEPS + 1):
+    for i in range(1, SERIAL_STEPS + 1):
         if exponent >= LOG_TABLE[i - 1]:
             exponent -= LOG_TABLE[i - 1]
             power += power >> i
+    for first in range(SERIAL_STEPS + 1, LOG_STEPS + 1, GROUP_STEPS):
+        base = power
+        for i in range(first, min(first + GROUP_STEPS, LOG_STEPS + 1)):
+            if exponent >= LOG_TABLE[i - 1]:
+                exponent -= LOG_TABLE[i - 1]
+                power += base >> i
 
     # T = ceil(sqrt(N^2 (1 - e^-q)))
     radicand = square - (power >> SCALE_FRACTION)
@@ -151,6 +162,20 @@ def _self_check():
         if not (exact <= entry <= exact + 1.01):
             failures += 1
             print(f"table entry {i} = {entry}, exact {exact}")
+
+    # grouped steps read the residual's bits: their entries are powers of two, and since no
+    # entry exceeds the later ones by more than a unit, the residual stays below 2^17
+    for i in range(SERIAL_STEPS + 1, LOG_STEPS + 1):
+        if LOG_TABLE[i - 1] != 1 << (FRACTION - i):
+            failures += 1
+            print(f"table entry {i} is not a power of two")
+    for i in range(1, LOG_STEPS):
+        if LOG_TABLE[i - 1] > sum(LOG_TABLE[i:]) + 1:
+            failures += 1
+            print(f"table entry {i} exceeds the later entries")
+    if LN2 > sum(LOG_TABLE):
+        failures += 1
+        print("the table does not cover LN2")
 
     if failures:
         raise SystemExit(f"stop threshold model: {failures} failures")

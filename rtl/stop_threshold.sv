@@ -54,10 +54,15 @@ module stop_threshold (
       DIVIDE:  last_count = (count == 5'd17);
       RANGE:   last_count = (count == 5'd4);
       LOG:     last_count = (count == 5'd31);
-      ROOT:    last_count = (count == 5'd11);
+      ROOT:    last_count = (count == 5'd5);
       default: last_count = 1'b1;
     endcase
   end
+
+  // log steps from 16 on, four a cycle
+  logic grouped;
+
+  assign grouped = (phase == LOG) && (count >= 5'd15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,7 +76,7 @@ module stop_threshold (
         phase <= (phase == FINISH) ? IDLE : phase_t'(phase + 3'd1);
         count <= '0;
       end else begin
-        count <= count + 5'd1;
+        count <= count + (grouped ? 5'd4 : 5'd1);
       end
     end
   end
@@ -117,18 +122,61 @@ module stop_threshold (
       5'd12:   log_entry = 32'h0007_FFE1;
       5'd13:   log_entry = 32'h0003_FFF9;
       5'd14:   log_entry = 32'h0001_FFFF;
-      default: log_entry = 32'h1_0000 >> (count - 5'd15);
+      default: log_entry = 32'd0;
     endcase
   end
 
-  // square root, two radicand bits a step
+  // power times (1 + 2^-i), one step a cycle
+  logic [39:0] log_term;
+  logic [39:0] log_sum;
+
+  assign log_term = (power >> 1) >> count[3:0];
+  assign log_sum  = power + log_term;
+
+  // from step 16 the entries are 2^16 down to 2^0, so the residual's bits 16 to 13 select the
+  // steps of a group; every term of a group is taken from the power before it, as in the model
+  logic [39:0] group_term;
+  logic [39:0] group_sum;
+
+  always_comb begin
+    unique case (count)
+      5'd15:   group_term = power >> 16;
+      5'd19:   group_term = power >> 20;
+      5'd23:   group_term = power >> 24;
+      5'd27:   group_term = power >> 28;
+      default: group_term = power >> 32;
+    endcase
+  end
+
+  assign group_sum = power
+                   + (quotient[16] ? group_term : 40'd0)
+                   + (quotient[15] ? (group_term >> 1) : 40'd0)
+                   + (quotient[14] ? (group_term >> 2) : 40'd0)
+                   + (quotient[13] ? (group_term >> 3) : 40'd0);
+
+  // square root, two bits a cycle, each from two radicand bits
   logic [15:0] root_partial;
   logic [13:0] root_trial;
   logic [13:0] root_less;
+  logic        root_bit;
+  logic [13:0] root_remainder;
+  logic [11:0] root_first;
+  logic [15:0] root_partial_next;
+  logic [13:0] root_trial_next;
+  logic [13:0] root_less_next;
+  logic        root_bit_next;
 
-  assign root_partial = {remainder[13:0], square[23:22]};
-  assign root_trial   = {root, 2'b01};
-  assign root_less    = root_partial[13:0] - root_trial;
+  assign root_partial   = {remainder[13:0], square[23:22]};
+  assign root_trial     = {root, 2'b01};
+  assign root_less      = root_partial[13:0] - root_trial;
+  assign root_bit       = (root_partial >= {2'b00, root_trial});
+  assign root_remainder = root_bit ? root_less : root_partial[13:0];
+  assign root_first     = {root[10:0], root_bit};
+
+  assign root_partial_next = {root_remainder, square[21:20]};
+  assign root_trial_next   = {root_first, 2'b01};
+  assign root_less_next    = root_partial_next[13:0] - root_trial_next;
+  assign root_bit_next     = (root_partial_next >= {2'b00, root_trial_next});
 
   // datapath
   always_ff @(posedge gated_clk) begin
@@ -175,9 +223,12 @@ module stop_threshold (
         end
 
         LOG: begin
-          if (quotient[31:0] >= log_entry) begin
+          if (grouped) begin
+            quotient <= {quotient[31:0], 4'd0};
+            power    <= group_sum;
+          end else if (quotient[31:0] >= log_entry) begin
             quotient <= {4'd0, quotient[31:0] - log_entry};
-            power    <= power + ((power >> 1) >> count);
+            power    <= log_sum;
           end
         end
 
@@ -188,14 +239,9 @@ module stop_threshold (
         end
 
         ROOT: begin
-          square <= {square[21:0], 2'b00};
-          if (root_partial >= {2'b00, root_trial}) begin
-            remainder <= {3'd0, root_less};
-            root      <= {root[10:0], 1'b1};
-          end else begin
-            remainder <= {3'd0, root_partial[13:0]};
-            root      <= {root[10:0], 1'b0};
-          end
+          square    <= {square[19:0], 4'd0};
+          remainder <= {3'd0, root_bit_next ? root_less_next : root_partial_next[13:0]};
+          root      <= {root_first[10:0], root_bit_next};
         end
 
         default: begin

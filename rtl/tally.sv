@@ -54,15 +54,33 @@ module tally
 
   logic                  write_pointer;
   logic                  sum_pointer;
-  logic                  threshold_pointer;
   logic                  read_pointer;
   logic [16:0]           samples_total;
   logic                  push;
   logic                  flush;
 
+  // T(S + 1) and T(S + 2) for the next batch, S being samples_total
+  logic [1:0]            ahead_valid;
+  logic [1:0][11:0]      ahead_threshold;
+  logic [1:0]            ahead_ready;
+  logic [1:0][11:0]      ahead_value;
+  logic [1:0]            ahead_need;
+  logic                  take_slot;
+  logic                  take_ready;
+
+  // running computation and its target
   logic                  threshold_busy;
-  logic                  threshold_drop;
+  logic                  target_entry;
+  logic                  target_index;
+  logic                  result;
+  logic [1:0]            result_to_entry;
+  logic [1:0]            result_to_ahead;
+  logic [1:0]            entry_need;
+  logic                  start_entry;
+  logic                  start_index;
+  logic                  start_free;
   logic                  threshold_start;
+  logic [16:0]           threshold_samples;
   logic                  threshold_done;
   logic [11:0]           threshold;
 
@@ -133,7 +151,6 @@ module tally
       entry_ready   <= '0;
       write_pointer <= 1'b0;
       sum_pointer   <= 1'b0;
-      threshold_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       samples_total <= '0;
     end else if (flush) begin
@@ -142,15 +159,17 @@ module tally
       entry_ready   <= '0;
       write_pointer <= 1'b0;
       sum_pointer   <= 1'b0;
-      threshold_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       if (frame_start)
         samples_total <= '0;
     end else begin
+      for (int e = 0; e < 2; e++)
+        if (result_to_entry[e])
+          entry_ready[e] <= 1'b1;
       if (push) begin
         entry_valid[write_pointer]  <= 1'b1;
         entry_summed[write_pointer] <= 1'b0;
-        entry_ready[write_pointer]  <= rescore_start;
+        entry_ready[write_pointer]  <= rescore_start || take_ready;
         write_pointer               <= !write_pointer;
         if (batch_start)
           samples_total <= samples_total + 17'(batch_marks);
@@ -159,10 +178,6 @@ module tally
         entry_summed[sum_pointer] <= 1'b1;
         sum_pointer               <= !sum_pointer;
       end
-      if (threshold_done && !threshold_drop) begin
-        entry_ready[threshold_pointer] <= 1'b1;
-        threshold_pointer              <= !threshold_pointer;
-      end
       if (decide_fire || rescore_fire) begin
         entry_valid[read_pointer] <= 1'b0;
         read_pointer              <= !read_pointer;
@@ -170,29 +185,104 @@ module tally
     end
   end
 
-  // stop threshold for the next decision, computed while the batch runs
-  assign threshold_start = !threshold_busy && !flush && entry_valid[threshold_pointer]
-                         && !entry_ready[threshold_pointer];
+  // stop thresholds
+  assign result = threshold_done && threshold_busy;
+
+  for (genvar k = 0; k < 2; k++) begin : g_target
+    assign result_to_entry[k] = result && target_entry && (target_index == 1'(k));
+    assign result_to_ahead[k] = result && !target_entry && (target_index == 1'(k));
+    assign ahead_ready[k]     = ahead_valid[k] || result_to_ahead[k];
+    assign ahead_value[k]     = ahead_valid[k] ? ahead_threshold[k] : threshold;
+    assign entry_need[k]      = entry_valid[k] && !entry_ready[k]
+                              && !(threshold_busy && target_entry && (target_index == 1'(k)));
+    assign ahead_need[k]      = search_active && !ahead_valid[k]
+                              && !(threshold_busy && !target_entry && (target_index == 1'(k)));
+  end
+
+  // a batch of one mark takes T(S + 1), a batch of two marks T(S + 2)
+  assign take_slot  = (batch_marks == 2'd2);
+  assign take_ready = batch_start && ((batch_marks == 2'd1) || (batch_marks == 2'd2))
+                    && ahead_ready[take_slot];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      threshold_busy <= 1'b0;
-      threshold_drop <= 1'b0;
-    end else begin
-      if (threshold_start)
-        threshold_busy <= 1'b1;
-      else if (threshold_done)
-        threshold_busy <= 1'b0;
-      if (threshold_done)
-        threshold_drop <= 1'b0;
-      else if (flush && threshold_busy)
-        threshold_drop <= 1'b1;
-    end
+    if (!rst_n || flush)
+      ahead_valid <= '0;
+    else if (batch_start && (batch_marks == 2'd1))
+      ahead_valid <= {1'b0, ahead_ready[1]};
+    else if (batch_start && (batch_marks == 2'd2))
+      ahead_valid <= '0;
+    else
+      ahead_valid <= ahead_ready;
   end
 
   always_ff @(posedge clk) begin
-    if (threshold_done && !threshold_drop)
-      entry_threshold[threshold_pointer] <= threshold;
+    if (batch_start && (batch_marks == 2'd1))
+      ahead_threshold[0] <= ahead_value[1];
+    else
+      for (int k = 0; k < 2; k++)
+        if (result_to_ahead[k])
+          ahead_threshold[k] <= threshold;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (result_to_entry[e])
+        entry_threshold[e] <= threshold;
+      else if (take_ready && (write_pointer == 1'(e)))
+        entry_threshold[e] <= ahead_value[take_slot];
+    end
+  end
+
+  // an entry without a threshold goes first, the oldest first, and abandons a computation ahead.
+  // nothing starts with a batch, because the batch moves S
+  assign start_free = !threshold_busy || threshold_done || (!target_entry && (entry_need != 2'b00));
+
+  always_comb begin
+    start_entry = 1'b1;
+    start_index = read_pointer;
+    if (!entry_need[read_pointer]) begin
+      start_index = !read_pointer;
+      if (!entry_need[!read_pointer]) begin
+        start_entry = 1'b0;
+        start_index = !ahead_need[0];
+      end
+    end
+  end
+
+  assign threshold_start = start_free && !flush && !push
+                         && ((entry_need != 2'b00) || (ahead_need != 2'b00));
+
+  always_comb begin
+    if (start_entry)
+      threshold_samples = entry_samples[start_index];
+    else
+      threshold_samples = samples_total + (start_index ? 17'd2 : 17'd1);
+  end
+
+  // a batch that moves S while a computation ahead runs: with one mark, T(S + 1) becomes the
+  // new entry's and T(S + 2) the new T(S + 1); with two marks, T(S + 2) becomes the entry's
+  // and T(S + 1) is dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      threshold_busy <= 1'b0;
+      target_entry   <= 1'b0;
+      target_index   <= 1'b0;
+    end else if (threshold_start) begin
+      threshold_busy <= 1'b1;
+      target_entry   <= start_entry;
+      target_index   <= start_index;
+    end else if (result) begin
+      threshold_busy <= 1'b0;
+    end else if (threshold_busy && !target_entry && batch_start) begin
+      if (batch_marks == 2'd1) begin
+        target_entry <= !target_index;
+        target_index <= target_index ? 1'b0 : write_pointer;
+      end else if (batch_marks == 2'd2) begin
+        threshold_busy <= target_index;
+        target_entry   <= 1'b1;
+        target_index   <= write_pointer;
+      end
+    end
   end
 
   stop_threshold u_stop_threshold (
@@ -202,7 +292,7 @@ module tally
     .start       (threshold_start),
     .confidence  (confidence),
     .match_count (match_count),
-    .samples     (entry_samples[threshold_pointer]),
+    .samples     (threshold_samples),
     .done        (threshold_done),
     .threshold   (threshold)
   );

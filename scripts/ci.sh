@@ -102,7 +102,6 @@ run ci-score-check $make_command score-check
 
 run ci-xcheck $make_command xcheck
 run ci-roundtrip $make_command roundtrip
-run ci-roundtrip-small $make_command roundtrip 'ROUNDTRIP_ARGS=+folder=search +frame=9'
 run ci-score-scan $make_command score-scan
 
 echo

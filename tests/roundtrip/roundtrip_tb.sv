@@ -2,12 +2,16 @@
 
 module roundtrip_tb;
 
-  localparam int MAX_BEATS = 8192;
+  localparam int MAX_BEATS = 16384;
   localparam int MAX_FRAMES = 64;
   localparam int REGISTERS = 6;
   localparam int MAX_DECISIONS = 256;
   localparam int RUN_LIMIT = 400000;
   localparam int AXI_TIMEOUT = 64;
+
+  // frame sizes of tests/roundtrip/frames, in folder order
+  localparam int SIZES = 10;
+  localparam int MATCH_COUNTS [SIZES] = '{2, 3, 8, 64, 128, 200, 255, 256, 257, 2048};
 
   logic         clk;
   logic         aclk;
@@ -40,10 +44,12 @@ module roundtrip_tb;
   logic [1:0]   axi_rresp;
   logic         scan_en;
   logic         scan_mode;
-  logic [19:0]  scan_in;
-  logic [19:0]  scan_out;
 
-  sawyer_ransac dut (.*);
+  sawyer_ransac dut (
+    .*,
+    .scan_in  ('0),
+    .scan_out ()
+  );
 
   // aclk rises with every second clk edge
   initial begin
@@ -60,8 +66,10 @@ module roundtrip_tb;
 
   // settings
   string folder;
+  string path;
   int frame;
   int limit;
+  bit verbose;
   int errors = 0;
 
   task automatic fail(input string text);
@@ -257,38 +265,117 @@ module roundtrip_tb;
     $finish;
   end
 
-  int frame_count;
-  int first_beat;
-  int beat_count;
-  int measured;
-  longint worst;
-  longint loop;
-
-  initial begin
-    if (!$value$plusargs("folder=%s", folder))
-      folder = "edges";
-    if (!$value$plusargs("frame=%d", frame))
-      frame = 5;
-    if (!$value$plusargs("limit=%d", limit))
-      limit = 8;
-
-    foreach (frame_table[k])
-      frame_table[k] = '1;
-    $readmemh({"tests/cases/", folder, "/frames.hex"}, frame_table);
-    $readmemh({"tests/cases/", folder, "/beats.hex"}, beats);
-    $readmemh({"tests/cases/", folder, "/regs.hex"}, settings);
-    $readmemh({"tests/cases/", folder, "/expect.hex"}, records);
-    frame_count = int'(frame_table[0]);
-    if (frame_table[0] === '1 || frame >= frame_count) begin
-      fail($sformatf("frame %0d not in tests/cases/%s", frame, folder));
-      $error("ROUNDTRIP FAIL");
-      $finish;
-    end
-    first_beat = int'(frame_table[frame + 1][31:16]);
-    beat_count = int'(frame_table[frame + 1][15:0]);
+  task automatic clear_measurement();
+    count_cycles.delete();
+    decisions = 0;
+    discard_counts = 1'b0;
+    record_seen = 1'b0;
     foreach (held[p]) begin
       held[p] = 0;
       stop_check[p] = 1'b0;
+    end
+  endtask
+
+  int frame_count;
+  int first_frame;
+  int last_frame;
+  int first_beat;
+  int beat_count;
+  int match_count;
+  int measured;
+  longint worst;
+  longint worst_all = 0;
+  longint loop;
+
+  // one frame: settings, beats, record, then every decision's loop
+  task automatic run_frame(input int k);
+    clear_measurement();
+    first_beat = int'(frame_table[k + 1][31:16]);
+    beat_count = int'(frame_table[k + 1][15:0]);
+    match_count = beat_count - 1;
+
+    for (int r = 0; r < REGISTERS; r++)
+      axi_write(8'(4 * r), settings[k * REGISTERS + r]);
+    @(negedge clk);
+    for (int b = 0; b < beat_count; b++)
+      send_beat(beats[first_beat + b]);
+
+    wait (record_seen);
+    repeat (4) @(negedge clk);
+
+    if (record !== records[k])
+      fail($sformatf("frame %0d: record 0x%032h, model 0x%032h", k, record, records[k]));
+    for (int p = 0; p < 4; p++)
+      if (held[p] != decisions)
+        fail($sformatf("frame %0d: partition %0d received %0d of %0d decisions", k, p, held[p], decisions));
+
+    measured = 0;
+    worst = 0;
+    for (int d = 0; d < decisions; d++) begin
+      if (decision_start[d] < 0) begin
+        if (verbose)
+          $display("  decision %0d (%s): no batch", d, decision_stop[d] ? "stop" : "keep");
+        continue;
+      end
+      loop = decision_held[d] - decision_start[d];
+      if (verbose)
+        $display("  decision %0d (%s): final count in cycle %0d, held in lane control in cycle %0d, loop %0d cycles",
+                 d, decision_stop[d] ? "stop" : "keep", decision_start[d], decision_held[d], loop);
+      if (decision_held[d] < 0)
+        fail($sformatf("frame %0d: decision %0d never reached lane control", k, d));
+      else if (loop > limit)
+        fail($sformatf("frame %0d: decision %0d: loop of %0d cycles exceeds %0d", k, d, loop, limit));
+      if (loop > worst)
+        worst = loop;
+      measured++;
+    end
+    if (measured == 0)
+      fail($sformatf("frame %0d: no decision on a batch was measured", k));
+    if (worst > worst_all)
+      worst_all = worst;
+    $display("ROUNDTRIP FRAME %0d: N %0d, %0d decisions, worst loop %0d cycles", k, match_count, measured, worst);
+  endtask
+
+  initial begin
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("limit=%d", limit))
+      limit = 8;
+
+    // the sizes of the list by default, or one frame of a case folder
+    if ($value$plusargs("folder=%s", folder)) begin
+      path = {"tests/cases/", folder};
+      if (!$value$plusargs("frame=%d", frame))
+        frame = 5;
+    end else begin
+      folder = "roundtrip";
+      path = "tests/roundtrip/frames";
+      frame = -1;
+    end
+
+    foreach (frame_table[k])
+      frame_table[k] = '1;
+    $readmemh({path, "/frames.hex"}, frame_table);
+    $readmemh({path, "/beats.hex"}, beats);
+    $readmemh({path, "/regs.hex"}, settings);
+    $readmemh({path, "/expect.hex"}, records);
+    frame_count = int'(frame_table[0]);
+    if (frame_table[0] === '1 || frame >= frame_count) begin
+      fail($sformatf("frame %0d not in %s", frame, path));
+      $error("ROUNDTRIP FAIL");
+      $finish;
+    end
+    if (frame < 0) begin
+      first_frame = 0;
+      last_frame = frame_count - 1;
+      if (frame_count != SIZES)
+        fail($sformatf("%s holds %0d frames, not %0d", path, frame_count, SIZES));
+      for (int k = 0; k < SIZES && k < frame_count; k++)
+        if (int'(frame_table[k + 1][15:0]) != MATCH_COUNTS[k] + 1)
+          fail($sformatf("frame %0d of %s has %0d beats, not N = %0d", k, path,
+                         int'(frame_table[k + 1][15:0]), MATCH_COUNTS[k]));
+    end else begin
+      first_frame = frame;
+      last_frame = frame;
     end
 
     rst_n = 1'b0;
@@ -309,7 +396,6 @@ module roundtrip_tb;
     axi_rready = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
-    scan_in = '0;
 
     // both resets for their minimum lengths
     repeat (16) @(negedge clk);
@@ -317,49 +403,17 @@ module roundtrip_tb;
     aresetn = 1'b1;
     repeat (8) @(negedge clk);
 
-    for (int r = 0; r < REGISTERS; r++)
-      axi_write(8'(4 * r), settings[frame * REGISTERS + r]);
-    @(negedge clk);
-    for (int k = 0; k < beat_count; k++)
-      send_beat(beats[first_beat + k]);
+    // frames back to back, each with its own settings
+    for (int k = first_frame; k <= last_frame; k++)
+      run_frame(k);
 
-    wait (record_seen);
-    repeat (4) @(negedge clk);
-
-    // results
-    if (record !== records[frame])
-      fail($sformatf("record 0x%032h, model 0x%032h", record, records[frame]));
-    for (int p = 0; p < 4; p++)
-      if (held[p] != decisions)
-        fail($sformatf("partition %0d received %0d of %0d decisions", p, held[p], decisions));
-    measured = 0;
-    worst = 0;
-    for (int d = 0; d < decisions; d++) begin
-      if (decision_start[d] < 0) begin
-        $display("decision %0d (%s): no batch", d, decision_stop[d] ? "stop" : "keep");
-        continue;
-      end
-      loop = decision_held[d] - decision_start[d];
-      $display("decision %0d (%s): final count in cycle %0d, held in lane control in cycle %0d, loop %0d cycles",
-               d, decision_stop[d] ? "stop" : "keep", decision_start[d], decision_held[d], loop);
-      if (decision_held[d] < 0)
-        fail($sformatf("decision %0d never reached lane control", d));
-      else if (loop > limit)
-        fail($sformatf("decision %0d: loop of %0d cycles exceeds %0d", d, loop, limit));
-      if (loop > worst)
-        worst = loop;
-      measured++;
-    end
-    if (measured == 0)
-      fail("no decision on a batch was measured");
-
-    $display("FIGURE keep_stop_loop_cycles %0d", worst);
+    $display("FIGURE keep_stop_loop_cycles %0d", worst_all);
     if (errors == 0)
-      $display("ROUNDTRIP PASS %s frame %0d: %0d decisions, longest loop %0d cycles, limit %0d",
-               folder, frame, measured, worst, limit);
+      $display("ROUNDTRIP PASS %s: %0d frames, longest loop %0d cycles, limit %0d",
+               folder, last_frame - first_frame + 1, worst_all, limit);
     else
-      $error("ROUNDTRIP FAIL %s frame %0d: %0d errors, longest loop %0d cycles, limit %0d",
-             folder, frame, errors, worst, limit);
+      $error("ROUNDTRIP FAIL %s: %0d errors, longest loop %0d cycles, limit %0d",
+             folder, errors, worst_all, limit);
     $finish;
   end
 

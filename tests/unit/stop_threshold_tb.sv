@@ -4,6 +4,7 @@ module stop_threshold_tb;
 
   localparam int MAX_VECTORS = 8192;
   localparam int TIMEOUT = 400;
+  localparam int LATENCY = 53;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -65,7 +66,7 @@ module stop_threshold_tb;
       start       = 1'b1;
       @(negedge clk);
       start = 1'b0;
-      repeat ($urandom_range(1, 60)) @(negedge clk);
+      repeat ($urandom_range(1, LATENCY - 2)) @(negedge clk);
     end
 
     @(negedge clk);
@@ -95,6 +96,12 @@ module stop_threshold_tb;
 
     latency_min = (cycles < latency_min) ? cycles : latency_min;
     latency_max = (cycles > latency_max) ? cycles : latency_max;
+    if (cycles != LATENCY) begin
+      errors++;
+      if (errors <= 20)
+        $error("K %0d N %0d s %0d: done after %0d cycles, expected %0d",
+               vector[59:44], vector[43:32], vector[28:12], cycles, LATENCY);
+    end
     checked++;
     if (threshold !== expected) begin
       errors++;

@@ -11,8 +11,15 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 from model.tally import PROBABILITIES, confidence_for, stop_threshold  # noqa: E402
 
 
+# thresholds that depend on taking the power-of-two log steps in groups
+GROUPED_STEPS = [(678, 3076, 181), (13516, 2048, 31383), (23466, 2511, 124993),
+                 (31347, 2048, 55725), (505, 3861, 114974), (47455, 2560, 84360),
+                 (12412, 3831, 118)]
+
+
 def cases():
     generator = random.Random(2)
+    yield from GROUPED_STEPS
     confidences = [0, 1, 2, 0x49AF, 0xFFFF] + [confidence_for(p) for p in PROBABILITIES]
     counts = [0, 1, 2, 3, 100, 255, 256, 1000, 2047, 2048, 4095]
     sample_counts = [0, 1, 2, 3, 7, 64, 1000, 65535, 100000, 131071]
