@@ -118,10 +118,12 @@ Step Operation                                                    Rounding   Cyc
      Q -= 2^j LN2 and P >>= 2^j; P has 40 bits, 16 of them
      fraction
 3    X = LN2 - Q                                                             1
-4    for i = 1 to 32, when X >= L(i): X -= L(i) and                down       32
-     P += P >> i
+4    for i = 1 to 15, when X >= L(i): X -= L(i) and P += P >> i;   down       20
+     from i = 16 on, in groups of four (16 to 19, 20 to 23,
+     24 to 27, 28 to 31, 32), each step of a group adding
+     P0 >> i to P, P0 being P before the group
 5    Y = N^2 - (P >> 16), 24 bits                                 up         1
-6    t = ceil(sqrt(Y)), bit by bit, two radicand bits a step      up         12
+6    t = ceil(sqrt(Y)), two result bits a cycle                   up         6
 7    T = 4095 when s = 0, 0 when K = 0, t otherwise                          1
 ==== ============================================================ ========== ======
 
@@ -130,14 +132,17 @@ Step 2 splits q into k ln 2 + r, and steps 3 and 4 form
 e^-q = 2^-(k+1) e^(ln 2 - r), the exponential being the product of the
 factors (1 + 2^-i) whose logarithms the loop removes from X.  Because
 L(i) is never more than the sum of the later terms, one pass leaves less
-than L(32) = 1 unit of X.  Step 5 equals the ceiling of the fixed-point
+than L(32) = 1 unit of X.  From i = 16 on L(i) is 2^(32-i), so the steps of
+a group read single bits of X and can be taken together.  Adding P0 >> i in
+place of the running P leaves P slightly low, so Y and T can only come out
+higher than with single steps, never lower.  Step 5 equals the ceiling of the fixed-point
 value N^2 - P / 2^16.
 
 Timing
 ~~~~~~
 
-``done`` is high 71 cycles after ``start``, for every input.  Steps 1 to 6
-take cycles 1 to 69 and step 7 takes cycle 70.  The operands are sampled
+``done`` is high 53 cycles after ``start``, for every input.  Steps 1 to 6
+take cycles 1 to 51 and step 7 takes cycle 52.  The operands are sampled
 with ``start`` and may change afterwards.  A ``start`` during a computation
 restarts it, and only the last one gives ``done``.  ``threshold`` is 4095 after reset and changes only with ``done``.
 The datapath runs on a clock gate that is open from ``start`` to ``done``.
@@ -154,27 +159,27 @@ p        K      N     (T - f) / f     (T - ceil f) /    Y error,      s with
                       worst           ceil f, worst     counts^2      T > ceil f
 ======== ====== ===== =============== ================= ============= ============
 0.5      2840   2     188.9           0                 0.00013       0
-0.5      2840   100   2.798           0                 0.00019       0
-0.5      2840   2048  0.1667          0.1667            0.00997       28
+0.5      2840   100   2.798           0                 0.00020       0
+0.5      2840   2,048 0.1667          0.1667            0.01062       28
 0.9      9432   2     103.2           0                 0.00013       0
-0.9      9432   100   1.084           1.000             0.00020       2
-0.9      9432   2048  0.1000          0.1000            0.01095       33
-0.99     18863  2     72.68           0                 0.00013       0
+0.9      9432   100   1.084           1.000             0.00022       2
+0.9      9432   2,048 0.1000          0.1000            0.01164       34
+0.99     18863  2     72.7            0                 0.00013       0
 0.99     18863  100   1.000           1.000             0.00023       6
-0.99     18863  2048  0.0714          0.0714            0.01086       19
-0.999    28295  2     59.16           0                 0.00014       0
+0.99     18863  2,048 0.0714          0.0714            0.01170       19
+0.999    28295  2     59.2            0                 0.00014       0
 0.999    28295  100   1.000           1.000             0.00023       6
-0.999    28295  2048  0.0575          0.0556            0.01030       14
-0.99999  47157  2     45.60           0                 0.00014       0
+0.999    28295  2,048 0.0575          0.0556            0.01136       15
+0.99999  47157  2     45.6            0                 0.00014       0
 0.99999  47157  100   0.8640          0.5000            0.00022       1
-0.99999  47157  2048  0.0455          0.0455            0.01082       10
+0.99999  47157  2,048 0.0455          0.0455            0.01166       10
 ======== ====== ===== =============== ================= ============= ============
 
 T is never below f, and never more than ceil(f) + 1.  The first column is
 set by the integer result itself, since T is at least 1 wherever K > 0
 while f falls far below 1 at large s and small N.  T exceeds ceil(f) only
 where N^2 (1 - e^-q) lies within the Y error below a perfect square, which
-happens for at most 33 of the 100,000 values of s.
+happens for at most 34 of the 100,000 values of s.
 
 Verification
 ------------
@@ -189,7 +194,7 @@ Bench                          Checks
                                and ``draw_enable`` drops; offers held stable and
                                withdrawn after a low ``draw_enable``; no pair at N < 2;
                                first pair latency and interval
-``make unit-stop_threshold``   4,100 thresholds (s = 0, K = 0, N up to 4,095, s up to
+``make unit-stop_threshold``   4,107 thresholds (s = 0, K = 0, N up to 4,095, s up to
                                131,071) against the model, operands changed after
                                ``start``, restarts, ``done`` once a start,
                                ``threshold`` held after ``done``, latency

@@ -175,11 +175,13 @@ including the batch.
 
 The stop threshold unit computes T(s) for the oldest entry without one.  It
 is started in the cycle after the entry is written, or when it finishes the
-previous entry, and its result is stored in the entry after 71 cycles.  The
+previous entry, and its result is stored in the entry after 53 cycles.  The
 decision on an entry waits until both its counts and its threshold are
-there.  At N = 2,048 the threshold is ready long before the counts.  For
-R below about 55 the decision waits for the threshold, and the keep/stop loop
-is longer than seven cycles.
+there.  So that the threshold is never the later of the two, the tally also
+computes T(S + 1) and T(S + 2) ahead of the next batch, S being s over the
+batches started so far, and a new batch takes the one for its own s.  A
+batch that finds neither ready has its own computation started at once,
+ahead of any look-ahead work (Keep/stop loop in the specification).
 
 The decision compares in parallel, from registers, the two sums with each
 other, with the best count and with T(s), and then selects.
