@@ -30,22 +30,30 @@ picture_lefs = $(asap7_lef)/asap7_tech_1x_201209.lef $(asap7_lef)/asap7sc7p5t_28
 
 .PHONY: pictures
 pictures:
-	mkdir -p build/pictures
-	LEF_FILES='$(picture_lefs)' DEF_FILE=$(score_results)/6_final.def IMAGE_RESOLUTION=0.25 \
-	  IMAGE_FILE=$(CURDIR)/build/pictures/sawyer_score.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash scripts/layout_picture.tcl
-	LEF_FILES='$(picture_lefs) $(abstract_dir)/sawyer_score.lef' DEF_FILE=$(top_results)/6_final.def \
-	  IMAGE_RESOLUTION=0.5 IMAGE_FILE=$(CURDIR)/build/pictures/sawyer_ransac.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash scripts/layout_picture.tcl
+	LEF_FILES='$(picture_lefs)' DEF_FILE=$(score_results)/6_final.def IMAGE_SIZE=1000 \
+	  IMAGE_FILE=$(CURDIR)/doc/images/sawyer_score.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_settings -threads 4 scripts/partition_picture.tcl
+	LEF_FILES='$(picture_lefs) $(abstract_dir)/sawyer_score.lef' PARTITION=sawyer_score \
+	  DEF_FILE=$(top_results)/6_final.def IMAGE_SIZE=1000 IMAGE_FILE=$(CURDIR)/doc/images/sawyer_ransac.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_settings -threads 4 scripts/layout_picture.tcl
 
 .PHONY: ci
 ci:
 	MAKE='$(MAKE)' bash scripts/ci.sh
 
-# both levels from RTL to GDS, the sign-off command at each level, partition first, and the own checks
+# both levels from RTL to GDS, the sign-off command at each level, partition first, and the own checks; every step
+# runs, the figures are recorded in runs/signoff.csv, and the target fails if any step failed
+SIGNOFF_THREADS ?= 8
+own_checks = flat-timing-SS flat-timing-FF check-m6 ir-sum score-check score-scan top-scan xcheck \
+             score-xcheck-netlist top-xcheck-netlist roundtrip worst-paths
 .PHONY: signoff
 signoff: score-final abstract top-final
-	signoff run signoff/sawyer_score.toml -j 8
-	signoff run signoff/sawyer_ransac.toml -j 8
-	$(MAKE) flat-timing-SS flat-timing-FF check-m6 ir-sum score-check score-scan top-scan xcheck roundtrip
-	$(PYTHON) scripts/check_vt.py $(top_results)/6_final.def
+	@failed=; \
+	signoff run signoff/sawyer_score.toml -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off:sawyer_score"; \
+	signoff run signoff/sawyer_ransac.toml -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off:sawyer_ransac"; \
+	for check in $(own_checks); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== slvt share"; $(PYTHON) scripts/check_vt.py $(top_results)/6_final.def || failed="$$failed slvt"; \
+	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
+	echo "signoff target: every step passed"
