@@ -65,10 +65,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
 # scan
-# chains 0 to 18 shift on clk and chain 19 on aclk
+# chains 0 to 27 shift on clk and chain 28 on aclk
 set core_scan_inputs {scan_en scan_mode}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 28} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -76,7 +76,7 @@ set_input_delay {*}$core_clock -max 500 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -max 500 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$register_clock -max 500 [get_ports {scan_in[19]}]
-set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register_clock -max 500 [get_ports {scan_out[19]}]
-set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$register_clock -max 500 [get_ports {scan_in[28]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[28]}]
+set_output_delay {*}$register_clock -max 500 [get_ports {scan_out[28]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[28]}]

@@ -45,8 +45,8 @@ Port                    Dir   Width  Meaning
 ``axi_rresp``           out   2      OKAY (0) or SLVERR (2)
 ``scan_en``             in    1      scan shift enable
 ``scan_mode``           in    1      scan test mode
-``scan_in``             in    20     scan chain inputs
-``scan_out``            out   20     scan chain outputs
+``scan_in``             in    29     scan chain inputs
+``scan_out``            out   29     scan chain outputs
 ======================= ===== ====== ==================================================
 
 AXI4-Lite has no ``axi_awprot`` or ``axi_arprot``.  The block ignores
@@ -57,10 +57,10 @@ holds valid and data stable until the transfer, and valid never depends on
 ready.  ``pose_valid`` and ``pose_data`` follow those rules on the output.
 
 Scan chains 0 to 15 belong to the partitions, four to each copy (chain
-``4k + j`` is chain ``j`` of ``u_score<k>``).  Chains 16 to 18 are the spine's
-``clk`` chains and chain 19 is its ``aclk`` chain.  The scan flop has only
-an inverted output, so a chain of an odd number of flops inverts and one of
-an even number does not.
+``4k + j`` is chain ``j`` of ``u_score<k>``).  Chains 16 to 27 are the spine's
+``clk`` chains and chain 28 is its ``aclk`` chain.  No chain is longer than
+945 flops.  The scan flop has only an inverted output, so a chain of an odd
+number of flops inverts and one of an even number does not.
 
 Match stream
 ------------

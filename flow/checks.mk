@@ -3,7 +3,7 @@ checks_build = build/checks
 design_files = $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
 top_sources  = $(call design_files,designs/sawyer_ransac.json) $(wildcard tb/models/*.sv)
 
-.PHONY: score-place-check score-equiv-rtl score-scan top-scan xcheck roundtrip
+.PHONY: score-place-check score-equiv-rtl score-scan top-scan xcheck roundtrip score-xcheck-netlist top-xcheck-netlist
 
 # constraints, macros and supplies of the placed partition
 score-place-check: $(score_build)/place.done
@@ -23,34 +23,64 @@ xcheck:
 	printf '%s\n' $(top_sources) tests/xcheck/xcheck_tb.sv > $(checks_build)/xcheck/files.f
 	$(SIM_RUN) -f $(checks_build)/xcheck/files.f --top xcheck_tb --seed 1 $(XCHECK_ARGS)
 
-# keep/stop loop, measured inside the engine, from registers at 0 since xcheck covers the start from X
+# keep/stop loop on every decision of the frames in tests/roundtrip/frames, measured inside the engine, from
+# registers at 0 since xcheck covers the start from X
 ROUNDTRIP_ARGS ?=
 roundtrip:
 	@mkdir -p $(checks_build)/roundtrip
 	printf '%s\n' $(top_sources) tests/roundtrip/roundtrip_tb.sv > $(checks_build)/roundtrip/files.f
 	$(SIM_RUN) -f $(checks_build)/roundtrip/files.f --top roundtrip_tb --seed 1 $(SIM_ZERO_START) $(ROUNDTRIP_ARGS)
 
+# the stage's done file, from the stage's name
+stage_done = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 5_route,route,$(patsubst 6_final,final,$(1))))).done
+score_stitch_log = $(score_build)/orfs/logs/asap7/sawyer_score/base/3_1_place_gp_skip_io.log
+top_stitch_log   = $(top_build)/orfs/logs/asap7/sawyer_ransac/base/3_1_place_gp_skip_io.log
+scan_cells       = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+# a netlist without taps and fill from a stage's database: ODB, output name without .v
+write_netlist    = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2).v $(PNR_EXE) -exit -no_init -threads 4 tests/scan/write_netlist.tcl \
+                     > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+
 # scan shift through the four chains of the placed partition
 SCAN_STAGE ?= 3_place
 SCAN_ARGS  ?=
 scan_dir    = $(checks_build)/scan
-scan_cells  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-score-scan: $(score_build)/place.done
+score-scan: $(score_build)/$(call stage_done,$(SCAN_STAGE))
 	@mkdir -p $(scan_dir)
-	SCAN_LAYOUT=$(score_results)/$(SCAN_STAGE).odb SCAN_NETLIST=$(scan_dir)/layout.v \
-	  $(PNR_EXE) -exit -no_init -threads 4 tests/scan/write_netlist.tcl > $(scan_dir)/netlist.log 2>&1 \
-	  || (tail -20 $(scan_dir)/netlist.log; exit 1)
-	$(PYTHON) tests/scan/chains.py $(scan_dir)/layout.v $(scan_dir) 0 1 2 3
+	$(call write_netlist,$(score_results)/$(SCAN_STAGE).odb,$(scan_dir)/layout)
+	$(PYTHON) tests/scan/chains.py --stitch sawyer_score=$(score_stitch_log) $(scan_dir)/layout.v $(scan_dir)
 	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(scan_dir)/netlist.v tests/scan/scan_tb.sv \
 	  > $(scan_dir)/files.f
 	$(SIM_RUN) -f $(scan_dir)/files.f $(SIM_NO_TIMING) +incdir+$(scan_dir) --top scan_tb --seed 1 $(SCAN_ARGS)
 
-# scan shift through the spine's own chains of the routed top, the partitions as port-only black boxes
-top_scan_dir = $(checks_build)/top_scan
-top-scan: $(top_build)/final.done $(abstract_dir)/sawyer_score.lef
+# scan shift through every chain of the top, the partitions by their routed netlist; no chain may be longer than
+# the partition's longest
+TOP_SCAN_STAGE ?= 6_final
+top_scan_dir    = $(checks_build)/top_scan
+top-scan: $(top_build)/$(call stage_done,$(TOP_SCAN_STAGE)) $(score_results)/6_final.v
 	@mkdir -p $(top_scan_dir)
-	$(PYTHON) tests/scan/black_box.py $(abstract_dir)/sawyer_score.lef sawyer_score $(top_scan_dir)/sawyer_score.v
-	$(PYTHON) tests/scan/chains.py $(top_results)/6_final.v $(top_scan_dir) 16 17 18 19
-	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(top_scan_dir)/sawyer_score.v $(top_scan_dir)/netlist.v \
-	  tests/scan/scan_tb.sv > $(top_scan_dir)/files.f
+	$(call write_netlist,$(top_results)/$(TOP_SCAN_STAGE).odb,$(top_scan_dir)/layout)
+	$(PYTHON) tests/scan/chains.py --link $(score_results)/6_final.v --stitch sawyer_score=$(score_stitch_log) \
+	  --stitch sawyer_ransac=$(top_stitch_log) --no-longer-than sawyer_score $(top_scan_dir)/layout.v $(top_scan_dir)
+	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(top_scan_dir)/netlist.v tests/scan/scan_tb.sv \
+	  > $(top_scan_dir)/files.f
 	$(SIM_RUN) -f $(top_scan_dir)/files.f $(SIM_NO_TIMING) +incdir+$(top_scan_dir) --top scan_tb --seed 1 $(SCAN_ARGS)
+
+# four-state start of the routed netlists, on the cell models without timing
+XCHECK_STAGE     ?= 6_final
+netlist_xcheck    = $(checks_build)/xcheck_netlist
+to_rvt            = sed -E 's/(_ASAP7_75t_)S?L\b/\1R/g'
+score-xcheck-netlist: $(score_build)/$(call stage_done,$(XCHECK_STAGE))
+	@mkdir -p $(netlist_xcheck)/score
+	$(call write_netlist,$(score_results)/$(XCHECK_STAGE).odb,$(netlist_xcheck)/score/layout)
+	$(to_rvt) $(netlist_xcheck)/score/layout.v > $(netlist_xcheck)/score/netlist.v
+	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(netlist_xcheck)/score/netlist.v \
+	  tests/xcheck/score_xcheck_tb.sv > $(netlist_xcheck)/score/files.f
+	$(SIM_RUN) -f $(netlist_xcheck)/score/files.f $(SIM_NO_TIMING) --top score_xcheck_tb --seed 1 $(XCHECK_ARGS)
+
+top-xcheck-netlist: $(top_build)/$(call stage_done,$(XCHECK_STAGE)) $(score_results)/6_final.v
+	@mkdir -p $(netlist_xcheck)/top
+	$(call write_netlist,$(top_results)/$(XCHECK_STAGE).odb,$(netlist_xcheck)/top/layout)
+	$(to_rvt) $(netlist_xcheck)/top/layout.v $(score_results)/6_final.v > $(netlist_xcheck)/top/netlist.v
+	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(netlist_xcheck)/top/netlist.v \
+	  tests/xcheck/xcheck_tb.sv > $(netlist_xcheck)/top/files.f
+	$(SIM_RUN) -f $(netlist_xcheck)/top/files.f $(SIM_NO_TIMING) --top xcheck_tb --seed 1 +skip_scan_out $(XCHECK_ARGS)

@@ -36,8 +36,8 @@ module sawyer_ransac
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [28:0]  scan_in,
+  output logic [28:0]  scan_out
 );
 
   // resets
@@ -600,6 +600,6 @@ module sawyer_ransac
   );
 
   // spine chains are stitched after placement
-  assign scan_out[19:16] = 4'd0;
+  assign scan_out[28:16] = 13'd0;
 
 endmodule

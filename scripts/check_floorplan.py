@@ -250,7 +250,9 @@ def check_layers(checks, settings, design):
 
 
 def check_scan(checks, settings, design):
-    chains = [int(chain) for chain in re.findall(r"\d+", settings["SAWYER_SCAN_CHAINS"])]
+    clocks = {clock: [int(chain) for chain in members.split()]
+              for clock, members in re.findall(r"(\w+)\s*\{([^}]*)\}", settings["SAWYER_SCAN_CHAINS"])}
+    chains = [chain for members in clocks.values() for chain in members]
     loads = defaultdict(list)
     drivers_of = {}
     for net, connections in design["nets"].items():
@@ -288,7 +290,7 @@ def check_scan(checks, settings, design):
     plain = [name for name, component in design["components"].items() if component["master"].startswith("DFF")]
     checks.report("flops are scan flops", not plain, f"{len(flops)} scan flops, {len(plain)} plain flops")
     stitched = set()
-    lengths = []
+    lengths = {}
     broken = []
     for chain in chains:
         net = pin_net.get(("PIN", f"scan_in[{chain}]"))
@@ -311,13 +313,18 @@ def check_scan(checks, settings, design):
             net = pin_net.get((instance, "QN"))
         if ended != f"scan_out[{chain}]":
             broken.append(f"chain {chain} ends at {ended}")
-        lengths.append(length)
+        lengths[chain] = length
     checks.report("scan chains connected", not broken,
                   f"{len(chains)} chains" + (f", {broken[0]}" if broken else ""))
-    checks.report("scan chain count", len(chains) == 4 and stitched == flops,
-                  f"{len(stitched)} of {len(flops)} scan flops on {len(chains)} chains")
-    checks.report("scan chain balance", lengths and max(lengths) - min(lengths) <= 1,
-                  f"lengths {lengths}")
+    scan_inputs = [name for name in design["pins"] if name.startswith("scan_in[")]
+    checks.report("scan chain count", chains and len(chains) == len(scan_inputs) and stitched == flops,
+                  f"{len(stitched)} of {len(flops)} scan flops on {len(chains)} chains, {len(scan_inputs)} scan inputs")
+
+    # chains of one clock differ by one flop at most
+    for clock, members in clocks.items():
+        counts = [lengths.get(chain, 0) for chain in members]
+        checks.report(f"scan chain balance {clock}", counts and max(counts) - min(counts) <= 1,
+                      f"lengths {counts}")
 
     # the enable tree: every net through buffers from the port, and the scan enables at its ends
     enable_net = pin_net.get(("PIN", "scan_en"))

@@ -88,8 +88,8 @@ module sawyer_tb;
 
   logic scan_en;
   logic scan_mode;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [28:0] scan_in;
+  logic [28:0] scan_out;
 
   sawyer_ransac dut (
     .clk         (clk),

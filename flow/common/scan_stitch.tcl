@@ -58,13 +58,24 @@ foreach clock [dict keys $flops] {
   }
 }
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-set bin_height 2.7
+# the longest chain sets the shift time, so at the top none may outgrow the partition's longest
 dict for {clock chains} $::env(SAWYER_SCAN_CHAINS) {
   if {![dict exists $flops $clock]} {
     error "scan stitch: no scan flops on clock $clock"
   }
+  set total [llength [dict get $flops $clock]]
+  set longest [expr {($total + [llength $chains] - 1) / [llength $chains]}]
+  if {[info exists ::env(SAWYER_SCAN_MAX_LENGTH)] && $longest > $::env(SAWYER_SCAN_MAX_LENGTH)} {
+    set needed [expr {($total + $::env(SAWYER_SCAN_MAX_LENGTH) - 1) / $::env(SAWYER_SCAN_MAX_LENGTH)}]
+    error "scan stitch: $total scan flops on $clock in [llength $chains] chains make chains of $longest flops,\
+      over the limit of $::env(SAWYER_SCAN_MAX_LENGTH); $clock needs at least $needed chains"
+  }
+  puts "scan stitch: $total scan flops on $clock, chains of up to $longest flops"
+}
 
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set bin_height 2.7
+dict for {clock chains} $::env(SAWYER_SCAN_CHAINS) {
   # chains of one clock take stripes of equal count, bottom to top
   set members [lsort -real -index 2 [dict get $flops $clock]]
   set chain_count [llength $chains]

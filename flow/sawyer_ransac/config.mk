@@ -39,7 +39,8 @@ export PDN_TCL               = $(sawyer_flow_dir)/pdn.tcl
 
 # placement
 export PLACE_DENSITY                 = 0.62
-export SAWYER_SCAN_CHAINS            = clk {16 17 18} aclk {19}
+export SAWYER_SCAN_CHAINS            = clk {16 17 18 19 20 21 22 23 24 25 26 27} aclk {28}
+export SAWYER_SCAN_MAX_LENGTH        = 945
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(sawyer_root)/flow/common/scan_stitch.tcl
 
 # clock tree

@@ -37,7 +37,29 @@ foreach {edge ports} [list 0 {match_*} $die_width {pose_*}] {
   puts [format "pins: %d ports of %s on M6 from %.3f to %.3f um" [llength $names] $ports [lindex $chosen 0] [lindex $chosen end]]
 }
 
+# the spine's chain ports spread evenly over its north edge, because nothing connects to them before the stitch
+set spine_scan {}
+dict for {clock chains} $::env(SAWYER_SCAN_CHAINS) {
+  foreach chain $chains {
+    lappend spine_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+set die_top [expr {[$die yMax] / $dbu}]
+set step [expr {($::env(SAWYER_SPINE_RIGHT) - $::env(SAWYER_SPINE_LEFT)) / [llength $spine_scan]}]
+set x [expr {$::env(SAWYER_SPINE_LEFT) + $step / 2}]
+foreach name $spine_scan {
+  place_pin -pin_name $name -layer M5 -location [list [expr {0.048 * round($x / 0.048)}] $die_top] \
+    -pin_size {0.024 0.084} -force_to_die_boundary
+  set x [expr {$x + $step}]
+}
+puts [format "pins: %d spine scan ports on M5, %.3f um apart" [llength $spine_scan] $step]
+
 # control ports on the spine's north edge
-set north [get_ports {axi_* clk aclk rst_n aresetn scan_*}]
+set north {}
+foreach port [get_ports {axi_* clk aclk rst_n aresetn scan_*}] {
+  if {[get_name $port] ni $spine_scan} {
+    lappend north $port
+  }
+}
 set_io_pin_constraint -pin_names $north -region top:$::env(SAWYER_SPINE_LEFT)-$::env(SAWYER_SPINE_RIGHT)
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -38,7 +38,7 @@ module spine_smoke_tb;
   logic         axi_rready = 1'b0;
   logic [31:0]  axi_rdata;
   logic [1:0]   axi_rresp;
-  logic [19:0]  scan_out;
+  logic [28:0]  scan_out;
 
   // aclk rises with every second clk edge
   always #0.5 clk = !clk;
@@ -85,7 +85,7 @@ module spine_smoke_tb;
     .axi_rresp,
     .scan_en   (1'b0),
     .scan_mode (1'b0),
-    .scan_in   (20'd0),
+    .scan_in   (29'd0),
     .scan_out
   );
 

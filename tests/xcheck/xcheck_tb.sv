@@ -33,8 +33,8 @@ module xcheck_tb;
   logic [1:0]   axi_rresp;
   logic         scan_en;
   logic         scan_mode;
-  logic [19:0]  scan_in;
-  logic [19:0]  scan_out;
+  logic [28:0]  scan_in;
+  logic [28:0]  scan_out;
 
   localparam int MAX_BEATS = 8192;
   localparam int MAX_FRAMES = 64;
@@ -42,11 +42,15 @@ module xcheck_tb;
   localparam int MESSAGE_LIMIT = 20;
   localparam int RUN_LIMIT = 100000;
   localparam int AXI_TIMEOUT = 64;
+  localparam int STATUS = 8'h20;
+  localparam int LAST_REGISTER = 8'h34;
 
   int reset_cycles;
   int frame;
   int errors;
   bit running;
+  bit skip_scan_out;
+  logic [31:0] value;
 
   sawyer_ransac dut (.*);
 
@@ -88,11 +92,16 @@ module xcheck_tb;
         expect_known("axi_bvalid", axi_bvalid);
         expect_known("axi_arready", axi_arready);
         expect_known("axi_rvalid", axi_rvalid);
-        expect_known("scan_out", scan_out);
+        if (!skip_scan_out)
+          expect_known("scan_out", scan_out);
         if (pose_valid === 1'b1)
           expect_known("pose_data", pose_data);
         if (axi_bvalid === 1'b1)
           expect_known("axi_bresp", axi_bresp);
+        if (axi_rvalid === 1'b1) begin
+          expect_known("axi_rresp", axi_rresp);
+          expect_known("axi_rdata", axi_rdata);
+        end
       end
     end
   end
@@ -152,6 +161,43 @@ module xcheck_tb;
     axi_bready = 1'b0;
   endtask
 
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
+    bit address_done;
+    bit response;
+    int waited;
+    address_done = 1'b0;
+    response = 1'b0;
+    waited = 0;
+    data = 'x;
+    @(negedge clk);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    while (!address_done && waited <= AXI_TIMEOUT) begin
+      do
+        @(negedge clk);
+      while (aclk !== 1'b0);
+      #0.1;
+      address_done = axi_arready === 1'b1;
+      @(negedge clk);
+      waited++;
+    end
+    axi_arvalid = 1'b0;
+    while (!response && waited <= AXI_TIMEOUT) begin
+      do
+        @(negedge clk);
+      while (aclk !== 1'b0);
+      #0.1;
+      response = axi_rvalid === 1'b1;
+      data = axi_rdata;
+      @(negedge clk);
+      waited++;
+    end
+    axi_rready = 1'b0;
+    if (!response)
+      fail($sformatf("read of 0x%02h not completed", address));
+  endtask
+
   task automatic send_beat(input logic [131:0] beat);
     bit taken;
     match_data = beat[127:0];
@@ -171,6 +217,9 @@ module xcheck_tb;
       reset_cycles = 16;
     if (!$value$plusargs("frame=%d", frame))
       frame = 5;
+
+    // a netlist's scan_out shows the last flop of each chain, which need not have a reset
+    skip_scan_out = $test$plusargs("skip_scan_out");
     errors = 0;
 
     rst_n = 1'b0;
@@ -226,6 +275,12 @@ module xcheck_tb;
       #0.1;
     end while (pose_valid !== 1'b1 && errors < MESSAGE_LIMIT);
     repeat (16) @(posedge clk);
+
+    // status and event counters
+    for (int address = STATUS; address <= LAST_REGISTER; address += 4) begin
+      axi_read(8'(address), value);
+      $display("XCHECK register 0x%02h reads 0x%08h", address, value);
+    end
 
     if (errors == 0)
       $display("XCHECK PASS outputs known after %0d reset cycles and through edges frame %0d",
