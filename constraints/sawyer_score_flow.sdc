@@ -14,7 +14,9 @@ set_multicycle_path 9 -hold -end -from [get_ports {scan_en scan_mode}]
 
 # electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 13 [all_outputs]
+# an output drives up to about 150 um of the top's wire before the first repeater in the spine, so the layout
+# sizes the output buffers for 40 fF; sign-off judges the ports at its own load
+set_load 40 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

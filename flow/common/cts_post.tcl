@@ -59,6 +59,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SAWYER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# a partition output drives its wire alone up to the first repeater in the spine; a detour of the router there
+# broke the slew limit, so the top bounds every wire before a repeater
+if {[info exists ::env(SAWYER_MAX_WIRE_LENGTH)]} {
+  repair_design -max_wire_length $::env(SAWYER_MAX_WIRE_LENGTH)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

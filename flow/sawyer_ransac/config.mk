@@ -24,7 +24,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(SAWYER_ABSTRA
 export SAWYER_PARTITION      = sawyer_score
 export SAWYER_SAMPLE_MEMORY  = u_sampler
 export SAWYER_REFIT_MEMORY   = u_refit
-export SAWYER_UTILIZATION    = 55
+# spine width frozen with the outline at the RTL freeze (55% then); the floorplan stops above the limit
+export SAWYER_SPINE_WIDTH    = 93.888
+export SAWYER_UTILIZATION_LIMIT = 65
 export SAWYER_CHANNEL        = 7.0
 export SAWYER_EDGE           = 3.0
 export SAWYER_MARGIN_Y       = 4.0
@@ -48,6 +50,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export PRE_CTS_TCL            = $(sawyer_flow_dir)/cts_pre.tcl
 export POST_CTS_TCL           = $(sawyer_root)/flow/common/cts_post.tcl
+export SAWYER_MAX_WIRE_LENGTH = 100
 export HOLD_SLACK_MARGIN      = 10
 
 # routing

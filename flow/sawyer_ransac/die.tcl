@@ -26,24 +26,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# one row of five regions; the spine is as tall as the partitions and as wide as its area needs
+# one row of five regions; the spine is as tall as the partitions, and its width is frozen with the outline
 set grid 0.192
 set channel $::env(SAWYER_CHANNEL)
 set edge $::env(SAWYER_EDGE)
 set margin_y [expr {$grid * ceil($::env(SAWYER_MARGIN_Y) / $grid)}]
-set spine_width [expr {($cell_area + $sram_area) / ($::env(SAWYER_UTILIZATION) / 100.0) / $partition_height}]
-set spine_width [expr {$grid * ceil($spine_width / $grid)}]
+set spine_width $::env(SAWYER_SPINE_WIDTH)
+set spine_utilization [expr {100.0 * ($cell_area + $sram_area) / $spine_width / $partition_height}]
+if {$spine_utilization > $::env(SAWYER_UTILIZATION_LIMIT)} {
+  error [format "die sizing: the spine needs %.1f%% of its frozen %.3f um, above %s%%" \
+    $spine_utilization $spine_width $::env(SAWYER_UTILIZATION_LIMIT)]
+}
 set die_width [expr {2 * $edge + 4 * $partition_width + 4 * $channel + $spine_width}]
 set die_width [expr {$grid * ceil($die_width / $grid)}]
 set die_height [expr {2 * $margin_y + $partition_height}]
 set die_height [expr {$grid * ceil($die_height / $grid)}]
 
-set ::env(SAWYER_SPINE_WIDTH) $spine_width
 set core_margin 1.08
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
-puts [format "die sizing: spine cells %.1f um2, srams %.1f um2, spine %.3f um wide" $cell_area $sram_area $spine_width]
+puts [format "die sizing: spine cells %.1f um2, srams %.1f um2, spine %.3f um wide at %.1f%%" \
+  $cell_area $sram_area $spine_width $spine_utilization]
 puts [format "die sizing: partition %.3f x %.3f um, die %.3f x %.3f um" \
   $partition_width $partition_height $die_width $die_height]
