@@ -14,16 +14,21 @@ Die and regions
 ---------------
 
 The partition outline is taken from its abstract.  The spine is as tall as
-the partitions, and its width follows from its area at the target
+the partitions.  Its width was derived at the RTL freeze from its area at a
 utilization of 55%, counted over standard cells, with every flip-flop as
-the scan flip-flop that replaces it, and the three SRAMs.
+the scan flip-flop that replaces it, and the three SRAMs, and it is frozen
+with the outline since then (``SAWYER_SPINE_WIDTH``).  The floorplan reports
+the spine's utilization by the same count and stops above 65%.  The
+hand-written refit and the keep/stop look-ahead raised the spine's cells to
+8,089 um2, so the spine now stands at 58.5%.
 
 ============================== ============ ===============================
 Quantity                       Value        Derivation
 ============================== ============ ===============================
 partition outline              60.966 x     partition floorplan at 52%
                                223.830 um
-spine standard-cell area       7,344 um2    synthesized netlist, scan flops
+spine standard-cell area       7,344 um2    synthesized netlist at the
+                                            freeze, scan flops
 SRAM area                      4,213 um2    3 x 16.72 x 84 um
 spine width                    93.888 um    (7,344 + 4,213) / 0.55 / 223.83
 channel between neighbours     7.0 um       6 to 8 um, never over 12 um
@@ -110,6 +115,25 @@ checked for it (``scripts/check_m6_reservation.py``).
 The ports of ``u_score0`` and ``u_score3`` reach the spine over their
 neighbours in the same way, so the bands of ``u_score1`` and ``u_score2``
 carry the streams and the far partitions' connections together.
+
+Partition layout
+----------------
+
+.. figure:: images/sawyer_score.png
+   :alt: Routed sawyer_score partition with its SRAM column, both lanes and the M6 bands
+
+   The routed partition ``sawyer_score`` of the release run in its unmirrored
+   view, with the pin edge to the east.  The two SRAMs (cyan) stand in a
+   column on the west edge, lane 0 is drawn in green and lane 1 in magenta,
+   and the rest of the logic in grey.  The blue stripes are the routing
+   blockages on M6 that keep the bands free for the top.  Wires, supply nets,
+   taps and fillers are not drawn.
+
+Synthesis keeps the lane hierarchy only in the register names, so a cell is
+counted to a lane when every register that it drives through logic belongs to
+that lane.  Logic that drives registers of both lanes, or registers outside
+the lanes, stays grey.  The picture is drawn by ``make pictures``, which also
+draws the top level for the README.
 
 Power grid
 ----------

@@ -217,7 +217,7 @@ Ports                                      Clock    func    shift
 ``match_*`` inputs, ``pose_ready``         clk      450     2000
 ``match_ready``, ``pose_*`` outputs        clk      550     2000
 ``axi_*``                                  aclk     900     2000
-``aresetn``, chain 19 (``scan_*[19]``)     aclk     500     2000
+``aresetn``, chain 28 (``scan_*[28]``)     aclk     500     2000
 other ports                                clk      500     2000
 ========================================== ======== ======= =======
 

@@ -168,7 +168,8 @@ Keep/stop loop
 ~~~~~~~~~~~~~~
 
 The round trip from the farthest lane's final count to the decision back at
-every lane is at most 8 cycles.  The design uses 7.
+every lane is at most 8 cycles, on every decision and at every N.  The
+design uses 7.
 
 ===== ==================================================
 Cycle Register
@@ -185,6 +186,21 @@ Cycle Register
 
 Every partition receives ``ctl_*`` through the same number of registers, so
 all lanes start each batch in the same cycle.
+
+The loop holds only when T(s) is known before the counts of its batch reach
+the tally.  The stop threshold unit takes 53 cycles.  The tally keeps
+T(S + 1) and T(S + 2) ready for the next batch, S being s over the batches
+started so far, and a batch with one mark takes the first, a batch with two
+marks the second.  Below N = 256 the draw starts with the search and every
+mark costs the solver at least 59 cycles, so the unit keeps ahead of the
+marks.  From N = 256 on the queue can be full when the search begins.  A
+batch whose threshold is not ready then has it computed from its own start,
+which ends long before its counts arrive more than R + 15 cycles later,
+because R is at least 64 and batches start at least R + 4 cycles apart.
+
+``make roundtrip`` (Own checks, Keep/stop loop) measures every decision of
+ten frames with N = 2, 3, 8, 64, 128, 200, 255, 256, 257 and 2,048, and
+fails on any loop longer than 8 cycles.  All 113 decisions take 7 cycles.
 
 Scoring partition
 -----------------
@@ -259,6 +275,11 @@ renormalized, so that cos^2 + sin^2 stays 1.  The fixed-point sequence is
 defined by the reference model (``model/refit.py``) and by Refit
 arithmetic.
 
+The products in the point stage take their B operand at 24 bits.  With the
+camera 20 m or more from the map origin, map coordinates times cos and sin
+saturate there, and the refit's updates fall short of the float reference's.
+This is a known limit of the arithmetic, which the RTL shares with the model.
+
 Clocks and resets
 -----------------
 
@@ -292,10 +313,51 @@ func      clk 1.0 ns, aclk 2.0 ns  scan_en = 0, scan_mode = 0
 shift     clk and aclk at 10 ns    scan_en = 1, scan_mode = 1
 ========= ======================== ==============================
 
+Scan
+~~~~
+
 Scan is full at both levels.  The scan flop has only QN and no asynchronous
 reset, so resets are synchronous and a chain of odd length inverts.  Chains do not mix
 clocks.  In ``scan_mode`` the synchronized resets are forced inactive, and
 clock gates take their test enable from ``scan_en``.
+
+The flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement.  The chains of one clock take
+stripes of equal flop count, so their lengths differ by one flop at most,
+and a synchronizer's first stage never ends a chain.
+
+=========== ============ ========== ============
+Chains      Owner        Clock      Flops
+=========== ============ ========== ============
+0 to 15     partitions   ``clk``    944 to 945
+16 to 27    spine        ``clk``    912 to 913
+28          spine        ``aclk``   174
+=========== ============ ========== ============
+
+The longest chain sets the shift time.  The partition chains reach the top
+ports unchanged, so the top can shift no faster than the partition, whose
+longest chain has 945 flops.  The spine needs at least as many ``clk``
+chains as its ``clk`` scan flops divided by 945, rounded up.  Its 10,952
+``clk`` scan flops need 12, which hold up to 11,340 flops, so 388 more fit
+before a thirteenth chain is needed.  The stitch stops with an error when
+a chain would be longer than 945 flops (``SAWYER_SCAN_MAX_LENGTH``), and
+the top's scan check fails when any chain is longer than the longest chain
+of the partition netlist.  The ``aclk`` chain stays separate, because
+chains do not mix clocks.
+
+One load or unload of every chain takes as many shift cycles as the
+longest chain has flops.  The shift clock runs at 100 MHz (the shift mode
+above).
+
+============== ============== ============ ================
+Level          Longest chain  Shift cycles Time at 100 MHz
+============== ============== ============ ================
+sawyer_score   945            945          9.45 us
+sawyer_ransac  945            945          9.45 us
+============== ============== ============ ================
+
+In the shift mode ``aclk`` runs with ``clk``, so the 174 cycles of the
+``aclk`` chain end well inside those of the longest ``clk`` chain.
 
 Memories
 --------
@@ -320,18 +382,26 @@ The RTL is frozen at commit ``0f58882``, and from there on an RTL change
 needs a reason from a report, a review or a failing test.  One change
 followed: commit ``9f43579`` moved three assertions of the refit's units to
 the unit bench, because sign-off's gate-level runs from random states fired
-them before the reset had acted.  The synthesized logic did not change.  The outline was
-fixed with it from the measured area at 52% partition utilization and the
+them before the reset had acted.  The synthesized logic did not change.  The outline was fixed with it from the measured area at 52% partition utilization and the
 1.6:1 aspect (runs record Top level, 1.6:1 outline):
 
 ============== ==================== ========================================
 Outline        Size                 Derivation
 ============== ==================== ========================================
 partition      60.966 x 223.830 um  core of 821 rows by 1,089 sites at 52%
-spine          93.888 um wide       spine cells and SRAMs at 55%
+spine          93.888 um wide       spine cells and SRAMs at 55%,
+                                    58.5% with the current RTL
 die            371.904 x 231.936 um 1.60:1, four partitions, spine,
                                     channels of 7.0 um and edge margins
 ============== ==================== ========================================
+
+Three changes followed from findings on the frozen design.  The refit, which
+had been generated by the model's scheduler, was written by hand (Refit
+arithmetic).  The stop threshold unit was shortened to 53 cycles and the
+tally computes the next thresholds ahead, so that the keep/stop loop holds
+on small frames (Keep/stop loop).  The spine's scan chains became twelve,
+which widened the scan ports to 29 bits (Scan).  The outline stayed as it
+was, and the spine's utilization rose from 55% to 58.5%.
 
 The outline is about 1.6:1 with the long side east-west.  Five regions stand
 in one row: ``u_score0``, ``u_score1``, the spine, ``u_score2`` and
@@ -394,12 +464,44 @@ the nearest, so that one set holds at every copy.  OCV derates are 5%, and
 Sizes
 -----
 
-============ ============== ==========================================
-Level        Estimate       Main contents
-============ ============== ==========================================
-partition    24,000 cells   two lanes of 15 multipliers each, pipelined
-top          17,000 cells   solver, refit, tally, AXI and control
-============ ============== ==========================================
+The estimate below is the one the architecture was planned with.  The planned
+cells of each level add up its units: the refit's figure is derived in Refit
+arithmetic (Planned size), and every other unit's comes from synthesizing that
+unit alone at the frozen RTL, with the flow's settings.  The locked limit on
+cells is twice the estimate, because synthesis settings alone move the count
+by about half.
+
+========================== ======== ======= =========================================
+Unit                       Planned  Alone   Contents
+========================== ======== ======= =========================================
+``score_lane`` (x 2)       22,774   11,387  15 multipliers, bounds and counts
+``load_port``              886      886     match load and stale-word masks
+``match_mem``              813      813     two SRAMs and their ports
+``lane_ctl``               437      437     batch control of both lanes
+partition                  24,910           estimate 24,000, synthesized 24,561
+``refit``                  21,850   21,854  three multiply-adds, divider, SOLVE
+``solver``                 10,653   10,653  two-point solver
+``tally`` with threshold   4,436    4,436   counts, best, stop threshold
+``sampler``                2,314    2,314   pair draw and sample memory
+``batch_ctl``              2,282    2,282   hypothesis queue and batches
+``spine_port_regs``        1,701    1,701   registers at the partition ports
+``frame_ctl``              1,143    1,143   frame sequence and records
+``match_in``               937      937     input stream and parity
+``event_counters``         796      796     counters
+``axi_regs``               701      701     register file
+``pose_out``               264      264     output records
+top                        47,077           estimate 17,000, synthesized 46,747
+========================== ======== ======= =========================================
+
+The top is 2.8 times its estimate.  The estimate counted a refit and a
+solver of a few thousand cells each, but the refit's fixed-point
+Gauss-Newton needs three multiply-adds (25 x 18, 32 x 24 and 48 x 24 bits)
+and a radix-4 divider, and holds 5,500 registers for its pipeline, fifteen
+accumulators and the 4 x 4 system.  The solver's products and square root
+add 10,700.  Both are the arithmetic that the specification asks for, so
+nothing is cut to meet the estimate.  The top's synthesized count is above
+its planned ceiling of 34,000 cells, and within the 1.5 times that ceiling
+(51,000) that the sign-off's size check allows.
 
 LANES is 2 by default and 1 at least.  One lane halves throughput, because a
 batch then holds one hypothesis.

@@ -371,5 +371,6 @@ Scan
 
 ``scan_en`` and ``scan_mode`` go to every partition and every clock gate.
 Chain ``4k + j`` of the top is chain ``j`` of ``u_score<k>``.  The spine's own
-chains 16 to 19 are stitched after placement, so ``scan_out[19:16]`` is tied
-to 0 in the RTL and ``scan_in[19:16]`` is unused.
+chains 16 to 28 (twelve on ``clk``, chain 28 on ``aclk``) are stitched after
+placement, so ``scan_out[28:16]`` is tied to 0 in the RTL and
+``scan_in[28:16]`` is unused there.
