@@ -791,13 +791,4 @@ module refit_solve (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(start && (phase != IDLE || update_running)))
-        else $error("refit_solve: start while a solve runs");
-      assert (!(issue_mac && update_issue))
-        else $error("refit_solve: solve and update issued together");
-    end
-  end
-
 endmodule

@@ -51,6 +51,10 @@ module refit_tb;
         $error("SOLVE issued while the pipeline runs");
       if ((dut.accumulate_issue || dut.divide_start) && dut.solve_busy)
         $error("the pipeline issued while SOLVE runs");
+      if (dut.u_solve.start && (dut.u_solve.phase != 4'd0 || dut.u_solve.update_running))
+        $error("SOLVE started while a solve runs");
+      if (dut.u_solve.issue_mac && dut.u_solve.update_issue)
+        $error("SOLVE and the update issued together");
     end
   end
 
