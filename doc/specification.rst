@@ -401,7 +401,9 @@ arithmetic).  The stop threshold unit was shortened to 53 cycles and the
 tally computes the next thresholds ahead, so that the keep/stop loop holds
 on small frames (Keep/stop loop).  The spine's scan chains became twelve,
 which widened the scan ports to 29 bits (Scan).  The outline stayed as it
-was, and the spine's utilization rose from 55% to 58.5%.
+was, and the spine's utilization rose from 55% to 58.5%.  As with commit
+``9f43579``, commit ``345a2a9`` moved two sequencing assertions of the new
+SOLVE unit to the unit bench, for the same reason.
 
 The outline is about 1.6:1 with the long side east-west.  Five regions stand
 in one row: ``u_score0``, ``u_score1``, the spine, ``u_score2`` and

@@ -9,8 +9,9 @@ pending=signoff/pending
 step_timeout=${CI_STEP_TIMEOUT:-3600}
 mkdir -p "$log_dir"
 
-# four threads for every tool
+# four threads for every tool, eight jobs for the sign-off's simulations, which run one step at a time
 export FLOW_THREADS=4 SYNTH_THREADS=4 SIM_THREADS=4
+signoff_jobs=${CI_SIGNOFF_JOBS:-8}
 
 summary=()
 passed=0
@@ -86,9 +87,9 @@ for list in tests/unit/*.f; do
 done
 
 run_signoff signoff-top signoff run signoff/sawyer_ransac.toml --only lock,design,bench,coverage,mutants \
-  --out "$log_dir/signoff-top" -j 4
+  --out "$log_dir/signoff-top" -j "$signoff_jobs"
 run_signoff signoff-score signoff run signoff/sawyer_score.toml --only lock,design,bench \
-  --out "$log_dir/signoff-score" -j 4
+  --out "$log_dir/signoff-score" -j "$signoff_jobs"
 
 run ci-score-place $make_command score-place score-place-check
 
@@ -96,7 +97,7 @@ run ci-score-equiv-rtl $make_command score-equiv-rtl
 
 run_signoff early-score $make_command score-early
 run_signoff early-top bash -c "$make_command top-synth abstract && signoff run signoff/sawyer_ransac.toml \
-  --early build/flow/sawyer_ransac/synth/synth.v --out $log_dir/early-top -j 4"
+  --early build/flow/sawyer_ransac/synth/synth.v --out $log_dir/early-top -j $signoff_jobs"
 
 run ci-score-check $make_command score-check
 
