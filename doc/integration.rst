@@ -9,9 +9,9 @@ SRAMs of its own.  This page gives what the chip top level must provide to
 the block and what it receives from it.  Ports, records and registers are
 defined in Interface, and the block's own floorplan in Top-level floorplan.
 
-This page is a draft.  Figures marked as measured come from a scratch build
-of commit ``c800a9b`` and will be replaced by those of the release run.  All
-other figures are requirements of the design.
+Figures marked as measured come from the release run of release 1.0
+(commit ``345a2a9``, Release notes).  All other figures are requirements of
+the design.
 
 Pins
 ----
@@ -25,26 +25,24 @@ Edge        Layer   Count  Ports                                           Posit
 west        M6      132    ``match_*``                                     y = 91.216 to 140.752
 east        M6      130    ``pose_*``                                      y = 91.344 to 140.624
 north       M5      162    ``axi_*``, ``clk``, ``aclk``, ``rst_n``,        over the spine,
-                           ``aresetn``, ``scan_*``                         x = 139.0 to 232.8
+                           ``aresetn``, ``scan_*``                         x = 138.4 to 232.2
 =========== ======= ====== =============================================== =========================
 
-Positions are measured on the scratch build, whose layout has 20 scan
-chains.  The stream pins stand on every second M6 track of the reserved
+Positions are measured on the release layout.  The stream pins stand on every second M6 track of the reserved
 bands nearest mid-height, so their positions follow the partition's band
 grid.  Each is 0.512 um long and 0.032 um wide.  The north pins are
 0.024 um wide and 0.084 um deep, and the pin placer orders them inside the
-spine's span, so they will move when the release run places 29 chains.  The
-clock, reset and test-mode pins were placed as below.
+spine's span.  The clock, reset and test-mode pins were placed as below.
 
 =============== ========= =========
 Pin             x (um)    Edge
 =============== ========= =========
-``clk``         203.532   north
-``aclk``        195.948   north
-``rst_n``       180.396   north
-``aresetn``     196.716   north
-``scan_en``     181.548   north
-``scan_mode``   189.420   north
+``clk``         204.780   north
+``aclk``        186.828   north
+``rst_n``       173.676   north
+``aresetn``     184.140   north
+``scan_en``     180.588   north
+``scan_mode``   183.756   north
 =============== ========= =========
 
 Clocks
@@ -73,34 +71,34 @@ without derates.
 ======= ====== ========== ======= ========== ========== ==========
 Corner  Clock  Sinks      Count   Earliest   Mean       Latest
 ======= ====== ========== ======= ========== ========== ==========
-SS      clk    registers  24,273  334.6 ps   365.5 ps   413.5 ps
-SS      clk    SRAMs      11      357.2 ps   381.2 ps   406.8 ps
-SS      aclk   registers  174     105.8 ps   116.7 ps   125.1 ps
-FF      clk    registers  24,273  185.1 ps   201.4 ps   225.4 ps
-FF      clk    SRAMs      11      198.0 ps   215.5 ps   231.5 ps
-FF      aclk   registers  174     54.6 ps    59.8 ps    64.1 ps
+SS      clk    registers  26,094  346.1 ps   380.8 ps   431.4 ps
+SS      clk    SRAMs      11      367.4 ps   392.5 ps   417.2 ps
+SS      aclk   registers  174     110.6 ps   119.2 ps   128.2 ps
+FF      clk    registers  26,094  193.8 ps   210.5 ps   235.9 ps
+FF      clk    SRAMs      11      205.3 ps   223.2 ps   240.7 ps
+FF      aclk   registers  174     56.4 ps    60.9 ps    65.6 ps
 ======= ====== ========== ======= ========== ========== ==========
 
-Measured on the scratch build (``clock_insertion_SS.txt`` and
+Measured on the release layout (``clock_insertion_SS.txt`` and
 ``clock_insertion_FF.txt`` of the hand-off).
 
 The crossings between the two clocks leave the slack below, with the
 sign-off derates and uncertainty applied.  An offset of ``aclk`` against
 the matching edge of ``clk`` at the pins moves these slacks one for one.
 With d the delay of the ``aclk`` edge behind the ``clk`` edge, the crossings
-hold for -47 ps <= d <= +163 ps, set by the hold of ``aclk`` to ``clk`` and
+hold for -43 ps <= d <= +177 ps, set by the hold of ``aclk`` to ``clk`` and
 of ``clk`` to ``aclk`` at FF.
 
 ================ ======= =========== ===========
 Crossing         Check   SS          FF
 ================ ======= =========== ===========
-clk to aclk      setup   399.3 ps    671.1 ps
-clk to aclk      hold    297.4 ps    163.6 ps
-aclk to clk      setup   343.7 ps    675.3 ps
-aclk to clk      hold    153.0 ps    47.2 ps
+clk to aclk      setup   356.2 ps    653.6 ps
+clk to aclk      hold    332.9 ps    177.2 ps
+aclk to clk      setup   426.0 ps    723.5 ps
+aclk to clk      hold    123.1 ps    43.5 ps
 ================ ======= =========== ===========
 
-Measured on the scratch build.
+Measured on the release layout.
 
 Resets
 ------
@@ -157,16 +155,22 @@ inverts.
 Chains 0 to 15 belong to the partitions, four to each copy, and chain
 ``4k + j`` is chain ``j`` of ``u_score<k>``.  Chains 16 to 27 are the spine's
 ``clk`` chains and chain 28 its ``aclk`` chain.  No chain is longer than 945
-flops.  The table of chain lengths, clocks and inversion is filled from the
-release run, whose stitch sets the spine's chain lengths.
+flops.
 
 ============== ============ ========== ============= =============
 Chains         Owner        Clock      Flops         Inverts
 ============== ============ ========== ============= =============
-0 to 15        partitions   ``clk``    release run   release run
-16 to 27       spine        ``clk``    release run   release run
-28             spine        ``aclk``   release run   release run
+0 to 15        partitions   ``clk``    944 (j = 0),  j = 1 to 3
+                                       945 (j = 1
+                                       to 3)
+16 and 22      spine        ``clk``    914           no
+17 to 21,      spine        ``clk``    915           yes
+23 to 27
+28             spine        ``aclk``   174           no
 ============== ============ ========== ============= =============
+
+One load of every chain takes 945 shift cycles, 9.45 us at 100 MHz.  The
+lengths are those of the release layout's stitch.
 
 Power
 -----
@@ -174,7 +178,7 @@ Power
 The block has one supply, ``VDD``, and its ground ``VSS``, at 0.63 V (SS),
 0.70 V (TT) and 0.77 V (FF).  The supply pins are the block's M9 straps,
 which run over the full height of the block.  Each strap is 1.6 um wide,
-and each net has 29 straps at a pitch of 12.8 um.  In the scratch build's
+and each net has 29 straps at a pitch of 12.8 um.  In the release layout's
 abstract the left edges of the ``VSS`` straps lie at x = 3.48 + 12.8 k um
 and those of the ``VDD`` straps at x = 6.68 + 12.8 k um (k = 0 to 28).  The
 M7 and M8 straps of the block's grid end at its outline.
