@@ -198,13 +198,13 @@ inside each partition and 2.2% at the top, with each SRAM counted at
 Rail            Partition   Top         Sum
 =============== =========== =========== ===========
 limit           0.8%        2.2%        3.0%
-measured, VDD   0.085%      0.49%       0.57%
-measured, VSS   0.087%      0.77%       0.86%
+measured, VDD   0.076%      0.50%       0.57%
+measured, VSS   0.081%      0.51%       0.59%
 =============== =========== =========== ===========
 
-Measured on the scratch build by the sign-off command's static analysis at
+Measured on the release layout by the sign-off command's static analysis at
 0.70 V, and added per rail by ``scripts/ir_sum.py``.  The worst points lie
-at clock tree leaf buffers in the spine (3.41 mV on ``VDD``, 5.41 mV on
+at clock tree buffers in the spine (3.48 mV on ``VDD``, 3.57 mV on
 ``VSS``).
 
 Routing and obstructions

@@ -492,7 +492,7 @@ partition                  24,910           estimate 24,000, synthesized 24,561
 ``event_counters``         796      796     counters
 ``axi_regs``               701      701     register file
 ``pose_out``               264      264     output records
-top                        47,077           estimate 17,000, synthesized 46,747
+top                        47,077           estimate 17,000, synthesized 46,076
 ========================== ======== ======= =========================================
 
 The top is 2.8 times its estimate.  The estimate counted a refit and a

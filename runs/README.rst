@@ -30,6 +30,8 @@ score, clean checkout         signoff   +21.3    0          +11.0    --       0 
                                                                                             checkout
 top, clean checkout           signoff   +23.1    0          +9.9     --       0     --      First sign-off from a clean
                                                                                             checkout
+score, release 345a2a9        signoff   +9.4     0          +8.8     --       0     54.2%   Release 1.0 sign-off
+top, release 345a2a9          signoff   +19.3    0          +6.9     --       0     --      Release 1.0 sign-off
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the
