@@ -118,12 +118,12 @@ module refit_solve (
   logic [4:0]          op_destination;
   logic [REGISTERS-1:0] op_wait;
 
-  logic [47:0]         entry [ENTRIES];
+  logic [ENTRIES-1:0][47:0] entry;
   logic [3:0]          low_pivot;
   logic [47:0]         num;
   logic signed [5:0]   p_theta;
   logic signed [6:0]   p_t;
-  logic [23:0]         quotient [4];
+  logic [3:0][23:0]    quotient;
   logic [REGISTERS-1:0] pending;
 
   // decode of the operation at the counters
