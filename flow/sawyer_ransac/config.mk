@@ -57,3 +57,8 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# the divider's 38-bit step lost 31 ps from global to detailed routing, so the routed layout is repaired on
+# extracted wires, aiming 10 ps above the flow's timing, which read 9 ps worse than the sign-off's on the last run
+export POST_DETAIL_ROUTE_TCL       = $(sawyer_root)/tools/hooks/post_route.tcl
+export SAWYER_ROUTED_SETUP_MARGIN  = 10
