@@ -174,6 +174,10 @@ timing is repaired with a hold margin of 10 ps.
 After detailed routing, setup and hold are repaired once more on extracted
 wires.  The placement estimate had overstated short nets, so that paths
 that met hold by 10 ps there were still met after routing.
+The top level repairs its routed layout in the same way, aiming 10 ps above
+the flow's setup timing (``SAWYER_ROUTED_SETUP_MARGIN``), after a layout
+lost 31 ps on one refit divider step between global and detailed routing
+(Top level, repair after routing, in the run records).
 
 Modes and constraints
 ---------------------
