@@ -75,6 +75,7 @@
       "+test=edges",
       "+test=errors",
       "+test=search",
+      "+test=thresholds",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",

@@ -34,11 +34,12 @@ Stimulus
 --------
 
 A match source sends the beats of a frame in order and holds valid and data
-until each beat is taken.  Random gaps can be placed between beats.  The
-pose sink drives ``pose_ready`` always high, at random, or low.  An
-AXI4-Lite master on ``aclk`` sends address and data together or apart with
-chosen delays and takes every response at once.  It shares the register
-reset, so it drops its valids when ``aresetn`` is asserted.
+until each beat is taken.  Random gaps of 1 to 4 cycles (1 to 12 for the stop
+folder) can be placed between beats.  The pose sink drives ``pose_ready``
+always high, at random, or low.  An AXI4-Lite master on ``aclk`` sends
+address and data together or apart with chosen delays and takes every
+response at once.  It shares the register reset, so it drops its valids
+when ``aresetn`` is asserted.
 
 Some frames are changed in ways whose record follows from the interface:
 
@@ -114,6 +115,14 @@ Plusargs                    Frames and checks
                             boundary folder (matches on the depth edge of
                             the inlier test), with gaps, random
                             ``pose_ready`` and setting writes during frames
+``+test=thresholds``        the screen folder (pairs from 4 below to 1 above
+                            PAIR_DISTANCE^2) and the limits folder (tx and
+                            ty clipped by the refit at -2^19 and 2^19 - 1)
+                            with gaps, random ``pose_ready`` and setting
+                            writes during every other frame, then the stop
+                            folder (best count
+                            between T(s + 256) and T(s) at batches 2 and 4)
+                            with a gap before every beat
 ``+test=stress +seed=N``    20 frames of up to 200 matches from edges, errors
                             and search in random order, sent back to back
                             with the next settings written while the
@@ -250,7 +259,44 @@ Signal              Fault                   Test that fails on it
                                             differ from the model.
 =================== ======================= ===================================
 
-The four other faults cannot be seen at the ports.
+A fault in the stop rule is seen only by the stop frames, which fail
+``test=thresholds`` on it.  Below N = 256 the draw starts with the search and
+T(S + 1) and T(S + 2) are always ready when a batch starts, so a batch entry
+never computes T(s) from its own s.  From N = 256 on, a load slower than the
+solver fills the hypothesis queue before the search begins, and the first
+batches start R + 4 cycles apart (79 to 89 cycles for the stop frames),
+sooner than the two look-ahead thresholds take.  A batch with two marks then
+has T(s) computed from its own s.
+
+=================== ======================= ===================================
+Signal              Fault                   Test that fails on it
+=================== ======================= ===================================
+``samples`` of      bit 8 of S stuck at 1   "N = 300" and "N = 340": batch 2
+batch entry 1       in its adder            has its own computation at s = 3,
+                                            which reads T(259) instead of
+                                            T(3).  The best count already
+                                            meets T(259), so the search stops
+                                            at batch 2, and the record count
+                                            and ``HYPS_SCORED`` differ from
+                                            the model.
+=================== ======================= ===================================
+
+The screen frames place one pair (N = 2) from 4 below to 1 above
+PAIR_DISTANCE^2, with the column or row difference odd or 2 mod 4, so that bit 2
+of its square is clear or set.  Bit 2 of either square stuck at 1 or at 0 where
+the square is loaded fails ``test=thresholds`` (checked on a copy of the RTL).
+
+The solver rejects every pose with a translation component of 2^19 or more in
+magnitude, so only the refit can take the translation to the edge of its 20-bit
+field.  The limits frames place the true tx 10 LSB below -2^19 and the true ty
+13 LSB above 2^19 - 1, and the refit clips that component in each of its three
+iterations.  A translation update without its saturation,
+which keeps the low 20 bits of t + dt, fails ``test=thresholds`` on both frames
+(checked on a copy of the RTL).  The wrapped update takes tx to +524,254 and ty
+to -524,282 in the first iteration, the second iteration stops at a pivot below
+its floor, and the record keeps the unrefined pose.
+
+The six other faults cannot be seen at the ports.
 
 =================== ======================= ===================================
 Signal              Fault                   Reason
@@ -278,6 +324,20 @@ SRAM ``ce``         held high for bank 0 in The bank is then also read in idle
                                             is masked for the reset, so the
                                             counters see the same clears with
                                             the fault as without it.
+``column_square``   bit 2 stuck at 1 in the The compare reads the square only
+                    cycles without a load   in the cycle after it is loaded,
+                                            so the held value is never used.
+``saturation`` of   the case match of S1    S1 then takes the 18-bit
+the pose update     inverted                saturation and C and S lose it.
+                                            TX, TY and TZ keep their 20 bits,
+                                            because their match takes
+                                            priority.  The pose from the
+                                            solver lies on the unit circle
+                                            (2^16) and the angle step is at
+                                            most 0.5 rad, so s1 stays below
+                                            1.5 * 2^16, and C and S before
+                                            saturation at most 2^16.  Neither
+                                            limit of 2^17 - 1 is reached.
 ``entry_valid``     of the tally, kept set  There is one rescore a frame, the
                     after the rescore       last use of the tally, and the
                     result                  next frame start clears both

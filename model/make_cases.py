@@ -7,11 +7,12 @@ from pathlib import Path
 
 import numpy as np
 
-from model import lane
-from model.frame import Registers, run_frame, run_stream
-from model.records import (Match, STATUS_FOUND, STATUS_NO_HYPOTHESIS, STATUS_NOT_MET,
+from model import lane, refit, tally
+from model.frame import PARTITIONS, Registers, run_frame, run_stream, search
+from model.records import (Header, Match, STATUS_FOUND, STATUS_NO_HYPOTHESIS, STATUS_NOT_MET,
                            STATUS_TOO_FEW)
-from model.scene import AXIS_ONE, CENTRE_U, CENTRE_V, FOCAL, camera_axes, make_scene
+from model.scene import (AXIS_ONE, CENTRE_U, CENTRE_V, FOCAL, POINT_LIMIT, camera_axes,
+                         make_scene)
 
 STATUS_NAMES = {STATUS_FOUND: "found", STATUS_NOT_MET: "not met",
                 STATUS_NO_HYPOTHESIS: "no hypothesis", STATUS_TOO_FEW: "too few"}
@@ -367,9 +368,257 @@ def build_boundary():
     return case
 
 
+# screen
+
+def square_class(value):
+    """Odd, 2 mod 4 or 0 mod 4: bit 2 of the square is set only for 2 mod 4."""
+    if value % 2:
+        return "odd"
+    return "2 mod 4" if value % 4 == 2 else "0 mod 4"
+
+
+def edge_offsets(offset, axis, kinds, first_distance):
+    """(du, dv, PAIR_DISTANCE) with du^2 + dv^2 = PAIR_DISTANCE^2 + offset.
+
+    The difference on `axis` (0 column, 1 row) is of the first class in `kinds`
+    that has one, the other is nonzero and neither is 256 or more.  None when no
+    class in `kinds` can reach the offset.
+    """
+    for kind in kinds:
+        for distance in range(first_distance, 256):
+            target = distance * distance + offset
+            for near in range(1, 256):
+                rest = target - near * near
+                if rest <= 0:
+                    break
+                far = math.isqrt(rest)
+                if far * far != rest or far > 255 or far == near or square_class(near) != kind:
+                    continue
+                return (near, far, distance) if axis == 0 else (far, near, distance)
+    return None
+
+
+def on_screen_edge(record, info, beats, registers, offset):
+    """Below P^2 the pair is screened and would give a pose without the screen; from P^2
+    on it gives a pose, so a screen off by a few units changes the record either way."""
+    if offset >= 0:
+        return record.status != STATUS_NO_HYPOTHESIS and info["batches"] == 1
+    if record.status != STATUS_NO_HYPOTHESIS or info["batches"] or info["rejected"] != 4:
+        return False
+    open_record, _ = run_frame(beats, dataclasses.replace(registers, pair_distance=0))
+    return open_record.status != STATUS_NO_HYPOTHESIS
+
+
+def build_screen():
+    case = Case("screen")
+    first_distance = 12
+    for axis, axis_name in ((0, "column"), (1, "row")):
+        # bit 2 of the square is clear for odd and 0 mod 4 and set for 2 mod 4.  No odd
+        # difference reaches P^2 - 1 and no 2 mod 4 one P^2 - 2, so the first takes 0 mod 4
+        # and the second is left out
+        for kinds in (("odd", "0 mod 4"), ("2 mod 4",)):
+            for offset in (-4, -3, -2, -1, 0, 1):
+                found = edge_offsets(offset, axis, kinds, first_distance)
+                if found is None:
+                    continue
+                du, dv, distance = found
+                first_distance = distance % 200 + 5
+                sign = -1 if case.next_frame_number() % 2 else 1
+                kind = square_class((du, dv)[axis])
+                name = f"{axis_name} {kind}, P^2 {offset:+d}"
+
+                def make(attempt, du=du, dv=dv, distance=distance, sign=sign):
+                    scene = make_scene(900 + 7 * case.next_frame_number() + attempt, 2, 1.0,
+                                       frame=case.next_frame_number())
+                    first, second = scene.matches
+                    u = min(max(first.u, 300), 1700)
+                    v = min(max(first.v, 300), 1700)
+                    matches = [dataclasses.replace(first, u=u, v=v),
+                               dataclasses.replace(second, u=u + sign * du, v=v - sign * dv)]
+                    scene = dataclasses.replace(scene, matches=matches)
+                    return scene.beats(), Registers(seed=0x5C4EE000 + attempt, batch_limit=1,
+                                                    pair_distance=distance)
+
+                for attempt in range(100):
+                    beats, registers = make(attempt)
+                    record, info = run_frame(beats, registers)
+                    if on_screen_edge(record, info, beats, registers, offset):
+                        break
+                else:
+                    raise SystemExit(f"screen/{name}: no pair that solves")
+                case.add(name, beats, registers,
+                         lambda record, info, beats=beats, registers=registers, offset=offset:
+                         on_screen_edge(record, info, beats, registers, offset))
+    return case
+
+
+# stop
+
+def stop_decisions(beats, registers):
+    """(s, best count, T(s)) of every decision of the search, in order."""
+    matches = [word for _, _, word in beats[1:]]
+    axis = Header.unpack(beats[0][2]).axis
+    partitions = [matches[p::PARTITIONS] for p in range(PARTITIONS)]
+    info = {"hyps_scored": 0, "batches": 0, "samples": 0, "threshold": None, "reason": None,
+            "best_batch": 0, "pairs": 0, "rejected": 0, "scored": []}
+    decisions = []
+    threshold_of = tally.stop_threshold
+
+    def recorded(confidence, n_matches, samples):
+        threshold = threshold_of(confidence, n_matches, samples)
+        best = max(count for _, count in info["scored"])
+        decisions.append((samples, best, threshold))
+        return threshold
+
+    tally.stop_threshold = recorded
+    try:
+        search(matches, axis, registers, partitions, info)
+    finally:
+        tally.stop_threshold = threshold_of
+    return decisions
+
+
+def late_stops(beats, registers):
+    """Batches of entry 1 (even batches) with s < 256 whose best count meets T(s + 256) but
+    not T(s)."""
+    confidence = registers.confidence & 0xFFFF
+    count = len(beats) - 1
+    return [batch for batch, (samples, best, threshold)
+            in enumerate(stop_decisions(beats, registers), start=1)
+            if batch % 2 == 0 and samples < 256 and best < threshold
+            and best >= tally.stop_threshold(confidence, count, samples + 256)]
+
+
+def build_stop():
+    case = Case("stop")
+
+    # the queue is full at the start of the search, so the first batches come R + 4 cycles
+    # apart, sooner than the look-ahead, and batch 2 or 4 has its T(s) computed from its own s
+    def runs_past(record, info, beats, registers):
+        late = late_stops(beats, registers)
+        return (info["reason"] == "confidence" and record.status == STATUS_FOUND
+                and 2 in late and 4 in late and len(late) >= 6)
+
+    for count in (300, 320, 340):
+        for attempt in range(200):
+            scene = make_scene(950 + 13 * count + attempt, count, 0.5, top_ratio=0.8,
+                               frame=case.next_frame_number())
+            beats = scene.beats()
+            registers = Registers(seed=0x57090000 + attempt, confidence=0xFFFF, batch_limit=0x400)
+            record, info = run_frame(beats, registers)
+            if runs_past(record, info, beats, registers):
+                break
+        else:
+            raise SystemExit(f"stop/N = {count}: no frame runs past T(s + 256)")
+        case.add(f"N = {count}", beats, registers,
+                 lambda record, info, beats=beats, registers=registers:
+                 runs_past(record, info, beats, registers))
+    return case
+
+
+# limits
+
+TRANSLATION_EDGE = (1 << 19) - 1
+
+
+def far_camera(scene, component, beyond):
+    """Moves the map so that the true translation lies `beyond` LSB past the 20-bit edge.
+
+    The component (0 for tx, 1 for ty) grows on the side its optical axis faces,
+    so the view stays inside the 18-bit map, and the other horizontal component is
+    the one that keeps the points furthest from the map edge.  None when no
+    shift fits.
+    """
+    c, s = math.cos(scene.yaw), math.sin(scene.yaw)
+    rotation = np.array([[c, -s, 0.0], [s, c, 0.0], [0.0, 0.0, 1.0]])
+    sign = 1.0 if scene.axis[component] > 0 else -1.0
+    world = np.array([(m.x, m.y, m.z) for m in scene.matches], float)
+    centre = -rotation.T @ scene.translation * 1000
+    margin, shift = -1.0, None
+    for free in np.arange(-185000.0, 185001.0, 500.0):
+        target = scene.translation * 1000
+        target[component] = sign * (TRANSLATION_EDGE + beyond) / 4
+        target[1 - component] = free
+        moved = np.rint(-rotation.T @ target - centre)
+        room = POINT_LIMIT - np.max(np.abs(world + moved))
+        if room > margin:
+            margin, shift = room, moved
+    if margin < 1000:
+        return None
+
+    # whole millimetres, so the rounded points keep their bearings and only t changes
+    matches = [dataclasses.replace(m, x=m.x + int(shift[0]), y=m.y + int(shift[1]),
+                                   z=m.z + int(shift[2])) for m in scene.matches]
+    return dataclasses.replace(scene, matches=matches,
+                               translation=scene.translation - rotation @ shift / 1000)
+
+
+def translation_clips(beats, registers, wrapped=False):
+    """Record and the 20-bit saturations of the refit's translation updates as (sum, result).
+
+    With wrapped, each clipped update keeps its low 20 bits instead, as a pose
+    update without saturation would.
+    """
+    saturate = refit.saturate
+    clips = []
+
+    def watched(value, width):
+        result = saturate(value, width)
+        if width == 20 and result != value:
+            clips.append((value, result))
+            if wrapped:
+                result = (value + (1 << 19)) % (1 << 20) - (1 << 19)
+        return result
+
+    refit.saturate = watched
+    try:
+        record, _ = run_frame(beats, registers)
+    finally:
+        refit.saturate = saturate
+    return record, clips
+
+
+def build_limits():
+    case = Case("limits")
+
+    # the solver rejects |t| >= 2^19, so only the refit can reach the edge
+    def clips_at_edge(record, info, beats, registers, component, edge):
+        if record.status != STATUS_FOUND or not record.refined or not info["refit"]:
+            return False
+        clipped, clips = translation_clips(beats, registers)
+        wrapped, _ = translation_clips(beats, registers, wrapped=True)
+        return (clipped == record and bool(clips) and all(result == edge for _, result in clips)
+                and (record.pose.tx, record.pose.ty)[component] == edge and wrapped != record)
+
+    for component, side, name in ((0, -1, "tx below -2^19"), (1, 1, "ty above 2^19 - 1")):
+        edge = TRANSLATION_EDGE if side > 0 else -TRANSLATION_EDGE - 1
+        for attempt in range(200):
+            scene = make_scene(1300 + attempt, 48, 0.9, noise=0.3, frame=case.next_frame_number(),
+                               near=3.0, far=60.0)
+            if abs(scene.axis[component]) < abs(scene.axis[1 - component]):
+                continue
+            if side * scene.axis[component] <= 0:
+                continue
+            scene = far_camera(scene, component, 12)
+            if scene is None:
+                continue
+            beats = scene.beats()
+            registers = Registers(seed=0x7A110000 + attempt, refit_iters=3)
+            record, info = run_frame(beats, registers)
+            if clips_at_edge(record, info, beats, registers, component, edge):
+                break
+        else:
+            raise SystemExit(f"limits/{name}: no frame whose refit clips at the edge")
+        case.add(name, beats, registers,
+                 lambda record, info, beats=beats, registers=registers, component=component,
+                 edge=edge: clips_at_edge(record, info, beats, registers, component, edge))
+    return case
+
+
 BUILDERS = {"workload": build_workload, "edges": build_edges, "errors": build_errors,
             "search": build_search, "corners": build_corners,
-            "boundary": build_boundary}
+            "boundary": build_boundary, "screen": build_screen, "stop": build_stop,
+            "limits": build_limits}
 
 
 def write_case(case, root):

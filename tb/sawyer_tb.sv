@@ -5,7 +5,7 @@ module sawyer_tb;
 
   localparam int MAX_BEATS = 65536;
   localparam int MAX_FRAMES = 256;
-  localparam int FOLDERS = 6;
+  localparam int FOLDERS = 9;
   localparam int REGISTERS = 6;
   localparam int MAX_MATCHES = 2048;
 
@@ -50,6 +50,9 @@ module sawyer_tb;
   localparam int SEARCH = 3;
   localparam int CORNERS = 4;
   localparam int BOUNDARY = 5;
+  localparam int SCREEN = 6;
+  localparam int STOP = 7;
+  localparam int LIMITS = 8;
 
   // ports
 
@@ -218,6 +221,7 @@ module sawyer_tb;
   // stimulus knobs
 
   int gap_percent = 0;
+  int gap_max = 4;
   int pose_ready_mode = 0;
   int pose_ready_percent = 100;
 
@@ -361,6 +365,9 @@ module sawyer_tb;
       ERRORS: folder = "errors";
       SEARCH: folder = "search";
       CORNERS: folder = "corners";
+      SCREEN: folder = "screen";
+      STOP: folder = "stop";
+      LIMITS: folder = "limits";
       default: folder = "boundary";
     endcase
     return $sformatf("%s frame %0d", folder, id - folder_base[frame_folder[id]]);
@@ -389,6 +396,9 @@ module sawyer_tb;
       ERRORS: return "errors";
       SEARCH: return "search";
       CORNERS: return "corners";
+      SCREEN: return "screen";
+      STOP: return "stop";
+      LIMITS: return "limits";
       default: return "boundary";
     endcase
   endfunction
@@ -990,7 +1000,7 @@ module sawyer_tb;
 
   task automatic gap();
     if (gap_percent > 0 && $urandom_range(99) < gap_percent)
-      repeat ($urandom_range(4, 1))
+      repeat ($urandom_range(gap_max, 1))
         @(negedge clk);
   endtask
 
@@ -1465,6 +1475,24 @@ module sawyer_tb;
     play_folder(SEARCH, 60);
     play_folder(CORNERS, 60);
     play_folder(BOUNDARY, 60);
+  endtask
+
+  task automatic test_thresholds();
+    load_folder(SCREEN);
+    load_folder(STOP);
+    load_folder(LIMITS);
+    initial_reset(32, 16);
+    clear_counters();
+    gap_percent = 20;
+    pose_ready_mode = 1;
+    pose_ready_percent = 50;
+    play_folder(SCREEN, 50);
+    play_folder(LIMITS, 50);
+
+    // slow loads, so that the hypothesis queue is full when the search begins
+    gap_percent = 100;
+    gap_max = 12;
+    play_folder(STOP, 50);
   endtask
 
   // random mix with frames sent back to back
@@ -2018,6 +2046,7 @@ module sawyer_tb;
       "edges": test_edges();
       "errors": test_errors();
       "search": test_search();
+      "thresholds": test_thresholds();
       "stress": test_stress();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
