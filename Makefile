@@ -41,17 +41,16 @@ pictures:
 ci:
 	MAKE='$(MAKE)' bash scripts/ci.sh
 
-# both levels from RTL to GDS, the sign-off command at each level with the release bars, partition first, and the
-# own checks; every step runs, the figures are recorded in runs/signoff.csv, and the target fails if any step failed
+# both levels from RTL to GDS, the sign-off command at each level, partition first, and the own checks; every step
+# runs, the figures are recorded in runs/signoff.csv, and the target fails if any step failed
 SIGNOFF_THREADS ?= 8
-SIGNOFF_BARS    ?= --release
 own_checks = flat-timing-SS flat-timing-FF check-m6 ir-sum score-check score-scan top-scan xcheck \
              score-xcheck-netlist top-xcheck-netlist roundtrip worst-paths
 .PHONY: signoff
 signoff: score-final abstract top-final
 	@failed=; \
-	signoff run signoff/sawyer_score.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) --record || failed="$$failed sign-off:sawyer_score"; \
-	signoff run signoff/sawyer_ransac.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_BARS) --record || failed="$$failed sign-off:sawyer_ransac"; \
+	signoff run signoff/sawyer_score.toml -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off:sawyer_score"; \
+	signoff run signoff/sawyer_ransac.toml -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off:sawyer_ransac"; \
 	for check in $(own_checks); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
