@@ -10,7 +10,7 @@ the block and what it receives from it.  Ports, records and registers are
 defined in Interface, and the block's own floorplan in Top-level floorplan.
 
 Figures marked as measured come from the release run of release 1.0
-(commit ``345a2a9``, Release notes).  All other figures are requirements of
+(commit ``d78051e``, Release notes).  All other figures are requirements of
 the design.
 
 Pins
@@ -37,12 +37,12 @@ spine's span.  The clock, reset and test-mode pins were placed as below.
 =============== ========= =========
 Pin             x (um)    Edge
 =============== ========= =========
-``clk``         204.780   north
-``aclk``        186.828   north
-``rst_n``       173.676   north
-``aresetn``     184.140   north
-``scan_en``     180.588   north
-``scan_mode``   183.756   north
+``clk``         202.188   north
+``aclk``        192.876   north
+``rst_n``       180.972   north
+``aresetn``     190.380   north
+``scan_en``     179.532   north
+``scan_mode``   187.020   north
 =============== ========= =========
 
 Clocks
@@ -71,12 +71,12 @@ without derates.
 ======= ====== ========== ======= ========== ========== ==========
 Corner  Clock  Sinks      Count   Earliest   Mean       Latest
 ======= ====== ========== ======= ========== ========== ==========
-SS      clk    registers  26,094  346.1 ps   380.8 ps   431.4 ps
-SS      clk    SRAMs      11      367.4 ps   392.5 ps   417.2 ps
-SS      aclk   registers  174     110.6 ps   119.2 ps   128.2 ps
-FF      clk    registers  26,094  193.8 ps   210.5 ps   235.9 ps
-FF      clk    SRAMs      11      205.3 ps   223.2 ps   240.7 ps
-FF      aclk   registers  174     56.4 ps    60.9 ps    65.6 ps
+SS      clk    registers  26,094  347.7 ps   384.7 ps   426.0 ps
+SS      clk    SRAMs      11      369.1 ps   395.8 ps   421.4 ps
+SS      aclk   registers  174     112.7 ps   121.9 ps   131.9 ps
+FF      clk    registers  26,094  192.8 ps   211.8 ps   235.1 ps
+FF      clk    SRAMs      11      211.3 ps   224.5 ps   242.9 ps
+FF      aclk   registers  174     57.3 ps    62.2 ps    67.7 ps
 ======= ====== ========== ======= ========== ========== ==========
 
 Measured on the release layout (``clock_insertion_SS.txt`` and
@@ -86,16 +86,16 @@ The crossings between the two clocks leave the slack below, with the
 sign-off derates and uncertainty applied.  An offset of ``aclk`` against
 the matching edge of ``clk`` at the pins moves these slacks one for one.
 With d the delay of the ``aclk`` edge behind the ``clk`` edge, the crossings
-hold for -43 ps <= d <= +177 ps, set by the hold of ``aclk`` to ``clk`` and
+hold for -38 ps <= d <= +180 ps, set by the hold of ``aclk`` to ``clk`` and
 of ``clk`` to ``aclk`` at FF.
 
 ================ ======= =========== ===========
 Crossing         Check   SS          FF
 ================ ======= =========== ===========
-clk to aclk      setup   356.2 ps    653.6 ps
-clk to aclk      hold    332.9 ps    177.2 ps
-aclk to clk      setup   426.0 ps    723.5 ps
-aclk to clk      hold    123.1 ps    43.5 ps
+clk to aclk      setup   355.8 ps    646.6 ps
+clk to aclk      hold    330.5 ps    180.4 ps
+aclk to clk      setup   399.5 ps    713.9 ps
+aclk to clk      hold    113.5 ps    38.5 ps
 ================ ======= =========== ===========
 
 Measured on the release layout.
@@ -198,14 +198,14 @@ inside each partition and 2.2% at the top, with each SRAM counted at
 Rail            Partition   Top         Sum
 =============== =========== =========== ===========
 limit           0.8%        2.2%        3.0%
-measured, VDD   0.076%      0.50%       0.57%
-measured, VSS   0.081%      0.51%       0.59%
+measured, VDD   0.076%      0.49%       0.57%
+measured, VSS   0.081%      0.49%       0.58%
 =============== =========== =========== ===========
 
 Measured on the release layout by the sign-off command's static analysis at
 0.70 V, and added per rail by ``scripts/ir_sum.py``.  The worst points lie
-at clock tree buffers in the spine (3.48 mV on ``VDD``, 3.57 mV on
-``VSS``).
+at ``u_score3`` on ``VDD`` (3.45 mV) and at the refit's SRAM on ``VSS``
+(3.46 mV).
 
 Routing and obstructions
 ------------------------
@@ -244,7 +244,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff`` from the final
-databases of both levels, and ``scripts/handoff_manifest.py`` then writes
+databases of both levels.  The views of release 1.0 were built in the clone
+of the release run, whose manifest names commit ``d78051e`` with a clean work
+tree and lists 43 views, 26 of them marked as estimates.  The target
+then runs ``scripts/handoff_manifest.py``, which writes
 ``MANIFEST.txt``.  For every view the manifest gives its contents, the make
 target and the script that write it, its size and its SHA-256, and it names
 the commit and every path in which the work tree differs from it.  A timing

@@ -34,6 +34,8 @@ score, release 345a2a9        signoff   +9.4     0          +8.8     --       0 
 top, release 345a2a9          signoff   +19.3    0          +6.9     --       0     --      Release 1.0 sign-off
 top, packed refit 6508280     final     -25.9    -525       --       13       0     81%     Top level, repair after routing
 top, routed repair 96b7363    final     +10.8    0          +9.9     13       0     81%     Top level, repair after routing
+score, release d78051e        signoff   +9.4     0          +8.8     --       0     54.2%   Release 1.0 sign-off
+top, release d78051e          signoff   +15.1    0          +9.7     --       0     --      Release 1.0 sign-off
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the

@@ -1,18 +1,18 @@
 name,figure,value
 sawyer_ransac,bench_batch_cycles,517.4
-sawyer_ransac,cell_area_um2,9631.1
+sawyer_ransac,cell_area_um2,9593.71
 sawyer_ransac,core_area_um2,22941.6
 sawyer_ransac,die_area_um2,85990.7
 sawyer_ransac,excepted_endpoints,8
 sawyer_ransac,exceptions,8
-sawyer_ransac,hold_slack_ns,0.006891
+sawyer_ransac,hold_slack_ns,0.009702
 sawyer_ransac,max_delays_ns,11
 sawyer_ransac,period_ns,1
-sawyer_ransac,power_mw,59.661
-sawyer_ransac,setup_slack_ns,0.019319
+sawyer_ransac,power_mw,59.6114
+sawyer_ransac,setup_slack_ns,0.015071
 sawyer_ransac,synth_cells,46076
 sawyer_ransac,timed_endpoints,47220
-sawyer_ransac,wire_length_um,649355
+sawyer_ransac,wire_length_um,653305
 sawyer_score,bench_batch_cycles,517.4
 sawyer_score,cell_area_um2,4163.68
 sawyer_score,core_area_um2,12975.7
