@@ -122,7 +122,7 @@ Partition layout
 .. figure:: images/sawyer_score.png
    :alt: Routed sawyer_score partition with its SRAM column, both lanes and the M6 bands
 
-   The routed partition ``sawyer_score`` of the release run (commit 345a2a9) in its unmirrored
+   The routed partition ``sawyer_score`` of the release run (commit d78051e) in its unmirrored
    view, with the pin edge to the east.  The two SRAMs (cyan) stand in a
    column on the west edge, lane 0 is drawn in green and lane 1 in magenta,
    and the rest of the logic in grey.  The blue stripes are the routing

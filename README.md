@@ -12,80 +12,65 @@ SRAMs), hardened once and placed four times.
 
 ![Routed top level: u_score0, u_score1, the spine, u_score2 and u_score3 (mirrored)](doc/images/sawyer_ransac.png)
 
-The picture is the routed top level of the release run (commit `345a2a9`),
+The picture is the routed top level of the release run (commit `d78051e`),
 drawn by `make pictures` (`scripts/layout_picture.tcl`).
 
-## Release 1.0 candidate
+## Release 1.0
 
-Release 1.0 is not cut: the candidate is commit `345a2a9`, and no `v1.0`
-tag exists, because the top is not signed off.  One `make signoff` from a
-clean checkout of that commit, with an empty `build/`, eight threads and
-the locked limits beside it, rebuilt both levels from RTL to GDS and gave
-SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, on its mutant
-score and on its rtl check.  Every figure below comes from that run (`runs/release_signoff.rst`,
-`runs/signoff.csv`, `runs/excerpts/`).  The commits after it change
-documents, records and CI only.  `doc/release_notes.rst` lists the contents,
-the open items and what was not run.  The own checks of `make signoff` all
-passed: flat timing, M6 reservation, IR sum, partition checks, scan shift of
-both levels, four-state checks, keep/stop loop, worst paths and SLVT.
+Release 1.0 is commit `d78051e`, tagged `v1.0`.  One `make signoff` from a
+clean checkout of that commit, with an empty `build/`, eight threads and the
+locked limits beside it, rebuilt both levels from RTL to GDS and gave
+SIGNOFF PASS at both levels, and every own check passed (flat timing, M6
+reservation, IR sum, partition checks, scan shift of both levels,
+four-state checks, keep/stop loop, worst paths and SLVT).  The release
+check (`signoff run --release`) on the same databases gave SIGNOFF PASS at
+both levels.  Every figure below comes from that run
+(`runs/release_signoff.rst`, `runs/signoff.csv`, `runs/excerpts/`), and the
+hand-off views were built from its databases by `make handoff`.  Later
+commits change documents and records only.  `doc/release_notes.rst` lists
+the contents, the open items and what was not run.
 
 ## Status
 
-**The design is not signed off.**  The scoring partition is: its run of the
-sign-off command and its release check (`signoff run --release`) both give
-SIGNOFF PASS.  The top level passes every check of the sign-off command but
-two: its mutation run catches 80% of 30 faults against the bar of 85%
-(control faults 85% against 70%), and its rtl check ended in an error,
-because the RTL reader left one memory cell of the new refit unmapped.  Its
-verdict is SIGNOFF FAIL.  The
-draw of faults changed with the hand-written refit, and six faults survive
-the top-level testbench; better tests for them are not written yet.  The
-top's release check was started on the same databases and had not finished
-when these records were written.
+**The design is signed off** at both levels: SIGNOFF PASS from the
+sign-off command and from its release check, with nothing listed in
+`signoff/pending`.
 
-Closed since the last layouts: the refit is written by hand and equals the
-model bit for bit; the keep/stop loop takes 7 cycles on every decision at
-every frame size; no scan chain is longer than the partition's 945 flops;
-the top's scan check shifts all 29 chains through the partition netlists;
-the four-state check runs on both routed netlists; the outline is the
-frozen 371.904 x 231.936 um.
+Open items and limits:
 
-Open items, each in `signoff/pending` or below:
-
-- Top rtl check: the register comparison did not run (an unmapped memory
-  cell in the refit's RTL as read by the sign-off).
-- Top mutants: 80% of 30 (survivors in the tally, the refit's update, the
-  sampler, the partition's lane control, the match memory's SRAM enable and
-  the AXI command toggle).
 - The top is 46,076 cells in synthesis against the estimate of 17,000,
   mostly the refit (21,854 alone, as planned in Refit arithmetic) and the
   solver (10,653), whose arithmetic the estimate undercounted
   (Specification, Sizes).  The sign-off's size bar holds.
 - The SRAM timing views are typical only, so every path through an SRAM is
   an estimate (10% derate), and the SRAM has no layout in the GDS.
-- Flat hold at SS, which is not a signed-off corner, reads -2.2 ps on one
-  path; hold is signed off at FF (+7.0 ps flat).
+- Four of the top's 30 drawn mutants survive; none of them can be seen at
+  the ports (Testbench, Mutants).
+- With the camera 20 m or more from the map origin the refit's updates fall
+  short of the float reference's (Specification, Refit).
+- `make ci` was not run in a fresh clone of the release commit, nor was this
+  README followed as a new user (Release notes, Not run).
 
 ## Targets
 
-| Target | Required | Measured (release run of `345a2a9`) | From |
+| Target | Required | Measured (release run of `d78051e`) | From |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | partition +9.4 ps, top +19.3 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty | partition +8.8 ps, top +6.9 ps | sign-off `slack` |
-| Shift mode | 100 MHz | partition +7.51 ns setup, +8.8 ps hold; top +7.33 ns setup, +6.9 ps hold | sign-off `slack` |
-| Flat timing, both levels | no violations at SS and FF | +8.9 ps setup (SS), +7.0 ps hold (FF), func and shift | `make flat-timing-SS flat-timing-FF` |
+| Clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | partition +9.4 ps, top +15.1 ps | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty | partition +8.8 ps, top +9.7 ps | sign-off `slack` |
+| Shift mode | 100 MHz | partition +7.51 ns setup, +8.8 ps hold; top +7.34 ns setup, +9.7 ps hold | sign-off `slack` |
+| Flat timing, both levels | no violations at SS and FF | +8.9 ps setup (SS), +9.5 ps hold (FF), func and shift | `make flat-timing-SS flat-timing-FF` |
 | Throughput | at most 520 cycles per batch of two hypotheses at N = 2,048 | 517.4 | testbench `test=workload` |
-| Keep/stop round trip | at most 8 cycles | 7 on all 113 decisions, N = 2 to 2,048 | `make roundtrip` |
+| Keep/stop round trip | at most 8 cycles | 7 on every decision of 10 frames, N = 2 to 2,048 | `make roundtrip` |
 | Scan | no chain longer than the partition's | 945 flops at both levels, 29 chains at the top | `make top-scan` |
-| SLVT share | at most 28% at each level | partition 10.0%, top 13.3% | `scripts/check_vt.py` |
-| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | partition 0.081% (VSS), top 0.51% (VSS); sums 0.57% (VDD), 0.59% (VSS) | sign-off `ir`, `make ir-sum` |
+| SLVT share | at most 28% at each level | partition 8.6%, top 9.4% | `scripts/check_vt.py` |
+| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | partition 0.081% (VSS), top 0.49% (VSS); sums 0.57% (VDD), 0.58% (VSS) | sign-off `ir`, `make ir-sum` |
 | M6 reservation | one third of M6 over each partition for the top | intact at both levels (37 bands) | `make check-m6` |
 | Outline | 371.904 x 231.936 um, die area at most 86,258 um2 | 86,258 um2; partition 54.2% routed, spine 58.5% | flow, sign-off `placement` |
 | Partition size | about 24,000 cells, two lanes | 24,559, LANES = 2 | sign-off `size` |
 | Top size | about 17,000 cells of its own | 46,076 (see above) | sign-off `size` |
 | DRC, LVS | no marker, every pin on its net | partition 0 and pass; top 0 and pass | sign-off `drc`, `lvs` |
-| Mutants | 85% of 30, 70% of 20 | partition 90%, 75%; top 80% (open), 85% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | partition 99.2%, 98.3%; top 99.2%, 98.1% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | partition 90%, 75%; top 86.7%, 95% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | partition 99.2%, 98.3%; top 99.3%, 98.4% | sign-off `coverage` |
 
 ## Building
 
