@@ -20,7 +20,7 @@ Part                             State
 RTL                              both levels, hand-written, one statement per
                                  line; the refit by function (point, terms and
                                  accumulate stages, SOLVE, update)
-testbench and unit benches       top-level testbench in ten tests, sixteen unit 
+testbench and unit benches       top-level testbench in ten tests, sixteen unit
                                  benches against the reference model
 constraints                      func and shift for each level, and the flow's
                                  constraints
