@@ -1,4 +1,5 @@
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_THREADS ?= 8
 FLOW_BUILD    = build/flow
 
