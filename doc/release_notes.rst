@@ -96,7 +96,11 @@ Open items
 Not run
 ~~~~~~~
 
-- ``make ci`` was not run on the release commit in a fresh clone, nor was
-  the README followed as a new user through ``make ci`` and ``make
-  handoff``.  ``make handoff`` ran in the release clone.
+- ``.ci/run`` (``make ci``) passed in a fresh clone of the commit after the
+  release, which adds only the export of ``FLOW_HOME`` to the flow and
+  documents: 19 of 19 steps in about 23 minutes, with an empty ``HOME``.
+  A run with no environment at all had failed in partition synthesis,
+  because ``FLOW_HOME`` was not exported.  ``make handoff`` ran in the
+  release clone, but was not repeated from a fresh clone by following the
+  README as a new user.
 - No antenna check ran, since the kit has no antenna rules.

@@ -48,8 +48,9 @@ Open items and limits:
   the ports (Testbench, Mutants).
 - With the camera 20 m or more from the map origin the refit's updates fall
   short of the float reference's (Specification, Refit).
-- `make ci` was not run in a fresh clone of the release commit, nor was this
-  README followed as a new user (Release notes, Not run).
+- `make ci` passed in a fresh clone (19 of 19 steps, about 23 minutes);
+  `make handoff` was not repeated from a fresh clone as a new user
+  (Release notes, Not run).
 
 ## Targets
 
