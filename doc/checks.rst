@@ -301,12 +301,14 @@ Key                      Step
 ======================== ============================================================
 ``ci-model-test``        ``make model-test``
 ``ci-unit-NAME``         ``make unit-NAME``, for every ``tests/unit/NAME.f``
-``signoff-top``          sign-off of ``sawyer_ransac``: lock, design, bench, mutants
+``signoff-top``          sign-off of ``sawyer_ransac``: lock, design, bench, coverage,
+                         mutants
 ``signoff-score``        sign-off of ``sawyer_score``: lock, design, bench
 ``ci-score-place``       ``make score-place score-place-check``
 ``ci-score-equiv-rtl``   ``make score-equiv-rtl``
 ``early-score``          ``make score-early``, early sign-off on ``3_place.def``
-``early-top``            ``make top-synth``, then early sign-off on the top netlist
+``early-top``            ``make top-synth abstract``, then early sign-off on the top
+                         netlist; the abstract needs the partition routed to GDS
 ``ci-score-check``       ``make score-check`` (floorplan, scan, SLVT share)
 ``ci-xcheck``            ``make xcheck``
 ``ci-roundtrip``         ``make roundtrip``

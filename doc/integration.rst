@@ -246,7 +246,10 @@ Hand-off views
 ``make handoff`` builds every view into ``build/handoff`` from the final
 databases of both levels.  The views of release 1.0 were built in the clone
 of the release run, whose manifest names commit ``d78051e`` with a clean work
-tree and lists 43 views, 26 of them marked as estimates.  The target
+tree and lists 43 views, 26 of them marked as estimates.  Built again from
+that commit on a replaced machine, the views came out the same (Release 1.0
+repeated, and the new-user trial, in ``runs/``), and that run's manifest is
+``runs/excerpts/handoff_manifest.txt``.  The target
 then runs ``scripts/handoff_manifest.py``, which writes
 ``MANIFEST.txt``.  For every view the manifest gives its contents, the make
 target and the script that write it, its size and its SHA-256, and it names

@@ -93,14 +93,25 @@ Open items
 - With the camera 20 m or more from the map origin the refit's updates are
   poorer than the float reference's (Specification, Refit).
 
-Not run
-~~~~~~~
+Runs after the release
+~~~~~~~~~~~~~~~~~~~~~~
 
 - ``.ci/run`` (``make ci``) passed in a fresh clone of the commit after the
   release, which adds only the export of ``FLOW_HOME`` to the flow and
   documents: 19 of 19 steps in about 23 minutes, with an empty ``HOME``.
   A run with no environment at all had failed in partition synthesis,
-  because ``FLOW_HOME`` was not exported.  ``make handoff`` ran in the
-  release clone, but was not repeated from a fresh clone by following the
-  README as a new user.
+  because ``FLOW_HOME`` was not exported.
+- Later, on a replaced machine (Release 1.0 repeated, and the new-user
+  trial, in ``runs/``): a fresh clone of ``3f9d9e1`` went through ``make
+  ci`` (19 of 19 steps, 788 s) and ``make handoff`` (257 s) by the README
+  alone, with no fix needed; and ``d78051e`` was built and signed off again
+  with the same eight threads, giving SIGNOFF PASS at both levels in the
+  sign-off and in the release check, figures equal to the release run's in
+  every recorded row, and hand-off views equal to the trial's (the GDS but
+  for its header dates).  Its manifest is
+  ``runs/excerpts/handoff_manifest.txt``.
+
+Not run
+~~~~~~~
+
 - No antenna check ran, since the kit has no antenna rules.

@@ -36,6 +36,8 @@ top, packed refit 6508280     final     -25.9    -525       --       13       0 
 top, routed repair 96b7363    final     +10.8    0          +9.9     13       0     81%     Top level, repair after routing
 score, release d78051e        signoff   +9.4     0          +8.8     --       0     54.2%   Release 1.0 sign-off
 top, release d78051e          signoff   +15.1    0          +9.7     --       0     --      Release 1.0 sign-off
+score, d78051e repeated       signoff   +9.4     0          +8.8     --       0     54.2%   Release 1.0 repeated
+top, d78051e repeated         signoff   +15.1    0          +9.7     --       0     --      Release 1.0 repeated
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the

@@ -48,9 +48,10 @@ Open items and limits:
   the ports (Testbench, Mutants).
 - With the camera 20 m or more from the map origin the refit's updates fall
   short of the float reference's (Specification, Refit).
-- `make ci` passed in a fresh clone (19 of 19 steps, about 23 minutes);
-  `make handoff` was not repeated from a fresh clone as a new user
-  (Release notes, Not run).
+- A fresh clone of the commit after the release, taken through `make ci`
+  (19 of 19 steps) and `make handoff` by this README alone, needed no fix;
+  its views equal those of the release commit built again on a replaced
+  machine, whose figures equal the release run's (`runs/release_repeat.rst`).
 
 ## Targets
 
@@ -85,7 +86,7 @@ and the step each one runs.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command (run by `.ci/run`): model tests, unit benches, the sign-off's lock, design, bench, coverage and mutants at both levels, the partition through placement with its checks and equivalence to the RTL, the early sign-off of both levels, the four-state check, the keep/stop loop and the partition's scan shift |
+| `make ci` | the test command (run by `.ci/run`): model tests, unit benches, the sign-off's lock, design and bench at both levels with coverage and mutants at the top, the partition through placement with its checks and equivalence to the RTL, the partition routed to GDS and its abstract, the early sign-off of both levels, the four-state check, the keep/stop loop and the partition's scan shift |
 | `make score-final`, `make top-final` | each level from RTL to GDS; every stage keeps its database and reruns only when an input's content changes |
 | `make signoff` | both levels from RTL to GDS and signed off, partition first, with `--record`, then every own check: flat timing at SS and FF, M6 reservation, IR sum, partition checks, scan shift of both levels, four-state checks of the RTL and both routed netlists, keep/stop loop, worst-path tables and SLVT share |
 | `make handoff` | the hand-off views in `build/handoff` with `MANIFEST.txt` (Integration notes, Hand-off views) |
@@ -93,6 +94,23 @@ and the step each one runs.
 | `make cases`, `make model-test` | the reference model's test cases and its tests |
 
 `build/` holds every generated result and is never committed.
+
+From a fresh clone, in this order:
+
+```
+make ci        # the test command; 13 minutes on 15 cores, four threads a tool
+make handoff   # the hand-off views; 4 minutes after make ci, which has routed the partition
+make signoff   # both levels signed off with every own check; 65 minutes with eight threads
+```
+
+The times are those of the runs in `runs/release_repeat.rst`.  The thread
+counts are make variables: `FLOW_THREADS` and `SYNTH_THREADS` (8 by
+default), `SIM_THREADS` and `HANDOFF_THREADS` (4) and `SIGNOFF_THREADS` (8).
+Runs repeat: the release commit built again on a replaced machine gave
+the release run's figures, and the partition routed with four threads and
+with eight gave the same views.  The sign-off's `lock` step compares
+`signoff/*.limits.toml` with the specification's locked copies, where the
+sign-off command expects them (`signoff help`), and fails without them.
 
 ## Documents
 
