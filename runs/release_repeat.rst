@@ -39,10 +39,12 @@ levels equal those of the release run (Release 1.0 sign-off):
    PASS slvt share: 9.4% of 62560 cells, limit 28%
 
 ``runs/excerpts/handoff_manifest.txt`` is the manifest of this run, as
-``scripts/handoff_manifest.py`` wrote it.  It names commit ``d78051e`` and
-one path in which the work tree differs, ``runs/signoff.csv``, which the
-sign-off command rewrote with the figures that the release records already
-hold.
+``scripts/handoff_manifest.py`` wrote it.  The first manifest named one path
+in which the work tree differed, ``runs/signoff.csv``, which the sign-off
+command had rewritten with the figures that the release records already
+hold.  With that file restored, ``make handoff`` rebuilt no view and wrote
+the manifest again, with the same views and hashes and a clean work tree at
+``d78051e``; that second manifest is the one kept.
 
 New user, fresh clone
 ---------------------
