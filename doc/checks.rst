@@ -326,7 +326,7 @@ Key                          Step
 A sign-off step passes on the verdicts PASS and PARTIAL, and counts as a
 listed miss on OPEN, which means that every failure is on the pending list.
 Any other step fails, and is a listed miss when its key stands as a row of
-``signoff/pending``.  Own keys have no colon, which keeps them apart from
+``tb/pending``, the project's one list of open items.  Own keys have no colon, which keeps them apart from
 the sign-off's rows.  A listed miss is counted as failed but leaves the
 exit status at 0.  Any other failure, including a time-out of an hour, sets
 it to 1.

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 make_command=${MAKE:-make}
 log_dir=build/ci
-pending=signoff/pending
+pending=tb/pending
 step_timeout=${CI_STEP_TIMEOUT:-3600}
 mkdir -p "$log_dir"
 

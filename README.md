@@ -70,8 +70,7 @@ The spare groups of the release 1.2 run, drawn in green by `make pictures`
 ## Status
 
 **The design is signed off** at both levels: SIGNOFF PASS from the
-sign-off command in the release run, with nothing listed in
-`signoff/pending`.  The release check (`signoff run --release`) on the same
+sign-off command in the release run, with nothing listed as open.  The release check (`signoff run --release`) on the same
 databases also gave SIGNOFF PASS at both levels (28 and 30 checks), and
 `make handoff` built the 43 views, 26 marked as estimates, with a manifest naming `ef3074a` with a clean work tree
 (`runs/excerpts/handoff_manifest.txt`).  `.ci/run` with an empty `HOME`
