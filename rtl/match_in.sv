@@ -39,8 +39,6 @@ module match_in
   logic         in_frame;
   logic         waiting;
   logic         waiting_next;
-  logic         input_gclk;
-  logic         settings_gclk;
 
   logic         beat_valid;
   logic         beat_first;
@@ -93,19 +91,15 @@ module match_in
   end
 
   // input register
-  sawyer_clock_gate u_input_gate (
-    .clk          (clk),
-    .enable       (accept),
-    .reset_active (!rst_n),
-    .test_enable  (scan_en),
-    .gclk         (input_gclk)
-  );
-
-  always_ff @(posedge input_gclk) begin
-    beat_data     <= match_data;
-    beat_first    <= match_first;
-    beat_last     <= match_last;
-    beat_in_frame <= in_frame;
+  // enabled at the flops rather than by a clock gate: match_valid arrives late in the
+  // cycle, and a gate's enable is due at the gate's early clock, not at its sinks
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat_data     <= match_data;
+      beat_first    <= match_first;
+      beat_last     <= match_last;
+      beat_in_frame <= in_frame;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -116,16 +110,10 @@ module match_in
   end
 
   // settings at the acceptance of a header, kept with a held header until its frame opens
-  sawyer_clock_gate u_settings_gate (
-    .clk          (clk),
-    .enable       (accept && match_first),
-    .reset_active (!rst_n),
-    .test_enable  (scan_en),
-    .gclk         (settings_gclk)
-  );
-
-  always_ff @(posedge settings_gclk)
-    header_settings <= settings_level;
+  always_ff @(posedge clk) begin
+    if (accept && match_first)
+      header_settings <= settings_level;
+  end
 
   // classification
   assign beat_good   = !(^{beat_data[126], beat_data[63:0]}) && !(^{beat_data[127], beat_data[125:64]});
