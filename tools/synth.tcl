@@ -23,7 +23,12 @@ read_lef $platform/lef/fakeram_256x128.lef
 
 # cells kept out
 # DFFHQx4 has no scan twin, and every flop must later become an SDFH
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+set clock_gating [expr {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)}]
+if {!$clock_gating} {
+  lappend dont_use ICG*
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # paths lengthened by 5% beyond the constraints' derate, to cover the scan flops and the placed wires
@@ -33,6 +38,15 @@ set_layout_estimate -figures {derate 0.05}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# register enables of four bits or more become clock gates; the floorplan ties their test enable to scan_en
+if {$clock_gating} {
+  set gating_options {-cells ICGx1_ASAP7_75t_R -min_bits 4}
+  if {[info exists ::env(SYNTH_CLOCK_GATING_EXCEPT)]} {
+    lappend gating_options -except $::env(SYNTH_CLOCK_GATING_EXCEPT)
+  }
+  set_clock_gating {*}$gating_options
+}
 
 set sources {}
 set list_file [open $file_list]
@@ -47,6 +61,9 @@ set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 foreach module $blackboxes {
   read_rtl -blackbox $module
 }
+if {[info exists ::env(SYNTH_BREAKDOWN)] && $::env(SYNTH_BREAKDOWN)} {
+  set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
@@ -58,5 +75,8 @@ write_netlist $out_dir/synth.v
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
+if {[info exists ::env(SYNTH_BREAKDOWN)] && $::env(SYNTH_BREAKDOWN)} {
+  report_cell_usage > $out_dir/cell_usage_by_module.txt
+}
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_results
