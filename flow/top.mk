@@ -53,7 +53,7 @@ top_report  = $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
 
 top_floorplan_inputs = $(top_build)/synth/synth.v $(top_sdc) $(top_config) $(top_views) \
                        $(addprefix flow/sawyer_ransac/,die.tcl floorplan.tcl pins.tcl bands.tcl pdn.tcl) \
-                       flow/common/scan_swap.tcl
+                       flow/common/scan_swap.tcl flow/sawyer_ransac/scan_swap.tcl
 top_place_inputs     = $(top_results)/2_floorplan.odb $(top_config) flow/common/scan_stitch.tcl \
                        flow/common/spares.txt flow/common/spares.tcl flow/common/spares_fix.tcl
 top_cts_inputs       = $(top_results)/3_place.odb $(top_config) flow/sawyer_ransac/cts_pre.tcl flow/sawyer_ransac/cts_post.tcl flow/common/cts_post.tcl
@@ -70,13 +70,19 @@ top-route: $(top_build)/route.done
 top-final: $(top_build)/final.done
 
 # the partition is a black box, timed by its slow view
+# clock gates for register enables, but none for the match input, whose enable comes late from its port
+TOP_CLOCK_GATING ?= 0
+top_gating        = SYNTH_CLOCK_GATING=$(TOP_CLOCK_GATING) SYNTH_CLOCK_GATING_EXCEPT='u_match_in.*'
+
 $(top_build)/synth.hash: FORCE | $(abstract_dir)/sawyer_score_SS.lib
-	$(call content_hash,$(top_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib)
+	@mkdir -p $(top_build)
+	@echo '$(top_gating)' > $(top_build)/synth.settings
+	$(call content_hash,$(top_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib $(top_build)/synth.settings)
 
 $(top_build)/synth/synth.v: $(top_build)/synth.hash
 	@mkdir -p $(top_build)
 	printf '%s\n' $(top_rtl) > $(top_build)/rtl.f
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib \
+	$(top_gating) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib \
 	  $(SYNTH_RUN) sawyer_ransac $(top_build)/rtl.f $(top_sdc) $(top_build)/synth \
 	  > $(top_build)/synth.log 2>&1 || (tail -20 $(top_build)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(top_build)/synth.log
