@@ -13,7 +13,15 @@ module refit (
   input  logic [95:0]  pose_in,
   output logic         done,
   output logic         refined,
-  output logic [95:0]  pose_out
+  output logic [95:0]  pose_out,
+  input  logic         shared,
+  input  logic         shared_enable,
+  input  logic [27:0]  shared_first_a,
+  input  logic [25:0]  shared_first_b,
+  input  logic [27:0]  shared_second_a,
+  input  logic [25:0]  shared_second_b,
+  output logic [155:0] first_partial,
+  output logic [155:0] second_partial
 );
 
   typedef enum logic [2:0] {IDLE, LOOP, SOLVE, RESUME, FINISH} phase_t;
@@ -335,7 +343,12 @@ module refit (
     .qr      (terms_qr),
     .gr      (terms_gr),
     .gg      (terms_gg),
-    .k2      (terms_k2)
+    .k2      (terms_k2),
+    .shared         (shared),
+    .shared_enable  (shared_enable),
+    .shared_a       (shared_first_a),
+    .shared_b       (shared_first_b),
+    .shared_partial (first_partial)
   );
 
   // accumulate stage
@@ -443,6 +456,9 @@ module refit (
     .div_quotient     (div_quotient)
   );
 
+  // the solver holds the terms and wide multiply-adds only while the refit is idle
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(shared && running));
+
   // shared units, taken by the pipeline while it loops and by SOLVE otherwise
   refit_mac #(
     .A_WIDTH (48)
@@ -465,7 +481,12 @@ module refit (
     .busy         (),
     .write_next   (mac_write_next),
     .address_next (mac_address_next),
-    .result       (mac_result)
+    .result       (mac_result),
+    .shared         (shared),
+    .shared_enable  (shared_enable),
+    .shared_a       (shared_second_a),
+    .shared_b       (shared_second_b),
+    .shared_partial (second_partial)
   );
 
   refit_divider u_divider (

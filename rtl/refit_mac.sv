@@ -21,7 +21,12 @@ module refit_mac #(
   output logic                    busy,
   output logic                    write_next,
   output logic [ADDRESS_BITS-1:0] address_next,
-  output logic [47:0]             result
+  output logic [47:0]             result,
+  input  logic                    shared,
+  input  logic                    shared_enable,
+  input  logic [27:0]             shared_a,
+  input  logic [25:0]             shared_b,
+  output logic [155:0]            shared_partial
 );
 
   localparam int SLICE = 12;
@@ -44,7 +49,7 @@ module refit_mac #(
 
   sawyer_clock_gate u_gate (
     .clk          (clk),
-    .enable       (running | busy),
+    .enable       (running | busy | (shared & shared_enable)),
     .reset_active (!rst_n),
     .test_enable  (scan_en),
     .gclk         (gclk)
@@ -62,7 +67,7 @@ module refit_mac #(
 
   // operands: b saturated to 24 bits, then negated, so that the sign is part of the product
   logic signed [23:0] operand_b_saturated;
-  logic signed [24:0] operand_b_signed;
+  logic signed [25:0] operand_b_signed;
 
   always_comb begin
     if (shift_op)
@@ -73,11 +78,11 @@ module refit_mac #(
       operand_b_saturated = -24'sd8388608;
     else
       operand_b_saturated = 24'(operand_b);
-    operand_b_signed = negate ? -25'(operand_b_saturated) : 25'(operand_b_saturated);
+    operand_b_signed = negate ? -26'(operand_b_saturated) : 26'(operand_b_saturated);
   end
 
   logic signed [A_WIDTH-1:0] a0;
-  logic signed [24:0]        b0;
+  logic signed [25:0]        b0;
   logic signed [47:0]        c0;
   logic [5:0]                offset0;
   logic [5:0]                shift0;
@@ -86,8 +91,8 @@ module refit_mac #(
   logic                      exponent_op0;
 
   always_ff @(posedge gclk) begin
-    a0 <= operand_a;
-    b0 <= operand_b_signed;
+    a0 <= shared ? A_WIDTH'($signed(shared_a)) : operand_a;
+    b0 <= shared ? shared_b : operand_b_signed;
     c0 <= operand_c;
     offset0 <= offset;
     shift0 <= shift;
@@ -98,7 +103,7 @@ module refit_mac #(
 
   // partial products of slices of a; the addend enters above the rounding bit,
   // rs(p, n) + c = (p + 2^(n-1) + c 2^n) >> n
-  logic signed [37:0]          partial [SLICES];
+  logic signed [38:0]          partial [SLICES];
   logic signed [SUM_WIDTH-1:0] addend1;
   logic [5:0]                  shift1;
   logic [1:0]                  saturation1;
@@ -136,7 +141,7 @@ module refit_mac #(
       assign slice = a0[A_WIDTH-1:SLICE*index];
 
       always_ff @(posedge gclk) begin
-        partial[index] <= 38'(slice * b0);
+        partial[index] <= 39'(slice * b0);
       end
     end else begin : g_low
       logic signed [SLICE:0] slice;
@@ -144,9 +149,16 @@ module refit_mac #(
       assign slice = {1'b0, a0[SLICE*index+SLICE-1:SLICE*index]};
 
       always_ff @(posedge gclk) begin
-        partial[index] <= 38'(slice * b0);
+        partial[index] <= 39'(slice * b0);
       end
     end
+  end
+
+  // the solver's products while it holds the unit
+  always_comb begin
+    shared_partial = '0;
+    for (int index = 0; index < SLICES; index++)
+      shared_partial[39*index +: 39] = partial[index];
   end
 
   always_ff @(posedge gclk) begin

@@ -4,7 +4,8 @@ module refit_multiply_add #(
   parameter int          C_WIDTH = 32,
   parameter int          RESULT_WIDTH = 37,
   parameter logic [31:0] SHIFTS = 32'd1,
-  parameter int          ADDRESS_BITS = 4
+  parameter int          ADDRESS_BITS = 4,
+  parameter bit          SHARED = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -21,11 +22,16 @@ module refit_multiply_add #(
   output logic                    busy,
   output logic                    write_next,
   output logic [ADDRESS_BITS-1:0] address_next,
-  output logic [RESULT_WIDTH-1:0] result
+  output logic [RESULT_WIDTH-1:0] result,
+  input  logic                    shared,
+  input  logic                    shared_enable,
+  input  logic [27:0]             shared_a,
+  input  logic [25:0]             shared_b,
+  output logic [155:0]            shared_partial
 );
 
   localparam int B_SATURATED = (B_WIDTH > 24) ? 24 : B_WIDTH;
-  localparam int B_SIGNED = B_SATURATED + 1;
+  localparam int B_SIGNED = SHARED ? 26 : B_SATURATED + 1;
   localparam int SLICE = 12;
   localparam int SLICES = (A_WIDTH + SLICE - 2) / SLICE;
   localparam int TOP = A_WIDTH - SLICE * (SLICES - 1);
@@ -51,7 +57,7 @@ module refit_multiply_add #(
 
   sawyer_clock_gate u_gate (
     .clk          (clk),
-    .enable       (running | busy),
+    .enable       (running | busy | (shared & shared_enable)),
     .reset_active (!rst_n),
     .test_enable  (scan_en),
     .gclk         (gclk)
@@ -85,6 +91,18 @@ module refit_multiply_add #(
 
   assign operand_b_signed = negate ? -B_SIGNED'(operand_b_saturated) : B_SIGNED'(operand_b_saturated);
 
+  // the solver's products while it holds the unit, with b already negated
+  logic [A_WIDTH-1:0]  operand_a_taken;
+  logic [B_SIGNED-1:0] operand_b_taken;
+
+  if (SHARED) begin : g_shared
+    assign operand_a_taken = shared ? A_WIDTH'($signed(shared_a)) : operand_a;
+    assign operand_b_taken = shared ? B_SIGNED'($signed(shared_b)) : operand_b_signed;
+  end else begin : g_own
+    assign operand_a_taken = operand_a;
+    assign operand_b_taken = operand_b_signed;
+  end
+
   logic signed [A_WIDTH-1:0]  a0;
   logic signed [B_SIGNED-1:0] b0;
   logic signed [C_WIDTH-1:0]  c0;
@@ -92,8 +110,8 @@ module refit_multiply_add #(
   logic                       saturate0;
 
   always_ff @(posedge gclk) begin
-    a0 <= operand_a;
-    b0 <= operand_b_signed;
+    a0 <= operand_a_taken;
+    b0 <= operand_b_taken;
     c0 <= operand_c;
     shift0 <= shift;
     saturate0 <= saturate;
@@ -133,6 +151,12 @@ module refit_multiply_add #(
         partial[index] <= PARTIAL'(slice * b0);
       end
     end
+  end
+
+  always_comb begin
+    shared_partial = '0;
+    for (int index = 0; index < SLICES; index++)
+      shared_partial[39*index +: 39] = 39'(partial[index]);
   end
 
   always_ff @(posedge gclk) begin

@@ -206,7 +206,12 @@ module refit_point (
     .busy         (),
     .write_next   (write_next),
     .address_next (address_next),
-    .result       (result)
+    .result       (result),
+    .shared         (1'b0),
+    .shared_enable  (1'b0),
+    .shared_a       (28'd0),
+    .shared_b       (26'd0),
+    .shared_partial ()
   );
 
   // results

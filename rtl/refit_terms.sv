@@ -28,7 +28,12 @@ module refit_terms (
   output logic [31:0] qr,
   output logic [31:0] gr,
   output logic [31:0] gg,
-  output logic [35:0] k2
+  output logic [35:0] k2,
+  input  logic         shared,
+  input  logic         shared_enable,
+  input  logic [27:0]  shared_a,
+  input  logic [25:0]  shared_b,
+  output logic [155:0] shared_partial
 );
 
   localparam logic [3:0] QX = 4'd0;
@@ -299,7 +304,8 @@ module refit_terms (
     .C_WIDTH      (32),
     .RESULT_WIDTH (37),
     .SHIFTS       ((32'd1 << 20) | (32'd1 << 15) | (32'd1 << 14) | (32'd1 << 10) | 32'd1),
-    .ADDRESS_BITS (4)
+    .ADDRESS_BITS (4),
+    .SHARED       (1'b1)
   ) u_multiply_add (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -316,7 +322,12 @@ module refit_terms (
     .busy         (),
     .write_next   (write_next),
     .address_next (address_next),
-    .result       (result)
+    .result       (result),
+    .shared         (shared),
+    .shared_enable  (shared_enable),
+    .shared_a       (shared_a),
+    .shared_b       (shared_b),
+    .shared_partial (shared_partial)
   );
 
   // results

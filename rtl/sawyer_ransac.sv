@@ -348,6 +348,16 @@ module sawyer_ransac
     .pair_screened  (pair_screened)
   );
 
+  // the solver's products run on the refit's terms and wide multiply-adds
+  logic         product_shared;
+  logic         product_enable;
+  logic [27:0]  product_first_a;
+  logic [25:0]  product_first_b;
+  logic [27:0]  product_second_a;
+  logic [25:0]  product_second_b;
+  logic [155:0] product_first_partial;
+  logic [155:0] product_second_partial;
+
   solver u_solver (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -362,7 +372,15 @@ module sawyer_ransac
     .result_ready      (result_ready),
     .result_hypothesis (result_hypothesis),
     .result_last       (result_last),
-    .result_pose       (result_pose)
+    .result_pose       (result_pose),
+    .shared            (product_shared),
+    .shared_enable     (product_enable),
+    .shared_first_a    (product_first_a),
+    .shared_first_b    (product_first_b),
+    .shared_second_a   (product_second_a),
+    .shared_second_b   (product_second_b),
+    .first_partial     (product_first_partial),
+    .second_partial    (product_second_partial)
   );
 
   batch_ctl u_batch_ctl (
@@ -449,7 +467,15 @@ module sawyer_ransac
     .pose_in       (best_pose),
     .done          (refit_done),
     .refined       (refit_refined),
-    .pose_out      (refit_pose)
+    .pose_out      (refit_pose),
+    .shared         (product_shared),
+    .shared_enable  (product_enable),
+    .shared_first_a (product_first_a),
+    .shared_first_b (product_first_b),
+    .shared_second_a (product_second_a),
+    .shared_second_b (product_second_b),
+    .first_partial  (product_first_partial),
+    .second_partial (product_second_partial)
   );
 
   pose_out u_pose_out (

@@ -12,7 +12,15 @@ module solver (
   input  logic         result_ready,
   output logic         result_hypothesis,
   output logic         result_last,
-  output logic [95:0]  result_pose
+  output logic [95:0]  result_pose,
+  output logic         shared,
+  output logic         shared_enable,
+  output logic [27:0]  shared_first_a,
+  output logic [25:0]  shared_first_b,
+  output logic [27:0]  shared_second_a,
+  output logic [25:0]  shared_second_b,
+  input  logic [155:0] first_partial,
+  input  logic [155:0] second_partial
 );
 
   localparam logic [5:0] LAST_STEP = 6'd58;
@@ -97,6 +105,11 @@ module solver (
   logic              datapath_clock;
   logic [GATES-1:0]  write;
   logic [GATES-1:0]  register_clock;
+
+  // the refit's terms and wide multiply-adds form the products while a pair is in
+  // progress, and stop with the sequence while it waits
+  assign shared = busy;
+  assign shared_enable = busy && !hold;
 
   sawyer_clock_gate u_datapath_gate (
     .clk          (clk),
@@ -557,6 +570,12 @@ module solver (
     .forward       (forward),
     .addend        (addend),
     .amount        (amount),
+    .shared_first_a  (shared_first_a),
+    .shared_first_b  (shared_first_b),
+    .shared_second_a (shared_second_a),
+    .shared_second_b (shared_second_b),
+    .first_partial   (first_partial),
+    .second_partial  (second_partial),
     .sum           (sum),
     .result        (result)
   );

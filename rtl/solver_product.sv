@@ -9,36 +9,36 @@ module solver_product (
   input  logic [3:0]         forward,
   input  logic signed [27:0] addend,
   input  logic [5:0]         amount,
+  output logic [27:0]        shared_first_a,
+  output logic [25:0]        shared_first_b,
+  output logic [27:0]        shared_second_a,
+  output logic [25:0]        shared_second_b,
+  input  logic [155:0]       first_partial,
+  input  logic [155:0]       second_partial,
   output logic signed [55:0] sum,
   output logic signed [27:0] result
 );
 
   logic signed [27:0] early;
 
-  // operand stage, negation on the narrow operand; a forwarded operand is the result as it
-  // leaves (first_a, first_b, second_a, second_b in forward[0] to forward[3])
-  logic signed [27:0] first_a_held;
-  logic signed [25:0] first_b_held;
-  logic signed [27:0] second_a_held;
-  logic signed [25:0] second_b_held;
+  // operands for the refit's terms multiply-add (first product) and wide multiply-add
+  // (second product), which hold them in their operand stage; negation on the narrow
+  // operand, and a forwarded operand is the result as it leaves (first_a, first_b, second_a,
+  // second_b in forward[0] to forward[3])
+  assign shared_first_a = forward[0] ? early : first_a;
+  assign shared_first_b = forward[1] ? 26'($signed(early[24:0])) : (first_negate ? -26'(first_b) : 26'(first_b));
+  assign shared_second_a = forward[2] ? early : second_a;
+  assign shared_second_b = forward[3] ? 26'($signed(early[24:0])) : (second_negate ? -26'(second_b) : 26'(second_b));
+
   logic signed [27:0] addend_held;
   logic [5:0]         amount_held;
 
   always_ff @(posedge clk) begin
-    first_a_held <= forward[0] ? early : first_a;
-    first_b_held <= forward[1] ? 26'($signed(early[24:0])) : (first_negate ? -26'(first_b) : 26'(first_b));
-    second_a_held <= forward[2] ? early : second_a;
-    second_b_held <= forward[3] ? 26'($signed(early[24:0])) : (second_negate ? -26'(second_b) : 26'(second_b));
     addend_held <= addend;
     amount_held <= amount;
   end
 
-  // partial products, split at bit 14 of the wide operand, and the addend with the
-  // rounding bit
-  logic signed [39:0] first_low;
-  logic signed [39:0] first_high;
-  logic signed [39:0] second_low;
-  logic signed [39:0] second_high;
+  // the addend with the rounding bit, beside the units' partial products
   logic signed [55:0] rounding;
   logic signed [55:0] offset;
   logic [5:0]         amount_partial;
@@ -49,21 +49,26 @@ module solver_product (
   end
 
   always_ff @(posedge clk) begin
-    first_low <= $signed({1'b0, first_a_held[13:0]}) * first_b_held;
-    first_high <= $signed(first_a_held[27:14]) * first_b_held;
-    second_low <= $signed({1'b0, second_a_held[13:0]}) * second_b_held;
-    second_high <= $signed(second_a_held[27:14]) * second_b_held;
     offset <= (56'(addend_held) <<< 16) + rounding;
     amount_partial <= amount_held;
   end
 
-  // sum; the result is shifted from 9 bits below the sum, so that an amount under 9 is a
-  // left shift
-  logic [5:0] amount_sum;
+  // sum of the units' partial products, slices of a at 12 bits: three of the terms
+  // multiply-add and four of the wide one; the result is shifted from 9 bits below the
+  // sum, so that an amount under 9 is a left shift
+  logic signed [55:0] total;
+  logic [5:0]         amount_sum;
+
+  always_comb begin
+    total = offset;
+    for (int index = 0; index < 3; index++)
+      total = total + (56'($signed(first_partial[39*index +: 39])) <<< (12 * index));
+    for (int index = 0; index < 4; index++)
+      total = total + (56'($signed(second_partial[39*index +: 39])) <<< (12 * index));
+  end
 
   always_ff @(posedge clk) begin
-    sum <= 56'(first_low) + (56'(first_high) <<< 14)
-         + 56'(second_low) + (56'(second_high) <<< 14) + offset;
+    sum <= total;
     amount_sum <= amount_partial;
   end
 

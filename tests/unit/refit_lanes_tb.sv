@@ -53,7 +53,12 @@ module refit_lanes_tb;
     .busy         (),
     .write_next   (write_next[WIDE]),
     .address_next (wide_address),
-    .result       (wide_result)
+    .result       (wide_result),
+    .shared         (1'b0),
+    .shared_enable  (1'b0),
+    .shared_a       (28'd0),
+    .shared_b       (26'd0),
+    .shared_partial ()
   );
 
   refit_multiply_add #(
@@ -79,7 +84,12 @@ module refit_lanes_tb;
     .busy         (),
     .write_next   (write_next[POINT]),
     .address_next (point_address),
-    .result       (point_result)
+    .result       (point_result),
+    .shared         (1'b0),
+    .shared_enable  (1'b0),
+    .shared_a       (28'd0),
+    .shared_b       (26'd0),
+    .shared_partial ()
   );
 
   refit_multiply_add #(
@@ -88,7 +98,8 @@ module refit_lanes_tb;
     .C_WIDTH      (32),
     .RESULT_WIDTH (37),
     .SHIFTS       ((32'd1 << 20) | (32'd1 << 15) | (32'd1 << 14) | (32'd1 << 10) | 32'd1),
-    .ADDRESS_BITS (4)
+    .ADDRESS_BITS (4),
+    .SHARED       (1'b1)
   ) u_terms (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -105,7 +116,12 @@ module refit_lanes_tb;
     .busy         (),
     .write_next   (write_next[TERMS]),
     .address_next (terms_address),
-    .result       (terms_result)
+    .result       (terms_result),
+    .shared         (1'b0),
+    .shared_enable  (1'b0),
+    .shared_a       (28'd0),
+    .shared_b       (26'd0),
+    .shared_partial ()
   );
 
   refit_divider u_divider (

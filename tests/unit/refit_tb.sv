@@ -32,7 +32,15 @@ module refit_tb;
     .pose_in       (pose_in),
     .done          (done),
     .refined       (refined),
-    .pose_out      (pose_out)
+    .pose_out      (pose_out),
+    .shared          (1'b0),
+    .shared_enable   (1'b0),
+    .shared_first_a  (28'd0),
+    .shared_first_b  (26'd0),
+    .shared_second_a (28'd0),
+    .shared_second_b (26'd0),
+    .first_partial   (),
+    .second_partial  ()
   );
 
   // the units' operand registers are clocked only while the refit runs, so no unit may start

@@ -21,6 +21,16 @@ module solver_tb;
 
   always #0.5 clk = !clk;
 
+  // the refit's terms and wide multiply-adds, idle but for the solver's products
+  logic         product_shared;
+  logic         product_enable;
+  logic [27:0]  product_first_a;
+  logic [25:0]  product_first_b;
+  logic [27:0]  product_second_a;
+  logic [25:0]  product_second_b;
+  logic [155:0] product_first_partial;
+  logic [155:0] product_second_partial;
+
   solver u_solver (
     .clk,
     .rst_n,
@@ -35,7 +45,77 @@ module solver_tb;
     .result_ready,
     .result_hypothesis,
     .result_last,
-    .result_pose
+    .result_pose,
+    .shared            (product_shared),
+    .shared_enable     (product_enable),
+    .shared_first_a    (product_first_a),
+    .shared_first_b    (product_first_b),
+    .shared_second_a   (product_second_a),
+    .shared_second_b   (product_second_b),
+    .first_partial     (product_first_partial),
+    .second_partial    (product_second_partial)
+  );
+
+  // the refit's terms and wide multiply-adds, idle but for the solver's products
+  refit_multiply_add #(
+    .A_WIDTH      (32),
+    .B_WIDTH      (32),
+    .C_WIDTH      (32),
+    .RESULT_WIDTH (37),
+    .SHIFTS       ((32'd1 << 20) | (32'd1 << 15) | (32'd1 << 14) | (32'd1 << 10) | 32'd1),
+    .ADDRESS_BITS (4),
+    .SHARED       (1'b1)
+  ) u_terms (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .running        (1'b0),
+    .issue          (1'b0),
+    .operand_a      (32'd0),
+    .operand_b      (32'd0),
+    .operand_c      (32'd0),
+    .shift          (5'd0),
+    .negate         (1'b0),
+    .saturate       (1'b0),
+    .destination    (4'd0),
+    .busy           (),
+    .write_next     (),
+    .address_next   (),
+    .result         (),
+    .shared         (product_shared),
+    .shared_enable  (product_enable),
+    .shared_a       (product_first_a),
+    .shared_b       (product_first_b),
+    .shared_partial (product_first_partial)
+  );
+
+  refit_mac #(
+    .A_WIDTH (48)
+  ) u_wide (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .running        (1'b0),
+    .issue          (1'b0),
+    .shift_op       (1'b0),
+    .exponent_op    (1'b0),
+    .operand_a      (48'd0),
+    .operand_b      (48'd0),
+    .operand_c      (48'd0),
+    .offset         (6'd0),
+    .shift          (6'd0),
+    .negate         (1'b0),
+    .saturation     (2'd0),
+    .destination    (7'd0),
+    .busy           (),
+    .write_next     (),
+    .address_next   (),
+    .result         (),
+    .shared         (product_shared),
+    .shared_enable  (product_enable),
+    .shared_a       (product_second_a),
+    .shared_b       (product_second_b),
+    .shared_partial (product_second_partial)
   );
 
   logic [256:0] pairs [MAX_PAIRS];
