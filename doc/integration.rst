@@ -259,17 +259,72 @@ block's drop to be analysed again.
 The flow's own final report prints a larger drop: 6.66% (``VDD``) and 6.68%
 (``VSS``) at the top and 0.68% and 0.70% in the partition for release 1.2,
 3.64% and 3.75% at the top for release 1.1, and 4.35% and 4.27% at the top
-for release 1.0.  That report is not a
-bump analysis.  It takes every supply pin of the level as an ideal source
-(the M9 straps at the top, the M6 pins in the partition), so it gives the
-drop from the pins down to the cells, and it uses the flow's default
-switching activity at 0.63 V (107 mW in the spine's cells, the partitions
-counted at 0 W), against the workload's activity of the sign-off's
-analysis.  It is not used for sign-off.  In release 1.2 that report's
-power of the top rose from 109 to 128 mW, with the larger synthesized
-netlist and the spares' tie nets at the default activity, and its drop
-nearly doubled; the cause of the larger rise of the drop was not analysed,
-while the sign-off's bump analysis moved from 0.37% to 0.43%.
+for release 1.0.  That report is not a bump analysis.  Its sources are all
+supply pins of the level, at the top each M9 strap over its full length
+(the M6 pins in the partition), so it gives only the drop from M9 down to
+the cells.  Its currents are the instances' power at SS and 0.63 V with the
+default activity, as no activity is read (0.1 toggles per ``clk`` cycle at
+the inputs, propagated through the logic).  The partitions count 0 W, since
+their timing views hold no power, and each SRAM counts 2.8 mW from its
+Liberty.  The platform gives M8 and M9 no resistance, so the hook run
+before the report (``flow/sawyer_ransac/final_report_pre.tcl``) sets
+8.4e-3 and 8.9e-3 kOhm/um, which the solver turns into 0.336 and 0.356 ohm
+per square at the 0.04 um minimum width.  The sign-off command feeds each
+net only at the M9 straps under its 35 ``VDD`` or 28 ``VSS`` bumps and
+treats the pins as plain wire.  It charges the standard cells with their
+power at TT and 0.70 V under the workload's activity, each partition with
+the 10.0 mW of the partition's own sign-off run and each SRAM with 3.5 mW.
+It uses 0.401 ohm per square on M7 to M9 and the same values as the flow
+below M7.
+
+The standard cells draw 9.0 mW in the sign-off analysis of both releases,
+and 100 mW (1.1) and 120 mW (1.2) in the flow's report.  Between the two
+releases the grid is unchanged (the special nets of the two final DEFs are
+byte-equal, and so is the hook), and the spares with their 160 tie cells
+draw 0.07 mW.  The rise comes from the refit's multiply-adds.  Under the
+propagated default activity their full adders and XOR trees switch up to 72
+times per ``clk`` cycle, and 2,476 cell outputs switch more than 10 times a
+cycle in release 1.2 against 1,926 in release 1.1.  In release 1.1 the
+hottest 20 um square held ``u_refit.u_mac`` east of the refit SRAMs.  In
+release 1.2 that multiply-add lies west of them with more full adders (304
+against 209) and more power in SLVT cells (6.1 mW against 2.1 mW).  The
+square at the south edge of the spine that holds the multiply-add of
+``u_refit.u_terms`` draws 9.4 mW (5.3 mW in release 1.1), and the worst
+``VDD`` point lies there.  With every M9 strap a source, the drop follows
+the current drawn close to a point rather than the total.  The worst point
+therefore moved with the hottest squares, and the drop rose by 1.83
+(``VDD``) and 1.78 (``VSS``), close to the 1.73 of the hottest square's
+power, while the total rose by 1.17.
+
+====================== ===================== =====================
+Figure                 Release 1.1           Release 1.2
+====================== ===================== =====================
+power counted          109 mW                128 mW
+hottest 20 um square   7.1 mW at (220, 100)  12.4 mW at (180, 100)
+same square, workload  0.24 mW               0.45 mW
+worst ``VDD`` node     (227.6, 101.3)        (144.9, 7.3)
+worst ``VSS`` node     (227.0, 101.5)        (192.6, 106.9)
+drop, ``VDD``          22.9 mV (3.64%)       41.9 mV (6.66%)
+drop, ``VSS``          23.6 mV (3.75%)       42.1 mV (6.68%)
+====================== ===================== =====================
+
+The table gives the flow's report on the release builds of both releases
+and, for comparison, the workload's power in the same square.  Places are
+in um, and a square is given by its south-west corner.  The report's
+analysis was rerun with the router on each ``6_final.odb`` with both
+corners, the hook and the final SPEF, which gives the percentages of the
+logs exactly.  The square powers are the per-instance power of the
+same layouts read as DEF into OpenROAD, and those under the workload come
+from the power table of the sign-off run.  OpenROAD's own solver on the
+DEF, with the slow corner alone, puts the worst points in the same squares
+but prints 3.20% and 5.57% on ``VDD``.  That difference, and why the
+release 1.2 run placed the multiply-add west of the SRAMs, were not
+analysed.  The hand-off quotes the sign-off command's figures, since only
+that analysis feeds the grid from the bumps, charges the partitions and the
+SRAMs and uses the workload's activity, and the 2.2% limit at the top
+applies to it.  Its worst ``VSS`` point moved the same way, from
+(224.9, 82.6) to (176.2, 14.6) um, and its drop rose from 2.60 to 3.03 mV
+(0.37% to 0.43%).
 
 Routing and obstructions
 ------------------------
