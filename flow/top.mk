@@ -70,13 +70,16 @@ top-route: $(top_build)/route.done
 top-final: $(top_build)/final.done
 
 # the partition is a black box, timed by its slow view
-# clock gates for register enables, but none for the match input, whose enable comes late from its port
-TOP_CLOCK_GATING ?= 0
-top_gating        = SYNTH_CLOCK_GATING=$(TOP_CLOCK_GATING) SYNTH_CLOCK_GATING_EXCEPT='u_match_in.*'
+# clock gates for register enables; none in the port units, whose valid and handshake registers run on
+# the free clock, and none for the match input, whose enable comes late from its port
+TOP_CLOCK_GATING ?= 1
+top_gate_except   = u_match_in u_pose_out u_axi_regs u_port_regs
+top_gating        = SYNTH_CLOCK_GATING=$(TOP_CLOCK_GATING) \
+                    SYNTH_CLOCK_GATING_EXCEPT='$(foreach unit,$(top_gate_except),$(unit).* $(unit)/*)'
 
 $(top_build)/synth.hash: FORCE | $(abstract_dir)/sawyer_score_SS.lib
 	@mkdir -p $(top_build)
-	@echo '$(top_gating)' > $(top_build)/synth.settings
+	@echo "$(top_gating)" > $(top_build)/synth.settings
 	$(call content_hash,$(top_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib $(top_build)/synth.settings)
 
 $(top_build)/synth/synth.v: $(top_build)/synth.hash
@@ -86,6 +89,16 @@ $(top_build)/synth/synth.v: $(top_build)/synth.hash
 	  $(SYNTH_RUN) sawyer_ransac $(top_build)/rtl.f $(top_sdc) $(top_build)/synth \
 	  > $(top_build)/synth.log 2>&1 || (tail -20 $(top_build)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(top_build)/synth.log
+
+# cells by unit and part; the hierarchy is kept for grouping only, so the netlist equals the flat one
+.PHONY: top-breakdown
+top-breakdown: $(top_build)/synth/synth.v
+	SYNTH_BREAKDOWN=1 $(top_gating) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib \
+	  $(SYNTH_RUN) sawyer_ransac $(top_build)/rtl.f $(top_sdc) $(top_build)/breakdown \
+	  > $(top_build)/breakdown.log 2>&1 || (tail -20 $(top_build)/breakdown.log; exit 1)
+	$(PYTHON) scripts/cell_breakdown.py $(top_build)/breakdown/cell_usage_by_module.txt \
+	  --flat $(top_build)/synth/cell_usage.txt
 
 $(top_build)/floorplan.hash: FORCE | $(top_build)/synth/synth.v $(top_views)
 	$(call content_hash,$(top_floorplan_inputs))
