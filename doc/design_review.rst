@@ -491,3 +491,122 @@ tie cell's output the default activity, which would charge the spares with
 switching they never do.  The sign-off's power analysis takes its activity
 from the testbench's workload, and it charges the spares with leakage alone
 (53 nW in the partition, 106 nW at the top in the release run).
+
+Area plan review of release 1.3
+-------------------------------
+
+Release 1.3 shares the refit's terms and wide multiply-adds with the
+solver and adds clock gates for register enables at the top
+(Specification, Area plan).  The plan was reviewed with only the
+specification, the solver and refit arithmetic and the unit ports at hand,
+before its RTL was written.  The review tried to break it on the changes
+of phase that hand the units over, starved lanes at small N, the keep/stop
+loop, operand and accumulator widths, the figures, and gating and scan.
+Its cycle counts for a longer product latency are estimates from the step
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - A pair that waits at step 33 for untaken results (nearly every pair
+       at N = 2,048 with a full queue) would lose the products of steps 30
+       to 32 if the units' stages kept clocking, or strand the last ones if
+       their gates followed only the issue.
+     - The units' gates open with the solver's datapath enable (a pair in
+       progress and not waiting), so the wait freezes the products in
+       flight with the solver.
+     - ``make unit-solver`` (results refused at random, 2,756 cycles held,
+       no mismatch); the locked testbench's workload runs
+   * - A2
+     - Three stages in the units and the solver's own sum stage make four,
+       which would move the results from cycle 58 to about 66 and break
+       the initiation interval of 64 cycles.
+     - The solver takes the units' partial products after their second
+       stage and sums them in its own third stage, so a result leaves three
+       steps after its issue.
+     - ``make unit-solver`` (initiation interval 59 cycles); the locked
+       testbench (517.4 cycles a batch)
+   * - A3
+     - Drawing starts in the load phase once 256 good matches have arrived,
+       so an owner chosen by the frame phase would give the solver the
+       refit's idle operands at N = 300.
+     - The solver owns the units while a pair is in progress (``busy``),
+       in any phase.
+     - the locked testbench (``edges``, ``corners``, ``stop``,
+       ``workload``)
+   * - A4
+     - The refit saturates B to 24 bits, so a solver operand of 2^23 or
+       more (w at step 15) would be clipped.
+     - The solver's b enters after the saturation and the negation, as 26
+       bits, and the refit's own B is still saturated.
+     - ``make unit-solver`` and ``make unit-refit`` (no case is chosen for
+       w of 2^23 or more)
+   * - A5
+     - The point step's inlier period of 36 cycles is not derived from a
+       latency: 34 operations fit only with a latency of 3 at most, and the
+       figure of 132,800 cycles would be 136,430 at 4.
+     - The step is not implemented in release 1.3.  The plan gives the
+       period as at least 34 cycles plus the terms unit's latency.
+     - open (step not implemented)
+   * - A6
+     - The terms multiply-add has no shift by 12 bits, which the point
+       stage needs.
+     - As A5.
+     - open (step not implemented)
+   * - A7
+     - The solver's timing on the shared path is not shown: wider arrays,
+       the refit's operand selection in front of them, and forwarding
+       across two units of the spine.
+     - The path was laid out and timed.
+     - the sign-off's ``slack`` at the top (release run)
+   * - A8
+     - The plan's total of about 40,600 cells did not follow from its
+       table (41,200).
+     - The table now gives measured figures for the steps taken.
+     - Specification, Area plan
+   * - A9
+     - The breakdown's rows did not add up to the top (48,956 against
+       48,962).
+     - The reset synchronizers have their row, and the breakdown fails
+       unless the rows add up and equal the flat synthesis.
+     - ``make top-breakdown`` (seen to fail on release 1.2's report
+       against release 1.3's netlist)
+   * - A10
+     - The wide multiply-add was given as 37 x 24 in one place and 48 x 24
+       in another.
+     - The breakdown gives it by its RTL width, A of 48 bits.
+     - Specification, Sizes
+   * - A11
+     - Synthesized clock gates could gate the valid and handshake
+       registers at the ports, which the specification keeps on ungated
+       clocks.
+     - No gate is added in the match input, the pose output, the register
+       file or the partition port registers.
+     - the synthesis exception list in the top's flow (no gated register
+       in those units in release 1.3's synthesis)
+   * - A12
+     - The shared units' gate enable left out the synchronized reset and
+       the test enable.
+     - They keep their ``sawyer_clock_gate``, which is held open in reset
+       and takes ``scan_en``.
+     - ``make xcheck``; ``make top-scan``
+   * - A13
+     - The solver's addend, rounding amount and shift must still travel
+       two stages to meet the products, which the saving must count.
+     - They stay in the solver's sum stage and are counted in its 842
+       cells.
+     - ``make top-breakdown``
+
+The review left three points that the documents did not settle, and all
+three hold in the design.  An abort during the refit cannot hand the units
+back early, because frames never overlap and the assertion in the refit
+fails on any overlap.  The clock gates that synthesis adds take
+``scan_en`` as their test enable, which the top's floorplan hook sets and
+``make top-scan`` covers.  The step 6 pre-adders (A - G and A + G) stay in
+the solver's operand selection.

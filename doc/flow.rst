@@ -161,6 +161,16 @@ since the scan flop has only QN.  The repair steps build the buffer tree of
 ``scan_en``.  The eleven clock gates of the RTL are kept and take their test
 enable from ``scan_en``.
 
+At the top, synthesis also turns register enables into clock gates
+(``TOP_CLOCK_GATING``, 247 gates for 1,376 register bits in release 1.3),
+but none in the match input, the pose output, the register file or the
+partition port registers, whose valid and handshake registers run on the
+free clock.  Synthesis ties the test enable of those gates low, and the
+top's floorplan hook (``flow/sawyer_ransac/scan_swap.tcl``) moves it to
+``scan_en`` after the flop swap, so that their registers shift.  The hook
+stops on a gate whose test enable is neither ``scan_en`` nor a tie.  The
+partition has no such gates.
+
 Chain lengths are 944, 945, 945 and 945 flops.
 
 Clock tree

@@ -254,6 +254,27 @@ for release 1.0's RTL synthesized the same way (+1,025 cells).  The update
 adds 306 register bits and one of its step counter, and 98 bits of rx and ry
 are gone.
 
+Shared multiply-adds
+--------------------
+
+From release 1.3 the terms and wide multiply-adds also form the solver's
+products during the search (Solver arithmetic, Shared product path).
+While the solver holds them (its ``shared`` input), their operand stages
+take the solver's a and b, and their partial products leave to the
+solver.  Their B operand is 26 bits wide for the solver's negated b, and
+the refit's own B is still saturated to 24 bits before it is negated.
+Their clock gates open for the refit's own work or for the solver's
+datapath enable.  The refit issues only while the solver is idle, which an
+assertion in the unit holds (``make unit-refit`` fails with the ownership
+forced).  The refit's operations, cycles and results are those of release
+1.2: ``make unit-refit`` passes all 155 cases and ``make unit-refit_lanes``
+all 6,606 operations, with the terms unit built as in the design.
+
+Moving the point stage's eleven operations onto the terms multiply-add
+(Specification, Area plan) is not implemented.  It would need a period of
+at least 34 cycles plus the terms unit's latency and a shift by 12 bits in
+that unit.
+
 Skip rules
 ----------
 

@@ -77,9 +77,11 @@ emitted.
 Sequencing
 ----------
 
-A product unit forms a0 b0 + a1 b1 + 2^16 c on 28 x 25-bit operands, either
+Each operation forms a0 b0 + a1 b1 + 2^16 c on 28 x 25-bit operands, either
 b negated, with a rounding right shift, in three registered stages (operand,
-partial products split at bit 14 of a, sum).  The shift acts on the sum
+partial products, sum).  The first two stages are those of the refit's
+terms and wide multiply-adds, which are idle during the search (Shared
+product path below), and the sum stage is the solver's own.  The shift acts on the sum
 extended by 9 zero bits, so that an amount from 9 down to 0 is a left shift,
 which the depth of step 15 needs.  One operation issues a step from a fixed
 schedule of 49 operations, and its result leaves the unit three steps later.
@@ -143,9 +145,33 @@ worst slack, layout estimate        -3 ps        +2 ps
 initiation interval                 61 cycles    59 cycles
 =================================== ============ ============
 
-The product unit holds about 4,400 of the cells.  The longest paths are the
+The product unit held about 4,400 of the cells.  In release 1.3 the solver
+has 5,868 cells in the top's synthesis (11,315 in release 1.2, Specification,
+Sizes), of which its sum stage holds 842.  The longest paths are the
 partial products of the product unit and the divider's two subtractions a
 cycle.
+
+Shared product path
+-------------------
+
+From release 1.3 the solver has no multipliers of its own.  While a pair is
+in progress it owns the refit's terms multiply-add (A of 32 bits) for the
+first product and the wide multiply-add (A of 48 bits) for the second.  It
+sends a, sign-extended, and b, negated where the step asks and forwarded
+from the leaving result where the step takes one, into the units' operand
+stages, with B of 26 bits.  The units' partial products (three slices of
+12 bits of a from the terms unit and four from the wide one, 39 bits each)
+come back into the solver's sum stage with 2^16 c and the rounding bit, so
+the units' own sum, shift and saturation stages are not on the solver's
+path.  The units' clock gates open with the solver's datapath gate, so a
+pair that waits at step 33 freezes its products in flight.  The divider
+and the square root stay in the solver, because the refit's divider takes
+15 cycles where the schedule leaves 12.
+
+The step list, the forwarding and the timing are those above, and
+``make unit-solver`` runs the solver with the two units: 601 pairs twice,
+782 results a pass, no mismatch, an initiation interval of 59 cycles and
+2,756 cycles held at step 33.
 
 Accuracy
 --------

@@ -308,7 +308,10 @@ synchronously everywhere else.  The spine sends the synchronized core reset
 to each partition through a register, and the partition registers it again
 at its pin.  Every clock gate (``sawyer_clock_gate``) is held open while its
 domain's synchronized reset is asserted, so registers behind a gate reset
-too.  Valid and handshake registers at the ports run on ungated clocks.
+too.  The clock gates that synthesis adds at the top open on their
+registers' own write condition, which holds the synchronous reset, so those
+registers reset too.  Valid and handshake registers at the ports run on
+ungated clocks.
 
 Modes
 ~~~~~
@@ -326,7 +329,8 @@ Scan
 Scan is full at both levels.  The scan flop has only QN and no asynchronous
 reset, so resets are synchronous and a chain of odd length inverts.  Chains do not mix
 clocks.  In ``scan_mode`` the synchronized resets are forced inactive, and
-clock gates take their test enable from ``scan_en``.
+clock gates take their test enable from ``scan_en``, those that synthesis
+adds at the top included.
 
 The flops are swapped for scan flops after the floorplan and stitched by
 location after the first global placement.  The chains of one clock take
@@ -337,16 +341,16 @@ and a synchronizer's first stage never ends a chain.
 Chains      Owner        Clock      Flops
 =========== ============ ========== ============
 0 to 15     partitions   ``clk``    944 to 945
-16 to 27    spine        ``clk``    912 to 913
+16 to 27    spine        ``clk``    910 to 911
 28          spine        ``aclk``   174
 =========== ============ ========== ============
 
 The longest chain sets the shift time.  The partition chains reach the top
 ports unchanged, so the top can shift no faster than the partition, whose
 longest chain has 945 flops.  The spine needs at least as many ``clk``
-chains as its ``clk`` scan flops divided by 945, rounded up.  Its 10,952
-``clk`` scan flops need 12, which hold up to 11,340 flops, so 388 more fit
-before a thirteenth chain is needed.  The stitch stops with an error when
+chains as its ``clk`` scan flops divided by 945, rounded up.  Its 10,930
+``clk`` scan flops (release 1.3) need 12, which hold up to 11,340 flops, so
+410 more fit before a thirteenth chain is needed.  The stitch stops with an error when
 a chain would be longer than 945 flops (``SAWYER_SCAN_MAX_LENGTH``), and
 the top's scan check fails when any chain is longer than the longest chain
 of the partition netlist.  The ``aclk`` chain stays separate, because
@@ -502,26 +506,138 @@ partition                  24,910           estimate 24,000, synthesized 24,561
 ``event_counters``         796      796     counters
 ``axi_regs``               701      701     register file
 ``pose_out``               264      264     output records
-top                        47,987           estimate 17,000, synthesized 48,962
+top                        47,987           estimate 17,000, synthesized 43,004
 ========================== ======== ======= =========================================
 
 The refit's figures are those of release 1.1, whose pose update grew the
 planned refit by 910 cells.  Its unit was synthesized alone with a
 clock-only constraint (21,478 cells for release 1.0's refit the same way,
-21,854 with the flow's settings), and the top's count of 48,962 is that of
-the release 1.2 run (46,996 in release 1.1 and 46,076 in release 1.0).  The
-RTL of releases 1.1 and 1.2 is the same; the top's synthesis reads the
-partition's slow view, which changed with the partition's layout.
+21,854 with the flow's settings).  The top's count of 43,004 is that of
+release 1.3's synthesis (48,962 in release 1.2, 46,996 in release 1.1 and
+46,076 in release 1.0).
 
-The top is 2.9 times its estimate.  The estimate counted a refit and a
-solver of a few thousand cells each, but the refit's fixed-point
-Gauss-Newton needs three multiply-adds (25 x 18, 32 x 24 and 48 x 24 bits)
-and a radix-4 divider, and holds 5,500 registers for its pipeline, fifteen
-accumulators and the 4 x 4 system.  The solver's products and square root
-add 10,700.  Both are the arithmetic that the specification asks for, so
-nothing is cut to meet the estimate.  The top's synthesized count is above
-its planned ceiling of 34,000 cells, and within the 1.5 times that ceiling
-(51,000) that the sign-off's size check allows.
+Top by unit
+~~~~~~~~~~~
+
+``make top-breakdown`` synthesizes the top with its hierarchy kept for
+grouping only, so that the netlist is the flat one, and counts the cells of
+each unit and arithmetic part.  It fails when its total differs from the
+flat synthesis or its rows do not add up.  Release 1.2's RTL and release
+1.3's, each with its own synthesis settings:
+
+====================== ======= ========= ========= ======= ========= =========
+Release                1.2                         1.3
+---------------------- --------------------------- ---------------------------
+Unit                   Cells   Registers Inverters Cells   Registers Inverters
+====================== ======= ========= ========= ======= ========= =========
+``refit``              23,738  5,700     4,289     22,958  5,711     3,594
+``solver``             11,315  1,555     2,095     5,868   1,287     1,108
+``tally``              4,632   879       911       4,117   879       774
+``sampler``            2,213   489       380       2,061   489       338
+``spine_port_regs``    1,242   763       80        1,131   763       19
+``batch_ctl``          1,227   841       59        1,211   841       57
+``frame_ctl``          758     324       132       662     324       56
+``event_counters``     661     192       121       668     192       110
+``axi_regs``           628     172       84        662     172       78
+``match_in``           394     313       13        626     313       25
+``pose_out``           263     129       17        279     129       35
+``sawyer_sync`` (x 2)  6       4         2         6       4         2
+top's own logic        1,885   0         878       2,755   0         1,401
+top                    48,962  11,361    9,061     43,004  11,104    7,597
+====================== ======= ========= ========= ======= ========= =========
+
+========================================= ============== ==============
+Arithmetic part                           1.2            1.3
+========================================= ============== ==============
+refit wide multiply-add, A 48 bits        7,212 (556)    7,263 (561)
+refit point and terms multiply-adds       5,406 (668)    5,824 (674)
+refit divider, radix 4                    1,567 (186)    1,321 (186)
+solver product unit                       5,629 (426)    842 (158)
+solver divider                            732 (104)      606 (104)
+solver square root                        494 (86)       451 (86)
+stop threshold (divide, log, root)        2,878 (200)    2,532 (200)
+========================================= ============== ==============
+
+Registers are given in parentheses.  In release 1.2 the multipliers,
+dividers and square root held 23,900 cells, about half of the top, and the
+registers with their inverters held 20,400.  ASAP7's scan flop has only a
+QN output, and every register must hold its RTL value for the equivalence
+and RTL checks, so most register bits need an inverter.  The rest is
+operand selection and control.  Synthesis draws the cells anew on any
+change of the text, which moved the count by up to 4% with the same
+arithmetic (47,166 cells after the small change to the match input, before
+the steps below).
+
+Area plan
+~~~~~~~~~
+
+The solver and the refit never work at the same time, so their arithmetic
+can be shared.  The steps were judged against the release 1.2 breakdown,
+and the savings of those not taken are estimates net of the operand
+selection that each adds.
+
+===================================== ========== ==================================
+Step                                  Saving     Status
+===================================== ========== ==================================
+clock gates for register enables at   1,161      done: 46,005 cells on the RTL of
+the top (synthesis), none in the                 1.2 with the new match input
+port units
+solver products on the refit's terms  3,001      done: 43,004 cells
+and wide multiply-adds
+refit point operations on the terms   1,400      not implemented
+multiply-add                          (estimate)
+solver division on the refit's        none       rejected: 15 cycles against the
+divider                                          12 that the schedule leaves
+stop threshold's divider shared       none       rejected: the unit runs while the
+                                                 solver does, on 17 bits
+synthesis for area instead of the     none       rejected: 47,749 cells without
+balanced goal                                    clock gates and 45,611 with them
+===================================== ========== ==================================
+
+The top's ceiling of 34,000 cells is missed by 9,000.  With the point step
+it would still be about 41,600.  Below the ceiling the register count would
+have to fall by about a third, and most of the refit's 5,700 register bits
+are its pipeline's stage copies, its fifteen accumulators and the 4 x 4
+system, which the function needs.  The count stays within the sign-off's
+size bar of 51,000.
+
+The solver owns the refit's terms and wide multiply-adds while a pair is in
+progress (``busy``), so that it can also draw during the load phase, and
+the refit owns them otherwise.  The solver sends each operation's two
+operand pairs, b negated and forwarded results as before, into the two
+units' operand stages, and takes their partial products (slices of 12 bits
+of a, each 39 bits wide) back into its own sum stage with 2^16 c and the
+rounding bit.  The units' sum, shift and saturation stages are not on the
+solver's path, so the solver's result still leaves three steps after its
+issue, neither its B of 26 bits nor its sums pass a refit saturation, and
+the pair takes 59 cycles (at most 64).  B of both units grew from 25 to 26
+bits, since the solver's negated b needs 26.  The units' clock gates open
+for the refit's own work or for the solver's datapath enable (a pair in
+progress and not waiting), so a pair that waits at step 33 for its
+predecessor's results freezes the products in flight with the rest of the
+solver.  The divider and the square root stay in the solver.
+
+The batch interval is therefore that of release 1.2 at every N: R + 4
+cycles where the lanes bound it (516 at N = 2,048) and the solver's 59
+cycles a pair below that.  The keep/stop loop and the stop threshold's 53
+cycles do not use the shared units.  The refit's cycles are unchanged:
+118,370 cycles for 512 inliers and 7 iterations.  With the point step the
+inlier period would grow from 32 cycles to at least 34 plus the terms
+unit's latency, and the terms unit would need the point stage's shift by
+12 bits.
+
+The refit starts only after the search has ended, and the solver is flushed
+whenever the batch control stops accepting hypotheses, so by then it has
+dropped its pair.  An assertion in the refit holds that the solver never
+owns the units while the refit runs, and frames never overlap, because
+``match_ready`` stays low until the record is taken.  With
+``REFIT_ITERS`` 0 the refit never takes the units.  A reset clears both
+owners' state.  The shared units keep their own ``sawyer_clock_gate``,
+which is held open in reset and takes ``scan_en`` as its test enable, and
+their registers stay on the scan chains.  The clock gates that synthesis
+adds take their enable from the register's own write condition, the
+synchronous reset included, and the floorplan hook moves their test enable
+from its tie to ``scan_en``.
 
 LANES is 2 by default and 1 at least.  One lane halves throughput, because a
 batch then holds one hypothesis.

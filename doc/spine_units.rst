@@ -47,6 +47,17 @@ Port                  Dir   Width  Meaning
 ``result_hypothesis`` out   1      the result carries a hypothesis
 ``result_last``       out   1      last result of its pair
 ``result_pose``       out   96     hypothesis, in the pose layout
+``shared``            out   1      a pair is in progress: the refit's terms and
+                                   wide multiply-adds take the operands below
+``shared_enable``     out   1      the pair is not waiting: those units' operand
+                                   and product stages advance
+``shared_first_a``    out   28     first product's operands, to the terms
+``shared_first_b``    out   26     multiply-add, b already negated
+``shared_second_a``   out   28     second product's operands, to the wide
+``shared_second_b``   out   26     multiply-add
+``first_partial``     in    156    partial products of the terms multiply-add,
+                                   39 bits a slice of 12 bits of a
+``second_partial``    in    156    partial products of the wide multiply-add
 ===================== ===== ====== ===============================================
 
 Every pair gives either one result without a hypothesis (screened or
@@ -89,6 +100,15 @@ Port                Dir   Width  Meaning
 ``done``            out   1      one-cycle pulse
 ``refined``         out   1      the refit ran to the end
 ``pose_out``        out   96     refined pose, valid with ``done``
+``shared``          in    1      the solver holds the terms and wide
+                                 multiply-adds; never while the refit runs
+``shared_enable``   in    1
+``shared_first_a``  in    28
+``shared_first_b``  in    26
+``shared_second_a`` in    28
+``shared_second_b`` in    26
+``first_partial``   out   156
+``second_partial``  out   156
 =================== ===== ====== =================================================
 
 The refit buffer (two SRAMs) is inside the unit.  When the refit is skipped
