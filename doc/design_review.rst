@@ -498,8 +498,11 @@ Area plan review of release 1.3
 Release 1.3 shares the refit's terms and wide multiply-adds with the
 solver and adds clock gates for register enables at the top
 (Specification, Area plan).  The plan was reviewed with only the
-specification, the solver and refit arithmetic and the unit ports at hand,
-before its RTL was written.  The review tried to break it on the changes
+specification, the solver and refit arithmetic and the unit ports at hand.
+The review ran while the RTL of the shared product path was being written,
+not before it.  That RTL already handled A1 to A4 when the review came
+back, and the other cases changed the documents, the breakdown (A9) and the
+synthesis exception list (A11).  The review tried to break it on the changes
 of phase that hand the units over, starved lanes at small N, the keep/stop
 loop, operand and accumulator widths, the figures, and gating and scan.
 Its cycle counts for a longer product latency are estimates from the step
