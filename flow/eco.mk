@@ -39,7 +39,7 @@ eco_orfs     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 eco_finish   = $(if $(eco_top),ADDITIONAL_GDS=$(abspath $(ECO_PARTITION_GDS)) \
                  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/sawyer_ransac/final_report_pre.tcl)
-eco_synth_env = $(if $(eco_top),SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib)
+eco_synth_env = $(if $(eco_top),SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib $(top_gating))
 
 .PHONY: eco eco-abstract eco-top-views
 eco:
