@@ -456,9 +456,6 @@ module refit (
     .div_quotient     (div_quotient)
   );
 
-  // the solver holds the terms and wide multiply-adds only while the refit is idle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(shared && running));
-
   // shared units, taken by the pipeline while it loops and by SOLVE otherwise
   refit_mac #(
     .A_WIDTH (48)

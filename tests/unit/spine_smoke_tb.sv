@@ -43,6 +43,21 @@ module spine_smoke_tb;
   // aclk rises with every second clk edge
   always #0.5 clk = !clk;
 
+  // the solver holds the refit's terms and wide multiply-adds only while the refit is idle;
+  // checked from the first core reset on, since the state before it is arbitrary
+  bit core_reset_seen = 1'b0;
+  int shared_overlaps = 0;
+
+  always @(posedge clk) begin
+    if (u_dut.core_rst_n === 1'b0)
+      core_reset_seen <= 1'b1;
+    else if (core_reset_seen && u_dut.u_refit.shared && u_dut.u_refit.running) begin
+      if (shared_overlaps == 0)
+        $error("the solver holds the shared multiply-adds while the refit runs");
+      shared_overlaps++;
+    end
+  end
+
   initial begin
     #0.5;
     forever begin
@@ -341,6 +356,8 @@ module spine_smoke_tb;
     repeat (4) @(posedge clk);
     check_register(ADDR_FRAMES, 32'd1, 2'b00);
 
+    if (shared_overlaps != 0)
+      errors++;
     if (errors == 0)
       $display("spine_smoke: 1 passed, 0 failed");
     else
