@@ -608,8 +608,8 @@ table.
 
 The review left three points that the documents did not settle, and all
 three hold in the design.  An abort during the refit cannot hand the units
-back early, because frames never overlap and the assertion in the refit
-fails on any overlap.  The clock gates that synthesis adds take
+back early, because frames never overlap, and the spine testbench fails
+on any overlap of the two owners.  The clock gates that synthesis adds take
 ``scan_en`` as their test enable, which the top's floorplan hook sets and
 ``make top-scan`` covers.  The step 6 pre-adders (A - G and A + G) stay in
 the solver's operand selection.

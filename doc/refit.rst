@@ -264,9 +264,9 @@ take the solver's a and b, and their partial products leave to the
 solver.  Their B operand is 26 bits wide for the solver's negated b, and
 the refit's own B is still saturated to 24 bits before it is negated.
 Their clock gates open for the refit's own work or for the solver's
-datapath enable.  The refit issues only while the solver is idle, which an
-assertion in the unit holds (``make unit-refit`` fails with the ownership
-forced).  The refit's operations, cycles and results are those of release
+datapath enable.  The refit issues only while the solver is idle, which
+the spine testbench checks from the first core reset on (``make
+unit-spine_smoke``, which fails with the ownership forced).  The refit's operations, cycles and results are those of release
 1.2: ``make unit-refit`` passes all 155 cases and ``make unit-refit_lanes``
 all 6,606 operations, with the terms unit built as in the design.
 

@@ -628,8 +628,9 @@ unit's latency, and the terms unit would need the point stage's shift by
 
 The refit starts only after the search has ended, and the solver is flushed
 whenever the batch control stops accepting hypotheses, so by then it has
-dropped its pair.  An assertion in the refit holds that the solver never
-owns the units while the refit runs, and frames never overlap, because
+dropped its pair.  The spine testbench (``make unit-spine_smoke``) fails
+when the solver owns the units while the refit runs, from the first core
+reset on, and frames never overlap, because
 ``match_ready`` stays low until the record is taken.  With
 ``REFIT_ITERS`` 0 the refit never takes the units.  A reset clears both
 owners' state.  The shared units keep their own ``sawyer_clock_gate``,
