@@ -139,3 +139,39 @@ spare flip-flop is untested; the spare check with ``--used`` fails its
 reach rule after each of these ECOs, because a group with a used spare no
 longer counts as full; the stage has not met the router's DRT-1231 stop,
 and has no handling for it.
+
+The top change on release 1.3's base
+-------------------------------------
+
+Release 1.3 moves the input clock gate's enable of ``match_in`` to the
+flops, which was the path that failed ``top_status2``.  The same change
+(``tests/eco/top_status_capture.patch``) was rehearsed again on the routed
+top of release 1.3's content (the work tree's build of ``f15820c``, whose
+synthesized netlist equals that of ``a7dd70f`` byte for byte) with the
+stage's fanout limit:
+
+.. code-block:: text
+
+   ECO_SIGNOFF=no ECO_THREADS=4 tests/eco/rehearse.sh top top_status13 tests/eco/top_status_capture.patch
+   signoff run signoff/sawyer_ransac_eco.toml -D eco=top_status13 -D synth=build/eco/top_status13/synth/synth.v \
+     --only slack,frozen,equiv --out build/signoff/eco_top_status13 -j 4
+
+The synthesis of the ECO now takes the top's clock-gate settings, as the
+base's does.  The stage changed 14 endpoints (``last_status`` and
+``last_frame`` of ``u_event_counters``), used 28 spares (4 AND2x2, 14
+AO22x1, 9 INVx1 and 1 OR2x2, the farthest 40.7 um from its aim) and
+rerouted 95 nets in 119 s.  The changed endpoints keep 263.6 ps of setup
+and 91.8 ps of hold or more in the stage's own timing.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 183 s
+   PASS  slack        36 of 36 items passed, 336 s
+   figures: period_ns=1 setup_slack_ns=0.02982 hold_slack_ns=0.009679
+   SIGNOFF PARTIAL sawyer_ransac_eco (not signed off): 3 passed; ...
+
+The worst setup and hold are those of the base (+29.8 ps and +9.7 ps), so
+the change costs no margin.  Only these three checks ran, as a partial
+sign-off; the testbench would fail as in ``top_status``, since it checks the
+unchanged specification.
