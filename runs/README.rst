@@ -47,12 +47,21 @@ top, release f056e1a          signoff   +13.5    0          +7.5     --       0 
 score, spares b711259         signoff   +18.7    0          +10.3    --       0     55.0%   Spare cells, first builds
 score, release ef3074a        signoff   +18.7    0          +10.3    --       0     55.0%   Release 1.2 sign-off
 top, release ef3074a          signoff   +2.8     0          +9.6     --       0     --      Release 1.2 sign-off
+top, match input at flops     signoff   +20.3    0          +9.9     --       --    56.7%   Release 1.3 sign-off (slack
+                                                                                            and clocks only)
+top, clock gates              signoff   +37.3    0          +9.7     3        --    58.7%   Release 1.3 sign-off (slack
+                                                                                            and clocks only)
+top, shared products          signoff   +29.8    0          +9.7     2        --    56.7%   Release 1.3 sign-off (slack
+                                                                                            and clocks only)
+score, release a7dd70f        signoff   +18.7    0          +10.3    --       0     55.0%   Release 1.3 sign-off
+top, release a7dd70f          signoff   +29.8    0          +9.7     --       0     --      Release 1.3 sign-off
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the
 later ones the RTL with 3,779.  The sign-off rows are the command's own
 figures (func mode, setup at SS and hold at FF, extracted afresh), from its
 second whole run at each level, which passed (``runs/excerpts``).  The top's timing is that of its clock tree
-stage, and its overflow that of global routing.  The run with a hold margin of 25 ps was
+stage, and its overflow that of global routing; the three work-tree rows of release 1.3 give the
+sign-off's slack, their global-route overflow and the spine's utilization at die sizing.  The run with a hold margin of 25 ps was
 judged by the router's own extraction, since the stage report of that time
 did not annotate the routed wires.
