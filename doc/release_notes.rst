@@ -6,6 +6,8 @@ A release is named by its commit.  No tags are kept.
 ======= =========== ================================================================
 Release Commit      Signed off by
 ======= =========== ================================================================
+1.3     ``a7dd70f`` one ``make signoff`` from a clean checkout and ``signoff run
+                    --release`` at both levels (Release 1.3 sign-off, in ``runs/``)
 1.2     ``ef3074a`` one ``make signoff`` from a clean checkout and ``signoff run
                     --release`` at both levels (Release 1.2 sign-off, in ``runs/``)
 1.1     ``f056e1a`` one ``make signoff`` from a clean checkout and ``signoff run
@@ -13,6 +15,105 @@ Release Commit      Signed off by
 1.0     ``d78051e`` one ``make signoff`` from a clean checkout and ``signoff run
                     --release`` at both levels (Release 1.0 sign-off, in ``runs/``)
 ======= =========== ================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``a7dd70f``.  It recovers area at the top and gives
+the match input's enable room at its cause, with the function unchanged:
+the locked testbench passes at both levels on the RTL and on the routed
+netlists.  Only the top changed.  The partition's netlist, abstract and
+timing views are byte-equal to release 1.2's, and its GDS differs only in
+the cells' dates.  The top was implemented again from synthesis with
+release 1.2's outline, pins, SRAM placement, M6 bands, M8 and M9 grid and
+spare plan.  The figures come from one ``make signoff`` run in a fresh clone
+of that commit, with an empty ``build/``, eight threads for every tool and
+the locked limits beside the clone, followed by the release checks and the
+hand-off views on the same databases (Release 1.3 sign-off in ``runs/``).
+Later commits add the documents and the ECO rehearsal on the new base.
+
+The project's list of open items moved from ``signoff/pending`` to
+``tb/pending``, since the locked testbench brings its own list and the
+sign-off keeps one.  It is empty.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 figures are those of its ``make signoff`` run (``ef3074a``) and
+release 1.3 figures those of its run (``a7dd70f``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Change
+     - Effect
+     - Run
+   * - the solver's two products on the refit's terms and wide
+       multiply-adds, whose B grows from 25 to 26 bits; the solver keeps
+       its sum stage, divider and square root
+     - solver 11,315 to 5,868 cells; initiation interval 59 cycles as
+       before; refit cycles unchanged (16,910 an iteration over 512
+       inliers)
+     - ``make top-breakdown``, ``make unit-solver``, ``make unit-refit``
+   * - clock gates for register enables at the top, added by synthesis,
+       none in the port units; their test enable tied to ``scan_en`` by
+       the floorplan hook
+     - 247 gates for 1,376 register bits; 1,161 cells fewer on the same RTL
+     - Release 1.3 sign-off, work-tree runs
+   * - match input registers enabled at the flops instead of behind clock
+       gates
+     - the path from ``match_valid`` (+2.8 ps in release 1.2) leaves the
+       worst paths; every port path lies above the register paths
+     - Release 1.3 sign-off, work-tree runs
+   * - top re-implemented
+     - synthesized cells 43,004 (48,962); setup +29.8 ps (+2.8), hold +9.7
+       ps (+9.6); cell area 9,468.8 um2 (10,086.3); spine 56.7% at the
+       floorplan (59.7%); SLVT 12.0% (15.0%); power 60.22 mW (59.56);
+       IR sum on VSS 0.41% (0.52%)
+     - Release 1.3 sign-off
+   * - breakdown of the top by unit and arithmetic part
+     - ``make top-breakdown``, which fails unless it equals the flat
+       synthesis and its rows add up (Specification, Sizes)
+     - Release 1.3 sign-off
+   * - flow report's IR drop at the top analysed
+     - 6.66% there against 0.43% in the sign-off: ideal sources on every
+       M9 strap and default activity at SS, with the refit's multiply-adds
+       the hottest square (Integration notes, Power)
+     - release builds of 1.1 and 1.2
+   * - top ECO rehearsal on the new base
+     - the status change with the fanout limit: ``slack``, ``frozen`` and
+       ``equiv`` pass with +29.8 ps (release 1.2's failed by 1.6 ps)
+     - ECO rehearsals, The top change on release 1.3's base
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top is 43,004 cells in synthesis, above the planned ceiling of
+  34,000 (twice the estimate of 17,000) and within the sign-off's size bar
+  of 51,000.  Three steps were taken or tried: clock gates (1,161 cells),
+  the solver's products on the refit's multiply-adds (3,001) and an area
+  goal in synthesis (rejected, no gain).  The point step (about 1,400) is
+  not implemented.  What limits the count is register state: 11,104
+  registers and 7,597 inverters for their QN outputs, about 43% of the top
+  (Specification, Area plan).
+- The frame time at N = 2,048 with 7 refit iterations (about 131,366
+  cycles) is derived from the measured workload frame and refit iteration,
+  since no locked case holds such a frame.
+- Every timing figure through an SRAM is an estimate, because the SRAM
+  model has a typical view only, and the SRAM has no layout in the GDS.
+- Four of the top's 30 drawn mutants survive, the same four as before
+  (Testbench, Mutants).
+- No antenna check ran, since the kit has no antenna rules.
+- A used spare flip-flop is off the scan chains, and the groups hold no
+  clock gate, latch or delay cell.  No ECO rehearsal has added a register,
+  and the spare check's ``--used`` reach rule fails after any ECO that uses
+  a group.
+- The bump-pitch study was not run on release 1.3's databases.  In the
+  analysis of the flow report's drop, OpenROAD's own solver prints lower
+  figures than the flow's, which was not explained.
+- The review of the area plan ran while the shared product path's RTL was
+  written, not before it (Design review, Area plan review of release 1.3).
 
 Release 1.2
 -----------

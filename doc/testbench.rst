@@ -317,8 +317,11 @@ The faults below cannot be seen at the ports.  The mutation run of release
 1.1 caught 27 of its 30 drawn faults and 19 of 20 in control logic (one of
 them by a hang), and its four survivors are ``stage_scored``, the SRAM
 ``ce`` (which the own SRAM enable check catches), ``command_toggle`` and
-the SOLVE unit's ``busy``.  The other rows are survivors of earlier draws,
-kept with their reasons.
+the SOLVE unit's ``busy``.  The run of release 1.3, with the locked
+testbench, caught as many and left the same four.  They stay here rather
+than in ``tb/pending``, because the mutation check passes and the sign-off
+refuses a pending row under which nothing fails.  The other rows are
+survivors of earlier draws, kept with their reasons.
 
 =================== ======================= ===================================
 Signal              Fault                   Reason
