@@ -67,10 +67,25 @@ Run
       PASS slvt share: 12.0% of 61136 cells, limit 28%
       signoff target: every step passed
 
+   The release checks (``signoff run --release`` at both levels, on the
+   same databases) took 2,672 s side by side, from 23:21; ``make handoff``
+   took 24 s and ``make pictures`` 13 s:
+
+   .. code-block:: text
+
+      SIGNOFF PASS sawyer_score: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+      SIGNOFF PASS sawyer_ransac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   The manifest (``runs/excerpts/handoff_manifest.txt``) names commit
+   ``a7dd70f`` with a clean work tree and lists 43 views, 26 of them marked
+   as estimates.
+
 The sign-off command's output at each level is in ``runs/excerpts``
-(``sawyer_score.txt`` and ``sawyer_ransac.txt``; release 1.2's carry
-``_1_2``), and the spare check's reports are ``spares_sawyer_score.txt`` and
-``spares_sawyer_ransac.txt``.
+(``sawyer_score.txt`` and ``sawyer_ransac.txt`` from ``make signoff``, the
+``_release`` files from the release checks; release 1.2's carry ``_1_2``),
+and the spare check's reports are ``spares_sawyer_score.txt`` and
+``spares_sawyer_ransac.txt``.  The layout pictures in ``doc/images`` are
+this run's.
 
 The partition's synthesized and final netlists, DEF, SPEF, LEF and all
 three timing views of this run are byte-equal to release 1.2's release run.

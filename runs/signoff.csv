@@ -1,18 +1,18 @@
 name,figure,value
 sawyer_ransac,bench_batch_cycles,517.4
-sawyer_ransac,cell_area_um2,10086.3
+sawyer_ransac,cell_area_um2,9468.81
 sawyer_ransac,core_area_um2,22941.6
 sawyer_ransac,die_area_um2,85990.7
 sawyer_ransac,excepted_endpoints,8
 sawyer_ransac,exceptions,8
-sawyer_ransac,hold_slack_ns,0.009592
+sawyer_ransac,hold_slack_ns,0.009679
 sawyer_ransac,max_delays_ns,11
 sawyer_ransac,period_ns,1
-sawyer_ransac,power_mw,59.564
-sawyer_ransac,setup_slack_ns,0.002808
-sawyer_ransac,synth_cells,48962
-sawyer_ransac,timed_endpoints,48056
-sawyer_ransac,wire_length_um,662194
+sawyer_ransac,power_mw,60.2248
+sawyer_ransac,setup_slack_ns,0.02982
+sawyer_ransac,synth_cells,43004
+sawyer_ransac,timed_endpoints,47504
+sawyer_ransac,wire_length_um,653634
 sawyer_score,bench_batch_cycles,517.4
 sawyer_score,cell_area_um2,4260.07
 sawyer_score,core_area_um2,12975.7

@@ -12,8 +12,8 @@ SRAMs), hardened once and placed four times.
 
 ![Routed top level: u_score0, u_score1, the spine, u_score2 and u_score3 (mirrored)](doc/images/sawyer_ransac.png)
 
-The picture is the routed top level of the release 1.2 run (commit
-`ef3074a`), drawn by `make pictures` (`scripts/layout_picture.tcl`).
+The picture is the routed top level of the release 1.3 run (commit
+`a7dd70f`), drawn by `make pictures` (`scripts/layout_picture.tcl`).
 
 ## Releases
 
@@ -21,74 +21,80 @@ A release is named by its commit; no tags are kept.
 
 | Release | Commit | Signed off by |
 |---|---|---|
-| 1.2 | `ef3074a` | one `make signoff` from a clean checkout, then `signoff run --release` at both levels (`runs/release_1_2.rst`) |
+| 1.3 | `a7dd70f` | one `make signoff` from a clean checkout, then `signoff run --release` at both levels (`runs/release_1_3.rst`) |
+| 1.2 | `ef3074a` | the same (`runs/release_1_2.rst`) |
 | 1.1 | `f056e1a` | the same (`runs/release_1_1.rst`) |
 | 1.0 | `d78051e` | the same (`runs/release_signoff.rst`) |
 
-Release 1.2 puts spare cells into the base layers of both levels, so that a
-late fix can be made in metal alone, and adds a scripted metal-only ECO
-stage (`make eco`).  The RTL of both levels is byte-equal to release 1.1's,
-and so are the outlines, pins, SRAM placement, M6 bands and power grids.
-One `make signoff` from a clean checkout of `ef3074a`, with an empty
-`build/`, eight threads and the locked limits beside it, rebuilt both
-levels from RTL to GDS and gave SIGNOFF PASS at both levels, and every own
-check passed, the spare check included; the release checks (`signoff run
---release`) ran on the same databases.  Every figure below comes from that
-run (`runs/release_1_2.rst`, `runs/signoff.csv`, `runs/excerpts/`) unless
-another run is named.  Later commits add the ECO rehearsals, a fix to the
-placement check of `.ci/run` and the documents.  `doc/release_notes.rst`
-lists the changes with the runs that show them, the open items and what was
-not run.
+Release 1.3 recovers area at the top with the function unchanged.  The
+solver's products run on the refit's terms and wide multiply-adds, which
+are idle during the search, synthesis adds clock gates for register
+enables at the top, and the match input takes its enable at the flops, so
+the input's path no longer limits the top's setup.  The partition's
+netlist, abstract and timing views are byte-equal to release 1.2's, and the
+top keeps release 1.2's outline, pins, SRAM placement, M6 bands, power
+grid and spare plan.  One `make signoff` from a clean checkout of
+`a7dd70f`, with an empty `build/`, eight threads and the locked limits
+and testbench beside it, rebuilt both levels from RTL to GDS and gave
+SIGNOFF PASS at both levels, and every own check passed; the release
+checks (`signoff run --release`) ran on the same databases.  Every figure
+below comes from that run (`runs/release_1_3.rst`, `runs/signoff.csv`,
+`runs/excerpts/`) unless another run is named.  Later commits add the
+documents and the ECO rehearsal on the new base.  `doc/release_notes.rst`
+lists the changes with the runs that show them, the open items and what
+was not run.
 
-| Change since 1.1 | Release 1.1 (`f056e1a`) | Release 1.2 (`ef3074a`) |
+| Change since 1.2 | Release 1.2 (`ef3074a`) | Release 1.3 (`a7dd70f`) |
 |---|---|---|
-| Spare cells, partition / spine | none | 16 / 32 groups of 31 cells, 52.0 / 104.0 um2 (1.22% / 1.03% of the standard-cell area), every row point within 20.9 / 19.5 um of a full group |
-| Metal-only ECO | none | `make eco`, rehearsed at both levels (below) |
-| Partition setup at SS / hold at FF, func | +9.4 ps / +8.8 ps | +18.7 ps / +10.3 ps |
-| Top setup at SS / hold at FF, func | +13.5 ps / +7.5 ps | +2.8 ps / +9.6 ps |
-| Flat timing, setup at SS / hold at FF | +8.9 ps / +7.5 ps | +12.8 ps / +6.4 ps |
-| Top cells in synthesis | 46,996 | 48,962 (the partition's new slow view changes the top's synthesis) |
-| Partition core utilization, routed / spine at the floorplan | 54.2% / 59.0% | 55.0% / 59.7% (60.2% with the spares) |
-| Power under the workload, partition / top | 10.04 / 59.66 mW | 10.03 / 59.56 mW |
-| Static IR drop, sum of both levels (VDD / VSS) | 0.38% / 0.45% | 0.39% / 0.52% |
-| SLVT share, partition placed / top routed | 8.6% / 11.1% | 8.4% / 15.0% |
-| Refit acceptance | translation within 0.5 mm, met only to about 35 m | angle within 3.1e-5 rad and camera centre within 0.5 mm at p95 at every distance, met (1.2e-5 rad, 0.19 mm) |
+| Top cells in synthesis | 48,962 | 43,004 (solver 11,315 to 5,868; 247 synthesized clock gates) |
+| Top setup at SS / hold at FF, func | +2.8 ps / +9.6 ps | +29.8 ps / +9.7 ps |
+| Top's worst setup path | `match_valid` into the input clock gate | inside the refit's multiply-adds; every port path above it |
+| Flat timing, setup at SS / hold at FF | +12.8 ps / +6.4 ps | +12.8 ps / +7.4 ps |
+| Top cell area / spine utilization at the floorplan | 10,086 um2 / 59.7% | 9,469 um2 / 56.7% |
+| Top clock latency, skew at SS | 394, 36 ps | 383, 48 ps |
+| SLVT share, top routed | 15.0% | 12.0% |
+| Power under the workload, top | 59.56 mW | 60.22 mW |
+| Static IR drop, sum of both levels (VDD / VSS) | 0.39% / 0.52% | 0.39% / 0.41% |
+| Batch interval at N = 2,048 / keep-stop loop | 517.4 / 7 cycles | 517.4 / 7 cycles |
+| Partition | | unchanged: netlist, views, timing and power equal |
 
 | ECO rehearsal (`runs/eco_rehearsals.rst`) | Spares used | Nets rerouted | Setup at SS | Verdict |
 |---|---|---|---|---|
-| partition, error flag ignores abort | 3 | 10 | +18.7 ps | SIGNOFF PASS, base layers frozen |
-| partition, 10-bit compare `<` to `<=` | 43 | 82 | -184.8 ps (the stage's timing) | not signed off; needs new base layers |
-| top, status captured only when non-zero | 37 | 101 | +0.4 ps | SIGNOFF FAIL: slew on one overloaded spare (the stage now limits fanout) and the testbench, which checks the unchanged specification |
-| the same after the stage's fanout limit | 43 | 106 | -1.6 ps on the `match_valid` port path | SIGNOFF FAIL: slack, and the testbench as above |
-| partition change at the top, top wiring unchanged | -- | -- | met | SIGNOFF FAIL: the sign-off refuses `frozen` against the unchanged top DEF; the other finished checks passed |
+| 1.2 base: partition, error flag ignores abort | 3 | 10 | +18.7 ps | SIGNOFF PASS, base layers frozen |
+| 1.2 base: partition, 10-bit compare `<` to `<=` | 43 | 82 | -184.8 ps (the stage's timing) | not signed off; needs new base layers |
+| 1.2 base: top, status captured only when non-zero, with the fanout limit | 43 | 106 | -1.6 ps on the `match_valid` port path | SIGNOFF FAIL: slack, and the testbench, which checks the unchanged specification |
+| 1.2 base: partition change at the top, top wiring unchanged | -- | -- | met | SIGNOFF FAIL: the sign-off refuses `frozen` against the unchanged top DEF |
+| 1.3 base: top, status captured only when non-zero, with the fanout limit | 28 | 95 | +29.8 ps | `slack`, `frozen` and `equiv` pass (those three checks only) |
 
 ![Spare groups of the routed partition (left) and spine (right)](doc/images/spares_sawyer_score.png) ![](doc/images/spares_sawyer_ransac.png)
 
-The spare groups of the release 1.2 run, drawn in green by `make pictures`
+The spare groups of the release 1.3 run, drawn in green by `make pictures`
 (`scripts/spare_picture.tcl`) with the SRAMs in cyan.
 
 ## Status
 
-**The design is signed off** at both levels: SIGNOFF PASS from the
-sign-off command in the release run, with nothing listed as open.  The release check (`signoff run --release`) on the same
-databases also gave SIGNOFF PASS at both levels (28 and 30 checks), and
-`make handoff` built the 43 views, 26 marked as estimates, with a manifest naming `ef3074a` with a clean work tree
-(`runs/excerpts/handoff_manifest.txt`).  `.ci/run` with an empty `HOME`
-passed all 22 steps on 2809a3a; on `ef3074a` it failed the placement
-check on the unclocked spare flip-flops, which 8b1357a fixed.
+**The design is signed off** at both levels: SIGNOFF PASS from the sign-off
+command in the release run, with nothing listed as open in `tb/pending`,
+which holds the project's open items since the locked testbench brought its
+own list. Release 1.3 is commit `a7dd70f`: one `make signoff` from a clean
+clone with an empty `build/` at eight threads passed every step (4,253 s);
+`signoff run --release` on the same databases gave SIGNOFF PASS at both
+levels (28 checks for `sawyer_score`, 30 for `sawyer_ransac`); `make
+handoff` wrote 43 views, 26 of them marked as estimates, with a manifest
+naming `a7dd70f` and a clean work tree (runs/release_1_3.rst).
 
 Open items and limits:
 
-- The top is 48,962 cells in synthesis against the estimate of 17,000,
-  mostly the refit and the solver, whose arithmetic the estimate
-  undercounted (Specification, Sizes).  The sign-off's size bar holds.
-- The top's worst setup slack is +2.8 ps, on the path from the input
-  `match_valid` to its clock gate's enable, whose budget follows the clock
-  tree; register-to-register paths keep +26 ps.  A metal-only fix through
-  that path has no room.
-- A used spare flip-flop stays off the scan chains until the next release
-  with new base layers, and the loss of fault coverage was not measured.
-  The spare groups hold no clock gate, latch or delay cell.
+- The top is 43,004 cells in synthesis, above the planned ceiling of 34,000
+  and within the sign-off's size bar of 51,000.  Clock gates and the
+  shared products took it from 48,962; the rest is mostly register state,
+  11,104 registers with an inverter for most QN outputs (Specification,
+  Area plan).
+- The frame time at N = 2,048 with 7 refit iterations (about 131,000
+  cycles, as in release 1.2) is derived from measured parts, not measured.
+- A used spare flip-flop stays off the scan chains until a release with
+  new base layers, and the loss of fault coverage was not measured.  The
+  spare groups hold no clock gate, latch or delay cell.
 - The SRAM timing views are typical only, so every path through an SRAM is
   an estimate (10% derate), and the SRAM has no layout in the GDS.
 - Four of the top's 30 drawn mutants survive the sign-off's mutation run;
@@ -98,25 +104,25 @@ Open items and limits:
 
 ## Targets
 
-| Target | Required | Measured (release run of `ef3074a`) | From |
+| Target | Required | Measured (release run of `a7dd70f`) | From |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | partition +18.7 ps, top +2.8 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty | partition +10.3 ps, top +9.6 ps | sign-off `slack` |
-| Shift mode | 100 MHz | partition +7.52 ns setup, +10.3 ps hold; top +7.41 ns setup, +9.6 ps hold | sign-off `slack` |
-| Flat timing, both levels | no violations at SS and FF | +12.8 ps setup (SS), +6.4 ps hold (FF), func and shift | `make flat-timing-SS flat-timing-FF` |
+| Clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | partition +18.7 ps, top +29.8 ps | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty | partition +10.3 ps, top +9.7 ps | sign-off `slack` |
+| Shift mode | 100 MHz | partition +7.52 ns setup, +10.3 ps hold; top +7.41 ns setup, +9.7 ps hold | sign-off `slack` |
+| Flat timing, both levels | no violations at SS and FF | +12.8 ps setup (SS), +7.4 ps hold (FF), func and shift | `make flat-timing-SS flat-timing-FF` |
 | Throughput | at most 520 cycles per batch of two hypotheses at N = 2,048 | 517.4 | testbench `test=workload` |
 | Keep/stop round trip | at most 8 cycles | 7 on every decision of 10 frames, N = 2 to 2,048 | `make roundtrip` |
 | Scan | no chain longer than the partition's | 945 flops at both levels, 29 chains at the top | `make top-scan` |
-| SLVT share | at most 28% at each level | partition 8.4%, top 15.0% | `scripts/check_vt.py` |
-| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | partition 0.090% (VSS), top 0.43% (VSS); sums 0.39% (VDD), 0.52% (VSS); 1.73% (VSS sum) with bumps 140 um apart | sign-off `ir`, `make ir-sum`, `make ir-pitches` |
+| SLVT share | at most 28% at each level | partition 8.4%, top 12.0% | `scripts/check_vt.py` |
+| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | partition 0.090% (VSS), top 0.32% (VSS); sums 0.39% (VDD), 0.41% (VSS) | sign-off `ir`, `make ir-sum` |
 | M6 reservation | one third of M6 over each partition for the top | intact at both levels (37 bands) | `make check-m6` |
-| Outline | 371.904 x 231.936 um, die area at most 86,258 um2 | 86,258 um2; partition 55.0% routed, spine 59.7% (60.2% with the spares) | flow, sign-off `placement` |
-| Spare cells | about 1 to 2% of each level's standard-cell area, every point of a core within 25 um of a full group | partition 1.22%, 20.9 um; spine 1.03%, 19.5 um | `make spare-check` |
+| Outline | 371.904 x 231.936 um, die area at most 86,258 um2 | 86,258 um2; partition 55.0% routed, spine 56.7% at the floorplan | flow, sign-off `placement` |
+| Spare cells | about 1 to 2% of each level's standard-cell area, every point of a core within 25 um of a full group | partition 1.22%, 20.9 um; spine 1.10%, 19.5 um | `make spare-check` |
 | Partition size | about 24,000 cells, two lanes | 24,559, LANES = 2 | sign-off `size` |
-| Top size | about 17,000 cells of its own | 48,962 (see above) | sign-off `size` |
+| Top size | about 17,000 cells of its own | 43,004 (see above) | sign-off `size` |
 | DRC, LVS | no marker, every pin on its net | partition 0 and pass; top 0 and pass | sign-off `drc`, `lvs` |
 | Mutants | 85% of 30, 70% of 20 | partition 90%, 75%; top 90%, 95% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | partition 99.2%, 98.3%; top 99.2%, 98.3% | sign-off `coverage` |
+| Coverage | 90% of lines and branches | partition 99.2%, 98.3%; top 99.3%, 98.4% | sign-off `coverage` |
 
 ## Building
 
@@ -163,6 +169,6 @@ sign-off command expects them (`signoff help`), and fails without them.
 The specification is `doc/specification.rst`, with the ports, records and
 registers in `doc/interface.rst`.  `doc/design_review.rst` keeps the review
 findings with the test or run that covers each, `doc/integration.rst` the
-notes for chip integration, `doc/release_notes.rst` the notes of releases 1.2, 1.1 and
+notes for chip integration, `doc/release_notes.rst` the notes of releases 1.3, 1.2, 1.1 and
 1.0, and `runs/` the run table and the records of the runs that decided
 something.
