@@ -199,3 +199,33 @@ $(ir_pitch_dir)/%.done: $(top_build)/final.done
 	grep -q "drop/VDD" $(ir_pitch_dir)/$*.log
 	grep -q "drop/VSS" $(ir_pitch_dir)/$*.log
 	touch $@
+
+# the flow report's IR analysis of the top on the same inputs, in the router and in OpenROAD, with and
+# without the final parasitics; each run must print a drop for both nets (Integration notes, Power)
+ir_compare_dir  = build/ir_compare
+ir_compare_runs = router_spef openroad_spef openroad_nospef
+ir_compare_env  = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+                  IR_TECH_LEFS='$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef' \
+                  IR_LEFS='$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                           $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(abstract_dir)/sawyer_score.lef' \
+                  IR_LIBS='$(strip $(call corner_libs,SS)) $(abstract_dir)/sawyer_score_SS.lib' \
+                  IR_DEF=$(top_results)/6_final.def IR_SDC=$(top_results)/6_1_fill.sdc \
+                  IR_HOOK=flow/sawyer_ransac/final_report_pre.tcl
+ir_compare_exe  = $(if $(filter router_%,$(1)),$(PNR_EXE) -exit -no_init,openroad -exit -no_splash -no_settings)
+ir_compare_spef = $(if $(filter %_nospef,$(1)),,$(top_results)/6_final.spef)
+
+.PHONY: ir-report-compare
+ir-report-compare: $(foreach run,$(ir_compare_runs),$(ir_compare_dir)/$(run).log)
+	@for run in $(ir_compare_runs); do echo "== $$run"; \
+	  grep -h "^Total  \|^Net \|^Total power\|^Percentage drop" $(ir_compare_dir)/$$run.log; done \
+	  | tee $(ir_compare_dir)/summary.txt
+	@echo "== the final report of the flow"; grep -h "^Net \|^Total power\|^Percentage drop" \
+	  $(top_build)/orfs/logs/asap7/sawyer_ransac/base/6_report.log | tee -a $(ir_compare_dir)/summary.txt
+
+$(ir_compare_dir)/%.log: $(top_build)/final.done scripts/ir_report_compare.tcl flow/sawyer_ransac/final_report_pre.tcl
+	@mkdir -p $(ir_compare_dir)
+	$(ir_compare_env) IR_SPEF=$(call ir_compare_spef,$*) \
+	  $(call ir_compare_exe,$*) -threads $(FLOW_THREADS) scripts/ir_report_compare.tcl > $@.tmp 2>&1 \
+	  || (tail -20 $@.tmp; exit 1)
+	test `grep -c "^Percentage drop" $@.tmp` -eq 2 || (echo "$*: no drop for both nets"; tail -20 $@.tmp; exit 1)
+	mv $@.tmp $@

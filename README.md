@@ -144,7 +144,7 @@ and the step each one runs.
 | `make handoff` | the hand-off views in `build/handoff` with `MANIFEST.txt` (Integration notes, Hand-off views) |
 | `make pictures` | the layout pictures of both levels and their spare groups in `doc/images` |
 | `make spare-check`, `make eco ECO=NAME ECO_LEVEL=score` or `top` | the spare groups of both routed levels, with a report a level in `build/checks`; a metal-only ECO of the changed RTL onto the spares of a routed level, as the flow variant `eco_NAME` (Integration notes, Metal-only ECO) |
-| `make sram-enable`, `make ir-pitches` | the SRAM enable rule on every testbench run; the top's static drop under bump arrays of 80 to 140 um |
+| `make sram-enable`, `make ir-pitches`, `make ir-report-compare` | the SRAM enable rule on every testbench run; the top's static drop under bump arrays of 80 to 140 um; the flow report's drop at the top in the router and in OpenROAD, with and without the final parasitics (Integration notes, Power) |
 | `make cases`, `make model-test` | the reference model's test cases and its tests |
 
 `build/` holds every generated result and is never committed.
