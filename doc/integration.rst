@@ -9,9 +9,12 @@ SRAMs of its own.  This page gives what the chip top level must provide to
 the block and what it receives from it.  Ports, records and registers are
 defined in Interface, and the block's own floorplan in Top-level floorplan.
 
-Figures marked as measured come from the release run of release 1.1
-(commit ``f056e1a``, Release notes).  All other figures are requirements of
-the design.
+Figures marked as measured come from release 1.3 (commit ``a7dd70f``,
+Release notes), read from the hand-off views and reports of its repeat
+build on a new machine, whose views are byte-equal to the release run's
+but for the GDS (Release 1.3 sign-off, Repeat on a new machine), unless a
+section names another run.  All other figures are requirements of the
+design.
 
 Pins
 ----
@@ -37,12 +40,12 @@ spine's span.  The clock, reset and test-mode pins were placed as below.
 =============== ========= =========
 Pin             x (um)    Edge
 =============== ========= =========
-``clk``         202.188   north
-``aclk``        192.876   north
-``rst_n``       180.972   north
-``aresetn``     190.380   north
-``scan_en``     179.532   north
-``scan_mode``   187.020   north
+``clk``         201.324   north
+``aclk``        197.484   north
+``rst_n``       177.996   north
+``aresetn``     198.540   north
+``scan_en``     180.012   north
+``scan_mode``   187.884   north
 =============== ========= =========
 
 Clocks
@@ -71,12 +74,12 @@ without derates.
 ======= ====== ========== ======= ========== ========== ==========
 Corner  Clock  Sinks      Count   Earliest   Mean       Latest
 ======= ====== ========== ======= ========== ========== ==========
-SS      clk    registers  26,094  347.7 ps   384.7 ps   426.0 ps
-SS      clk    SRAMs      11      369.1 ps   395.8 ps   421.4 ps
-SS      aclk   registers  174     112.7 ps   121.9 ps   131.9 ps
-FF      clk    registers  26,094  192.8 ps   211.8 ps   235.1 ps
-FF      clk    SRAMs      11      211.3 ps   224.5 ps   242.9 ps
-FF      aclk   registers  174     57.3 ps    62.2 ps    67.7 ps
+SS      clk    registers  26,046  336.7 ps   372.2 ps   421.0 ps
+SS      clk    SRAMs      11      372.8 ps   389.1 ps   409.2 ps
+SS      aclk   registers  174     102.7 ps   115.0 ps   126.4 ps
+FF      clk    registers  26,046  186.3 ps   208.4 ps   230.4 ps
+FF      clk    SRAMs      11      200.7 ps   223.1 ps   239.1 ps
+FF      aclk   registers  174     49.7 ps    58.0 ps    64.7 ps
 ======= ====== ========== ======= ========== ========== ==========
 
 Measured on the release layout (``clock_insertion_SS.txt`` and
@@ -86,16 +89,16 @@ The crossings between the two clocks leave the slack below, with the
 sign-off derates and uncertainty applied.  An offset of ``aclk`` against
 the matching edge of ``clk`` at the pins moves these slacks one for one.
 With d the delay of the ``aclk`` edge behind the ``clk`` edge, the crossings
-hold for -38 ps <= d <= +180 ps, set by the hold of ``aclk`` to ``clk`` and
+hold for -35 ps <= d <= +178 ps, set by the hold of ``aclk`` to ``clk`` and
 of ``clk`` to ``aclk`` at FF.
 
 ================ ======= =========== ===========
 Crossing         Check   SS          FF
 ================ ======= =========== ===========
-clk to aclk      setup   355.8 ps    646.6 ps
-clk to aclk      hold    330.5 ps    180.4 ps
-aclk to clk      setup   399.5 ps    713.9 ps
-aclk to clk      hold    113.5 ps    38.5 ps
+clk to aclk      setup   368.0 ps    664.5 ps
+clk to aclk      hold    340.4 ps    178.3 ps
+aclk to clk      setup   416.1 ps    705.5 ps
+aclk to clk      hold    95.7 ps     35.5 ps
 ================ ======= =========== ===========
 
 Measured on the release layout.
@@ -163,10 +166,9 @@ Chains         Owner        Clock      Flops         Inverts
 0 to 15        partitions   ``clk``    944 (j = 0),  j = 1 to 3
                                        945 (j = 1
                                        to 3)
-16 to 18,      spine        ``clk``    932           no
-20 to 22,
-24 to 26
-19, 23, 27     spine        ``clk``    933           yes
+16, 22         spine        ``clk``    910           no
+17 to 21,      spine        ``clk``    911           yes
+23 to 27
 28             spine        ``aclk``   174           no
 ============== ============ ========== ============= =============
 
@@ -201,8 +203,8 @@ inside each partition and 2.2% at the top, with each SRAM counted at
 Rail            Partition   Top         Sum
 =============== =========== =========== ===========
 limit           0.8%        2.2%        3.0%
-measured, VDD   0.076%      0.30%       0.38%
-measured, VSS   0.081%      0.37%       0.45%
+measured, VDD   0.080%      0.31%       0.39%
+measured, VSS   0.090%      0.32%       0.41%
 =============== =========== =========== ===========
 
 Measured on the release layout by the sign-off command's static analysis at
@@ -239,6 +241,12 @@ On release 1.2's release databases the same study gives 0.35%, 0.56%,
 0.46% and 0.49% on ``VDD`` and 0.65%, 0.83%, 1.26% and 1.64% on ``VSS`` at
 the top for 80, 100, 120 and 140 um, within 0.05 points of the table above,
 and 1.73% for the sum on ``VSS`` at 140 um with the partition's 0.090%.
+On release 1.3's databases (the repeat build, ``runs/excerpts/ir_pitches.txt``)
+it gives 0.36%, 0.48%, 0.49% and 0.50% on ``VDD`` and 0.65%, 0.83%, 1.26%
+and 1.65% on ``VSS`` at the top for the same pitches, and 1.74% for the sum
+on ``VSS`` at 140 um with the partition's 0.090%, so 3% and the top's 2.2%
+hold at every pitch up to 140 um.  The worst ``VSS`` point stays over
+``u_score0`` at the west edge.
 
 An earlier run of the same study, on a build of release 1.1 in the
 work tree, gave 0.43% to 0.69% on ``VSS`` at the top.  Its layout was
@@ -256,10 +264,13 @@ crossed the die on M8 to the nearest ``VSS`` bump.  It held 3% up to 100 um
 halves the pitch of M8 and M9 instead.  Another bump array needs the
 block's drop to be analysed again.
 
-The flow's own final report prints a larger drop: 6.66% (``VDD``) and 6.68%
-(``VSS``) at the top and 0.68% and 0.70% in the partition for release 1.2,
+The flow's own final report prints a larger drop: 3.75% (``VDD``) and 3.84%
+(``VSS``) at the top for release 1.3, 6.66% and 6.68% at the top and 0.68%
+and 0.70% in the partition for release 1.2,
 3.64% and 3.75% at the top for release 1.1, and 4.35% and 4.27% at the top
-for release 1.0.  That report is not a bump analysis.  Its sources are all
+for release 1.0.  Release 1.3's report counts 97.9 mW against release
+1.2's 128 mW; its hottest squares were not read, so its fall is not
+analysed below.  That report is not a bump analysis.  Its sources are all
 supply pins of the level, at the top each M9 strap over its full length
 (the M6 pins in the partition), so it gives only the drop from M9 down to
 the cells.  Its currents are the instances' power at SS and 0.63 V with the
@@ -316,15 +327,47 @@ corners, the hook and the final SPEF, which gives the percentages of the
 logs exactly.  The square powers are the per-instance power of the
 same layouts read as DEF into OpenROAD, and those under the workload come
 from the power table of the sign-off run.  OpenROAD's own solver on the
-DEF, with the slow corner alone, puts the worst points in the same squares
-but prints 3.20% and 5.57% on ``VDD``.  That difference, and why the
-release 1.2 run placed the multiply-add west of the SRAMs, were not
-analysed.  The hand-off quotes the sign-off command's figures, since only
-that analysis feeds the grid from the bumps, charges the partitions and the
+DEF, with the slow corner alone, put the worst points in the same squares
+but printed 3.20% and 5.57% on ``VDD``.  Why the release 1.2 run placed the
+multiply-add west of the SRAMs was not analysed.
+
+``make ir-report-compare`` splits that difference on release 1.3's layout.
+It runs the report's analysis again on the final DEF with the slow
+corner's libraries, the final report's hook and the same constraints,
+once in the router and twice in OpenROAD, and fails unless each run prints
+a drop for both nets (seen to fail with the hook left out, when M8 and M9
+have no resistance).  In the repeat build of release 1.3 (Release 1.3
+sign-off, Repeat on a new machine) it gives:
+
+=============================== ========= =========== ===========
+Analysis of the top             Power     ``VDD``     ``VSS``
+=============================== ========= =========== ===========
+flow's final report             97.9 mW   3.75%       3.84%
+router, final SPEF              96.5 mW   3.67%       3.78%
+OpenROAD, final SPEF            96.4 mW   3.37%       3.36%
+OpenROAD, no parasitics read    82.9 mW   3.02%       3.02%
+=============================== ========= =========== ===========
+
+Without parasitics the switching power falls from 39.1 to 25.7 mW, since
+the nets' wire capacitance is then unknown, and the drop falls with it.
+With the same parasitics and the same power the router's solver reads 0.3
+to 0.4 points more than OpenROAD's; what the two solvers do differently
+inside was not analysed.  The remaining 1.4 mW and 0.06 to 0.08 points lie
+between the final report's session and the router's rerun: that session
+loads both corners and extracts the layout itself before it reads the SPEF,
+and which of these accounts for the rest was not tested.  Whether the
+earlier OpenROAD figures of 3.20% and 5.57% were taken with the SPEF was
+not recorded; at 0.88 and 0.84 of the report they lie between the two
+OpenROAD rows' 0.90 and 0.80, so the difference on releases 1.1 and 1.2 is
+not split by this table.
+
+The hand-off quotes the sign-off command's figures, since only that
+analysis feeds the grid from the bumps, charges the partitions and the
 SRAMs and uses the workload's activity, and the 2.2% limit at the top
-applies to it.  Its worst ``VSS`` point moved the same way, from
-(224.9, 82.6) to (176.2, 14.6) um, and its drop rose from 2.60 to 3.03 mV
-(0.37% to 0.43%).
+applies to it.  From release 1.1 to 1.2 its worst ``VSS`` point moved the
+same way as the report's, from (224.9, 82.6) to (176.2, 14.6) um, and its
+drop rose from 2.60 to 3.03 mV (0.37% to 0.43%); in release 1.3 it is
+0.32%.
 
 Routing and obstructions
 ------------------------

@@ -31,6 +31,11 @@ of that commit, with an empty ``build/``, eight threads for every tool and
 the locked limits beside the clone, followed by the release checks and the
 hand-off views on the same databases (Release 1.3 sign-off in ``runs/``).
 Later commits add the documents and the ECO rehearsal on the new base.
+The same commands repeated on a replaced machine gave the same recorded
+figures, the same release-check output and the same hand-off views but
+for the GDS's hash; the integration notes' measured tables and the
+bump-pitch study come from that repeat (Release 1.3 sign-off, Repeat on a
+new machine).
 
 The project's list of open items moved from ``signoff/pending`` to
 ``tb/pending``, since the locked testbench brings its own list and the
@@ -109,9 +114,14 @@ Open items of release 1.3
   clock gate, latch or delay cell.  No ECO rehearsal has added a register,
   and the spare check's ``--used`` reach rule fails after any ECO that uses
   a group.
-- The bump-pitch study was not run on release 1.3's databases.  In the
-  analysis of the flow report's drop, OpenROAD's own solver prints lower
-  figures than the flow's, which was not explained.
+- The bump-pitch study ran on the repeat build of release 1.3 (3% holds up
+  to 140 um, 1.74% on ``VSS``), not on the release run's own databases,
+  whose machine was replaced; the repeat's hand-off views equal the
+  release run's but for the GDS, whose difference was not read.
+- The flow report's drop at the top (3.75%) lies 0.3 to 0.4 points above
+  OpenROAD's on the same parasitics and power (``make
+  ir-report-compare``); what the two solvers do differently was not
+  analysed (Integration notes, Power).
 - The review of the area plan ran while the shared product path's RTL was
   written, not before it (Design review, Area plan review of release 1.3).
 

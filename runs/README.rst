@@ -55,6 +55,8 @@ top, shared products          signoff   +29.8    0          +9.7     2        --
                                                                                             and clocks only)
 score, release a7dd70f        signoff   +18.7    0          +10.3    --       0     55.0%   Release 1.3 sign-off
 top, release a7dd70f          signoff   +29.8    0          +9.7     --       0     --      Release 1.3 sign-off
+score, a7dd70f repeated       signoff   +18.7    0          +10.3    --       0     55.0%   Release 1.3 sign-off (repeat)
+top, a7dd70f repeated         signoff   +29.8    0          +9.7     --       0     --      Release 1.3 sign-off (repeat)
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the

@@ -92,6 +92,41 @@ three timing views of this run are byte-equal to release 1.2's release run.
 Its GDS has the same size and differs in 1,332 bytes, the dates of its 222
 cells; an XOR of every layer in KLayout finds no shape apart.
 
+Repeat on a new machine
+-----------------------
+
+The machine of the release run was replaced after it.  On the new machine
+(15 cores, 47 GB) a fresh clone of ``a7dd70f`` with an empty ``build/``
+and the locked limits and testbench beside it ran the same commands at
+eight threads:
+
+``a7dd70f``, from 00:35 on the next day
+   ``make signoff FLOW_THREADS=8 SYNTH_THREADS=8 SIGNOFF_THREADS=8``
+   passed every step in 3,773 s, with SIGNOFF PASS at both levels (27 and
+   29 checks).  The figures that it records in ``runs/signoff.csv`` equal
+   the release run's in every row.  The release checks took 2,921 s side
+   by side and gave SIGNOFF PASS at both levels (28 and 30 checks), with
+   the same lines as the release run's output in another order (the
+   checks end in another order; times removed): the same figures, notes
+   and mutation survivors.  ``make handoff`` (32 s) wrote a manifest that
+   equals the release run's in every line but one: the top's GDS has the
+   same size (131,009,298 bytes) and another hash.  The release run's GDS
+   is not on the new machine, so where the two differ was not read; the
+   partition's GDS of releases 1.2 and 1.3 differed only in their dates.
+   ``make pictures`` (17 s) drew pictures byte-equal to those in
+   ``doc/images``.
+
+The integration notes' measured tables (pins, clock insertion, crossings,
+scan chains, IR drop) were read from this build's hand-off views, which
+are among the manifest's byte-equal views.  ``make ir-report-compare``
+(Integration notes, Power; ``runs/excerpts/ir_report_compare.txt``) and
+``make ir-pitches`` ran on this build afterwards.  Under bump arrays of 80
+to 140 um the top's drop on ``VSS`` is 0.65%, 0.83%, 1.26% and 1.65%, and
+1.74% with the partition's 0.090% at 140 um, so 3% holds at every pitch
+(``runs/excerpts/ir_pitches.txt``; release 1.2's is ``ir_pitches_1_2.txt``).
+``.ci/run`` passed on this machine too (22 of 22, at the end of this
+record).
+
 Against release 1.2
 -------------------
 
@@ -175,8 +210,7 @@ Path Slack (ps) Clock From  To    Start                                         
 5    11.3       clk   spine spine ``u_refit.u_mac.partial[1][1]$_DFF_P_/QN``                  ``u_refit.u_mac.partial[1][0]$_DFF_P_/SI``
 ==== ========== ===== ===== ===== =========================================================== ============================================================
 
-Not run: the antenna check (the kit has no antenna rules) and the bump-pitch
-study on these databases.  The SRAM's views are typical only, so every path
-through an SRAM is an estimate.
+Not run: the antenna check (the kit has no antenna rules).  The SRAM's
+views are typical only, so every path through an SRAM is an estimate.
 ``.ci/run`` on ``aa7d3f6`` (the release commit with its records), in a
 fresh clone with an empty ``HOME``, passed all 22 steps in 748 s.

@@ -82,8 +82,11 @@ clone with an empty `build/` at eight threads passed every step (4,253 s);
 levels (28 checks for `sawyer_score`, 30 for `sawyer_ransac`); `make
 handoff` wrote 43 views, 26 of them marked as estimates, with a manifest
 naming `a7dd70f` and a clean work tree (runs/release_1_3.rst).
-`.ci/run` on `aa7d3f6`, in a fresh clone with an empty `HOME`, passed all
-22 steps in 748 s.
+The same commands repeated on a replaced machine gave the same recorded
+figures and release-check output, and hand-off views equal to the release
+run's but for the GDS's hash (runs/release_1_3.rst, Repeat on a new
+machine). `.ci/run` on `aa7d3f6`, in a fresh clone with an empty `HOME`,
+passed all 22 steps in 748 s.
 
 Open items and limits:
 
