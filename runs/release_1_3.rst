@@ -213,4 +213,5 @@ Path Slack (ps) Clock From  To    Start                                         
 Not run: the antenna check (the kit has no antenna rules).  The SRAM's
 views are typical only, so every path through an SRAM is an estimate.
 ``.ci/run`` on ``aa7d3f6`` (the release commit with its records), in a
-fresh clone with an empty ``HOME``, passed all 22 steps in 748 s.
+fresh clone with an empty ``HOME``, passed all 22 steps in 748 s, and on
+``305a23c`` (after the repeat's records) in 713 s.

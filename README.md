@@ -85,8 +85,9 @@ naming `a7dd70f` and a clean work tree (runs/release_1_3.rst).
 The same commands repeated on a replaced machine gave the same recorded
 figures and release-check output, and hand-off views equal to the release
 run's but for the GDS's hash (runs/release_1_3.rst, Repeat on a new
-machine). `.ci/run` on `aa7d3f6`, in a fresh clone with an empty `HOME`,
-passed all 22 steps in 748 s.
+machine). `.ci/run` in a fresh clone with an empty `HOME` passed all 22
+steps on `aa7d3f6` (748 s) and on `305a23c` (713 s), the commit before
+this record.
 
 Open items and limits:
 
