@@ -206,6 +206,7 @@ Address Name               Type  Reset      Fields
 0x24    ``SEARCH_CYCLES``  RO    0          ``clk`` cycles spent in the search phase
 0x28    ``HYPS_SCORED``    RO    0          hypotheses whose counts reached the tally
 0x2C    ``PAIRS_REJECTED`` RO    0          pairs screened or rejected by the solver
+                                            before a frame's first hypothesis
 0x30    ``PARITY_ERRORS``  RO    0          headers and match beats of a frame
                                             that failed parity
 0x34    ``FRAMES``         RO    0          pose records accepted
@@ -226,9 +227,23 @@ clears them.
 ``SEARCH_CYCLES`` counts the cycles in the search phase, the cycle of the
 final decision included.  ``HYPS_SCORED`` counts the hypotheses of the search
 batches whose counts reached the tally; the rescore batch is not counted.
-``PAIRS_REJECTED`` counts pairs as the solver returns them, so it depends on
-how far the solver has run ahead when the search stops.  Beats outside a
-frame are not parity-checked.
+``PAIRS_REJECTED`` counts, in each frame with a search, the pairs of the
+draw sequence that were screened out or that the solver rejected before the
+first pair that gives a hypothesis.  In a frame where no pair gives one, it
+counts every pair of the draw up to the run of 4 x ``BATCH_LIMIT`` rejections
+that stops it.  The count is thus a function of the frame's matches and
+settings alone, whatever the timing of the ports and however far the solver
+has run ahead when the search stops, and a frame without a search (a header
+with bad parity, or N < 2) adds nothing.  Each pair of the draw is rejected
+with the same probability, so over F frames with a hypothesis and a total
+count R, R / (R + F) estimates the share of rejected pairs.
+
+``PARITY_ERRORS`` counts each header that fails parity, once, in the cycle
+after the header is accepted, and each match beat inside a frame that fails
+parity, also in a frame whose header failed.  A header that cuts an open
+frame therefore counts before the cut frame's record, although its own frame
+opens later.  Beats outside a frame are not parity-checked and are not
+counted.
 
 Ordering
 ~~~~~~~~

@@ -80,7 +80,9 @@ Let M = min(N, 256).  Each pair takes two steps of the PRNG:
 so i and j always differ.  Records i and j are read from the sample memory.
 A pair is screened out when (u_i - u_j)^2 + (v_i - v_j)^2 < PAIR_DISTANCE^2.
 Screened pairs and pairs that the solver rejects count alike as rejected
-pairs (``PAIRS_REJECTED``).
+pairs.  ``PAIRS_REJECTED`` counts those that come before the frame's first
+pair with a hypothesis, so that it follows from the draw sequence alone
+(Interface, Registers).
 
 The sampler and solver run ahead of scoring.  Drawing starts in the load
 phase as soon as 256 good matches have arrived (M is then 256 whatever N

@@ -118,8 +118,12 @@ The queue is a circular buffer of eight entries, each holding a 96-bit
 hypothesis and its last-of-pair mark.  A solver result is taken when
 ``result_valid`` and ``result_ready`` are high while the search is drawing.
 ``result_ready`` is a register that is high when the queue has room in the
-next cycle.  A result with a hypothesis is pushed.  A result without one
-counts as a rejected pair (``PAIRS_REJECTED``).
+next cycle.  A result with a hypothesis is pushed.  A result without one is a
+rejected pair, and it counts in ``PAIRS_REJECTED`` while no result of the
+frame has carried a hypothesis: a register ``hypothesis_seen``, cleared by
+``frame_start`` and set by the first push, holds the count back from then on.
+The rejections that the solver returns ahead of the search's end therefore do
+not count (Interface, Registers).
 
 Rejected pairs in a row are counted in result order, and a result with a
 hypothesis clears the run.  The rejection that completes a run of
@@ -306,6 +310,7 @@ Counter            Event
 ``SEARCH_CYCLES``  a cycle in the SEARCH phase
 ``HYPS_SCORED``    a batch decision, 2 or 1
 ``PAIRS_REJECTED`` a solver result without a hypothesis taken in the draw
+                   before the frame's first result with one
 ``PARITY_ERRORS``  a header, or a match beat inside a frame, that fails
                    parity
 ``FRAMES``         a pose record accepted
