@@ -40,6 +40,9 @@ top_build   = $(FLOW_BUILD)/sawyer_ransac
 top_results = $(top_build)/orfs/results/asap7/sawyer_ransac/base
 score_only  = $(filter-out rtl/sawyer_pkg.sv rtl/sawyer_sram.sv rtl/sawyer_clock_gate.sv,$(score_rtl))
 top_rtl     = rtl/sawyer_pkg.sv $(filter-out rtl/sawyer_pkg.sv $(score_only),$(wildcard rtl/*.sv))
+# the released layout is built from release 1.3's RTL, whose changed files stand in rtl/release_1_3; the work
+# tree's RTL reaches that layout only through the metal-only ECO
+top_base_rtl = $(foreach file,$(top_rtl),$(or $(wildcard rtl/release_1_3/$(notdir $(file))),$(file)))
 top_sdc     = constraints/sawyer_ransac_flow.sdc
 top_config  = flow/sawyer_ransac/config.mk
 top_views   = $(abstract_dir)/sawyer_score.lef $(abstract_dir)/sawyer_score_SS.lib $(abstract_dir)/sawyer_score_FF.lib
@@ -80,11 +83,11 @@ top_gating        = SYNTH_CLOCK_GATING=$(TOP_CLOCK_GATING) \
 $(top_build)/synth.hash: FORCE | $(abstract_dir)/sawyer_score_SS.lib
 	@mkdir -p $(top_build)
 	@echo "$(top_gating)" > $(top_build)/synth.settings
-	$(call content_hash,$(top_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib $(top_build)/synth.settings)
+	$(call content_hash,$(top_base_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib $(top_build)/synth.settings)
 
 $(top_build)/synth/synth.v: $(top_build)/synth.hash
 	@mkdir -p $(top_build)
-	printf '%s\n' $(top_rtl) > $(top_build)/rtl.f
+	printf '%s\n' $(top_base_rtl) > $(top_build)/rtl.f
 	$(top_gating) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib \
 	  $(SYNTH_RUN) sawyer_ransac $(top_build)/rtl.f $(top_sdc) $(top_build)/synth \
 	  > $(top_build)/synth.log 2>&1 || (tail -20 $(top_build)/synth.log; exit 1)

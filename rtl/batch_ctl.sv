@@ -49,6 +49,7 @@ module batch_ctl
 
   logic             stopped;
   logic             rejection_stopped;
+  logic             hypothesis_seen;
   logic             accepting;
   logic [17:0]      reject_run;
   logic             take;
@@ -82,15 +83,21 @@ module batch_ctl
       rejection_stopped <= 1'b0;
       reject_run        <= '0;
       pair_rejected     <= 1'b0;
+      hypothesis_seen   <= 1'b0;
     end else begin
-      pair_rejected <= reject;
+      // only the rejections ahead of the frame's first hypothesis count, so that the count follows from the
+      // draw sequence and not from how far the solver runs ahead of the tally
+      pair_rejected <= reject && !hypothesis_seen;
       if (frame_start) begin
         stopped           <= 1'b0;
         rejection_stopped <= 1'b0;
         reject_run        <= '0;
+        hypothesis_seen   <= 1'b0;
       end else begin
         if (decide && decide_stop)
           stopped <= 1'b1;
+        if (push)
+          hypothesis_seen <= 1'b1;
         if (push)
           reject_run <= '0;
         else if (reject) begin
