@@ -4,13 +4,17 @@
 Usage: eco_diff.py TOP BASE.v NEW.v FOLDER --lib FILE... [--clock NAME...]
 
 Registers are paired by name and compared from matching start states, so logic that the two syntheses
-built differently where no reachable state tells them apart is not listed.  Writes FOLDER/changed.txt,
+built differently where no reachable state tells them apart is not listed.  A register of the new
+synthesis that the base lacks gets a placeholder in a copy of the base, of the same cell and clock with
+its data input tied low, so that its own input and every endpoint that reads it are listed as changed.
+Writes FOLDER/changed.txt,
 one endpoint a line (INSTANCE/D, INSTANCE/PIN of a box, or an output port).  Exits 0 when the list is
 complete, 2 when the checker gave no full answer.
 """
 
 import argparse
 import json
+import re
 import os
 import shutil
 import subprocess
@@ -24,6 +28,47 @@ def endpoint(name):
         head, tail = name.rsplit(":", 1)
         return f"{head}/{tail}"
     return name
+
+
+def instance_text(netlist, name):
+    escaped = re.escape("\\" + name) + r"\s" if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else re.escape(name) + r"\s"
+    match = re.search(r"^\s*(\S+)\s+" + escaped + r"\s*\((.*?)\);", netlist, re.M | re.S)
+    if not match:
+        raise SystemExit(f"eco_diff: no instance {name} in the new synthesis")
+    pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(2)))
+    return match.group(1), pins
+
+
+def add_placeholders(base_path, new_path, top, names):
+    base = open(base_path).read()
+    new = open(new_path).read()
+    lines = []
+    for index, name in enumerate(names):
+        cell, pins = instance_text(new, name)
+        clock = pins.get("CLK")
+        if clock is None or not re.search(r"(wire|input)\s[^;]*\b" + re.escape(clock) + r"\b", base):
+            raise SystemExit(f"eco_diff: the clock {clock} of the new register {name} is not a net of the base")
+        output = "QN" if "QN" in pins else "Q"
+        lines.append(f"  wire eco_placeholder_{index};\n")
+        lines.append(f"  {cell} \\{name}  ( .{output}(eco_placeholder_{index}), .CLK({clock}), .D(1'b0) );\n")
+    module = re.search(r"^module\s+" + re.escape(top) + r"\b.*?^endmodule", base, re.M | re.S)
+    if not module:
+        raise SystemExit(f"eco_diff: no module {top} in the base")
+    end = module.end() - len("endmodule")
+    with open(base_path, "w") as handle:
+        handle.write(base[:end] + "".join(lines) + base[end:])
+
+
+def run_checker(folder):
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, capture_output=True, text=True)
+    with open(os.path.join(folder, "run.log"), "a") as handle:
+        handle.write(result.stdout + result.stderr)
+    try:
+        with open(os.path.join(folder, "report.json")) as handle:
+            return result, json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"eco_diff: no report from the checker ({error}), exit {result.returncode}", file=sys.stderr)
+        return result, None
 
 
 def main():
@@ -55,19 +100,27 @@ def main():
         "log_file: equiv.log",
         f"threads: {arguments.threads}",
         "budget_wall_s: 1800",
+        "max_reported_differences: 4096",
     ]
     with open(os.path.join(folder, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, capture_output=True, text=True)
-    with open(os.path.join(folder, "run.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-
-    try:
-        with open(os.path.join(folder, "report.json")) as handle:
-            report = json.load(handle)
-    except (OSError, ValueError) as error:
-        print(f"eco_diff: no report from the checker ({error}), exit {result.returncode}", file=sys.stderr)
+    open(os.path.join(folder, "run.log"), "w").close()
+    result, report = run_checker(folder)
+    if report is None:
         return 2
+
+    # new registers: placeholders in the base copy, then a second run
+    unmatched = (report.get("diagnosis") or {}).get("unmatched") or []
+    added = sorted({item["register"] for item in unmatched if item.get("design") == "candidate"})
+    if added and len(added) == len(unmatched):
+        add_placeholders(os.path.join(folder, "in", "base.v"), os.path.join(folder, "in", "new.v"),
+                         arguments.top, added)
+        with open(os.path.join(folder, "new_registers.txt"), "w") as handle:
+            handle.write("".join(f"{name}\n" for name in added))
+        print(f"eco_diff: {len(added)} new registers, placeholders added to the base: {' '.join(added)}")
+        result, report = run_checker(folder)
+        if report is None:
+            return 2
     comparison = report.get("comparison", {})
     undecided = report.get("diagnosis", {}).get("undecided", 0) if report.get("diagnosis") else 0
     if result.returncode not in (0, 1) or comparison.get("differences_truncated") or undecided:
