@@ -4,8 +4,8 @@
 #
 #   tests/eco/rehearse.sh score|top NAME PATCH...
 #
-# The copy is taken from the work tree without build/ and .git, in ECO_ROOT/NAME (ECO_ROOT defaults to
-# /var/cache/sawyer/eco).  Its build/ links to the base results of this tree, which are only read, and
+# The copy is the commit ECO_COMMIT (HEAD by default) of this repository, in ECO_ROOT/NAME (ECO_ROOT defaults
+# to /var/cache/sawyer/eco).  Its build/ links to the base results of this tree, which are only read, and
 # holds the ECO variant, the new synthesis and the sign-off folder of its own.  At the top,
 # ECO_PARTITION=OTHER takes the partition from the finished partition rehearsal OTHER (its views from
 # tests/eco/propagate.sh, its GDS and its sign-off report) in place of the base partition; give OTHER's
@@ -33,7 +33,7 @@ esac
 # copy and change
 rm -rf "$work"
 mkdir -p "$work"
-tar -C "$root" --exclude=./build --exclude=./.git -cf - . | tar -C "$work" -xf -
+git -C "$root" archive --format=tar "${ECO_COMMIT:-HEAD}" | tar -C "$work" -xf -
 cd "$work"
 for patch_file in "${patches[@]}"; do
   patch -p1 --forward < "$patch_file"
