@@ -35,12 +35,12 @@ pictures:
 	  IMAGE_FILE=$(CURDIR)/doc/images/sawyer_score.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_settings -threads 4 scripts/partition_picture.tcl
 	LEF_FILES='$(picture_lefs) $(abstract_dir)/sawyer_score.lef' PARTITION=sawyer_score \
-	  DEF_FILE=$(top_results)/6_final.def IMAGE_SIZE=1000 IMAGE_FILE=$(CURDIR)/doc/images/sawyer_ransac.png \
+	  DEF_FILE=$(top_signed)/6_final.def IMAGE_SIZE=1000 IMAGE_FILE=$(CURDIR)/doc/images/sawyer_ransac.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_settings -threads 4 scripts/layout_picture.tcl
 	LEF_FILES='$(picture_lefs)' DEF_FILE=$(score_results)/6_final.def IMAGE_SIZE=800 \
 	  IMAGE_FILE=$(CURDIR)/doc/images/spares_sawyer_score.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_settings -threads 4 scripts/spare_picture.tcl
-	LEF_FILES='$(picture_lefs) $(abstract_dir)/sawyer_score.lef' DEF_FILE=$(top_results)/6_final.def IMAGE_SIZE=800 \
+	LEF_FILES='$(picture_lefs) $(abstract_dir)/sawyer_score.lef' DEF_FILE=$(top_signed)/6_final.def IMAGE_SIZE=800 \
 	  IMAGE_FILE=$(CURDIR)/doc/images/spares_sawyer_ransac.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_settings -threads 4 scripts/spare_picture.tcl
 
@@ -61,6 +61,6 @@ signoff: score-final abstract top-final
 	for check in $(own_checks); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "== slvt share"; $(PYTHON) scripts/check_vt.py $(top_results)/6_final.def || failed="$$failed slvt"; \
+	echo "== slvt share"; $(PYTHON) scripts/check_vt.py $(top_signed)/6_final.def || failed="$$failed slvt"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
 	echo "signoff target: every step passed"

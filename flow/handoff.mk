@@ -3,7 +3,7 @@ handoff_dir      = build/handoff
 HANDOFF_THREADS ?= 4
 handoff_corners  = SS TT FF
 handoff_modes    = func shift
-handoff_db       = $(top_results)/6_final.odb
+handoff_db       = $(top_signed)/6_final.odb
 handoff_rules    = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 handoff_pnr      = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 handoff_log      = > $(handoff_dir)/logs/$(1).log 2>&1 || (tail -20 $(handoff_dir)/logs/$(1).log; rm -f $@; exit 1)
@@ -31,11 +31,11 @@ $(handoff_dir)/logs:
 	mkdir -p $@
 
 # layout and netlists
-$(handoff_dir)/sawyer_ransac.gds: $(top_build)/final.done | $(handoff_dir)/logs
-	cp $(top_results)/6_final.gds $@
+$(handoff_dir)/sawyer_ransac.gds: $(top_signed_done) | $(handoff_dir)/logs
+	cp $(top_signed)/6_final.gds $@
 
-$(handoff_dir)/sawyer_ransac.v: $(top_build)/final.done | $(handoff_dir)/logs
-	cp $(top_results)/6_final.v $@
+$(handoff_dir)/sawyer_ransac.v: $(top_signed_done) | $(handoff_dir)/logs
+	cp $(top_signed)/6_final.v $@
 
 $(handoff_dir)/sawyer_score.v: $(score_build)/final.done | $(handoff_dir)/logs
 	cp $(score_results)/6_final.v $@
@@ -55,7 +55,7 @@ $(handoff_dir)/sawyer_score_%.lib: $(abstract_dir)/sawyer_score_%.lib | $(handof
 	cp $< $@
 
 # parasitics, one session a corner
-$(handoff_dir)/sawyer_ransac_%.spef: $(top_build)/final.done $(abstract_dir)/sawyer_score_%.lib flow/handoff/spef.tcl \
+$(handoff_dir)/sawyer_ransac_%.spef: $(top_signed_done) $(abstract_dir)/sawyer_score_%.lib flow/handoff/spef.tcl \
                                       | $(handoff_dir)/logs
 	HANDOFF_DB=$(CURDIR)/$(handoff_db) HANDOFF_SPEF=$(CURDIR)/$@ HANDOFF_RULES=$(handoff_rules) \
 	  HANDOFF_LIBS='$(call corner_libs,$*) $(CURDIR)/$(abstract_dir)/sawyer_score_$*.lib' \
@@ -67,7 +67,7 @@ $(handoff_dir)/sawyer_score_%.spef: $(score_build)/final.done flow/handoff/spef.
 	  $(handoff_pnr) flow/handoff/spef.tcl $(call handoff_log,spef_sawyer_score_$*)
 
 # the top's abstract and timing views
-$(handoff_dir)/sawyer_ransac.lef: $(top_build)/final.done flow/handoff/top_lef.tcl | $(handoff_dir)/logs
+$(handoff_dir)/sawyer_ransac.lef: $(top_signed_done) flow/handoff/top_lef.tcl | $(handoff_dir)/logs
 	HANDOFF_DB=$(CURDIR)/$(handoff_db) HANDOFF_DIR=$(CURDIR)/$(handoff_dir) \
 	  $(handoff_pnr) flow/handoff/top_lef.tcl $(call handoff_log,lef)
 
@@ -76,7 +76,7 @@ $(handoff_dir)/views.sdc: constraints/sawyer_ransac_func.sdc | $(handoff_dir)/lo
 	echo "# generated from $< without set_driving_cell" > $@
 	grep -v '^set_driving_cell' $< >> $@
 
-$(handoff_dir)/sawyer_ransac_%.lib: $(top_build)/final.done $(handoff_dir)/views.sdc flow/handoff/top_views.tcl \
+$(handoff_dir)/sawyer_ransac_%.lib: $(top_signed_done) $(handoff_dir)/views.sdc flow/handoff/top_views.tcl \
                                      $(abstract_dir)/sawyer_score_%.lib $(handoff_dir)/sawyer_ransac_%.spef \
                                      | $(handoff_dir)/logs
 	HANDOFF_CORNER=$* HANDOFF_LIBS='$(call corner_libs,$*) $(CURDIR)/$(abstract_dir)/sawyer_score_$*.lib' \
@@ -87,7 +87,7 @@ $(handoff_dir)/sawyer_ransac_%.lib: $(top_build)/final.done $(handoff_dir)/views
 # flat timing, every partition copy in full
 flat_spefs   = $(foreach corner,SS FF,$(addprefix $(handoff_dir)/,sawyer_ransac_$(corner).spef sawyer_score_$(corner).spef))
 flat_scripts = scripts/flat_design.tcl scripts/path_table.tcl
-flat_inputs  = FLAT_TOP_NETLIST=$(top_results)/6_final.v FLAT_TOP_SPEF=$(handoff_dir)/sawyer_ransac_$(1).spef \
+flat_inputs  = FLAT_TOP_NETLIST=$(top_signed)/6_final.v FLAT_TOP_SPEF=$(handoff_dir)/sawyer_ransac_$(1).spef \
                FLAT_PARTITION_NETLIST=$(score_results)/6_final.v \
                FLAT_PARTITION_SPEF=$(handoff_dir)/sawyer_score_$(1).spef \
                FLAT_CORNER=$(1) FLAT_LIBS='$(call corner_libs,$(1))'
@@ -134,6 +134,6 @@ $(worst_dir)/sawyer_ransac_%.txt: $(addprefix constraints/sawyer_ransac_,func.sd
 	@mkdir -p $(worst_dir)
 	WORST_DESIGN=sawyer_ransac \
 	  WORST_LIBS='$(call corner_libs,$(call run_corner,$*)) $(abstract_dir)/sawyer_score_$(call run_corner,$*).lib' \
-	  WORST_NETLIST=$(top_results)/6_final.v WORST_SPEF=$(handoff_dir)/sawyer_ransac_$(call run_corner,$*).spef \
+	  WORST_NETLIST=$(top_signed)/6_final.v WORST_SPEF=$(handoff_dir)/sawyer_ransac_$(call run_corner,$*).spef \
 	  WORST_SDC=constraints/sawyer_ransac_$(call run_mode,$*).sdc \
 	  $(call worst_run,$*) $(call handoff_log,worst_sawyer_ransac_$*)

@@ -155,6 +155,58 @@ $(top_build)/final.done: $(top_build)/final.hash
 	SAWYER_STAGE=6_final $(top_report) RUN_LOG_NAME_STEM=6_report_own
 	touch $@
 
+# the signed-off top: release 1.3's layout with release 1.4's change made in metal by the ECO stage; the stage
+# reruns when the RTL, the base or the stage's scripts change
+TOP_ECO         ?= pairs_rejected
+top_signed       = $(top_build)/orfs/results/asap7/sawyer_ransac/eco_$(TOP_ECO)
+top_signed_done  = build/eco/$(TOP_ECO).done
+top_eco_inputs   = $(top_rtl) $(top_sdc) $(top_results)/6_final.odb $(top_build)/synth/synth.v flow/eco.mk \
+                   $(wildcard flow/eco/*.tcl scripts/eco_*.py tools/eco_*) flow/common/spares.txt \
+                   $(abstract_dir)/sawyer_score_SS.lib
+
+.PHONY: top-eco
+top-eco: $(top_signed_done)
+
+build/eco/$(TOP_ECO).hash: FORCE | $(top_build)/final.done
+	$(call content_hash,$(top_eco_inputs))
+
+$(top_signed_done): build/eco/$(TOP_ECO).hash
+	$(MAKE) --no-print-directory eco ECO=$(TOP_ECO) ECO_LEVEL=top ECO_THREADS=$(FLOW_THREADS)
+	touch $@
+
+# timing of the paths through the ECO's endpoints and new registers, in the base and after the ECO, and the layers
+# that its wiring touched
+eco_paths_dir = build/eco/$(TOP_ECO)_record
+eco_path_run  = $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/paths.tcl RUN_LOG_NAME_STEM=6_eco_paths
+
+.PHONY: eco-record
+eco-record: $(top_signed_done)
+	@mkdir -p $(eco_paths_dir)
+	( cat build/eco/$(TOP_ECO)/cone/endpoint_pins.txt; \
+	  awk '$$1 == "connect" && $$2 ~ /SDF/ && $$3 == "D" {print $$2 "/D"}' build/eco/$(TOP_ECO)/assign/edits.txt ) \
+	  > $(eco_paths_dir)/pins.txt
+	ECO_PATH_PINS=$(CURDIR)/$(eco_paths_dir)/pins.txt ECO_PATH_OUT=$(CURDIR)/$(eco_paths_dir)/paths_base.tsv \
+	  $(eco_path_run) > $(eco_paths_dir)/paths_base.log 2>&1 || (tail -20 $(eco_paths_dir)/paths_base.log; exit 1)
+	ECO_PATH_PINS=$(CURDIR)/$(eco_paths_dir)/pins.txt ECO_PATH_OUT=$(CURDIR)/$(eco_paths_dir)/paths_eco.tsv \
+	  $(eco_path_run) FLOW_VARIANT=eco_$(TOP_ECO) > $(eco_paths_dir)/paths_eco.log 2>&1 || \
+	  (tail -20 $(eco_paths_dir)/paths_eco.log; exit 1)
+	$(PYTHON) scripts/eco_layers.py $(top_results)/6_final.def $(top_signed)/6_final.def \
+	  --out $(eco_paths_dir)/layers.tsv
+	@echo "== paths before the ECO"; cat $(eco_paths_dir)/paths_base.tsv
+	@echo "== paths after the ECO"; cat $(eco_paths_dir)/paths_eco.tsv
+	@echo "== spares used"; tail -n +2 $(top_signed)/spare_kinds.tsv | awk '$$2 > 0'
+
+# the rebuilt base against release 1.3's hand-off manifest; its GDS differs in the date of writing alone
+base_manifest = runs/excerpts/handoff_manifest_1_3.txt
+BASE_GDS_DATE = 2026-12-24T22:14:59
+
+.PHONY: base-check
+base-check: $(top_build)/final.done $(abstract_dir)/sawyer_score_TT.lib
+	$(PYTHON) scripts/base_check.py $(base_manifest) sawyer_ransac.v=$(top_results)/6_final.v \
+	  sawyer_score.v=$(score_results)/6_final.v sawyer_score.lef=$(abstract_dir)/sawyer_score.lef \
+	  $(foreach corner,SS TT FF,sawyer_score_$(corner).lib=$(abstract_dir)/sawyer_score_$(corner).lib) \
+	  --gds sawyer_ransac.gds=$(top_results)/6_final.gds --gds-date $(BASE_GDS_DATE)
+
 # own checks across the levels
 tech_lef      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 check_m6      = $(PYTHON) scripts/check_m6_reservation.py --tech-lef $(tech_lef) \
@@ -162,9 +214,9 @@ check_m6      = $(PYTHON) scripts/check_m6_reservation.py --tech-lef $(tech_lef)
 flat_dir      = build/handoff/flat
 
 .PHONY: check-m6 flat-timing-SS flat-timing-FF ir-sum
-check-m6: $(abstract_dir)/sawyer_score.lef
+check-m6: $(abstract_dir)/sawyer_score.lef $(top_signed_done)
 	$(check_m6) partition --def $(score_results)/6_final.def
-	$(check_m6) top --def $(top_results)/6_final.def
+	$(check_m6) top --def $(top_signed)/6_final.def
 
 # flat timing of both modes on the hand-off parasitics, setup signed off at SS and hold at FF
 flat-timing-SS flat-timing-FF: flat-timing-%: $(flat_dir)/flat_func_%.txt $(flat_dir)/flat_shift_%.txt
