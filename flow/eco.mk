@@ -1,5 +1,5 @@
 # metal-only ECO of a routed level on its spare cells (Integration notes, Metal-only ECO)
-#   make eco ECO=NAME [ECO_LEVEL=score|top] [ECO_BASE=FOLDER] [ECO_BASE_SYNTH=NETLIST]
+#   make eco ECO=NAME [ECO_LEVEL=score|top] [ECO_BASE=FOLDER] [ECO_BASE_SYNTH=NETLIST] [ECO_BASE_STITCH=LOG]
 # the base folder is only read, and the ECO is written as the flow variant eco_NAME beside it
 
 ECO            ?=
@@ -9,6 +9,7 @@ eco_top         = $(filter top,$(ECO_LEVEL))
 eco_design      = $(if $(eco_top),sawyer_ransac,sawyer_score)
 ECO_BASE       ?= $(if $(eco_top),$(top_results),$(score_results))
 ECO_BASE_SYNTH ?= $(if $(eco_top),$(top_build),$(score_build))/synth/synth.v
+ECO_BASE_STITCH ?= $(or $(wildcard $(ECO_BASE)/scan_stitch.log),$(if $(eco_top),$(top_stitch_log),$(score_stitch_log)))
 ECO_PARTITION_GDS ?= $(score_results)/6_final.gds
 
 eco_build    = build/eco/$(ECO)
@@ -81,23 +82,30 @@ eco:
 	  --def $(ECO_BASE)/6_final.def --liberty $(eco_libs) --lef $(eco_lefs) --spares flow/common/spares.txt \
 	  --out $(eco_build)/assign --prefix eco_$(ECO)
 
+	# every used spare flip-flop joins the nearest link of a chain on its own clock, and no chain may outgrow
+	# the partition's longest
+	$(PYTHON) scripts/eco_scan.py --edits $(eco_build)/assign/edits.txt --routed $(ECO_BASE)/6_final.v \
+	  --def $(ECO_BASE)/6_final.def --liberty $(eco_libs) --lef $(eco_lefs) --stitch $(ECO_BASE_STITCH) \
+	  --limit-stitch $(score_stitch_log) --out $(eco_build)/scan --prefix eco_$(ECO)
+
 	# reconnection and routing on the copy of the base
-	ECO_EDITS=$(CURDIR)/$(eco_build)/assign/edits.txt $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply.tcl \
+	ECO_EDITS=$(CURDIR)/$(eco_build)/scan/edits.txt $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply.tcl \
 	  RUN_LOG_NAME_STEM=5_eco > $(eco_build)/apply.log 2>&1 || (tail -30 $(eco_build)/apply.log; exit 1)
 	rm $(eco_results)/eco_base.odb
 	cp $(eco_results)/eco_base.sdc $(eco_results)/6_1_fill.sdc
 	cp $(eco_results)/eco_base.sdc $(eco_results)/6_final.sdc
 	$(eco_orfs) $(eco_finish) do-6_report do-gds > $(eco_build)/finish.log 2>&1 || (tail -30 $(eco_build)/finish.log; exit 1)
 
-	# record: spares, kinds, nets and slack
+	# record: spares, kinds, scan links, nets and slack
 	cp $(eco_build)/assign/spares_used.txt $(eco_build)/assign/spare_kinds.tsv $(eco_build)/assign/assignment.tsv \
-	  $(eco_results)/
+	  $(eco_build)/scan/scan_stitch.log $(eco_build)/scan/scan_links.tsv $(eco_results)/
 	ECO_ENDPOINTS=$(CURDIR)/$(eco_build)/cone/endpoint_pins.txt $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/report.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_report > $(eco_build)/report.log 2>&1 || (tail -30 $(eco_build)/report.log; exit 1)
 	cd $(ECO_BASE) && sha256sum --quiet -c $(CURDIR)/$(eco_build)/base.sha256
 	@echo "eco $(ECO) on $(eco_design): $(eco_results)"
 	@echo "  spares used: $$(wc -l < $(eco_results)/spares_used.txt), nets rerouted: $$(wc -l < $(eco_results)/eco_nets.txt)"
 	@tail -n +2 $(eco_results)/spare_kinds.tsv | awk '$$2 > 0 {printf "  %s %d of %d\n", $$1, $$2, $$3}'
+	@tail -n +2 $(eco_results)/scan_links.tsv | awk '{printf "  %s in chain %s before %s, %s flops\n", $$1, $$2, $$6, $$10}'
 	@tail -n +2 $(eco_results)/eco_slack.tsv | awk '{printf "  %s: setup %s ps, hold %s ps\n", $$1, $$2, $$3}'
 	@tail -n +2 $(eco_results)/eco_electrical.tsv | awk '{printf "  %s violations: %s\n", $$1, $$2}'
 
