@@ -7,7 +7,8 @@ Registers are paired by name and compared from matching start states, so logic t
 built differently where no reachable state tells them apart is not listed.  A register of the new
 synthesis that the base lacks gets a placeholder in a copy of the base, of the same cell and clock with
 its data input tied low, so that its own input and every endpoint that reads it are listed as changed.
-Writes FOLDER/changed.txt,
+The checker stops at the first differences, so these are cut in both copies and the rest compared again,
+until every point is equal.  Writes FOLDER/changed.txt,
 one endpoint a line (INSTANCE/D, INSTANCE/PIN of a box, or an output port).  Exits 0 when the list is
 complete, 2 when the checker gave no full answer.
 """
@@ -57,6 +58,19 @@ def add_placeholders(base_path, new_path, top, names):
     end = module.end() - len("endmodule")
     with open(base_path, "w") as handle:
         handle.write(base[:end] + "".join(lines) + base[end:])
+
+
+def cut_input(path, name):
+    netlist = open(path).read()
+    escaped = re.escape("\\" + name) if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else re.escape(name)
+    match = re.search(r"^\s*\S+\s+" + escaped + r"\s*\((.*?)\);", netlist, re.M | re.S)
+    if not match:
+        raise SystemExit(f"eco_diff: no register {name} in {path}")
+    pins, count = re.subn(r"\.D\s*\(\s*[^()]*?\s*\)", ".D(1'b0)", match.group(1))
+    if count != 1:
+        raise SystemExit(f"eco_diff: register {name} in {path} has no single data pin")
+    with open(path, "w") as handle:
+        handle.write(netlist[:match.start(1)] + pins + netlist[match.end(1):])
 
 
 def run_checker(folder):
@@ -121,15 +135,36 @@ def main():
         result, report = run_checker(folder)
         if report is None:
             return 2
-    comparison = report.get("comparison", {})
-    undecided = report.get("diagnosis", {}).get("undecided", 0) if report.get("diagnosis") else 0
-    if result.returncode not in (0, 1) or comparison.get("differences_truncated") or undecided:
-        print(f"eco_diff: the checker left points open: {report.get('why')}", file=sys.stderr)
+    # the checker stops once it has found differences, so each differing register input is cut in both copies
+    # (tied low) and the rest compared again, until no point differs or is left open
+    changed = set()
+    for attempt in range(64):
+        comparison = report.get("comparison", {})
+        undecided = report.get("diagnosis", {}).get("undecided", 0) if report.get("diagnosis") else 0
+        found = {item["golden"] or item["candidate"] for item in comparison.get("differences", [])}
+        if result.returncode == 0 and not found and not undecided and not comparison.get("differences_truncated"):
+            break
+        if result.returncode not in (0, 1) or not found:
+            print(f"eco_diff: the checker left points open: {report.get('why')}", file=sys.stderr)
+            return 2
+        changed |= {endpoint(name) for name in found}
+        for name in sorted(found):
+            if not name.endswith(":data"):
+                print(f"eco_diff: {name} differs and is no register input, so it cannot be cut", file=sys.stderr)
+                return 2
+            for design in ("base.v", "new.v"):
+                cut_input(os.path.join(folder, "in", design), name[:-len(":data")])
+        print(f"eco_diff: run {attempt + 1}: {len(found)} points differ, cut: {' '.join(sorted(found))}")
+        result, report = run_checker(folder)
+        if report is None:
+            return 2
+    else:
+        print("eco_diff: points still differ after 64 runs", file=sys.stderr)
         return 2
-    changed = sorted({endpoint(item["golden"] or item["candidate"]) for item in comparison.get("differences", [])})
+    changed = sorted(changed)
     with open(os.path.join(folder, "changed.txt"), "w") as handle:
         handle.write("".join(f"{name}\n" for name in changed))
-    print(f"eco_diff: {report.get('verdict')}, {len(changed)} endpoints differ")
+    print(f"eco_diff: {len(changed)} endpoints differ, every other point equal")
     return 0
 
 
