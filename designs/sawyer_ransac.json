@@ -72,6 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=frame_time",
       "+test=edges",
       "+test=errors",
       "+test=search",

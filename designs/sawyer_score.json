@@ -61,6 +61,7 @@
     "instance": "dut.u_score0",
     "plusargs": [
       "+test=workload",
+      "+test=frame_time",
       "+test=edges",
       "+test=errors",
       "+test=search",

@@ -54,6 +54,11 @@ reason         confidence, batch limit, rejections, too few or header parity
 best_batch     batch in which the final best hypothesis was taken
 pairs          pairs evaluated by the model, at least the pairs that were used
 rejected       screened or rejected pairs among them
+pairs_rejected ``PAIRS_REJECTED`` of the frame: the rejected pairs before the
+               first pair with a hypothesis, or 4 x ``BATCH_LIMIT`` when no
+               pair gives one; 0 without a search
+parity_errors  ``PARITY_ERRORS`` of the frame: the header and the match beats
+               that fail parity, also after a header that failed
 inliers        inliers of the best hypothesis at collect
 buffered       inliers written to the refit buffer, at most 512
 refit          the refit ran to the end
@@ -61,6 +66,11 @@ best_count     count of the best hypothesis
 rescore_count  count of the refined hypothesis, when the refit ran
 scored         every scored hypothesis with its count, in order
 ============== =================================================================
+
+The rejected pairs before the first hypothesis are always evaluated, since
+the first batch needs that hypothesis, so ``pairs_rejected`` does not depend
+on how far the model draws.  ``rejected`` does, and it is not a register
+value.
 
 The points below are not spelled out by the specification and are decided
 in the model as follows.
@@ -220,4 +230,9 @@ Tests
 ``python3 -m unittest tests.test_model`` (``make model-test``) checks the
 record layout, the frames that skip the search, cut frames, the refined
 pose on a count tie against the scene's true pose, the best pose kept
-through the rejection limit, and the count s of sampled pairs.
+through the rejection limit, the count s of sampled pairs, and the counter
+figures: rejections after the first hypothesis do not count, a draw without
+a hypothesis counts 4 x ``BATCH_LIMIT``, frames without a search reject
+nothing, a header with bad parity and the bad beats behind it all count, and
+``pairs_rejected`` is the same at every ``BATCH_LIMIT`` that lets the first
+hypothesis through.

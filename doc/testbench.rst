@@ -75,17 +75,32 @@ register reset                   every AXI ready and valid low from the fifth
                                  ``aclk`` cycle of the reset on
 read latency                     ``axi_rvalid`` in the cycle after the read
                                  address is accepted
-counters                         after each frame ``HYPS_SCORED`` and
-                                 ``FRAMES`` equal the sums since the last
-                                 clear, and ``PARITY_ERRORS`` the bad match
-                                 beats sent
+counters                         after each frame ``HYPS_SCORED``,
+                                 ``PAIRS_REJECTED`` and ``FRAMES`` equal the
+                                 model's sums since the last clear, and
+                                 ``PARITY_ERRORS`` the headers and match beats
+                                 with bad parity sent inside frames, also in
+                                 frames whose header failed
 ``STATUS``                       after each record: not busy, phase idle,
                                  last status and frame number of the record
                                  received
 ================================ ===============================================
 
 A counter that disagrees is reported once, and its expected sum then
-restarts from the value read.
+restarts from the value read.  The sums grow when a record is accepted, by
+the frame's figures in ``counters.hex`` (Test cases) and one for every bad
+beat that the testbench added.  The counters are read only when no frame is
+open, so a header that cuts a frame has counted by then.  The testbench
+fails at load when a frame's ``PARITY_ERRORS`` figure differs from the bad
+beats of its own file.  The counters are cleared by a core reset, so a frame
+abandoned by one is not judged.
+
+The refit holds an assertion that the solver never owns the shared
+multiply-adds (``shared``) while the refit runs.  It is armed by the first
+clock edge that finds the refit's reset low, because the state before that
+is arbitrary, and it fails every run in which it fires.  It is left out of
+synthesis, and a netlist has no such module, so it acts wherever the refit
+is simulated as RTL, including the partition's gate-level runs.
 
 Runs
 ----
@@ -96,6 +111,8 @@ Plusargs                    Frames and checks
 ``+test=workload``          the four workload frames at N = 2,048, back to
                             back with no gaps and ``pose_ready`` high; the
                             throughput figure and its cross-check
+``+test=frame_time``        the workload frame with seven refit iterations,
+                            alone; its frame time
 ``+test=edges``             N = 0, 1, 2, 3, 255, 256, 257, 2,048, 2,047
                             (sent after 2,048) and 2,100; random gaps,
                             random ``pose_ready`` and setting writes during
@@ -193,6 +210,24 @@ cycle their header is accepted to the cycle their record is accepted.  Their
 best pose is found in the first batch, so collect and refit are alike, and
 the difference in time over the difference in batches must lie within 3% of
 the figure.
+
+Frame time
+----------
+
+The fifth workload frame is the clean frame of 16 batches with
+``REFIT_ITERS`` 7, whose refit runs all seven iterations over 512 buffered
+inliers.  The workload run leaves it out, and the run ``+test=frame_time``
+sends it alone after a reset and prints
+
+.. code-block:: text
+
+   frame time: workload frame 4, N 2048, REFIT_ITERS 7, <cycles> cycles from header to record
+
+with the ``clk`` cycles from the cycle its header is accepted to the cycle
+its record is accepted.  The run fails above 132,000 cycles.  The bound is
+the same frame with three iterations (63,726 cycles) plus four iterations
+over 512 inliers (16,910 cycles each, Refit, Cycles), 131,366 cycles,
+rounded up.  The RTL takes 131,362 cycles.
 
 Review findings
 ---------------
@@ -546,8 +581,7 @@ model, every run passes.
 Not judged
 ----------
 
-``PARITY_ERRORS`` is not judged after a frame whose header has bad parity,
-because whether that header counts is left open.  ``PAIRS_REJECTED`` and
-``SEARCH_CYCLES`` have no model value and are judged only where they must
-read 0.  ``pose_data`` is not judged while ``pose_valid`` is low.  Scan is
+``SEARCH_CYCLES`` has no model value and is judged only where it must read
+0.  The cycle in which a header with bad parity counts is not judged, only
+the sum once no frame is open.  ``pose_data`` is not judged while ``pose_valid`` is low.  Scan is
 not exercised, since ``scan_en`` and ``scan_mode`` are held at 0.

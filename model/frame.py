@@ -48,12 +48,15 @@ def as_registers(registers):
 def hypothesis_stream(sample, n_matches, axis, registers, info):
     """Solver results in pair order as (hypothesis, last of pair).
 
-    The stream ends when the sampler stops on a run of rejected pairs.
+    The stream ends when the sampler stops on a run of rejected pairs.  The
+    rejected pairs ahead of the first hypothesis are counted in
+    info["pairs_rejected"], which is complete once that hypothesis is taken.
     """
     x = sampler.initial_state(registers.seed)
     run_limit = 4 * registers.limit
     run = 0
     pairs = 0
+    found = False
     while True:
         x, i, j = sampler.draw_pair(x, n_matches)
         pairs += 1
@@ -65,10 +68,13 @@ def hypothesis_stream(sample, n_matches, axis, registers, info):
         if not results:
             run += 1
             info["rejected"] += 1
+            if not found:
+                info["pairs_rejected"] += 1
             if run >= run_limit:
                 return
             continue
         run = 0
+        found = True
         for k, hypothesis in enumerate(results):
             yield hypothesis, k == len(results) - 1
 
@@ -159,16 +165,18 @@ def run_frame(beats, registers):
     info = {"matches": 0, "hyps_scored": 0, "batches": 0, "samples": 0, "threshold": None,
             "reason": None, "best_batch": 0, "pairs": 0, "rejected": 0, "inliers": 0,
             "buffered": 0, "refit": False, "best_count": 0, "rescore_count": None,
-            "scored": []}
+            "scored": [], "pairs_rejected": 0, "parity_errors": 0}
 
     # load
     header_good = parity_ok(header_word)
     parity = not header_good
+    info["parity_errors"] = int(not header_good)
     overflow = False
     matches = []
     for _, _, word in beats[1:]:
         if not parity_ok(word):
             parity = True
+            info["parity_errors"] += 1
         elif not header_good:
             continue
         elif len(matches) == MAX_MATCHES:

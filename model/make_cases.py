@@ -136,6 +136,12 @@ def build_workload():
             and short_record.count == long_record.count)
     if not same:
         raise SystemExit("workload: the two clean frames differ beyond the search")
+
+    header = dataclasses.replace(scene.header, frame=case.next_frame_number())
+    case.add("clean, 16 batches, 7 iterations", scene.beats(header_word=header.pack()),
+             dataclasses.replace(registers, refit_iters=7),
+             lambda record, info: info["refit"] and info["buffered"] == 512
+             and info["best_batch"] == 1 and info["reason"] == "batch limit")
     return case
 
 
@@ -211,6 +217,15 @@ def build_errors():
 
     scene = make_scene(311, 100, 0.7, frame=case.next_frame_number())
     case.add("zero seed", scene.beats(), Registers(seed=0))
+
+    scene = make_scene(312, 30, 0.8, frame=case.next_frame_number())
+    beats = scene.beats()
+    beats[0] = flip_bit(beats[0], 20)
+    beats[7] = flip_bit(beats[7], 60)
+    beats[-1] = flip_bit(beats[-1], 110)
+    case.add("header and match parity", beats, registers,
+             lambda record, info: record.header and record.parity
+             and info["parity_errors"] == 3 and info["pairs_rejected"] == 0)
     return case
 
 
@@ -497,7 +512,7 @@ def stop_decisions(beats, registers):
     axis = Header.unpack(beats[0][2]).axis
     partitions = [matches[p::PARTITIONS] for p in range(PARTITIONS)]
     info = {"hyps_scored": 0, "batches": 0, "samples": 0, "threshold": None, "reason": None,
-            "best_batch": 0, "pairs": 0, "rejected": 0, "scored": []}
+            "best_batch": 0, "pairs": 0, "rejected": 0, "pairs_rejected": 0, "scored": []}
     decisions = []
     threshold_of = tally.stop_threshold
 
@@ -745,7 +760,8 @@ def write_case(case, root):
             beats.append(f"{(first << 129) | (last << 128) | word:033x}")
         registers += [f"{value & 0xFFFFFFFF:08x}" for value in frame.registers.words()]
         expect.append(f"{frame.record.pack():032x}")
-        counters.append(f"{frame.info['hyps_scored']:08x}")
+        counters += [f"{frame.info[key]:08x}"
+                     for key in ("hyps_scored", "pairs_rejected", "parity_errors")]
         memories += [f"{value:08x}" for value in memory_accesses(frame.beats, frame.registers)]
     for name, lines in (("frames", frames), ("beats", beats), ("regs", registers),
                         ("expect", expect), ("counters", counters), ("memories", memories)):
@@ -773,8 +789,9 @@ def main(argv):
             record, info = frame.record, frame.info
             print(f"  {frame.name:32s} N {info['matches']:4d}  {STATUS_NAMES[record.status]:13s}"
                   f" count {record.count:4d}  batches {info['batches']:3d}"
-                  f"  hyps {info['hyps_scored']:3d}  refined {int(record.refined)}"
-                  f"  {info['reason']}")
+                  f"  hyps {info['hyps_scored']:3d}  rejected {info['pairs_rejected']:3d}"
+                  f" of {info['rejected']:3d}  parity {info['parity_errors']}"
+                  f"  refined {int(record.refined)}  {info['reason']}")
 
 
 if __name__ == "__main__":

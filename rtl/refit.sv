@@ -456,6 +456,20 @@ module refit (
     .div_quotient     (div_quotient)
   );
 
+`ifndef SYNTHESIS
+  // the solver holds the terms and wide multiply-adds only while the refit is idle;
+  // armed by the first edge that finds the reset low, because the state before it is
+  // arbitrary, and sampled throughout, because a random start can raise rst_n just after
+  bit ownership_armed = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      ownership_armed <= 1'b1;
+
+  assert property (@(posedge clk) (ownership_armed && rst_n === 1'b1) |-> !(shared && running))
+    else $error("the solver holds the shared multiply-adds while the refit runs");
+`endif
+
   // shared units, taken by the pipeline while it loops and by SOLVE otherwise
   refit_mac #(
     .A_WIDTH (48)

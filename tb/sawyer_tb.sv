@@ -7,6 +7,7 @@ module sawyer_tb;
   localparam int MAX_FRAMES = 256;
   localparam int FOLDERS = 10;
   localparam int REGISTERS = 6;
+  localparam int COUNTER_WORDS = 3;
   localparam int MAX_MATCHES = 2048;
 
   localparam int RESET_LATENCY = 4;
@@ -17,6 +18,7 @@ module sawyer_tb;
   localparam int MESSAGE_LIMIT = 40;
 
   localparam real BATCH_CYCLES_LIMIT = 520.0;
+  localparam longint FRAME_CYCLES_LIMIT = 132000;
   localparam real CROSS_CHECK_TOLERANCE = 0.03;
 
   localparam logic [7:0] ADDRESS_THRESHOLD = 8'h00;
@@ -39,6 +41,10 @@ module sawyer_tb;
 
   localparam int PARITY_FLAG = 112;
   localparam int CUT_FLAG = 115;
+
+  localparam int HYPS_WORD = 0;
+  localparam int REJECTED_WORD = 1;
+  localparam int PARITY_WORD = 2;
 
   localparam int PHASE_SEARCH = 2;
   localparam int PHASE_COLLECT = 3;
@@ -164,7 +170,7 @@ module sawyer_tb;
   logic [31:0] table_memory [MAX_FRAMES + 1];
   logic [31:0] register_memory [MAX_FRAMES * REGISTERS];
   logic [127:0] expect_memory [MAX_FRAMES];
-  logic [31:0] counter_memory [MAX_FRAMES];
+  logic [31:0] counter_memory [MAX_FRAMES * COUNTER_WORDS];
 
   int frames_loaded = 0;
   int beats_loaded = 0;
@@ -197,8 +203,8 @@ module sawyer_tb;
 
   longint expected_hyps = 0;
   longint expected_frame_count = 0;
+  longint expected_rejected = 0;
   longint expected_parity = 0;
-  bit parity_known = 1'b1;
   int command_writes = 0;
 
   logic [31:0] shadow [REGISTERS];
@@ -437,6 +443,10 @@ module sawyer_tb;
     return register_memory[id * REGISTERS + index];
   endfunction
 
+  function automatic logic [31:0] frame_counter(input int id, input int index);
+    return counter_memory[id * COUNTER_WORDS + index];
+  endfunction
+
   function automatic int frame_matches(input int id);
     if (frame_header_bad[id])
       return 0;
@@ -497,14 +507,15 @@ module sawyer_tb;
       beat_memory[k] = '1;
     for (int k = base; k < base + count; k++) begin
       expect_memory[k] = '1;
-      counter_memory[k] = '1;
+      for (int c = 0; c < COUNTER_WORDS; c++)
+        counter_memory[k * COUNTER_WORDS + c] = '1;
       for (int r = 0; r < REGISTERS; r++)
         register_memory[k * REGISTERS + r] = '1;
     end
     $readmemh({path, "beats.hex"}, beat_memory, beat_base);
     $readmemh({path, "regs.hex"}, register_memory, base * REGISTERS);
     $readmemh({path, "expect.hex"}, expect_memory, base);
-    $readmemh({path, "counters.hex"}, counter_memory, base);
+    $readmemh({path, "counters.hex"}, counter_memory, base * COUNTER_WORDS);
 `ifdef SRAM_PROBES
     for (int k = base * ACCESS_WORDS; k < (base + count) * ACCESS_WORDS; k++)
       access_memory[k] = '1;
@@ -536,8 +547,17 @@ module sawyer_tb;
           frame_bad[id]++;
       end
       frame_ends[id] = beat_memory[frame_start[id] + frame_length[id] - 1][128];
-      if (expect_memory[id] == '1 || counter_memory[id] == '1)
-        fatal($sformatf("%s: expected record or counter missing for frame %0d", path, id - base));
+      if (expect_memory[id] == '1)
+        fatal($sformatf("%s: expected record missing for frame %0d", path, id - base));
+      for (int c = 0; c < COUNTER_WORDS; c++)
+        if (frame_counter(id, c) == '1)
+          fatal($sformatf("%s: counter line %0d of frame %0d missing", path, c, id - base));
+
+      // the model's parity count must agree with the beats themselves
+      if (frame_counter(id, PARITY_WORD) != frame_bad[id] + int'(frame_header_bad[id]))
+        fatal($sformatf("%s: PARITY_ERRORS of frame %0d is %0d, its beats give %0d", path,
+                        id - base, frame_counter(id, PARITY_WORD),
+                        frame_bad[id] + int'(frame_header_bad[id])));
       for (int r = 0; r < REGISTERS; r++)
         if ((frame_register(id, r) & ~field_mask(r)) != 0)
           fatal($sformatf("%s: register line %0d of frame %0d out of range", path, r, id - base));
@@ -684,15 +704,11 @@ module sawyer_tb;
 `ifdef SRAM_PROBES
       check_accesses(id);
 `endif
-      expected_hyps += longint'(counter_memory[id]);
+      expected_hyps += longint'(frame_counter(id, HYPS_WORD));
+      expected_rejected += longint'(frame_counter(id, REJECTED_WORD));
+      expected_parity += longint'(frame_counter(id, PARITY_WORD))
+                         + longint'(expected_extra_parity.pop_front());
       expected_frame_count++;
-      // whether a header with bad parity counts is left open, so stop judging
-      if (frame_header_bad[id]) begin
-        parity_known = 1'b0;
-      end else begin
-        expected_parity += longint'(frame_bad[id]) + longint'(expected_extra_parity[0]);
-      end
-      void'(expected_extra_parity.pop_front());
     end
     if (records_pending > 0)
       records_pending--;
@@ -1096,8 +1112,8 @@ module sawyer_tb;
   task automatic check_counters_body(input string context_text);
     check_counter(ADDRESS_HYPS_SCORED, expected_hyps, context_text);
     check_counter(ADDRESS_FRAMES, expected_frame_count, context_text);
-    if (parity_known)
-      check_counter(ADDRESS_PARITY_ERRORS, expected_parity, context_text);
+    check_counter(ADDRESS_PAIRS_REJECTED, expected_rejected, context_text);
+    check_counter(ADDRESS_PARITY_ERRORS, expected_parity, context_text);
   endtask
 
   task automatic check_counters_clear_body(input string context_text);
@@ -1108,14 +1124,15 @@ module sawyer_tb;
     end
     expected_hyps = 0;
     expected_frame_count = 0;
+    expected_rejected = 0;
     expected_parity = 0;
   endtask
 
   task automatic expect_counters_cleared();
     expected_hyps = 0;
     expected_frame_count = 0;
+    expected_rejected = 0;
     expected_parity = 0;
-    parity_known = 1'b1;
   endtask
 
   // the clear crosses to clk as a toggle, so wait a few cycles before relying on it
@@ -1462,7 +1479,7 @@ module sawyer_tb;
       if (!frame_ends[id] || frame_header_bad[id] || frame_bad[id] != 0
           || frame_matches(id) < least || expect_memory[id][109] != 1'b0)
         continue;
-      cost = frame_length[id] + 2 * 600 * int'(counter_memory[id])
+      cost = frame_length[id] + 2 * 600 * int'(frame_counter(id, HYPS_WORD))
              + 64 * int'(frame_register(id, 4)) * int'(expect_memory[id][107:96]);
       if (best < 0 || cost < best_cost) begin
         best = id;
@@ -1518,14 +1535,20 @@ module sawyer_tb;
     int low_frame = -1;
     int short_frame = -1;
     int long_frame = -1;
+    int timed_frame = -1;
 
     load_folder(WORKLOAD);
     initial_reset(32, 16);
     clear_counters();
 
+    // the frame with seven refit iterations is timed by its own run
     search_before = 0;
     hyps_before = 0;
     for (int id = folder_base[WORKLOAD]; id < frames_loaded; id++) begin
+      if (frame_register(id, 4) == 32'd7) begin
+        timed_frame = id;
+        continue;
+      end
       play_checked(id, 1'b0, 0);
       read_register(ADDRESS_SEARCH_CYCLES, data);
       search_total = longint'(data);
@@ -1556,8 +1579,8 @@ module sawyer_tb;
     // frame-time cross-check on the two frames that differ in the batch limit
     for (int a = folder_base[WORKLOAD]; a < frames_loaded; a++)
       for (int b = folder_base[WORKLOAD]; b < frames_loaded; b++)
-        if (short_frame < 0 && frame_register(a, 3) < frame_register(b, 3)
-            && same_but_limit(a, b)) begin
+        if (short_frame < 0 && a != timed_frame && b != timed_frame
+            && frame_register(a, 3) < frame_register(b, 3) && same_but_limit(a, b)) begin
           short_frame = a;
           long_frame = b;
         end
@@ -1566,7 +1589,8 @@ module sawyer_tb;
     end else begin
       real batches;
       real per_batch;
-      batches = real'(counter_memory[long_frame] - counter_memory[short_frame]) / 2.0;
+      batches = real'(frame_counter(long_frame, HYPS_WORD) - frame_counter(short_frame, HYPS_WORD))
+                / 2.0;
       if (batches != real'(frame_register(long_frame, 3) - frame_register(short_frame, 3)))
         bench_error("cross-check frames do not both run to their batch limit");
       per_batch = real'(frame_cycles[long_frame] - frame_cycles[short_frame]) / batches;
@@ -1584,6 +1608,32 @@ module sawyer_tb;
     else if (frame_batch_cycles[low_frame] > BATCH_CYCLES_LIMIT)
       bench_error($sformatf("%s: %0.1f cycles a batch on the low-inlier frame",
                             frame_label(low_frame), frame_batch_cycles[low_frame]));
+
+    if (timed_frame < 0)
+      bench_error("no workload frame with seven refit iterations");
+  endtask
+
+  // frame time at N = 2,048 with seven refit iterations over a full buffer, in a run of its own
+  task automatic test_frame_time();
+    int timed_frame = -1;
+
+    load_folder(WORKLOAD);
+    initial_reset(32, 16);
+    clear_counters();
+    for (int id = folder_base[WORKLOAD]; id < frames_loaded; id++)
+      if (frame_register(id, 4) == 32'd7)
+        timed_frame = id;
+    if (timed_frame < 0 || frame_matches(timed_frame) != MAX_MATCHES
+        || !expect_memory[timed_frame][110]) begin
+      bench_error("no refined workload frame of 2,048 matches with seven refit iterations");
+    end else begin
+      play_checked(timed_frame, 1'b0, 0);
+      $display("frame time: %s, N %0d, REFIT_ITERS 7, %0d cycles from header to record",
+               frame_label(timed_frame), frame_matches(timed_frame), frame_cycles[timed_frame]);
+      if (frame_cycles[timed_frame] < 0 || frame_cycles[timed_frame] > FRAME_CYCLES_LIMIT)
+        bench_error($sformatf("frame time %0d cycles, limit %0d", frame_cycles[timed_frame],
+                              FRAME_CYCLES_LIMIT));
+    end
   endtask
 
   // edges, errors and search
@@ -2232,6 +2282,7 @@ module sawyer_tb;
 
     case (test_name)
       "workload": test_workload();
+      "frame_time": test_frame_time();
       "edges": test_edges();
       "errors": test_errors();
       "search": test_search();

@@ -143,6 +143,72 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(info["hyps_scored"], 6)
 
 
+class CounterTest(unittest.TestCase):
+    def run_with_yields(self, yields, **settings):
+        pose = Hypothesis(65536, 0, 0, 0, 4000)
+        results = iter(yields)
+
+        def fake_solve(first, second, axis):
+            return [pose] * next(results, 0)
+
+        scene = make_scene(8, 30, 1.0)
+        with mock.patch.object(frame_model.solver, "solve", fake_solve):
+            return run_frame(scene.beats(), Registers(pair_distance=0, **settings))[1]
+
+    def test_rejections_after_the_first_hypothesis_do_not_count(self):
+        info = self.run_with_yields([0, 0, 0, 1, 0, 2, 0, 0, 1] + [0] * 40, batch_limit=4,
+                                    confidence=0xFFFF)
+        self.assertEqual(info["pairs_rejected"], 3)
+        self.assertGreater(info["rejected"], info["pairs_rejected"])
+
+    def test_draw_without_hypothesis_counts_to_the_run_limit(self):
+        info = self.run_with_yields([], batch_limit=5)
+        self.assertEqual(info["reason"], "rejections")
+        self.assertEqual((info["pairs_rejected"], info["pairs"]), (20, 20))
+
+    def test_frames_without_search_reject_nothing(self):
+        scene = make_scene(9, 1, 1.0)
+        _, info = run_frame(scene.beats(), Registers())
+        self.assertEqual((info["pairs_rejected"], info["parity_errors"]), (0, 0))
+
+        scene = make_scene(10, 40, 0.0)
+        beats = scene.beats()
+        beats[0] = (1, 0, beats[0][2] ^ (1 << 5))
+        _, info = run_frame(beats, Registers(batch_limit=2))
+        self.assertEqual((info["pairs_rejected"], info["parity_errors"]), (0, 1))
+
+    def test_parity_errors_of_a_bad_header_frame(self):
+        scene = make_scene(11, 20, 1.0)
+        beats = scene.beats()
+        for k in (0, 4, 9, len(beats) - 1):
+            first, last, word = beats[k]
+            beats[k] = (first, last, word ^ (1 << (k + 1)))
+        record, info = run_frame(beats, Registers())
+        self.assertTrue(record.header and record.parity)
+        self.assertEqual(info["parity_errors"], 4)
+
+        beats[0] = scene.beats()[0]
+        record, info = run_frame(beats, Registers())
+        self.assertFalse(record.header)
+        self.assertEqual((info["parity_errors"], info["matches"]), (3, 17))
+
+    def test_pairs_rejected_follows_the_draw(self):
+        scene = screened_scene(600, 40, 13)
+        for seed in range(1, 400):
+            registers = Registers(seed=0xC0DE0000 + seed, batch_limit=3, refit_iters=0)
+            _, info = run_frame(scene.beats(), registers)
+            if info["pairs_rejected"] > 0 and info["rejected"] > info["pairs_rejected"]:
+                break
+        else:
+            self.fail("no draw with rejections on both sides of the first hypothesis")
+        for limit in (1, 2, 8):
+            _, other = run_frame(scene.beats(), dataclasses.replace(registers, batch_limit=limit))
+            if other["hyps_scored"]:
+                self.assertEqual(other["pairs_rejected"], info["pairs_rejected"])
+            else:
+                self.assertEqual(other["pairs_rejected"], 4 * limit)
+
+
 class CornersTest(unittest.TestCase):
     def test_behind_camera_rejected_by_depth_sign(self):
         ranks = range(256, 264)
