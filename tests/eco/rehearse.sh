@@ -47,6 +47,9 @@ for level_design in sawyer_score sawyer_ransac; do
   ln -s "$base_root/flow/$level_design/synth" "build/flow/$level_design/synth"
   ln -s "$base_root/flow/$level_design/orfs/results/asap7/$level_design/base" \
     "build/flow/$level_design/orfs/results/asap7/$level_design/base"
+  mkdir -p "build/flow/$level_design/orfs/logs/asap7/$level_design"
+  ln -s "$base_root/flow/$level_design/orfs/logs/asap7/$level_design/base" \
+    "build/flow/$level_design/orfs/logs/asap7/$level_design/base"
 done
 partition_vars=()
 partition_gds=
