@@ -6,8 +6,8 @@ the limits of each level.  A few properties of Sawyer-RANSAC lie outside
 what it judges: the length of the keep/stop loop inside the engine, the
 start of the design from unknown state in a four-state simulator, the
 enable rule of the SRAMs, the scan chains in shift mode, the placed
-partition against its RTL, and the constraints, macros and supplies of the
-placed partition.  The project
+partition against its RTL, the constraints, macros and supplies of the
+placed partition, and the spare cells of both levels.  The project
 checks these itself.  Each check is a make target, and CI runs them beside
 the sign-off steps.  The exceptions are ``top-scan``,
 ``score-xcheck-netlist`` and ``top-xcheck-netlist``, which need the routed
@@ -42,6 +42,10 @@ scan shift of the top           ``top-scan``               ``6_final.odb`` of th
 placed partition against RTL    ``score-equiv-rtl``        RTL of the partition, ``3_place.odb``
 constraints, macros, supplies   ``score-place-check``      ``3_place.odb``,
                                                            ``constraints/sawyer_score_flow.sdc``
+spare cells                     ``spare-check``            ``6_final.def`` of both levels,
+                                                           ``flow/common/spares.txt``
+spare cells after an ECO        ``spare-check-eco``        ``6_final.def`` and ``spares_used.txt`` of
+                                                           the ECO variant
 =============================== ========================== =========================================
 
 The RTL file lists of the simulations are taken from
@@ -235,6 +239,112 @@ inversion of chain 28 flipped                   1,027 of 8,587 bits wrong
 chain 28 shifted on ``clk``                     610 of 8,587 bits wrong
 =============================================== ==============================================
 
+Scan coverage
+~~~~~~~~~~~~~
+
+``scan-coverage`` measures the stuck-at coverage that the scan chains give
+the standard cells of the spine.  ``scripts/scan_coverage.py`` reads the
+routed top netlist (``SCAN_COVERAGE_NETLIST``, ``6_final.v`` of the top by
+default) with the routed partition netlist linked to the four instances, and
+takes the cell functions from the platform's slow-corner Liberty files of
+the three threshold voltages.  Before it simulates, it compares the truth
+table of every combinational cell in the design with the gate model of the
+same cell in the platform's Verilog models, and it fails on a difference.
+The fault simulator is ``scripts/scan_coverage.cpp``, which the script
+compiles with ``-O2`` into its build folder.
+
+The test is one capture cycle after a full load of every chain, with
+``scan_en`` at 0 and ``scan_mode`` at 1 as in the shift test, and one pulse
+on ``clk`` and on ``aclk``.  The chains are traced from ``scan_in`` as in
+the scan shift check.  The following rules apply.
+
+=========================== ================================================
+Item                        Model
+=========================== ================================================
+pseudo-inputs               QN of every flop on a chain, every input port but
+                            the clocks, ``scan_en`` and ``scan_mode``
+pseudo-outputs              the value that every flop on a chain captures,
+                            every output port
+flop off the chains         QN is unknown, and its inputs are not observed
+SRAM                        outputs unknown, inputs not observed
+partitions                  simulated from their own netlist, their flops on
+                            their chains
+clock gate                  a flop behind a gate captures when ``ENA`` or
+                            ``SE`` of every gate on its clock path is 1, and
+                            keeps its loaded value otherwise
+=========================== ================================================
+
+Values are three-valued, 64 patterns a word, and a fault counts as detected
+only where the good and the faulty value of a pseudo-output are both known
+and differ.  Each pseudo-input takes its own random stream, seeded from its
+name and ``--seed``, so two netlists that share a flop or port give it the
+same patterns.  The default is 65,536 patterns.
+
+Faults are stuck-at-0 and stuck-at-1 on every connected input and output pin
+of every spine cell, apart from tie cells.  Pins of the clock tree (buffers
+and inverters on the clock nets, the clock and gated clock pins of the clock
+gates, and the clock pins of the flops) are left out and counted apart,
+because a stuck clock stops the shift.  Unconnected pins are also left out.
+For the simulation, a fault on the only sink of a net is merged with the
+fault on its driver, and a fault on the input of a buffer or an inverter
+with the fault on its output.  Faults on the path of a chain (SI, QN of a
+flop on a chain and the buffers between them), ``SE`` of a flop on a chain
+stuck at 0 and the ``scan_en`` buffers stuck at their shift-off value are
+counted as detected by the shift test when the capture does not find them.
+An undetected fault from which no pseudo-output can be reached is listed
+as unobservable.  The other undetected faults are not proven redundant.
+
+Coverage is detected faults over listed faults.  The run fails when a
+coverage is below ``SCAN_COVERAGE_MIN``.  With ``SCAN_COVERAGE_AFTER`` a
+second netlist is measured with the same patterns, and the faults whose
+result differs are printed.  The run then fails when the second netlist
+covers less, or when a flop that drives logic is off the chains there but
+not in the first.  The build folder holds ``report.txt`` and, for each
+netlist, the undetected, unobservable and shift-only faults.
+
+============================== ============ ============ =========================
+Netlist                        Faults       Detected     Coverage
+============================== ============ ============ =========================
+release 1.3 top                448,590      402,812      89.795 %
+PAIRS_REJECTED ECO, spare flop 448,604      402,813      89.793 %, fails
+off the chains
+PAIRS_REJECTED ECO, spare flop 448,604      402,854      89.802 %, passes
+on chain 25
+============================== ============ ============ =========================
+
+Of the faults of release 1.3, 340,049 are found in the capture cycle and
+62,763 by the shift alone.  29,136 faults on the clock tree and 1,754 on
+unconnected pins are left out.  The 3,584 faults of the unused spare cells
+are all undetected, and the other cells reach 90.518 %.  Of the 45,778
+undetected faults, 12,466 reach no pseudo-output, which are the 3,584 of
+the spare cells and 8,882 others.  Of twelve undetected faults drawn at
+random, six fed only SRAM data inputs and six fed flops on the chains.  The
+one of these six that was traced sits in an AO32 whose other inputs are
+SRAM outputs, which are unknown.  The capture finds 273,514 of the 349,698 simulated faults, of which 270,934
+within 16,384 patterns.  One run of one netlist takes about 60 s with four
+threads, of which the fault simulation is about 40 s.
+
+The ECO with its spare flop off the chains fails, because
+``spare_26_SDFHx1_0`` drives logic and is not on a chain.  28 faults
+differ.  The D pin of ``u_batch_ctl.pair_rejected`` stuck at 0 and one
+input of the old counter logic are no longer found.  Of the 14 faults on the
+outputs of the used spare cells, 2 are found, 6 feed only the spare flop and
+are unobservable, and 6 are undetected.  The inputs of the used spare gates
+go from unobservable to undetected, one of them to found.
+
+With the spare flop on chain 25 (912 flops) the ECO passes.  45 faults
+differ from release 1.3.  Of the 36 faults on the used spare gates, 35 are
+found in the capture, and of the 8 on the spare flop, 5 in the capture and 3
+by the shift.  Input A of ``spare_26_AND2x2_0`` stuck at 1 is undetected,
+and input C of ``_74603_`` stuck at 1, which release 1.3 found, is no
+longer found.
+
+The check was also seen
+to fail on a copy of release 1.3 with ``u_batch_ctl.pair_rejected`` taken off
+chain 27 (89.754 %, 183 differing faults, and with ``SCAN_COVERAGE_MIN``
+set to the figure of release 1.3), and on release 1.3 itself with
+``SCAN_COVERAGE_MIN=95``.
+
 Placed partition against RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -291,6 +401,133 @@ delays of ``cnt_*`` (22 unconstrained endpoints), and on a copy of
 ``3_place.odb`` with one SRAM moved onto the other and the VDD pin of one
 inverter taken off its net (overlapping macros, placement violations and
 the open supply pin).
+
+Spare cells
+~~~~~~~~~~~
+
+``scripts/check_spares.py`` reads a routed DEF and judges its spare groups
+against ``flow/common/spares.txt`` and the plan of Physical flow, Spare
+cells.  ``make spare-check`` judges both levels as released, with every
+spare unused.  An ECO variant is judged with its list of used spares:
+
+.. code-block:: sh
+
+   make spare-check-eco ECO=NAME ECO_LEVEL=top
+
+``ECO_LEVEL`` is that of ``make eco`` (``score`` by default).  Every rule
+prints a PASS or FAIL line, and the report with the cell counts, the
+spare share and the reach is written to
+``build/checks/spares_LEVEL.txt``, or ``spares_LEVEL_eco_NAME.txt`` for
+a variant.  CI runs the check on the placed partition alone, because
+both targets need routed layouts.
+
+================== ===================================== =====================================
+Rule               Released layout                       After an ECO
+================== ===================================== =====================================
+name, group, fixed every group holds the plan's kinds,   the same
+                   counts and tie cells, the groups are
+                   numbered without a gap, and every
+                   spare is FIXED
+reach              every row point lies within the reach reported only, as an INFO line
+                   of a full group
+reserve            --                                    every row point has as many free
+                                                         cells of each kind as one group
+                                                         holds within the ECO reach
+tie, output        every spare's inputs are on tie nets  the same for every spare not used
+                   of its own group, its outputs are
+                   open, and a tie net carries nothing
+                   else
+clock, scan        no spare on a clock, scan chain or    a used flip-flop's CLK is on a clock
+                   scan enable net                       net, and its SE and SI are both on
+                                                         tie nets of its group, or SE is on
+                                                         a scan enable net and SI on a chain
+used               --                                    the list equals the spares that the
+                                                         layout uses
+connected          --                                    every input of a used spare is on a
+                                                         driven net, and its output drives a
+                                                         net of its own with a load
+================== ===================================== =====================================
+
+A spare is used in the layout when one of its inputs has left the tie nets
+of its group or its output drives a net.  A spare inverter that makes a
+constant one keeps its input on the tie net and counts as used by its
+output.  A spare that is listed or used in the layout is not free, and its
+group is no longer full.  A used spare flip-flop is either off the chains
+or stitched into a chain of its level by the ECO (Integration notes,
+Metal-only ECO).  Its SI is then on a chain, which is a net driven,
+through buffers and inverters, by a scan flip-flop, a ``scan_in`` port or
+a partition's ``scan_out``.
+
+The release reach need not hold after an ECO, since the groups near the
+fix have given cells and the check counts only full groups.  It failed
+after each ECO rehearsal of release 1.2 (ECO rehearsals of release 1.2 in
+``runs/``), though not after ``pairs_rejected``.  The next fix needs
+cells of the kinds that it maps to, not whole groups, and the ECO takes
+the nearest free spare of each kind wherever it stands.  The rule
+after an ECO therefore keeps a group's cells of every kind in reach of
+every point, one grid step farther out than at release.  For each row
+point and each kind the groups are taken nearest centre first until their
+free cells of that kind reach the count of one group, and the centre of
+the last group taken must lie within the ECO reach, the reach plus one
+grid pitch (55 um).  A point lies within the reach of its nearest group,
+and the groups next to that one stand about one pitch beyond it.  A spare
+that far away costs more wire delay than one within the reach (Physical
+flow, Spare cells), so the report gives the worst distance of every kind,
+and the INFO line the points that are no longer within the reach of a
+full group.  Larger fixes draw from several groups on a released layout
+too, and the rule does not size the stock for them.
+
+``make spare-check-eco ECO=pairs_rejected ECO_LEVEL=top`` passes on the
+top's variant, which used 7 spares of groups 21 and 26 (one SDFHx1, one
+NAND2x1, three AND2x2 and two OR2x2) and stitched the flip-flop into
+chain 25.  30 groups stay full, the worst row point is 24.0 um from a full
+group, and every kind is gathered within 24.0 um.
+
+``make spare-check-selftest`` derives 24 layouts from a small layout of
+its own and judges each.  A used gate and a spare flip-flop
+stitched into a chain must pass, and every faulty layout must fail on the
+rules that it breaks and on no other.  The target does the same on a
+given DEF (``SPARE_SELFTEST_DEF``, with the partition's abstract in
+``SPARE_SELFTEST_LEF`` for the top).  On the routed top it gave these
+failures, among others.
+
+=============================================== ==============================================
+Bad input                                       Failure
+=============================================== ==============================================
+all flip-flops in the ECO reach of ``spare_00`` ``FAIL reserve: the nearest 2 free
+                                                SDFHx1_ASAP7_75t_R of row point (135.4, 1.2)
+                                                reach to 72.6 um, ECO reach 55 um``
+a listed inverter left tied and open            ``FAIL used: spare_00_INVx1_0 is listed, but
+                                                its inputs are on its tie nets and its
+                                                outputs are open``
+an inverter connected but not listed            ``FAIL used: spare_00_INVx1_0 is not listed,
+                                                but its A is on net _11105_``
+a used inverter's output on a net alone         ``FAIL connected: used spare_00_INVx1_0 Y
+                                                drives net eco_spare_00_INVx1_0, which has
+                                                no load``
+a used inverter's output on a driven net        ``FAIL connected: used spare_00_INVx1_0 Y
+                                                drives net _11105_ beside u_score0
+                                                cnt_error``
+a used flip-flop with CLK on its tie net        ``FAIL clock: used spare_00_SDFHx1_0 CLK on
+                                                net spare_00_low_0, not a clock net``
+=============================================== ==============================================
+
+The check failed on the ``pairs_rejected`` variant in these cases, the
+first with every other flip-flop in the ECO reach of ``spare_26`` added to
+the list.
+
+=============================================== ==============================================
+Bad input                                       Failure
+=============================================== ==============================================
+the list with the flip-flops near ``spare_26``  reserve with 6,242 of 62,756 row points
+                                                short, and used on each added flip-flop
+the list without ``spare_26_OR2x2_1``           used, tie, output and scan on that cell
+SE of ``spare_26_SDFHx1_0`` back on its tie net ``FAIL scan: used spare_26_SDFHx1_0 has SE on
+                                                net spare_26_low_0 and SI on net net10435``
+the output of ``spare_26_NAND2x1_3`` cut        ``FAIL connected: used spare_26_NAND2x1_3
+                                                drives no net``, and the flip-flop's D on a
+                                                net without a driver
+=============================================== ==============================================
 
 Continuous integration
 ----------------------

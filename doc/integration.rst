@@ -464,8 +464,14 @@ and after the stage.  The stage runs these steps:
    spares, and the one with the shorter estimated path is kept.  A new
    register takes a spare flip-flop on the leaf clock net of the nearest
    register whose clock, traced back through buffers, comes from the same
-   clock gate or the same ungated branch, with its scan pins left tied low.
-   No rehearsal has added a register, so this step is untested.
+   clock gate or the same ungated branch.
+#. Each spare flip-flop in use joins one of its level's own chains on its
+   clock, at the top a spine chain.  Of the links that leave the chain no
+   longer than the partition's longest, the one whose detour through the
+   spare is shortest is cut, which keeps the chain's order by location.
+   The spare takes the link's scan input and the scan enable of the flop
+   after it, and that flop then shifts from the spare.  The step stops the
+   ECO when no link qualifies.
 #. The router reconnects the spares and routes every net whose pins
    changed, on a copy of the base.  The result is written as the flow
    variant ``eco_NAME`` beside the base, with its DEF, netlist, SPEF and
@@ -475,7 +481,37 @@ The variant folder also holds ``spares_used.txt`` (one instance a line,
 for ``scripts/check_spares.py --used``), ``spare_kinds.tsv`` (cells used
 per kind), ``eco_nets.txt`` (the nets routed anew) and ``eco_slack.tsv``
 (worst setup and hold slack for each corner) and ``eco_electrical.tsv``
-(slew and load violations).
+(slew and load violations).  ``scan_stitch.log`` is the variant's own
+stitch record, in the format of the stitch log with the new chain
+lengths, and ``scan_links.tsv`` lists the links that a spare flip-flop
+cut.  A later ECO on the variant starts from that record.
+
+The chains of a top variant are traced and shifted as those of the
+release, against the variant's stitch record:
+
+.. code-block:: sh
+
+   make top-scan-eco ECO=NAME
+
+``TOP_SCAN_ECO_STITCH`` names another record.  The PAIRS_REJECTED change
+put its new register into chain 25, which grew from 911 to 912 flops and
+no longer inverts.
+
+The spare check judges the variant by its rules after an ECO (Own checks,
+Spare cells):
+
+.. code-block:: sh
+
+   make spare-check-eco ECO=NAME ECO_LEVEL=top
+
+The release reach to a full group need not hold near the fix, so it is
+only reported.  The check reads the used spares from the layout and fails
+when they differ from ``spares_used.txt``, when a used spare is not
+connected, when a used flip-flop is half on a chain, or when an unused
+spare has left its tie nets or drives a net.  It also requires a group's
+cells of every kind to stay free in reach of every row point, one grid
+pitch farther out than the release reach, so that the next fix can take
+them from the groups beside the spent ones.
 
 Sign-off of an ECO
 ~~~~~~~~~~~~~~~~~~

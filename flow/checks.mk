@@ -3,7 +3,7 @@ checks_build = build/checks
 design_files = $(shell $(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
 top_sources  = $(call design_files,designs/sawyer_ransac.json) $(wildcard tb/models/*.sv)
 
-.PHONY: score-place-check score-equiv-rtl score-scan top-scan xcheck roundtrip sram-enable score-xcheck-netlist \
+.PHONY: score-place-check score-equiv-rtl score-scan top-scan top-scan-eco xcheck roundtrip sram-enable score-xcheck-netlist \
         top-xcheck-netlist
 
 # constraints, macros and supplies of the placed partition
@@ -85,14 +85,30 @@ score-scan: $(score_build)/$(call stage_done,$(SCAN_STAGE))
 # the partition's longest
 TOP_SCAN_STAGE ?= 6_final
 top_scan_dir    = $(checks_build)/top_scan
-top-scan: $(top_build)/$(call stage_done,$(TOP_SCAN_STAGE)) $(score_results)/6_final.v
-	@mkdir -p $(top_scan_dir)
-	$(call write_netlist,$(top_results)/$(TOP_SCAN_STAGE).odb,$(top_scan_dir)/layout)
+# the top's database, its stitch record and the output folder
+define top_scan
+	@mkdir -p $(3)
+	$(call write_netlist,$(1),$(3)/layout)
 	$(PYTHON) tests/scan/chains.py --link $(score_results)/6_final.v --stitch sawyer_score=$(score_stitch_log) \
-	  --stitch sawyer_ransac=$(top_stitch_log) --no-longer-than sawyer_score $(top_scan_dir)/layout.v $(top_scan_dir)
-	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(top_scan_dir)/netlist.v tests/scan/scan_tb.sv \
-	  > $(top_scan_dir)/files.f
-	$(SIM_RUN) -f $(top_scan_dir)/files.f $(SIM_NO_TIMING) +incdir+$(top_scan_dir) --top scan_tb --seed 1 $(SCAN_ARGS)
+	  --stitch sawyer_ransac=$(2) --no-longer-than sawyer_score $(3)/layout.v $(3)
+	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(3)/netlist.v tests/scan/scan_tb.sv > $(3)/files.f
+	$(SIM_RUN) -f $(3)/files.f $(SIM_NO_TIMING) +incdir+$(3) --top scan_tb --seed 1 $(SCAN_ARGS)
+endef
+
+top-scan: $(top_build)/$(call stage_done,$(TOP_SCAN_STAGE)) $(score_results)/6_final.v
+	$(call top_scan,$(top_results)/$(TOP_SCAN_STAGE).odb,$(top_stitch_log),$(top_scan_dir))
+
+# the same on the top's ECO variant eco_NAME and its own stitch record; the variant is only read, so the release
+# layouts are not rebuilt for it
+TOP_SCAN_ECO_STITCH ?= $(top_scan_eco_results)/scan_stitch.log
+top_scan_eco_results = $(top_build)/orfs/results/asap7/sawyer_ransac/eco_$(ECO)
+top_scan_eco_dir     = $(checks_build)/top_scan_eco_$(ECO)
+top-scan-eco:
+	@test -n "$(ECO)" || (echo "top-scan-eco: name the ECO with ECO=NAME"; exit 1)
+	@test -f $(top_scan_eco_results)/6_final.odb || (echo "top-scan-eco: no $(top_scan_eco_results)/6_final.odb"; exit 1)
+	@test -f $(TOP_SCAN_ECO_STITCH) || (echo "top-scan-eco: no stitch record $(TOP_SCAN_ECO_STITCH)"; exit 1)
+	@test -f $(score_results)/6_final.v || (echo "top-scan-eco: no $(score_results)/6_final.v"; exit 1)
+	$(call top_scan,$(top_scan_eco_results)/6_final.odb,$(TOP_SCAN_ECO_STITCH),$(top_scan_eco_dir))
 
 # four-state start of the routed netlists, on the cell models without timing
 XCHECK_STAGE     ?= 6_final
@@ -120,7 +136,7 @@ SPARE_ARGS   ?=
 spare_report  = $(checks_build)/spares_$(1)$(filter-out _6_final,_$(SPARE_STAGE)).txt
 check_spares  = $(PYTHON) scripts/check_spares.py $(SPARE_ARGS)
 
-.PHONY: spare-check spare-check-score spare-check-top spare-check-selftest
+.PHONY: spare-check spare-check-score spare-check-top spare-check-eco spare-check-selftest
 spare-check:
 	@failed=; \
 	$(MAKE) --no-print-directory spare-check-score || failed="$$failed sawyer_score"; \
@@ -134,8 +150,33 @@ spare-check-top: $(top_build)/$(call stage_done,$(SPARE_STAGE)) $(abstract_dir)/
 	$(check_spares) $(top_results)/$(SPARE_STAGE).def --lef $(abstract_dir)/sawyer_score.lef \
 	  --report $(call spare_report,sawyer_ransac)
 
-# faults derived from a small layout built by the test, and from SPARE_SELFTEST_DEF when given
+# an ECO variant by the rules after an ECO and against its list of used spares, with the level as make eco has it:
+#   make spare-check-eco ECO=NAME [ECO_LEVEL=score|top]
+spare-check-eco:
+	@test -n "$(ECO)" || (echo "spare-check-eco: name the ECO with ECO=NAME"; exit 1)
+	$(check_spares) $(eco_results)/6_final.def $(if $(eco_top),--lef $(abstract_dir)/sawyer_score.lef) \
+	  --used $(eco_results)/spares_used.txt --report $(checks_build)/spares_$(eco_design)_eco_$(ECO).txt
+
+# faults derived from a small layout built by the test, and from SPARE_SELFTEST_DEF when given; a top DEF needs
+# the partition's abstract in SPARE_SELFTEST_LEF
 SPARE_SELFTEST_DEF ?=
+SPARE_SELFTEST_LEF ?=
 spare-check-selftest:
 	$(PYTHON) tests/spares/selftest.py $(checks_build)/spares_selftest
-	$(if $(SPARE_SELFTEST_DEF),$(PYTHON) tests/spares/selftest.py $(checks_build)/spares_selftest $(SPARE_SELFTEST_DEF))
+	$(if $(SPARE_SELFTEST_DEF),$(PYTHON) tests/spares/selftest.py $(checks_build)/spares_selftest \
+	  $(SPARE_SELFTEST_DEF) $(SPARE_SELFTEST_LEF))
+
+# stuck-at coverage of the spine's cells by the scan chains, one capture cycle from random patterns, the partition
+# netlist linked; with SCAN_COVERAGE_AFTER the second netlist fails when it covers less or leaves a used flop off
+# the chains; the netlists are read as they are and never rebuilt
+SCAN_COVERAGE_NETLIST  ?= $(top_results)/6_final.v
+SCAN_COVERAGE_AFTER    ?=
+SCAN_COVERAGE_MIN      ?=
+SCAN_COVERAGE_PATTERNS ?= 65536
+SCAN_COVERAGE_ARGS     ?=
+.PHONY: scan-coverage
+scan-coverage:
+	$(PYTHON) scripts/scan_coverage.py --link $(score_results)/6_final.v --threads 4 --seed 1 \
+	  --patterns $(SCAN_COVERAGE_PATTERNS) --build $(checks_build)/scan_coverage \
+	  $(if $(SCAN_COVERAGE_MIN),--min $(SCAN_COVERAGE_MIN)) $(SCAN_COVERAGE_ARGS) \
+	  $(SCAN_COVERAGE_NETLIST) $(SCAN_COVERAGE_AFTER)

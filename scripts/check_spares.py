@@ -236,7 +236,8 @@ def main():
     parser.add_argument("--spares",
                         default=os.path.join(os.path.dirname(__file__), "..", "flow", "common", "spares.txt"))
     parser.add_argument("--lef", action="append", default=[], help="LEF beyond the platform's cell libraries")
-    parser.add_argument("--used", help="spares taken by a metal-only ECO, one instance name a line")
+    parser.add_argument("--used", help="spares taken by a metal-only ECO, one instance name a line; the layout is "
+                        "then judged by the rules after an ECO")
     parser.add_argument("--report", help="write the spare report here too")
     args = parser.parse_args()
 
@@ -244,9 +245,12 @@ def main():
         kinds, settings = read_spares(args.spares)
         masters, sites = read_lefs([os.path.join(PLATFORM, lef) for lef in LEFS] + args.lef)
         design = read_def(args.def_file)
+        eco = args.used is not None
         used = set()
-        if args.used:
+        if eco:
             used = {line.strip() for line in open(args.used) if line.strip() and not line.startswith("#")}
+            if "pitch" not in settings:
+                raise InputError(f"{args.spares} has no pitch line, which the ECO reach needs")
     except (OSError, ValueError, IndexError, InputError) as error:
         print(f"FAIL inputs: {error}")
         return 2
@@ -294,7 +298,7 @@ def main():
 
     # contents, placement status and tie nets of each group
     pin_net = {connection: net for net, connections in nets.items() for connection in connections}
-    full = {}
+    complete_groups = set()
     tie_nets = {}
     for group, members in sorted(groups.items()):
         prefix = f"spare_{group}"
@@ -316,42 +320,100 @@ def main():
                 checks.fail("group", f"{name} is {master}, its name asks for {expected}")
             if components[name]["status"] != "FIXED":
                 checks.fail("fixed", f"{name} is {components[name]['status']}")
-        if complete and not used.intersection(members):
-            points = [centre(name) for name in members]
-            full[prefix] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        if complete:
+            complete_groups.add(prefix)
         for name in ties:
             for pin in pins_of(name, "OUTPUT"):
                 if (name, pin) in pin_net:
                     tie_nets[pin_net[(name, pin)]] = prefix
 
-    # reach of every row point, every 1 um along the row's middle, to the nearest full group
-    worst = (0.0, None, None)
-    beyond = 0
-    points = 0
-    centres = list(full.items())
+    # spares that the layout uses: an input off its group's tie nets, or a loaded output
+    in_layout = {}
+    for name in sorted(spares):
+        if components[name]["master"] == tie_master:
+            continue
+        prefix = f"spare_{SPARE_NAME.match(name).group(1)}"
+        for pin in pins_of(name, "INPUT"):
+            net = pin_net.get((name, pin))
+            if tie_nets.get(net) != prefix:
+                in_layout.setdefault(name, f"its {pin} is on {f'net {net}' if net else 'no net'}")
+        for pin in pins_of(name, "OUTPUT"):
+            if (name, pin) in pin_net:
+                in_layout.setdefault(name, f"its {pin} drives net {pin_net[(name, pin)]}")
+    taken = (used | set(in_layout)) & spares if eco else set()
+
+    centres = {}
+    for group, members in groups.items():
+        points = [centre(name) for name in members]
+        centres[f"spare_{group}"] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    full = {prefix: centres[prefix] for prefix in sorted(complete_groups)
+            if not taken.intersection(groups[prefix[6:]])}
+
+    # row points every 1 um along each row's middle
+    row_points = []
     for row in design["rows"]:
         site_width, site_height = sites[row["site"]]
         for line in range(row["count_y"]):
             x0 = row["x"] / units
             y = (row["y"] + line * row["step_y"]) / units + site_height / 2
             x1 = x0 + (row["count_x"] - 1) * row["step_x"] / units + site_width
-            samples = [x0 + step for step in range(int(x1 - x0) + 1)] + [x1]
-            for x in samples:
-                points += 1
-                distance, nearest = min(((math.hypot(x - cx, y - cy), group) for group, (cx, cy) in centres),
-                                        default=(math.inf, None))
-                if distance > settings["reach"]:
-                    beyond += 1
-                if distance > worst[0]:
-                    worst = (distance, (x, y), nearest)
+            row_points += [(x0 + step, y) for step in range(int(x1 - x0) + 1)] + [(x1, y)]
+
+    # reach of every row point to the nearest full group; after an ECO it is only reported
+    worst = (0.0, None, None)
+    beyond = 0
+    for x, y in row_points:
+        distance, nearest = min(((math.hypot(x - cx, y - cy), group) for group, (cx, cy) in full.items()),
+                                default=(math.inf, None))
+        if distance > settings["reach"]:
+            beyond += 1
+        if distance > worst[0]:
+            worst = (distance, (x, y), nearest)
     distance, point, nearest = worst
     where = f"({point[0]:.1f}, {point[1]:.1f})" if point else "none"
     detail = (f"worst row point {where} is {distance:.1f} um from {nearest or 'any full group'}, "
-              f"reach {settings['reach']:g} um, {beyond} of {points} points beyond, {len(full)} full groups")
-    if beyond:
+              f"reach {settings['reach']:g} um, {beyond} of {len(row_points)} points beyond, {len(full)} full groups")
+    if eco:
+        print(f"INFO reach: {detail}")
+    elif beyond:
         checks.fail("reach", detail)
     else:
         checks.passed("reach", detail)
+
+    # after an ECO, every row point keeps a full group's count of each kind among the free spares within the
+    # ECO reach; the distance to a kind is where that count is first gathered, nearest group centres first
+    kind_worst = {}
+    if eco:
+        eco_reach = settings["reach"] + settings["pitch"]
+        free_by_group = {prefix: Counter(components[name]["master"] for name in groups[prefix[6:]]
+                                         if name not in taken) for prefix in centres}
+        kind_worst = {master: [0.0, None, 0] for master in kinds}
+        for x, y in row_points:
+            order = sorted((math.hypot(x - cx, y - cy), prefix) for prefix, (cx, cy) in centres.items())
+            for master, need in kinds.items():
+                gathered = 0
+                reach = math.inf
+                for distance_to, prefix in order:
+                    gathered += free_by_group[prefix][master]
+                    if gathered >= need:
+                        reach = distance_to
+                        break
+                record = kind_worst[master]
+                if reach > eco_reach:
+                    record[2] += 1
+                if record[1] is None or reach > record[0]:
+                    record[0], record[1] = reach, (x, y)
+        short = False
+        for master, (reach, (x, y), count) in kind_worst.items():
+            if count:
+                short = True
+                checks.fail("reserve", f"the nearest {kinds[master]} free {master} of row point ({x:.1f}, {y:.1f}) "
+                                       f"reach to {reach:.1f} um, ECO reach {eco_reach:g} um, "
+                                       f"{count} of {len(row_points)} points beyond")
+        if not short:
+            master, (reach, (x, y), _) = max(kind_worst.items(), key=lambda item: item[1][0])
+            checks.passed("reserve", f"every row point has a full group's count of every kind free within "
+                                     f"{eco_reach:g} um, worst {master} at {reach:.1f} um from ({x:.1f}, {y:.1f})")
 
     # ties and outputs
     inputs_of_group = defaultdict(set)
@@ -380,7 +442,29 @@ def main():
             if (instance, pin) not in inputs_of_group[prefix]:
                 checks.fail("tie", f"net {net} carries {instance} {pin}, which is not a spare input of {prefix}")
 
-    # clock and scan nets; a used spare may only take a clock on a clock pin, and its scan pins stay tied
+    drivers = defaultdict(list)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance != "PIN" and masters[components[instance]["master"]]["pins"].get(pin, {}).get(
+                    "direction") == "OUTPUT":
+                drivers[net].append((instance, pin))
+
+    def on_chain(net):
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            if any(instance == "PIN" and pin.startswith("scan_in") for instance, pin in nets[net]):
+                return True
+            for instance, pin in drivers[net]:
+                master = masters[components[instance]["master"]]
+                if "SI" in master["pins"] or (master["class"] == "BLOCK" and pin.startswith("scan_out")):
+                    return True
+            repeaters = [instance for instance, _ in drivers[net] if REPEATER.match(components[instance]["master"])]
+            net = pin_net.get((repeaters[0], "A")) if repeaters else None
+        return False
+
+    # clock and scan nets; a used spare may only take a clock on a clock pin, and a used flop is either off the
+    # chains with SE and SI tied, or stitched with SE on a scan enable net and SI on a chain
     scan = scan_nets(design, masters, spares)
     for name in sorted(spares):
         master = masters[components[name]["master"]]
@@ -390,15 +474,46 @@ def main():
                 continue
             if design["use"][net] == "CLOCK" and not (name in used and master["pins"][pin]["use"] == "CLOCK"):
                 checks.fail("clock", f"{name} {pin} on clock net {net} (USE CLOCK)")
-            if net in scan and (name not in used or pin in ("SI", "SE")):
+            if net in scan and name not in used:
                 checks.fail("scan", f"{name} {pin} on net {net}, which {scan[net]}")
-        if name in used:
-            for pin in ("SI", "SE"):
-                net = pin_net.get((name, pin))
-                if pin in master["pins"] and tie_nets.get(net) != f"spare_{SPARE_NAME.match(name).group(1)}":
-                    checks.fail("scan", f"used {name} {pin} on net {net}, not a tie net of its group")
+        if name in used and "SI" in master["pins"] and "SE" in master["pins"]:
+            prefix = f"spare_{SPARE_NAME.match(name).group(1)}"
+            enable, chain = pin_net.get((name, "SE")), pin_net.get((name, "SI"))
+            tied = tie_nets.get(enable) == prefix and tie_nets.get(chain) == prefix
+            stitched = (enable in scan and re.search(r"scan_en|reaches SE", scan[enable])
+                        and chain not in tie_nets and on_chain(chain))
+            if not tied and not stitched:
+                checks.fail("scan", f"used {name} has SE on net {enable} and SI on net {chain}, neither both on tie "
+                                    f"nets of its group nor SE on a scan enable net and SI on a chain")
     for name in sorted(used - spares):
         checks.fail("used", f"{name} is not a spare of this layout")
+
+    # the used list against the layout, and the connections of every used spare
+    if eco:
+        for name in sorted((used & spares) - set(in_layout)):
+            checks.fail("used", f"{name} is listed, but its inputs are on its tie nets and its outputs are open")
+        for name in sorted(set(in_layout) - used):
+            checks.fail("used", f"{name} is not listed, but {in_layout[name]}")
+    for name in sorted(taken - {name for name in spares if components[name]["master"] == tie_master}):
+        master = masters[components[name]["master"]]
+        for pin in pins_of(name, "INPUT"):
+            net = pin_net.get((name, pin))
+            if net is None:
+                checks.fail("connected", f"used {name} {pin} has no net")
+            elif not drivers[net] and net not in tie_nets and all(instance != "PIN" for instance, _ in nets[net]):
+                checks.fail("connected", f"used {name} {pin} on net {net}, which has no driver")
+            elif master["pins"][pin]["use"] == "CLOCK" and design["use"][net] != "CLOCK":
+                checks.fail("clock", f"used {name} {pin} on net {net}, not a clock net (USE CLOCK)")
+        outputs = [pin for pin in pins_of(name, "OUTPUT") if (name, pin) in pin_net]
+        if not outputs:
+            checks.fail("connected", f"used {name} drives no net")
+        for pin in outputs:
+            net = pin_net[(name, pin)]
+            others = [f"{instance} {other}" for instance, other in drivers[net] if (instance, other) != (name, pin)]
+            if len(nets[net]) < 2:
+                checks.fail("connected", f"used {name} {pin} drives net {net}, which has no load")
+            if others:
+                checks.fail("connected", f"used {name} {pin} drives net {net} beside {', '.join(others)}")
 
     # spare report
     std_area = 0.0
@@ -414,19 +529,20 @@ def main():
     rows_area = sum(sites[row["site"]][0] * sites[row["site"]][1] * row["count_x"] * row["count_y"]
                     for row in design["rows"])
     by_master = Counter(components[name]["master"] for name in spares)
-    free = Counter(components[name]["master"] for name in spares if name not in used)
+    free = Counter(components[name]["master"] for name in spares if name not in taken)
     lines = [f"spare cells of {design.get('name', '?')} in {args.def_file}", ""]
-    header = f"{'cell':24} {'count':>6} {'area, um2':>10}" + (f" {'free':>6}" if args.used else "")
+    header = f"{'cell':24} {'count':>6} {'area, um2':>10}" + (f" {'free':>6} {'reach, um':>10}" if eco else "")
     lines += [header, "-" * len(header)]
     spare_area = 0.0
     for master in list(kinds) + [tie_master] + sorted(set(by_master) - set(kinds) - {tie_master}):
         width, height = masters[master]["size"] if master in masters else (0.0, 0.0)
         area = by_master[master] * width * height
         spare_area += area
-        lines.append(f"{master:24} {by_master[master]:6d} {area:10.2f}"
-                     + (f" {free[master]:6d}" if args.used else ""))
+        reach = f"{kind_worst[master][0]:10.1f}" if master in kind_worst else f"{'':10}"
+        lines.append((f"{master:24} {by_master[master]:6d} {area:10.2f}"
+                      + (f" {free[master]:6d} {reach}" if eco else "")).rstrip())
     lines.append(f"{'total':24} {len(spares):6d} {spare_area:10.2f}"
-                 + (f" {sum(free.values()):6d}" if args.used else ""))
+                 + (f" {sum(free.values()):6d}" if eco else ""))
     share = 100 * spare_area / std_area if std_area else 0.0
     lines += [
         "",
@@ -438,6 +554,15 @@ def main():
         f"{'utilization with spares':38} {100 * std_area / rows_area:9.2f}%",
         f"{'utilization without spares':38} {100 * (std_area - spare_area) / rows_area:9.2f}%",
         f"{'worst reach, um':38} {distance:10.1f}",
+    ]
+    if eco:
+        lines += [
+            f"{'spares used, listed':38} {len(used):10d}",
+            f"{'spares used in the layout':38} {len(in_layout):10d}",
+            f"{'ECO reach, um':38} {settings['reach'] + settings['pitch']:10.1f}",
+            f"{'worst reach to a kind, um':38} {max(record[0] for record in kind_worst.values()):10.1f}",
+        ]
+    lines += [
         "",
         "left out of the standard-cell area (fill and taps, by LEF class):",
     ]

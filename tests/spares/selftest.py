@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Usage: selftest.py FOLDER [DEF]
+"""Usage: selftest.py FOLDER [DEF [LEF...]]
 
-Without DEF the layout is a small one built here.
+Without DEF the layout is a small one built here.  LEF names macros beyond the platform's cells, such as the
+partition's abstract in the top's DEF.
 """
 
+import math
 import os
 import re
 import subprocess
@@ -132,6 +134,51 @@ def add_connection(text, net, instance, pin):
     return text[:start] + head + f"( {instance} {pin} ) " + text[start + len(head):]
 
 
+def add_net(text, net, connections):
+    pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+    end = text.index("\nEND NETS")
+    text = text[:end] + f"\n    - {net} {pins} + USE SIGNAL ;" + text[end:]
+    return re.sub(r"^NETS (\d+) ;", lambda match: f"NETS {int(match.group(1)) + 1} ;", text, count=1, flags=re.M)
+
+
+def move_pin(text, instance, pin, net):
+    return add_connection(drop_connection(text, instance, pin), net, instance, pin)
+
+
+def use_gate(text, gate, target, load=True):
+    text = move_pin(text, gate, "A", target["functional"])
+    connections = [(gate, "Y")]
+    if load:
+        text = drop_connection(text, *target["foreign"])
+        connections.append(target["foreign"])
+    return add_net(text, f"eco_{gate}", connections)
+
+
+def use_flops(text, flops, target, clocked=True):
+    text = move_pin(text, flops[0], "D", target["functional"])
+    text = drop_connection(text, *target["foreign"])
+    for index, flop in enumerate(flops):
+        if clocked:
+            text = move_pin(text, flop, "CLK", target["clock"])
+        if index + 1 < len(flops):
+            text = drop_connection(text, flops[index + 1], "D")
+            load = (flops[index + 1], "D")
+        else:
+            load = target["foreign"]
+        text = add_net(text, f"eco_{flop}", [(flop, "QN"), load])
+    return text
+
+
+def stitch_flop(text, flop, target, enable=True):
+    text = move_pin(text, flop, "CLK", target["clock"])
+    text = move_pin(text, flop, "D", target["functional"])
+    text = drop_connection(text, *target["link_sink"])
+    text = move_pin(text, flop, "SI", target["link"])
+    if enable:
+        text = move_pin(text, flop, "SE", target["enable"])
+    return add_net(text, f"eco_{flop}", [(flop, "QN"), target["link_sink"]])
+
+
 def drop_group(text, group, tie_nets):
     text = re.sub(rf"^    - {group}_\S+ \S+ \+ (?:FIXED|PLACED).*\n", "", text, flags=re.M)
     for name in tie_nets:
@@ -157,8 +204,9 @@ def unfix(text, name):
     return re.sub(rf"^(    - {name} \S+ \+ )FIXED", r"\1PLACED", text, count=1, flags=re.M)
 
 
-def pick_targets(path):
-    masters, _ = check_spares.read_lefs([os.path.join(check_spares.PLATFORM, lef) for lef in check_spares.LEFS])
+def pick_targets(path, lefs):
+    masters, _ = check_spares.read_lefs([os.path.join(check_spares.PLATFORM, lef) for lef in check_spares.LEFS]
+                                        + lefs)
     design = check_spares.read_def(path)
     spares = {name for name in design["components"] if name.startswith("spare_")}
     scan = check_spares.scan_nets(design, masters, spares)
@@ -174,29 +222,45 @@ def pick_targets(path):
     clock = next(name for name in design["nets"] if design["use"][name] == "CLOCK" and plain(name, ports=True))
     enable = next(name for name, reason in scan.items() if "scan_en" in reason and plain(name, ports=True))
     chain = next(name for name, reason in scan.items() if "reaches SI" in reason and plain(name))
+    link = next(name for name in scan if simple.match(name)
+                and any(pin == "SI" and instance not in spares for instance, pin in design["nets"][name]))
+    link_sink = next((re.sub(r"([\[\]])", r"\\\1", instance), pin) for instance, pin in design["nets"][link]
+                     if pin == "SI" and instance not in spares)
     foreign = next((instance, pin) for instance, pin in design["nets"][functional]
                    if masters[design["components"][instance]["master"]]["pins"][pin]["direction"] == "INPUT")
     groups = sorted({name[:8] for name in spares})
+    centres = {}
+    for group in groups:
+        points = []
+        for name in spares:
+            if name.startswith(group + "_"):
+                component = design["components"][name]
+                width, height = masters[component["master"]]["size"]
+                points.append((component["x"] / design["units"] + width / 2,
+                               component["y"] / design["units"] + height / 2))
+        centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     tie_nets = {group: sorted(name for name, connections in design["nets"].items()
                               if any(instance.startswith(f"{group}_tie_") and pin == "L"
                                      for instance, pin in connections))
                 for group in (groups[0], groups[-1])}
     return {"functional": functional, "clock": clock, "enable": enable, "chain": chain, "foreign": foreign,
-            "first": groups[0], "last": groups[-1], "tie_nets": tie_nets}
+            "link": link, "link_sink": link_sink,
+            "first": groups[0], "last": groups[-1], "tie_nets": tie_nets, "centres": centres}
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) < 2:
         raise SystemExit(__doc__)
     folder = sys.argv[1]
+    lefs = sys.argv[3:]
     os.makedirs(folder, exist_ok=True)
-    if len(sys.argv) == 3:
+    if len(sys.argv) > 2:
         clean = sys.argv[2]
     else:
         clean = os.path.join(folder, "synthetic.def")
         synthetic_def(clean)
     text = open(clean).read()
-    target = pick_targets(clean)
+    target = pick_targets(clean, lefs)
     group = target["first"]
     nand = f"{group}_NAND2x1_3"
     inverter = f"{group}_INVx1_0"
@@ -205,8 +269,15 @@ def main():
     used_file = os.path.join(folder, "used.txt")
     inverters = len(re.findall(r"^    - spare_\d+_INVx1_\d+ ", text, re.M))
     groups = len(re.findall(r"^    - spare_\d+_tie_0 TIELO", text, re.M))
+    _, settings = check_spares.read_spares(SPARES)
+    eco_reach = settings["reach"] + settings["pitch"]
+    x0, y0 = target["centres"][group]
+    region = [other for other, (x, y) in sorted(target["centres"].items()) if math.hypot(x - x0, y - y0) <= eco_reach]
+    region_flops = [name for other in region for name in re.findall(rf"^    - ({other}_SDFHx1_\d+) ", text, re.M)]
     print(f"selftest on {clean}: group {group}, functional net {target['functional']}, "
-          f"clock net {target['clock']}, scan enable net {target['enable']}, chain net {target['chain']}")
+          f"clock net {target['clock']}, scan enable net {target['enable']}, chain net {target['chain']}, "
+          f"link {target['link']} to {target['link_sink'][0]}, "
+          f"flops of {', '.join(region)} for the ECO reach")
 
     cases = [
         ("clean layout", None, set(), []),
@@ -236,15 +307,40 @@ def main():
          lambda: add_connection(drop_connection(text, *target["foreign"]), tie_net, *target["foreign"]),
          {"tie"}, [rf"FAIL tie: net {tie_net} carries {re.escape(' '.join(target['foreign']))}, which is not"]),
         ("spare not fixed", lambda: unfix(text, nand), {"fixed"}, [rf"FAIL fixed: {nand} is PLACED"]),
-        ("used spare on functional nets, its group no longer counts for the reach",
-         lambda: add_connection(add_connection(drop_connection(text, inverter, "A"), target["functional"], inverter,
-                                               "A"), target["functional"], inverter, "Y"),
-         {"reach"}, [rf"^INVx1_ASAP7_75t_R +{inverters} +[\d.]+ +{inverters - 1}$",
-                     rf"^full groups of unused spares +{groups - 1}$"], [inverter]),
+        ("used gate on a net of its own, its group no longer full", lambda: use_gate(text, inverter, target), set(),
+         [rf"^INVx1_ASAP7_75t_R +{inverters} +[\d.]+ +{inverters - 1} +[\d.]+$",
+          rf"^full groups of unused spares +{groups - 1}$", r"^PASS reserve: ", r"^INFO reach: "], [inverter]),
+        ("used flops of the region within the ECO reach, every flop used",
+         lambda: use_flops(text, region_flops, target),
+         {"reserve"}, [rf"FAIL reserve: the nearest 2 free SDFHx1_ASAP7_75t_R of row point .* reach to "
+                       rf"(inf|[\d.]+) um, ECO reach {eco_reach:g} um"], region_flops),
+        ("used spare left unconnected", None, {"used", "connected"},
+         [rf"FAIL used: {inverter} is listed, but its inputs are on its tie nets",
+          rf"FAIL connected: used {inverter} drives no net"], [inverter]),
+        ("connected spare not listed", lambda: use_gate(text, inverter, target), {"used", "tie", "output"},
+         [rf"FAIL used: {inverter} is not listed, but its A is on net {re.escape(target['functional'])}"], []),
+        ("used gate without a load", lambda: use_gate(text, inverter, target, load=False), {"connected"},
+         [rf"FAIL connected: used {inverter} Y drives net eco_{inverter}, which has no load"], [inverter]),
+        ("used gate with its input on a net without a driver",
+         lambda: add_net(drop_connection(use_gate(text, inverter, target), inverter, "A"), "eco_open",
+                         [(inverter, "A")]),
+         {"connected"}, [rf"FAIL connected: used {inverter} A on net eco_open, which has no driver"], [inverter]),
+        ("used spare beside the driver of a functional net",
+         lambda: add_connection(move_pin(text, inverter, "A", target["functional"]), target["functional"],
+                                inverter, "Y"),
+         {"connected"}, [rf"FAIL connected: used {inverter} Y drives net {re.escape(target['functional'])} beside "],
+         [inverter]),
+        ("used flop left on its tie net at CLK", lambda: use_flops(text, [flop], target, clocked=False), {"clock"},
+         [rf"FAIL clock: used {flop} CLK on net {tie_net}, not a clock net"], [flop]),
         ("used flop with its scan enable on a functional net",
-         lambda: add_connection(drop_connection(text, flop, "SE"), target["functional"], flop, "SE"),
-         {"scan", "reach"}, [rf"FAIL scan: used {flop} SE on net {re.escape(target['functional'])}, not a tie net"],
+         lambda: move_pin(use_flops(text, [flop], target), flop, "SE", target["functional"]),
+         {"scan"}, [rf"FAIL scan: used {flop} has SE on net {re.escape(target['functional'])} and SI on net "
+                    rf"{tie_net}, neither"], [flop]),
+        ("used flop stitched into a chain", lambda: stitch_flop(text, flop, target), set(), [r"^PASS reserve: "],
          [flop]),
+        ("used flop on a chain with its scan enable tied", lambda: stitch_flop(text, flop, target, enable=False),
+         {"scan"}, [rf"FAIL scan: used {flop} has SE on net {tie_net} and SI on net {re.escape(target['link'])}, "
+                    rf"neither"], [flop]),
         ("used spare not in the layout", None, {"used"}, [r"FAIL used: spare_99_INVx1_0 is not a spare"],
          ["spare_99_INVx1_0"]),
     ]
@@ -258,10 +354,10 @@ def main():
             path = os.path.join(folder, "fault.def")
             with open(path, "w") as handle:
                 handle.write(derive())
-        command = [sys.executable, CHECK, path, "--spares", SPARES]
-        if used:
+        command = [sys.executable, CHECK, path, "--spares", SPARES] + [word for lef in lefs for word in ("--lef", lef)]
+        if used is not None:
             with open(used_file, "w") as handle:
-                handle.write("\n".join(used) + "\n")
+                handle.write("".join(f"{name}\n" for name in used))
             command += ["--used", used_file]
         result = subprocess.run(command, capture_output=True, text=True)
         if derive:
