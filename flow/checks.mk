@@ -122,9 +122,12 @@ score-xcheck-netlist: $(score_build)/$(call stage_done,$(XCHECK_STAGE))
 	  tests/xcheck/score_xcheck_tb.sv > $(netlist_xcheck)/score/files.f
 	$(SIM_RUN) -f $(netlist_xcheck)/score/files.f $(SIM_NO_TIMING) --top score_xcheck_tb --seed 1 $(XCHECK_ARGS)
 
-top-xcheck-netlist: $(top_build)/$(call stage_done,$(XCHECK_STAGE)) $(score_results)/6_final.v
+# the final top is the signed-off one, the ECO's variant
+top_xcheck_final = $(filter 6_final,$(XCHECK_STAGE))
+top-xcheck-netlist: $(if $(top_xcheck_final),$(top_signed_done),$(top_build)/$(call stage_done,$(XCHECK_STAGE))) \
+                    $(score_results)/6_final.v
 	@mkdir -p $(netlist_xcheck)/top
-	$(call write_netlist,$(top_results)/$(XCHECK_STAGE).odb,$(netlist_xcheck)/top/layout)
+	$(call write_netlist,$(if $(top_xcheck_final),$(top_signed),$(top_results))/$(XCHECK_STAGE).odb,$(netlist_xcheck)/top/layout)
 	$(to_rvt) $(netlist_xcheck)/top/layout.v $(score_results)/6_final.v > $(netlist_xcheck)/top/netlist.v
 	printf '%s\n' $(scan_cells) tb/models/fakeram_256x128.sv $(netlist_xcheck)/top/netlist.v \
 	  tests/xcheck/xcheck_tb.sv > $(netlist_xcheck)/top/files.f
