@@ -527,21 +527,24 @@ release configuration's checks and judges the variant against its base:
 The equivalence check compares the routed netlist with the new synthesis,
 so it proves the fix against the changed RTL.  The frozen check compares
 the variant with the base's routed DEF and keeps the base layers, the pins,
-their order and the outline.
+their order and the outline.  Release 1.4 is signed off this way: the
+top's release configuration names the ECO ``pairs_rejected`` and release
+1.3's final DEF as the frozen start, and ``make signoff`` builds the base,
+checks it against release 1.3's hand-off manifest (``make base-check``) and
+runs the ECO (``make top-eco``) before the sign-off.
 
-A partition's ECO reaches the top through new views and a new GDS, while
-the top's wiring stays as it is:
-
-.. code-block:: sh
-
-   make eco-top-views ECO=NAME
-
-This writes the partition's abstract and timing views from the ECO variant
-to ``build/eco/NAME/abstract``, and the top's variant ``eco_NAME_views``
-with the base's layout and the new partition merged into its GDS.  The
-top's ECO configuration then names these views, the partition's GDS and
-the partition's sign-off report through ``views``, ``partition_gds`` and
-``partition_report``.
+A partition's ECO reaches the top through new views and a new GDS.  The
+partition's abstract and timing views are written from its ECO variant to
+``build/eco/NAME/abstract`` by ``make eco-abstract ECO=NAME``.  The top
+then runs its own ECO stage against those views, with the partition's ECO
+GDS merged in, so that the top variant writes its own final DEF and GDS
+and the frozen check can compare it with the top's base.  The top's ECO
+configuration names the views, the partition's GDS and the partition's
+sign-off report through ``views``, ``partition_gds`` and
+``partition_report``, and ``tests/eco/rehearse.sh top NAME PATCH`` with
+``ECO_PARTITION`` set does all of this in a copy of a commit.  The older
+``make eco-top-views`` keeps the top's DEF as it is, which the sign-off
+refuses as its own frozen start.
 
 Cost
 ~~~~

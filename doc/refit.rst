@@ -214,7 +214,10 @@ Inliers        Iterations Cycles, planned              Cycles, measured     Time
 ============== ========== ============================ ==================== ============
 
 The refit follows the search of a frame, and its time adds to the frame time
-but not to the batch interval of the search.  Release 1.1 adds 75 cycles an
+but not to the batch interval of the search.  A clean frame of 2,048
+matches with 16 batches and seven iterations over 512 inliers takes 131,362
+cycles from its header to its record, measured by the testbench's
+``frame_time`` run (Testbench, Frame time).  Release 1.1 adds 75 cycles an
 iteration, 225 to 525 cycles a frame, and the cycles per inlier and
 iteration stay 32.
 
