@@ -613,3 +613,65 @@ on any overlap of the two owners.  The clock gates that synthesis adds take
 ``scan_en`` as their test enable, which the top's floorplan hook sets and
 ``make top-scan`` covers.  The step 6 pre-adders (A - G and A + G) stay in
 the solver's operand selection.
+
+Points on release 1.3's records
+-------------------------------
+
+These points were raised against the records of release 1.3 and are
+answered by release 1.4.  Each row names the run or check that fails on
+the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+   * - E1
+     - ``PAIRS_REJECTED`` depends on how far the solver has run ahead when
+       the search stops, so the model cannot give it.
+     - It counts the rejections ahead of a frame's first hypothesis
+       (Interface, Registers); the count up to the last pair that reached
+       the tally needs a run count with each of the eight queue entries,
+       more state than the spares hold.
+     - every testbench run (8 of 10 fail on release 1.3's RTL)
+   * - E2
+     - Whether a header with bad parity counts in ``PARITY_ERRORS`` was
+       left open, so the testbench did not judge it.
+     - It counts, once, when accepted; the RTL already did.
+     - ``test=errors`` (a copy of the input that does not count the
+       header fails)
+   * - E3
+     - A used spare flip-flop stays off the scan chains.
+     - The ECO stitches it into the nearest link of a chain on its clock.
+     - ``make top-scan-eco``; ``make scan-coverage`` (fails with the
+       flip-flop off the chains)
+   * - E4
+     - The spare check's reach rule fails every layout after an ECO.
+     - A rule for a changed layout: a group's worth of each kind free
+       within 55 um, and the used spares read from the layout.
+     - ``make spare-check-eco``; ``make spare-check-selftest``
+   * - E5
+     - A partition change cannot be signed off at the top, because the top
+       variant reused the base's DEF.
+     - The top runs its own ECO stage against the partition's new views.
+     - the top rehearsal of ``score_error_abort`` (ECO rehearsals)
+   * - E6
+     - The release run's top GDS and the repeat's differ in their hashes,
+       and where was not read.
+     - The rebuilt GDS with its dates set to 2026-12-24 22:14:59 gives
+       release 1.3's hash.
+     - ``make base-check`` (fails with another netlist or date)
+   * - E7
+     - The ownership check of the shared multiply-adds runs only in the
+       spine's unit bench.
+     - An assertion in the refit, armed by the first edge with the reset
+       low.
+     - every testbench run of the RTL (fires with the ownership forced)
+   * - E8
+     - The frame time with seven refit iterations is derived, not
+       measured.
+     - A run that times that frame.
+     - ``test=frame_time`` (fails with a bound of 131,000)
