@@ -39,6 +39,15 @@ Target                   Result            Scripts and hooks
 ``spare-check``                            ``scripts/check_spares.py`` on both levels
                                            ``6_final.def``, reports in ``build/checks``
 ``spare-check-selftest``                   the spare check on derived faulty DEFs
+``top-eco``                                the metal-only ECO of release 1.4 on the
+                                           base, as ``eco_pairs_rejected``
+``base-check``                             the base against release 1.3's manifest
+``eco-record``                             slack through the changed endpoints and
+                                           wiring per layer, base against ECO
+``spare-check-eco``                        the spare check after an ECO
+``top-scan-eco``                           scan shift of the ECO'd top
+``scan-coverage``                          stuck-at coverage by the chains, base
+                                           against ECO
 ======================== ================= ===============================================
 
 Libraries and corners
@@ -288,12 +297,13 @@ hold uncertainty of 8 ps, so the ECO's timing covers every path to and from
 the leaf's sinks.  Reset is synchronous in every register of the design, so
 it is part of the logic before D and is built from spare gates, from the
 synchronized reset after its ``scan_mode`` override.  The flip-flop has only
-QN, so each use costs an inverter or a change of polarity after it.  SE and
-SI stay tied low, so a used spare flip-flop is off the scan chains until the
-next release with new base layers, and scan cannot set or observe it until
-then.  The partition's chains hold 944 and 945 flops against the top's
-limit of 945 for its own chains, so stitching used spares in later would
-lengthen the shift.
+QN, so each use costs an inverter or a change of polarity after it.  Unused, its SE and
+SI stay tied low.  Once used, the ECO stitches it by metal into a link of a
+chain on its own clock that stays within the partition's longest chain of
+945 flops (Integration notes, Metal-only ECO).  The partition's chains hold
+944 and 945 flops, so a partition ECO has room for one spare flip-flop in
+its shortest chain, and the spine's chains of 910 and 911 leave room for
+many.
 
 The ECO takes each used spare's inputs off its tie net and never moves or
 removes a tie cell.  A constant one is made by a spare inverter on a tie
@@ -422,8 +432,9 @@ exits 1 when any of these fails:
 - a ``scan_en`` tree that reaches every scan enable, with no net of more than
   64 pins
 
-Spare flip-flops (instances named ``spare_*``) have SI and SE tied low, so
-they are left out of the chain rule and of the count of scan enables.
+Unused spare flip-flops (instances named ``spare_*``) have SI and SE tied
+low, so they are left out of the chain rule and of the count of scan
+enables.
 
 ``scripts/check_vt.py`` counts the standard cells of a netlist or DEF by
 threshold, taps, fill and decap aside, and exits 1 when SLVT exceeds 28%.
