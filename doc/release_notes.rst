@@ -6,6 +6,9 @@ A release is named by its commit.  No tags are kept.
 ======= =========== ================================================================
 Release Commit      Signed off by
 ======= =========== ================================================================
+1.4     ``1c450a9`` one ``make signoff`` from a clean checkout, rebuilding release
+                    1.3's base and its metal-only ECO, and ``signoff run
+                    --release`` at both levels (Release 1.4 sign-off, in ``runs/``)
 1.3     ``a7dd70f`` one ``make signoff`` from a clean checkout and ``signoff run
                     --release`` at both levels (Release 1.3 sign-off, in ``runs/``)
 1.2     ``ef3074a`` one ``make signoff`` from a clean checkout and ``signoff run
@@ -15,6 +18,114 @@ Release Commit      Signed off by
 1.0     ``d78051e`` one ``make signoff`` from a clean checkout and ``signoff run
                     --release`` at both levels (Release 1.0 sign-off, in ``runs/``)
 ======= =========== ================================================================
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``1c450a9``, on the base of release 1.3
+(``a7dd70f``).  It changes the function of two counters and makes the
+change in metal alone: the top's layout is release 1.3's, rebuilt from
+that release's files, with a metal-only ECO on its spare cells.  The
+partition is unchanged.  The figures come from one ``make signoff`` run in
+a fresh clone of ``1c450a9``, with an empty ``build/``, eight threads for
+every tool and the locked limits beside the clone, followed by the release
+checks and the hand-off views on the same databases (Release 1.4 sign-off
+in ``runs/``).
+
+``PAIRS_REJECTED`` now counts the rejected pairs ahead of a frame's first
+hypothesis, and all of a draw that gives none, so that it follows from the
+frame's matches and settings alone and the model gives it (Interface,
+Registers).  The definition that the example of the change asked for, the
+rejections up to the last pair whose hypotheses reached the tally, needs
+the run of rejections kept with each of the eight queue entries (eight 18-bit
+counts and an adder into the counter), against 64 spare flip-flops spread
+over 32 groups, so it was not taken.  ``PARITY_ERRORS`` is settled: a
+header with bad parity counts once when accepted, and so do bad match beats
+inside a frame whose header failed.  The RTL already did that, so that part
+changed the documents and the testbench only.
+
+The testbench and cases are the project's own again, and the limits stay
+locked.  Every check of release 1.3's testbench stays, and both counters
+are judged after every frame of every run.  On release 1.3's RTL 8 of the
+10 runs fail on ``PAIRS_REJECTED`` (for example ``workload frame 0:
+PAIRS_REJECTED reads 32, expected 1``).
+
+The base is release 1.3's.  ``make base-check`` finds its netlists and the
+partition's views byte-equal to release 1.3's hand-off manifest, and its
+GDS equal to the release run's once the write date in every structure is
+set to that run's (2026-12-24 22:14:59), which also shows where the
+release run's and the repeat's GDS differed: in their dates alone.  The
+ECO used 7 spares (one flip-flop, one NAND2, three AND2, two OR2), moved
+no cell and routed 21 nets anew on M2 to M7.  The spare flip-flop joined
+chain 25 by metal, which grew from 911 to 912 flops, and the frozen check
+against release 1.3's final DEF found no change to the base layers, pins,
+pin order or outline.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 figures are those of its ``make signoff`` run (``a7dd70f``) and
+release 1.4 figures those of its run (``1c450a9``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Change
+     - Effect
+     - Run
+   * - ``PAIRS_REJECTED`` counts the rejections ahead of a frame's first
+       hypothesis; ``PARITY_ERRORS`` settled
+     - both judged after every frame of every testbench run; 8 of 10 runs
+       fail on release 1.3's RTL
+     - Release 1.4 sign-off; Testbench
+   * - the change made by a metal-only ECO on release 1.3's layout
+     - 7 spares, 21 nets, no cell moved; setup +29.8 ps and hold +9.7 ps
+       as in 1.3; the changed endpoints keep 401 ps of setup and 51 ps of
+       hold or more
+     - Release 1.4 sign-off, The ECO
+   * - the ECO stage adds registers and stitches a used spare flip-flop
+       into a chain
+     - chain 25 at 912 flops; scan coverage of the spine 89.795% to
+       89.802% (89.793% and a failed check with the flip-flop off the
+       chains)
+     - Release 1.4 sign-off, Scan coverage
+   * - the spare check's rule for a changed layout
+     - a group's worth of each kind free within 55 um of every row point;
+       the ECO leaves the worst kind 24.0 um away
+     - ``make spare-check-eco``
+   * - the ownership check of the shared multiply-adds in every testbench
+       run of the RTL, and a run that times the frame with seven refit
+       iterations
+     - 131,362 cycles against a bound of 132,000
+     - ``test=frame_time``
+   * - a partition change carried to the top by the top's own ECO stage
+     - the top variant writes its own DEF, and ``frozen`` passes at the top
+     - ECO rehearsals, Partition change at the top on release 1.3's base
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``PAIRS_REJECTED`` counts only the rejections ahead of a frame's first
+  hypothesis, not all rejections up to the last pair that reached the
+  tally, which the spares cannot hold (above).
+- The top is 43,212 cells in the ECO's synthesis and 43,004 in the base's,
+  above the planned ceiling of 34,000 and within the sign-off's bar of
+  51,000 (Specification, Area plan).  The point step is not implemented.
+- Every timing figure through an SRAM is an estimate, because the SRAM
+  model has a typical view only, and the SRAM has no layout in the GDS.
+- Four of the top's 30 drawn mutants survive, the same four as before
+  (Testbench, Mutants).
+- No antenna check ran, since the kit has no antenna rules.
+- The spare groups hold no clock gate, latch or delay cell, and the rule
+  for a changed layout does not size the stock for a large fix.
+- The scan coverage is that of one capture from random patterns, not of
+  ATPG, and no undetected fault was proved redundant.
+- The hand-off manifest names ``make top-final`` as the source of the
+  top's GDS and netlist, which come from the ECO's variant.
+- The flow report's drop at the top lies 0.3 to 0.4 points above
+  OpenROAD's on the same parasitics and power; the solvers' difference was
+  not analysed (Integration notes, Power).
 
 Release 1.3
 -----------

@@ -57,6 +57,11 @@ score, release a7dd70f        signoff   +18.7    0          +10.3    --       0 
 top, release a7dd70f          signoff   +29.8    0          +9.7     --       0     --      Release 1.3 sign-off
 score, a7dd70f repeated       signoff   +18.7    0          +10.3    --       0     55.0%   Release 1.3 sign-off (repeat)
 top, a7dd70f repeated         signoff   +29.8    0          +9.7     --       0     --      Release 1.3 sign-off (repeat)
+top ECO pairs_rejected, work  signoff   +29.8    0          +9.7     --       0     --      Release 1.4 sign-off (levels and
+                                                                                            record failed without a partition
+                                                                                            run; every other check passed)
+score, release 1c450a9        signoff   +18.7    0          +10.3    --       0     55.0%   Release 1.4 sign-off
+top, release 1c450a9 (ECO)    signoff   +29.8    0          +9.7     --       0     --      Release 1.4 sign-off
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The first four partition runs used the RTL with 3,835 registers and the
