@@ -121,8 +121,10 @@ Open items of release 1.4
   for a changed layout does not size the stock for a large fix.
 - The scan coverage is that of one capture from random patterns, not of
   ATPG, and no undetected fault was proved redundant.
-- The hand-off manifest names ``make top-final`` as the source of the
-  top's GDS and netlist, which come from the ECO's variant.
+- Release 1.4's hand-off manifest names ``make top-final`` as the source
+  of the top's GDS and netlist, which come from the ECO's variant; the
+  manifest's script names ``make top-eco`` from the commit after the
+  release records on.
 - The flow report's drop at the top lies 0.3 to 0.4 points above
   OpenROAD's on the same parasitics and power; the solvers' difference was
   not analysed (Integration notes, Power).

@@ -353,7 +353,9 @@ The faults below cannot be seen at the ports.  The mutation run of release
 them by a hang), and its four survivors are ``stage_scored``, the SRAM
 ``ce`` (which the own SRAM enable check catches), ``command_toggle`` and
 the SOLVE unit's ``busy``.  The run of release 1.3, with the locked
-testbench, caught as many and left the same four.  They stay here rather
+testbench, caught as many and left the same four, and so did the run of
+release 1.4 (``1c450a9``), drawn again on the changed RTL and testbench
+(27 of 30 and 19 of 20).  They stay here rather
 than in ``tb/pending``, because the mutation check passes and the sign-off
 refuses a pending row under which nothing fails.  The other rows are
 survivors of earlier draws, kept with their reasons.
