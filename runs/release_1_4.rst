@@ -136,8 +136,20 @@ as undetected, not as proved redundant.
 Release checks
 --------------
 
-``signoff run --release`` at both levels on the same databases, side by
-side, the partition's with its own ``--out``: see the end of this record.
+``signoff run --release`` ran at both levels on the same databases from
+06:20, side by side, each with its own ``--out`` so that the top's
+``levels`` check read the partition's report of ``make signoff``.  The
+partition's took 1,010 s and the top's 2,704 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS sawyer_score: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS sawyer_ransac: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's ``record`` compared its figures with those that ``make signoff``
+wrote to ``runs/signoff.csv`` and passed, as did the partition's.  The
+output is ``sawyer_score_release.txt`` and ``sawyer_ransac_release.txt``
+in ``runs/excerpts``.
 
 Against release 1.3
 -------------------
