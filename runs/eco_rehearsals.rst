@@ -175,3 +175,49 @@ The worst setup and hold are those of the base (+29.8 ps and +9.7 ps), so
 the change costs no margin.  Only these three checks ran, as a partial
 sign-off; the testbench would fail as in ``top_status``, since it checks the
 unchanged specification.
+
+Partition change at the top on release 1.3's base
+-------------------------------------------------
+
+The partition change of release 1.2's rehearsal, the error flag that
+ignores an abort (``tests/eco/score_error_abort.patch``), was carried to
+the top on release 1.3's base in the form that the top can sign off: the
+top runs its own ECO stage against the partition's new views, so that its
+variant writes its own final DEF and GDS.  Both copies are of commit
+``aef6b78``, whose work-tree RTL also holds release 1.4's
+``PAIRS_REJECTED`` change, so the top's variant carries both.
+
+.. code-block:: text
+
+   ECO_COMMIT=aef6b78 ECO_THREADS=4 tests/eco/rehearse.sh score score_error_abort tests/eco/score_error_abort.patch
+   make eco-abstract ECO=score_error_abort ECO_THREADS=4          # in the partition's copy
+   ECO_PARTITION=score_error_abort ECO_THREADS=4 tests/eco/rehearse.sh top score_error_abort_top tests/eco/score_error_abort.patch
+
+The partition's stage used 3 spares (2 AND2x2, 1 OR2x2) and rerouted 10
+nets in 71 s, as on release 1.2's base, and its sign-off against the
+partition's base gave
+
+.. code-block:: text
+
+   SIGNOFF PASS sawyer_score_eco: 27 passed; not applicable: lock, antenna, rebuilt, levels, goals, faults, record
+
+(``lock`` is not applicable in a copy, which has no locked limits beside
+it).  The top's stage, on the new views, changed the same two endpoints as
+release 1.4's ECO and used the same 7 spares and 21 nets, with the spare
+flip-flop in chain 25, in 146 s.
+
+The first top sign-off ran against a partition rehearsal of the earlier
+commit ``43b01b7``, whose RTL lacked the refit's ownership assertion.  Its
+28 other checks passed, ``frozen`` among them, and ``levels`` failed:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sawyer_score: .../eco_score_error_abort/report.json says PASS, but changed since: rtl/refit.sv
+   SIGNOFF FAIL sawyer_ransac_eco (not signed off): 28 passed; failed: levels; ...
+
+So both levels of a rehearsal must come from one commit.  The partition
+was rehearsed again at ``aef6b78`` (above), and the top's sign-off ran
+again on the same top variant:
+
+The second top sign-off had not ended when this record was written.
