@@ -168,12 +168,14 @@ Chains         Owner        Clock      Flops         Inverts
                                        to 3)
 16, 22         spine        ``clk``    910           no
 17 to 21,      spine        ``clk``    911           yes
-23 to 27
+23, 24, 26, 27
+25             spine        ``clk``    912           no
 28             spine        ``aclk``   174           no
 ============== ============ ========== ============= =============
 
 One load of every chain takes 945 shift cycles, 9.45 us at 100 MHz.  The
-lengths are those of the release layout's stitch.
+lengths are those of release 1.4's layout: release 1.3's stitch, with the
+spare flip-flop that the ECO used in chain 25.
 
 Power
 -----
