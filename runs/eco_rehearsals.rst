@@ -220,4 +220,16 @@ So both levels of a rehearsal must come from one commit.  The partition
 was rehearsed again at ``aef6b78`` (above), and the top's sign-off ran
 again on the same top variant:
 
-The second top sign-off had not ended when this record was written.
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... synth_cells=43224 ... power_mw=60.225 period_ns=1 setup_slack_ns=0.02982 hold_slack_ns=0.009679
+   SIGNOFF PASS sawyer_ransac_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Both levels of the rehearsal are signed off, each with ``frozen`` against
+its own base: the partition change and release 1.4's change reach the top
+in metal alone, with the top's margins unchanged.  The sign-offs ran with
+four jobs beside the release run's checks (the top's took about 90
+minutes).  ``lock`` did not apply in the copies, which have no locked
+limits beside them.

@@ -67,7 +67,7 @@ was not run.
 | 1.2 base: partition change at the top, top wiring unchanged | -- | -- | met | SIGNOFF FAIL: the sign-off refuses `frozen` against the unchanged top DEF |
 | 1.3 base: top, status captured only when non-zero, with the fanout limit | 28 | 95 | +29.8 ps | `slack`, `frozen` and `equiv` pass (those three checks only) |
 | 1.3 base: partition, error flag ignores abort | 3 | 10 | +18.7 ps | SIGNOFF PASS, base layers frozen |
-| 1.3 base: the same carried to the top by the top's own ECO, with release 1.4's change | 7 | 21 | +29.8 ps | first run SIGNOFF FAIL on `levels` alone (the partition's run was of an older commit); every other check passed, `frozen` among them |
+| 1.3 base: the same carried to the top by the top's own ECO, with release 1.4's change | 7 | 21 | +29.8 ps | SIGNOFF PASS at both levels, each with `frozen` against its base (a first top run failed `levels` alone, against a partition run of an older commit) |
 
 ![Spare groups of the routed partition (left) and spine (right)](doc/images/spares_sawyer_score.png) ![](doc/images/spares_sawyer_ransac.png)
 
