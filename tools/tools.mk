@@ -14,6 +14,9 @@ ECO_MAP_RUN    = $(SYNTH) tools/eco_map.tcl
 ECO_DIFF_RUN   = $(PYTHON) tools/eco_diff.py
 
 PNR_EXE       ?= /usr/local/bin/laypnr
+# settings of the router for every layout stage of both levels: high effort adds to setup repair and places again on
+# new logic, at 2 to 6 times the time of normal effort
+PNR_FLOW_SETTINGS ?= PNR_EFFORT=high
 
 EQUIV         ?= eqcheck
 EQUIV_RUN      = $(EQUIV) --config
