@@ -51,17 +51,15 @@ ci:
 # both levels from RTL to GDS, the sign-off command at each level, partition first, and the own checks; every step
 # runs, the figures are recorded in runs/signoff.csv, and the target fails if any step failed
 SIGNOFF_THREADS ?= 8
-own_checks = base-check eco-record flat-timing-SS flat-timing-FF check-m6 ir-sum score-check spare-check \
-             spare-check-eco score-scan top-scan-eco scan-coverage xcheck score-xcheck-netlist top-xcheck-netlist \
-             roundtrip sram-enable worst-paths
-own_check_args = ECO=$(TOP_ECO) ECO_LEVEL=top SCAN_COVERAGE_AFTER=$(top_signed)/6_final.v
+own_checks = flat-timing-SS flat-timing-FF check-m6 ir-sum score-check spare-check score-scan top-scan scan-coverage \
+             xcheck score-xcheck-netlist top-xcheck-netlist roundtrip sram-enable worst-paths
 .PHONY: signoff
-signoff: score-final abstract top-final top-eco
+signoff: score-final abstract top-final
 	@failed=; \
 	signoff run signoff/sawyer_score.toml -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off:sawyer_score"; \
 	signoff run signoff/sawyer_ransac.toml -j $(SIGNOFF_THREADS) --record || failed="$$failed sign-off:sawyer_ransac"; \
 	for check in $(own_checks); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory $$check $(own_check_args) || failed="$$failed $$check"; \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "== slvt share"; $(PYTHON) scripts/check_vt.py $(top_signed)/6_final.def || failed="$$failed slvt"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \

@@ -36,7 +36,7 @@ eco_orfs     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/$(eco_design)/config.mk \
                  WORK_HOME=$(CURDIR)/$(eco_work) FLOW_VARIANT=$(eco_variant) \
                  SAWYER_ABSTRACT_DIR=$(CURDIR)/$(abstract_dir) \
-                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) $(PNR_FLOW_SETTINGS) \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 eco_finish   = $(if $(eco_top),ADDITIONAL_GDS=$(abspath $(ECO_PARTITION_GDS)) \
                  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/sawyer_ransac/final_report_pre.tcl)
@@ -124,7 +124,22 @@ eco-top-views: eco-abstract
 	cp $(addprefix $(top_results)/,6_final.def 6_final.v 6_final.sdc 6_final.spef) $(eco_top_views)/
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(top_config) \
 	  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/sawyer_ransac/orfs FLOW_VARIANT=eco_$(ECO)_views \
-	  SAWYER_ABSTRACT_DIR=$(CURDIR)/$(eco_build)/abstract OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) \
+	  SAWYER_ABSTRACT_DIR=$(CURDIR)/$(eco_build)/abstract OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) $(PNR_FLOW_SETTINGS) \
 	  ADDITIONAL_GDS=$(abspath $(eco_results))/6_final.gds do-gds > $(eco_build)/top_views.log 2>&1 || \
 	  (tail -20 $(eco_build)/top_views.log; exit 1)
 	@echo "top with the partition of eco $(ECO): $(eco_top_views)"
+
+# release 1.4 from its own commit: release 1.3's base rebuilt from its RTL at 1.0 GHz, the metal-only ECO on it and
+# every check against that base, by that commit's make signoff in a tree of its own; needs the repository's history
+RELEASE_1_4_COMMIT  = 1c450a94de0823bb9be65fce3be786c91386a13e
+release_1_4_dir     = build/release_1_4
+RELEASE_1_4_THREADS ?= 4
+
+.PHONY: release-1-4
+release-1-4:
+	rm -rf $(release_1_4_dir)
+	mkdir -p $(release_1_4_dir)
+	git archive $(RELEASE_1_4_COMMIT) | tar -x -C $(release_1_4_dir)
+	cd $(release_1_4_dir) && $(MAKE) --no-print-directory signoff FLOW_THREADS=$(RELEASE_1_4_THREADS) \
+	  SYNTH_THREADS=$(RELEASE_1_4_THREADS) SIGNOFF_THREADS=$(RELEASE_1_4_THREADS) > signoff.log 2>&1; \
+	  status=$$?; grep -E "SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|^signoff target" signoff.log; exit $$status

@@ -40,9 +40,6 @@ top_build   = $(FLOW_BUILD)/sawyer_ransac
 top_results = $(top_build)/orfs/results/asap7/sawyer_ransac/base
 score_only  = $(filter-out rtl/sawyer_pkg.sv rtl/sawyer_sram.sv rtl/sawyer_clock_gate.sv,$(score_rtl))
 top_rtl     = rtl/sawyer_pkg.sv $(filter-out rtl/sawyer_pkg.sv $(score_only),$(wildcard rtl/*.sv))
-# the released layout is built from release 1.3's RTL, whose changed files stand in rtl/release_1_3; the work
-# tree's RTL reaches that layout only through the metal-only ECO
-top_base_rtl = $(foreach file,$(top_rtl),$(or $(wildcard rtl/release_1_3/$(notdir $(file))),$(file)))
 top_sdc     = constraints/sawyer_ransac_flow.sdc
 top_config  = flow/sawyer_ransac/config.mk
 top_views   = $(abstract_dir)/sawyer_score.lef $(abstract_dir)/sawyer_score_SS.lib $(abstract_dir)/sawyer_score_FF.lib
@@ -50,18 +47,19 @@ top_orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/$(top_config) \
                 WORK_HOME=$(CURDIR)/$(top_build)/orfs \
                 SAWYER_ABSTRACT_DIR=$(CURDIR)/$(abstract_dir) \
-                OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+                OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) $(PNR_FLOW_SETTINGS) \
                 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 top_report  = $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
 
-top_floorplan_inputs = $(top_build)/synth/synth.v $(top_sdc) $(top_config) $(top_views) \
+top_settings         = $(top_build)/flow.settings
+top_floorplan_inputs = $(top_build)/synth/synth.v $(top_sdc) $(top_config) $(top_settings) $(top_views) \
                        $(addprefix flow/sawyer_ransac/,die.tcl floorplan.tcl pins.tcl bands.tcl pdn.tcl) \
                        flow/common/scan_swap.tcl flow/sawyer_ransac/scan_swap.tcl
-top_place_inputs     = $(top_results)/2_floorplan.odb $(top_config) flow/common/scan_stitch.tcl \
+top_place_inputs     = $(top_results)/2_floorplan.odb $(top_config) $(top_settings) flow/common/scan_stitch.tcl \
                        flow/common/spares.txt flow/common/spares.tcl flow/common/spares_fix.tcl
-top_cts_inputs       = $(top_results)/3_place.odb $(top_config) flow/sawyer_ransac/cts_pre.tcl flow/sawyer_ransac/cts_post.tcl flow/common/cts_post.tcl
-top_grt_inputs       = $(top_results)/4_cts.odb $(top_config)
-top_route_inputs     = $(top_results)/5_1_grt.odb $(top_config) tools/hooks/post_route.tcl
+top_cts_inputs       = $(top_results)/3_place.odb $(top_config) $(top_settings) flow/sawyer_ransac/cts_pre.tcl flow/sawyer_ransac/cts_post.tcl flow/common/cts_post.tcl
+top_grt_inputs       = $(top_results)/4_cts.odb $(top_config) $(top_settings)
+top_route_inputs     = $(top_results)/5_1_grt.odb $(top_config) $(top_settings) tools/hooks/post_route.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(top_build)/synth/synth.v
@@ -83,11 +81,11 @@ top_gating        = SYNTH_CLOCK_GATING=$(TOP_CLOCK_GATING) \
 $(top_build)/synth.hash: FORCE | $(abstract_dir)/sawyer_score_SS.lib
 	@mkdir -p $(top_build)
 	@echo "$(top_gating)" > $(top_build)/synth.settings
-	$(call content_hash,$(top_base_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib $(top_build)/synth.settings)
+	$(call content_hash,$(top_rtl) $(top_sdc) tools/synth.tcl $(abstract_dir)/sawyer_score_SS.lib $(top_build)/synth.settings)
 
 $(top_build)/synth/synth.v: $(top_build)/synth.hash
 	@mkdir -p $(top_build)
-	printf '%s\n' $(top_base_rtl) > $(top_build)/rtl.f
+	printf '%s\n' $(top_rtl) > $(top_build)/rtl.f
 	$(top_gating) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EXTRA_LIBERTY=$(CURDIR)/$(abstract_dir)/sawyer_score_SS.lib \
 	  $(SYNTH_RUN) sawyer_ransac $(top_build)/rtl.f $(top_sdc) $(top_build)/synth \
 	  > $(top_build)/synth.log 2>&1 || (tail -20 $(top_build)/synth.log; exit 1)
@@ -103,7 +101,10 @@ top-breakdown: $(top_build)/synth/synth.v
 	$(PYTHON) scripts/cell_breakdown.py $(top_build)/breakdown/cell_usage_by_module.txt \
 	  --flat $(top_build)/synth/cell_usage.txt
 
-$(top_build)/floorplan.hash: FORCE | $(top_build)/synth/synth.v $(top_views)
+$(top_settings): FORCE
+	$(call settings_file,$@)
+
+$(top_build)/floorplan.hash: FORCE $(top_settings) | $(top_build)/synth/synth.v $(top_views)
 	$(call content_hash,$(top_floorplan_inputs))
 
 $(top_build)/floorplan.done: $(top_build)/floorplan.hash
@@ -146,7 +147,7 @@ $(top_build)/route.done: $(top_build)/route.hash
 	touch $@
 
 $(top_build)/final.hash: FORCE | $(top_build)/route.done
-	$(call content_hash,$(top_results)/5_route.odb $(top_results)/5_route.sdc $(top_config))
+	$(call content_hash,$(top_results)/5_route.odb $(top_results)/5_route.sdc $(top_config) $(top_settings))
 
 # the partition's layout is merged into the top's GDS
 $(top_build)/final.done: $(top_build)/final.hash
@@ -155,22 +156,28 @@ $(top_build)/final.done: $(top_build)/final.hash
 	SAWYER_STAGE=6_final $(top_report) RUN_LOG_NAME_STEM=6_report_own
 	touch $@
 
-# the signed-off top: release 1.3's layout with release 1.4's change made in metal by the ECO stage; the stage
-# reruns when the RTL, the base or the stage's scripts change
-TOP_ECO         ?= pairs_rejected
-top_signed       = $(top_build)/orfs/results/asap7/sawyer_ransac/eco_$(TOP_ECO)
-top_signed_done  = build/eco/$(TOP_ECO).done
-top_eco_inputs   = $(top_rtl) $(top_sdc) $(top_results)/6_final.odb $(top_build)/synth/synth.v flow/eco.mk \
-                   $(wildcard flow/eco/*.tcl scripts/eco_*.py tools/eco_*) flow/common/spares.txt \
-                   $(abstract_dir)/sawyer_score_SS.lib
+# the signed-off top is the top's own layout, built from the work tree's RTL
+top_signed      = $(top_results)
+top_signed_done = $(top_build)/final.done
+
+# a metal-only ECO of the top on its signed-off layout (Integration notes, Metal-only ECO), as a flow variant beside
+# it: make top-eco TOP_ECO=NAME; the stage reruns when the RTL, the base or the stage's scripts change
+TOP_ECO        ?=
+top_eco_results = $(top_build)/orfs/results/asap7/sawyer_ransac/eco_$(TOP_ECO)
+top_eco_done    = build/eco/$(TOP_ECO).done
+top_eco_inputs  = $(top_rtl) $(top_sdc) $(top_results)/6_final.odb $(top_build)/synth/synth.v flow/eco.mk \
+                  $(wildcard flow/eco/*.tcl scripts/eco_*.py tools/eco_*) flow/common/spares.txt \
+                  $(abstract_dir)/sawyer_score_SS.lib
 
 .PHONY: top-eco
-top-eco: $(top_signed_done)
+top-eco:
+	@test -n "$(TOP_ECO)" || (echo "top-eco: name the change with TOP_ECO=NAME"; exit 1)
+	$(MAKE) --no-print-directory $(top_eco_done)
 
 build/eco/$(TOP_ECO).hash: FORCE | $(top_build)/final.done
 	$(call content_hash,$(top_eco_inputs))
 
-$(top_signed_done): build/eco/$(TOP_ECO).hash
+$(top_eco_done): build/eco/$(TOP_ECO).hash
 	$(MAKE) --no-print-directory eco ECO=$(TOP_ECO) ECO_LEVEL=top ECO_THREADS=$(FLOW_THREADS)
 	touch $@
 
@@ -180,7 +187,8 @@ eco_paths_dir = build/eco/$(TOP_ECO)_record
 eco_path_run  = $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco/paths.tcl RUN_LOG_NAME_STEM=6_eco_paths
 
 .PHONY: eco-record
-eco-record: $(top_signed_done)
+eco-record:
+	@test -f $(top_eco_done) || (echo "eco-record: run make top-eco TOP_ECO=NAME first"; exit 1)
 	@mkdir -p $(eco_paths_dir)
 	( cat build/eco/$(TOP_ECO)/cone/endpoint_pins.txt; \
 	  awk '$$1 == "connect" && $$2 ~ /SDF/ && $$3 == "D" {print $$2 "/D"}' build/eco/$(TOP_ECO)/assign/edits.txt ) \
@@ -190,22 +198,11 @@ eco-record: $(top_signed_done)
 	ECO_PATH_PINS=$(CURDIR)/$(eco_paths_dir)/pins.txt ECO_PATH_OUT=$(CURDIR)/$(eco_paths_dir)/paths_eco.tsv \
 	  $(eco_path_run) FLOW_VARIANT=eco_$(TOP_ECO) > $(eco_paths_dir)/paths_eco.log 2>&1 || \
 	  (tail -20 $(eco_paths_dir)/paths_eco.log; exit 1)
-	$(PYTHON) scripts/eco_layers.py $(top_results)/6_final.def $(top_signed)/6_final.def \
+	$(PYTHON) scripts/eco_layers.py $(top_results)/6_final.def $(top_eco_results)/6_final.def \
 	  --out $(eco_paths_dir)/layers.tsv
 	@echo "== paths before the ECO"; cat $(eco_paths_dir)/paths_base.tsv
 	@echo "== paths after the ECO"; cat $(eco_paths_dir)/paths_eco.tsv
-	@echo "== spares used"; tail -n +2 $(top_signed)/spare_kinds.tsv | awk '$$2 > 0'
-
-# the rebuilt base against release 1.3's hand-off manifest; its GDS differs in the date of writing alone
-base_manifest = runs/excerpts/handoff_manifest_1_3.txt
-BASE_GDS_DATE = 2026-12-24T22:14:59
-
-.PHONY: base-check
-base-check: $(top_build)/final.done $(abstract_dir)/sawyer_score_TT.lib
-	$(PYTHON) scripts/base_check.py $(base_manifest) sawyer_ransac.v=$(top_results)/6_final.v \
-	  sawyer_score.v=$(score_results)/6_final.v sawyer_score.lef=$(abstract_dir)/sawyer_score.lef \
-	  $(foreach corner,SS TT FF,sawyer_score_$(corner).lib=$(abstract_dir)/sawyer_score_$(corner).lib) \
-	  --gds sawyer_ransac.gds=$(top_results)/6_final.gds --gds-date $(BASE_GDS_DATE)
+	@echo "== spares used"; tail -n +2 $(top_eco_results)/spare_kinds.tsv | awk '$$2 > 0'
 
 # own checks across the levels
 tech_lef      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
