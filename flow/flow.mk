@@ -3,8 +3,9 @@ export FLOW_HOME
 FLOW_THREADS ?= 8
 FLOW_BUILD    = build/flow
 
-# cells barred from repair, DFFHQx4 because it has no scan twin
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+# cells barred from repair: DFFHQx4, which has no scan twin, and the negative-edge scan flops; the scan flops that
+# replace the flops after the floorplan may be sized and change threshold
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
 .PHONY: FORCE
 FORCE:
@@ -26,22 +27,24 @@ score_config  = flow/sawyer_score/config.mk
 score_orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(CURDIR)/$(score_config) \
                   WORK_HOME=$(CURDIR)/$(score_build)/orfs \
-                  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+                  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) $(PNR_FLOW_SETTINGS) \
                   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 score_report  = $(score_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl
 
-score_floorplan_inputs = $(score_build)/synth/synth.v $(score_sdc) $(score_config) \
+# the router's settings and the barred cells count as an input of every layout stage
+score_settings         = $(score_build)/flow.settings
+score_floorplan_inputs = $(score_build)/synth/synth.v $(score_sdc) $(score_config) $(score_settings) \
                          flow/sawyer_score/core_size.tcl flow/sawyer_score/floorplan.tcl \
                          flow/sawyer_score/pdn.tcl flow/common/scan_swap.tcl
-score_place_inputs     = $(score_results)/2_floorplan.odb $(score_results)/2_floorplan.sdc $(score_config) \
+score_place_inputs     = $(score_results)/2_floorplan.odb $(score_results)/2_floorplan.sdc $(score_config) $(score_settings) \
                          flow/common/scan_stitch.tcl flow/common/spares.txt flow/common/spares.tcl \
                          flow/common/spares_fix.tcl
-score_cts_inputs       = $(score_results)/3_place.odb $(score_sdc) $(score_config) flow/common/cts_pre.tcl \
+score_cts_inputs       = $(score_results)/3_place.odb $(score_sdc) $(score_config) $(score_settings) flow/common/cts_pre.tcl \
                          flow/common/cts_post.tcl
-score_grt_inputs       = $(score_results)/4_cts.odb $(score_results)/4_cts.sdc $(score_config)
-score_route_inputs     = $(score_results)/5_1_grt.odb $(score_results)/5_1_grt.sdc $(score_config) \
+score_grt_inputs       = $(score_results)/4_cts.odb $(score_results)/4_cts.sdc $(score_config) $(score_settings)
+score_route_inputs     = $(score_results)/5_1_grt.odb $(score_results)/5_1_grt.sdc $(score_config) $(score_settings) \
                          tools/hooks/post_route.tcl
-score_final_inputs     = $(score_results)/5_route.odb $(score_results)/5_route.sdc $(score_config)
+score_final_inputs     = $(score_results)/5_route.odb $(score_results)/5_route.sdc $(score_config) $(score_settings)
 
 .PHONY: score-synth score-floorplan score-place score-cts score-grt score-route score-final score-check score-early \
         score-equiv
@@ -63,7 +66,17 @@ $(score_build)/synth/synth.v: $(score_build)/synth.hash
 	  $(score_build)/synth > $(score_build)/synth.log 2>&1 || (tail -20 $(score_build)/synth.log; exit 1)
 	cat $(score_build)/synth/results.txt
 
-$(score_build)/floorplan.hash: FORCE | $(score_build)/synth/synth.v
+# rewritten only when the settings change
+define settings_file
+	@mkdir -p $(dir $(1))
+	@echo "$(PNR_FLOW_SETTINGS) DONT_USE_CELLS=$(FLOW_DONT_USE)" > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(score_settings): FORCE
+	$(call settings_file,$@)
+
+$(score_build)/floorplan.hash: FORCE $(score_settings) | $(score_build)/synth/synth.v
 	$(call content_hash,$(score_floorplan_inputs))
 
 $(score_build)/floorplan.done: $(score_build)/floorplan.hash
