@@ -2,13 +2,17 @@ source /opt/signoff/sdc.tcl
 set_units -time ps -capacitance fF
 
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+# 909 ps, the 1.1 GHz grade; the sign-off's 1.0 GHz timing run of the same layout sets CLK_PERIOD_PS to 1000
+if {![info exists ::CLK_PERIOD_PS]} {
+  set ::CLK_PERIOD_PS 909
+}
+create_clock -name clk -period $::CLK_PERIOD_PS [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # aclk
 # divided from clk outside the block and rising with every second clk edge, so both are timed together
-create_clock -name aclk -period 2000 -waveform {0 1000} [get_ports aclk]
+create_clock -name aclk -period [expr {2 * $::CLK_PERIOD_PS}] -waveform [list 0 $::CLK_PERIOD_PS] [get_ports aclk]
 set_clock_uncertainty -setup 30 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
@@ -60,8 +64,10 @@ set_input_delay {*}$core_clock -max 500 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$register_clock -max 500 [get_ports aresetn]
 set_input_delay {*}$register_clock -min 0 [get_ports aresetn]
-# both resets enter two-flop synchronizers in the spine, so they are bounded to one clk period and carry no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+# both resets enter two-flop synchronizers in the spine, so they carry no hold check and are bounded to two clk periods,
+# the synchronizers' depth: the bound counts from the clock's mean arrival at the registers plus the 500 ps budget, so
+# that one period, 909 ps, would bound the insertion delay of the clock tree (about 440 ps) rather than the path
+set_max_delay [expr {2 * $::CLK_PERIOD_PS}] -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
 # scan

@@ -2,7 +2,11 @@ source /opt/signoff/sdc.tcl
 set_units -time ps -capacitance fF
 
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+# 909 ps, the 1.1 GHz grade; the sign-off's 1.0 GHz timing run of the same layout sets CLK_PERIOD_PS to 1000
+if {![info exists ::CLK_PERIOD_PS]} {
+  set ::CLK_PERIOD_PS 909
+}
+create_clock -name clk -period $::CLK_PERIOD_PS [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -40,8 +44,9 @@ set_output_delay {*}$outside -max 160 $spine_outputs
 set_output_delay {*}$outside -min -10 $spine_outputs
 
 # scan
+# the top's 500 ps and its wiring to the copy's pins, 200 ps inward and 180 ps outward (Physical flow, Partition port budgets)
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$outside -max 750 $scan_inputs
+set_input_delay {*}$outside -max 700 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 680 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -442,3 +442,65 @@ threshold, taps, fill and decap aside, and exits 1 when SLVT exceeds 28%.
 The final netlist is proven equal to the synthesized netlist, register by
 register, with ``scan_en`` held at 0 (``make score-equiv``), so that the scan
 insertion, the clock tree and the repairs are known to keep the function.
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.5 builds both levels again from the RTL with ``clk`` at 909 ps
+and ``aclk`` at 1,818 ps, on the same outlines, placements, pins and layers.
+The port budgets of the top are the chip's in nanoseconds and do not scale
+with the period.  Each SDC sets the period from ``CLK_PERIOD_PS``, 909
+unless a run sets it; the sign-off's 1.0 GHz timing run of the same layouts
+sets it to 1000 (``signoff/<level>_1g0.toml``).
+
+Measurement
+~~~~~~~~~~~
+
+The first build at 909 ps took release 1.4's RTL and flow unchanged, with
+only the periods changed (build ``m1``, flow reports, slow corner, routed;
+flat timing of both levels on the hand-off parasitics).
+
+================================== ========= =====================================================
+Path                               Slack, ps Cause
+================================== ========= =====================================================
+top ``rst_n`` to its synchronizer  -72.2     the bound of one period counts from the mean clock
+                                             arrival (444 ps) plus the 500 ps budget, so it bounds
+                                             the clock tree's insertion delay, not the 16 ps path
+partition ``scan_in`` to the first -28.8     the 750 ps budget leaves the copy 129 ps from pin to
+flop, ``scan_out`` from the last   -6.5      flop; it counts 250 ps for the top's wiring, which the
+                                             flat timing measures at 153 to 187 ps
+top ``pose_data`` outputs          -3.6      registers in the spine, wires over ``u_score2`` and
+                                             ``u_score3`` with repeaters in the channel only, and
+                                             the launch clock 60 ps after the mean
+partition registers                +8.6      lane stage 1 (rotation partial products), lane 1
+                                             placed in two pieces around lane 0
+top registers                      +11.1     the refit divider's remainder step and the
+                                             multiply-adds' partial products
+flat, func, SS                     -0.6      ``pose_data[36]``; every path across a copy's
+                                             boundary at least +34.6 (``scan_in[3]`` into
+                                             ``u_score0``)
+================================== ========= =====================================================
+
+Plan
+~~~~
+
+Written after the measurement and before the builds that try each fix.
+
+1. Reset bound: two ``clk`` periods, the synchronizers' depth, in place of
+   one (both func SDCs and the flow SDC of the top).  Expected: the reset
+   paths leave the list, about +800 ps.
+2. Partition scan budget in func mode: 700 ps, the top's 500 ps and 200 ps
+   for its wiring, above the 187 ps measured.  Expected: the partition's
+   scan paths from -28.8 to about +21 ps; the flat paths do not change,
+   since the budgets do not enter them.
+3. ``pose_data`` outputs: read where the pose registers stand against their
+   pins after fixes 1 and 2, and the launch clock against the mean.  If the
+   routed repair does not close them, place the pose registers at the spine's
+   east edge at the height of their pins.  Expected: 20 to 40 ps on the
+   outputs.
+4. Partition placement: lane 1 stands in two pieces around lane 0, although
+   both read the same SRAMs and both feed the same pins.  Keep each lane in
+   one piece, lane 0 beside one SRAM and lane 1 beside the other.  Expected:
+   shorter lane 1 nets and a few ps on lane stage 1; this is margin, taken
+   only if the sign-off's partition slack stays below 10 ps after fixes 1
+   and 2.

@@ -4,14 +4,6 @@ patience = 4
 # aclk is clk divided by two outside the block, rising with every second clk edge
 related_clocks = [["clk", "aclk"]]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/sawyer_ransac_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sawyer_ransac_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

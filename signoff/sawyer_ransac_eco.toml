@@ -11,6 +11,15 @@ views = "build/flow/abstract"
 partition_gds = "build/flow/sawyer_score/orfs/results/asap7/sawyer_score/base/6_final.gds"
 partition_report = "build/signoff/sawyer_score/report.json"
 
+# both modes at 909 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/sawyer_ransac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sawyer_ransac_shift.sdc"]
+
 [files]
 synth = "$synth"
 def = "build/flow/sawyer_ransac/orfs/results/asap7/sawyer_ransac/eco_$eco/6_final.def"

@@ -1,13 +1,5 @@
 design = "designs/sawyer_score.json"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/sawyer_score_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sawyer_score_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
@@ -16,8 +8,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 13
 

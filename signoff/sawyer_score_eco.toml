@@ -6,6 +6,15 @@ eco = "change"
 synth = "build/eco/change/synth/synth.v"
 base = "build/flow/sawyer_score/orfs/results/asap7/sawyer_score/base"
 
+# both modes at 909 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/sawyer_score_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sawyer_score_shift.sdc"]
+
 [files]
 synth = "$synth"
 def = "build/flow/sawyer_score/orfs/results/asap7/sawyer_score/eco_$eco/6_final.def"
