@@ -44,9 +44,10 @@ set_output_delay {*}$outside -max 160 $spine_outputs
 set_output_delay {*}$outside -min -10 $spine_outputs
 
 # scan
-# the top's 500 ps and its wiring to the copy's pins, 200 ps inward and 180 ps outward (Physical flow, Partition port budgets)
+# the top's 500 ps and its wiring to the copy's pins, 200 ps inward and 180 ps outward; inputs arrive no earlier than
+# 20 ps after the mean, the least of the top's wiring at FF (Physical flow, Partition port budgets)
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max 700 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min 20 $scan_inputs
 set_output_delay {*}$outside -max 680 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

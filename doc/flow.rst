@@ -492,7 +492,9 @@ Written after the measurement and before the builds that try each fix.
 2. Partition scan budget in func mode: 700 ps, the top's 500 ps and 200 ps
    for its wiring, above the 187 ps measured.  Expected: the partition's
    scan paths from -28.8 to about +21 ps; the flat paths do not change,
-   since the budgets do not enter them.
+   since the budgets do not enter them.  (Build ``m2`` left ``scan_out[0]``
+   at -8.0 ps; the outward wiring measures at most 171 ps, so outputs take
+   680 ps, 500 and 180, from build ``m3`` on.)
 3. ``pose_data`` outputs: read where the pose registers stand against their
    pins after fixes 1 and 2, and the launch clock against the mean.  If the
    routed repair does not close them, place the pose registers at the spine's
@@ -504,3 +506,45 @@ Written after the measurement and before the builds that try each fix.
    shorter lane 1 nets and a few ps on lane stage 1; this is margin, taken
    only if the sign-off's partition slack stays below 10 ps after fixes 1
    and 2.
+
+Second round
+~~~~~~~~~~~~
+
+Builds ``m2`` and ``m3`` (fixes 1 and 2, ``m3`` with the router at high
+effort) showed the flow's own limits rather than the design's:
+
+================================== ========= =====================================================
+Path                               Slack, ps Cause
+================================== ========= =====================================================
+top registers (``m2``)             -8.5      all near one wall at -7 to -8 ps, logic 700 to 760 ps
+                                             of the path (refit multiply-adds and divider, solver
+                                             divider and square root, stop threshold, sampler);
+                                             repair after the clock tree ended at -83 ps
+partition ``scan_out[3]`` (``m3``) -16.4     the chain's last flop launches 44 ps after the mean,
+                                             an RVT ``SDFHx1`` (86 ps to QN) that repair could not
+                                             touch: every scan flop was barred from repair
+top ``scan_in[22]`` (``m4``)       -4.7      six hold buffers (225 ps at SS) on a path that meets
+                                             hold at FF by 92 ps without them
+top ``scan_in[12]`` into           -13.4     the copy's own path from pin to first flop, 157 ps,
+``u_score3`` (``m4``)                        holds one or two hold buffers in each chain, needed
+                                             because the copy's scan inputs had a ``-min`` of 0
+================================== ========= =====================================================
+
+5. Scan flops may be sized and change threshold in repair (``SDFL*``, the
+   negative-edge ones, stay barred).  Every flop is a scan flop after the
+   floorplan, so this opens the launch and capture of every path to repair.
+   Tried in build ``m4`` together with high effort (6), before this entry was
+   written.  Result: partition routed +21.6 ps (from -16.4), sign-off's
+   timing of that layout +21.2 ps at SS and +4.4 ps hold at FF; top registers
+   +10.3 ps and above (from -8.5).
+6. The router at high effort in every layout stage (``PNR_FLOW_SETTINGS`` in
+   ``tools/tools.mk``), which adds to setup repair and places again on new
+   logic.  Tried from build ``m3`` on; on its own it did not move the
+   partition (``m3``, registers +3.7 ps).
+7. Partition scan inputs arrive no earlier than 20 ps after the mean clock
+   arrival (``-min 20``): the top's wiring to the copies' scan pins measures
+   25.1 ps at least at FF (build ``m4``, ``u_score1/scan_in[3]``), and the
+   top's own hold repair holds it to the copy's timing view.  Expected: the
+   copy's hold buffers on its scan inputs go, about 60 ps off the path at SS,
+   which the top's ``scan_in`` paths into the copies gain.  Tried in build
+   ``m5``.

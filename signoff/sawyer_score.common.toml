@@ -8,7 +8,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.70]
+input_ns = [0.02, 0.70]
 output_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 13
