@@ -38,8 +38,10 @@ set_output_delay {*}$outside -max 160 $spine_outputs
 set_output_delay {*}$outside -min -10 $spine_outputs
 
 # scan
+# inputs arrive no earlier than 20 ps after the mean, the least of the top's wiring at FF, as in func mode
+# (Physical flow, Partition port budgets)
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max 2250 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min 20 $scan_inputs
 set_output_delay {*}$outside -max 2250 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -344,12 +344,14 @@ and nets, and 10% on the SRAM, whose only view is typical.  Port delays take
 their clock from ``at_mean_arrival``, so that after the tree they count from
 the mean clock arrival at the registers.
 
-At the top, ``aclk`` is a clock on its own port with a period of 2 ns and
-edges aligned with ``clk``, so paths between the two domains are timed as
-single-cycle paths of 1 ns.  ``rst_n`` and ``aresetn`` enter two-flop
-synchronizers, so each is bounded by ``set_max_delay -ignore_clock_latency``
-to one clock period (one shift period in shift mode) and carries no hold
-check.
+At the top, ``aclk`` is a clock on its own port with twice the period of
+``clk`` (1,818 ps) and edges aligned with it, so paths between the two
+domains are timed as single-cycle paths of 909 ps.  ``rst_n`` and
+``aresetn`` enter two-flop synchronizers, so each is bounded by
+``set_max_delay -ignore_clock_latency`` and carries no hold check.  The
+bound is two ``clk`` periods in func mode, the synchronizers' depth, since
+it counts from the mean clock arrival plus the 500 ps budget, and one shift
+period in shift mode.
 
 Top-level port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -398,19 +400,23 @@ output ``-min``, -7 x 1.05 rounded down            **-10**
 =========================================== ====== ========
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R``, the repeater, and outputs load
-13 fF, the 70 um of wire to the repeater and its input.  The scan ports meet
-the top's ports rather than spine registers.  Their budget is the top's
-scan budget plus 250 ps for up to 240 um of wire and two repeaters between
-the top's pin and the partition's, in both directions: 750 ps in func and
-2,250 ps in shift, with a ``-min`` of 0.
+13 fF, the 70 um of wire to the repeater and its input.  These budgets are
+physical and stay as they were at 1.0 GHz.  The scan ports meet the top's
+ports rather than spine registers.  Their budget in func mode is the top's
+500 ps plus the top's wiring between its pin and the copy's: 200 ps inward
+and 180 ps outward, above the 187 ps and 171 ps that the flat timing of the
+first 909 ps build gives (at 1.0 GHz this allowance was 250 ps both ways,
+for up to 240 um of wire and two repeaters).  The scan inputs arrive no
+earlier than 20 ps after the mean, below the 25.1 ps that the top's wiring
+takes at FF at the least, in both modes.  Shift mode keeps 2,250 ps.
 
 ==================================== ===== ======= ======= ======== ========
 Ports                                Mode  In max  In min  Out max  Out min
 ==================================== ===== ======= ======= ======== ========
 ``rst_n``, ``load_*``, ``ctl_*``     both  270     35
 ``cnt_*``, ``inl_*``                 both                  160      -10
-``scan_en``, ``scan_mode``,          func  750     0       750      0
-``scan_in``, ``scan_out``            shift 2250    0       2250     0
+``scan_en``, ``scan_mode``,          func  700     20      680      0
+``scan_in``, ``scan_out``            shift 2250    20      2250     0
 ==================================== ===== ======= ======= ======== ========
 
 Checks
@@ -548,3 +554,31 @@ top ``scan_in[12]`` into           -13.4     the copy's own path from pin to fir
    copy's hold buffers on its scan inputs go, about 60 ps off the path at SS,
    which the top's ``scan_in`` paths into the copies gain.  Tried in build
    ``m5``.
+
+Third round
+~~~~~~~~~~~
+
+Build ``m5`` met the flow's timing at both levels (partition +20.5 ps, top
++11.6 ps, routed) and the sign-off's timing of the top, but the flat timing
+at SS missed on the top's outputs: ``match_ready`` by 11.1 ps and
+``pose_data[77]`` by 6.6 ps.  Port budgets count from the mean clock
+arrival of the block's registers.  In the flat timing that mean holds the
+copies' 60,000 registers, which the tree clocked about 45 ps ahead of the
+spine's: it balances each copy's clock pin by the latest register of its
+view (``max_clock_tree_path``), not by their mean.  The flat mean came 39 ps
+before the spine's (349.3 against 388.5 ps at SS), and so did the outputs'
+required times; the paths from the spine and the ports into each copy lost
+the same.
+
+8. Buffers before each copy's clock pin after the tree is built
+   (``flow/sawyer_ransac/cts_post.tcl``), while another brings the copy's
+   register mean (the pin's arrival plus the mean latency behind it, written
+   with the slow view as ``sawyer_score_SS.latency``) nearer the spine's mean
+   at SS.  Expected: the flat mean at the spine's, about 40 ps on the
+   outputs in the flat timing, the same on paths into the copies, and as much
+   less hold margin on those paths and less setup margin out of the copies,
+   which had 190 ps and more.  Build ``m6`` stopped at 5 ps of the spine's
+   mean and so overshot by up to 24 ps (one ``BUFx4`` adds 32 to 42 ps); its
+   flat timing met: func SS setup +9.7 ps, FF hold +7.1 ps, across a boundary
+   +49.5 ps setup and +26.7 ps hold.  From build ``m7`` the rule takes the
+   nearer of the two counts, judged by the last buffer's delay.

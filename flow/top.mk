@@ -34,6 +34,10 @@ $(abstract_dir)/sawyer_score_%.lib: $(abstract_db) $(abstract_dir)/views.sdc flo
 	ABSTRACT_CORNER=$* ABSTRACT_LIBS='$(call corner_libs,$*)' ABSTRACT_SDC=$(CURDIR)/$(abstract_dir)/views.sdc \
 	  ABSTRACT_SPEF=$(abspath $(abstract_spef)) $(abstract_pnr) flow/abstract/views.tcl \
 	  > $(abstract_dir)/views_$*.log 2>&1 || (tail -20 $(abstract_dir)/views_$*.log; exit 1)
+	test -s $(abstract_dir)/sawyer_score_$*.latency || (echo "no mean latency of the $* view"; exit 1)
+
+# the mean latency of the copy's registers, written with the view
+$(abstract_dir)/sawyer_score_%.latency: $(abstract_dir)/sawyer_score_%.lib ;
 
 # top level
 top_build   = $(FLOW_BUILD)/sawyer_ransac
@@ -42,7 +46,8 @@ score_only  = $(filter-out rtl/sawyer_pkg.sv rtl/sawyer_sram.sv rtl/sawyer_clock
 top_rtl     = rtl/sawyer_pkg.sv $(filter-out rtl/sawyer_pkg.sv $(score_only),$(wildcard rtl/*.sv))
 top_sdc     = constraints/sawyer_ransac_flow.sdc
 top_config  = flow/sawyer_ransac/config.mk
-top_views   = $(abstract_dir)/sawyer_score.lef $(abstract_dir)/sawyer_score_SS.lib $(abstract_dir)/sawyer_score_FF.lib
+top_views   = $(abstract_dir)/sawyer_score.lef $(abstract_dir)/sawyer_score_SS.lib $(abstract_dir)/sawyer_score_FF.lib \
+              $(abstract_dir)/sawyer_score_SS.latency
 top_orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/$(top_config) \
                 WORK_HOME=$(CURDIR)/$(top_build)/orfs \

@@ -16,7 +16,7 @@ load_ff = 13
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.25]
+input_ns = [0.02, 2.25]
 output_ns = [0.0, 2.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 13

@@ -24,6 +24,13 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# the mean latency of the registers behind the clock pin, by which the top aligns each copy with the spine
+if {$tree_built} {
+  set latency_file [open $::env(ABSTRACT_DIR)/sawyer_score_$corner.latency w]
+  puts $latency_file [format "%.3f" [mean_clock_arrival clk]]
+  close $latency_file
+}
+
 # the top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]
 

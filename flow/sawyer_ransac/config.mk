@@ -57,6 +57,10 @@ export PRE_CTS_TCL            = $(sawyer_flow_dir)/cts_pre.tcl
 export POST_CTS_TCL           = $(sawyer_flow_dir)/cts_post.tcl
 export SAWYER_COMMON_POST_CTS_TCL = $(sawyer_root)/flow/common/cts_post.tcl
 export SAWYER_MAX_WIRE_LENGTH = 100
+# the copies' registers to the spine's mean arrival, by buffers before each copy's clock pin (Top-level floorplan,
+# Clock tree); the mean latency behind the pin comes with the slow view
+export SAWYER_PARTITION_LATENCY = $(SAWYER_ABSTRACT_DIR)/sawyer_score_SS.latency
+export SAWYER_PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN      = 10
 
 # routing
