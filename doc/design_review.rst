@@ -675,3 +675,52 @@ the fault.
        measured.
      - A run that times that frame.
      - ``test=frame_time`` (fails with a bound of 131,000)
+
+Points on release 1.4's records
+-------------------------------
+
+These points were raised against the records of release 1.4 when the engine
+was taken to 909 ps, and are answered by release 1.5 (Physical flow, The
+1.1 GHz grade).  Each row names the run or check that fails on the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+   * - F1
+     - The reset bound of one period counted from the mean clock arrival
+       plus the 500 ps budget, so it bounded the clock tree's insertion
+       delay rather than the 16 ps path: -72.2 ps at 909 ps.
+     - Two ``clk`` periods, the synchronizers' depth.
+     - the sign-off's ``slack`` and ``constrained`` at the top
+   * - F2
+     - The copies' scan budgets counted 250 ps of the top's wiring, which
+       measures 153 to 187 ps; the copies' scan inputs had a ``-min`` of 0
+       and held hold buffers that the top's wiring makes needless.
+     - 700 ps in and 680 ps out in func mode, and a ``-min`` of 20 ps in
+       both modes, below the 25.1 ps measured at FF.
+     - the partition's sign-off ``slack`` (shift hold failed by 6.3 ps at
+       FF with the minimum in func mode alone)
+   * - F3
+     - Every flop is a scan flop after the floorplan, and every scan flop
+       was barred from repair, so no launch or capture could be sized or
+       change threshold.
+     - Only the negative-edge scan flops stay barred.
+     - the flow's and the sign-off's ``slack`` at both levels
+   * - F4
+     - The tree balanced each copy's clock pin by the latest register of
+       its view, so the copies' registers ran about 45 ps ahead of the
+       spine's, and the flat mean with them.
+     - Buffers before each copy's clock pin bring its register mean to
+       the spine's.
+     - ``make flat-timing-SS`` (outputs missed by 11.1 ps without them)
+   * - F5
+     - HEAD still built release 1.3's layout and signed off release 1.4's
+       ECO of it.
+     - HEAD builds both levels from its RTL; release 1.4 is rebuilt and
+       checked by its own commit's ``make signoff`` (``make release-1-4``).
+     - ``make signoff``; ``make release-1-4``

@@ -37,6 +37,7 @@ score_floorplan_inputs = $(score_build)/synth/synth.v $(score_sdc) $(score_confi
                          flow/sawyer_score/core_size.tcl flow/sawyer_score/floorplan.tcl \
                          flow/sawyer_score/pdn.tcl flow/common/scan_swap.tcl
 score_place_inputs     = $(score_results)/2_floorplan.odb $(score_results)/2_floorplan.sdc $(score_config) $(score_settings) \
+                         tools/hooks/port_buffers.tcl \
                          flow/common/scan_stitch.tcl flow/common/spares.txt flow/common/spares.tcl \
                          flow/common/spares_fix.tcl
 score_cts_inputs       = $(score_results)/3_place.odb $(score_sdc) $(score_config) $(score_settings) flow/common/cts_pre.tcl \

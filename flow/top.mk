@@ -60,7 +60,8 @@ top_settings         = $(top_build)/flow.settings
 top_floorplan_inputs = $(top_build)/synth/synth.v $(top_sdc) $(top_config) $(top_settings) $(top_views) \
                        $(addprefix flow/sawyer_ransac/,die.tcl floorplan.tcl pins.tcl bands.tcl pdn.tcl) \
                        flow/common/scan_swap.tcl flow/sawyer_ransac/scan_swap.tcl
-top_place_inputs     = $(top_results)/2_floorplan.odb $(top_config) $(top_settings) flow/common/scan_stitch.tcl \
+top_place_inputs     = $(top_results)/2_floorplan.odb $(top_config) $(top_settings) tools/hooks/port_buffers.tcl \
+                       flow/common/scan_stitch.tcl \
                        flow/common/spares.txt flow/common/spares.tcl flow/common/spares_fix.tcl
 top_cts_inputs       = $(top_results)/3_place.odb $(top_config) $(top_settings) flow/sawyer_ransac/cts_pre.tcl flow/sawyer_ransac/cts_post.tcl flow/common/cts_post.tcl
 top_grt_inputs       = $(top_results)/4_cts.odb $(top_config) $(top_settings)

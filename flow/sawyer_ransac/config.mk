@@ -39,7 +39,8 @@ export MACRO_ROWS_HALO_X     = 4
 export MACRO_ROWS_HALO_Y     = 4
 export PDN_TCL               = $(sawyer_flow_dir)/pdn.tcl
 
-# placement
+# placement; every port keeps its buffer, which a rebuilt cone of logic had taken over at one input of the top
+export PRE_RESIZE_TCL                = $(sawyer_root)/tools/hooks/port_buffers.tcl
 export PLACE_DENSITY                 = 0.62
 export SAWYER_SCAN_CHAINS            = clk {16 17 18 19 20 21 22 23 24 25 26 27} aclk {28}
 export SAWYER_SCAN_MAX_LENGTH        = 945

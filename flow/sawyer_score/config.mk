@@ -33,7 +33,8 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(sawyer_flow_dir)/pdn.tcl
 
-# placement
+# placement; every port keeps its buffer, which a rebuilt cone of logic had taken over at one input of the top
+export PRE_RESIZE_TCL                = $(sawyer_root)/tools/hooks/port_buffers.tcl
 export PLACE_DENSITY                 = 0.60
 export SAWYER_SCAN_CHAINS            = clk {0 1 2 3}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(sawyer_root)/flow/common/scan_stitch.tcl
