@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Sawyer-RANSAC is delivered as one hard block, ``sawyer_ransac``, built in
-ASAP7 for 1.0 GHz.  It measures 371.904 x 231.936 um and contains the spine
+ASAP7 for 1.1 GHz (``clk`` at 909 ps); the same layout meets 1.0 GHz.  It measures 371.904 x 231.936 um and contains the spine
 logic, three SRAMs and four copies of the hardened scoring partition
 ``sawyer_score`` (``u_score0`` to ``u_score3``, west to east), each with two
 SRAMs of its own.  This page gives what the chip top level must provide to
@@ -54,13 +54,13 @@ Clocks
 =========== ========= ======================================================
 Clock       Period    Source
 =========== ========= ======================================================
-``clk``     1.0 ns    chip clock
-``aclk``    2.0 ns    ``clk`` divided by two outside the block
+``clk``     0.909 ns  chip clock; 1.0 ns for the mission grade
+``aclk``    1.818 ns  ``clk`` divided by two outside the block
 =========== ========= ======================================================
 
 ``aclk`` must rise with every second rising edge of ``clk`` at the block's
 pins.  The block has no asynchronous crossing.  Every path between the two
-clocks is timed as a single-cycle path of 1 ns, so the block relies on that
+clocks is timed as a single-cycle path of one ``clk`` period, so the block relies on that
 phase relation.  The sign-off constraints take 30 ps of setup and 8 ps of hold
 uncertainty on both clocks.
 
@@ -120,7 +120,8 @@ Reset            Clock    Minimum assertion
 
 The minimum lengths cover the synchronizer, the reset register in each
 partition, the clock gates and the scoring pipeline.  The path from each
-reset pin to its synchronizer is held to 1 ns (10 ns in shift mode) and
+reset pin to its synchronizer is held to two ``clk`` periods, counted from the mean
+clock arrival (10 ns in shift mode), and
 carries no hold check.  In scan mode the synchronized resets are forced
 inactive.  What each reset clears is given in Interface.
 
@@ -199,7 +200,9 @@ least one M9 strap of its net runs.
 
 The static drop is held to 3% of the supply on each rail, shared as 0.8%
 inside each partition and 2.2% at the top, with each SRAM counted at
-3.5 mW.
+3.5 mW scaled to the clock: 3.85 mW at 1.1 GHz, the grade of release 1.5
+(Liberty's 3.085 to 3.089 mW under the workload at 909 ps and 0.77 mW on
+top).
 
 =============== =========== =========== ===========
 Rail            Partition   Top         Sum

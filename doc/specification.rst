@@ -7,7 +7,8 @@ already turned the bearings into the gravity frame with the IMU, so only a
 rotation about the vertical and a translation remain.  The engine runs RANSAC
 with a closed-form two-point solver, refines the best hypothesis by
 Gauss-Newton and returns one pose record for every frame.  It is built in
-ASAP7 at 1.0 GHz as two levels: the top level ``sawyer_ransac`` holds the
+ASAP7 at 1.1 GHz (``clk`` at 909 ps), a grade whose layouts also serve the
+mission clock of 1.0 GHz, as two levels: the top level ``sawyer_ransac`` holds the
 spine logic and three SRAMs, and the scoring partition ``sawyer_score`` is
 hardened once and placed four times as ``u_score0`` to ``u_score3``, west to
 east.
@@ -295,13 +296,13 @@ Clocks and resets
 =========== ====== ======== ============================================================
 Clock       Port   Period   Use
 =========== ====== ======== ============================================================
-``clk``     clk    1.0 ns   everything but the register file; setup at SS 0.63 V 100 C,
+``clk``     clk    0.909 ns everything but the register file; setup at SS 0.63 V 100 C,
                             hold at FF; uncertainty 30 ps setup and 8 ps hold
-``aclk``    aclk   2.0 ns   AXI4-Lite and the register file; rises with every second
+``aclk``    aclk   1.818 ns AXI4-Lite and the register file; rises with every second
                             ``clk`` edge at the ports
 =========== ====== ======== ============================================================
 
-Paths between ``clk`` and ``aclk`` are timed as single-cycle paths of 1 ns.
+Paths between ``clk`` and ``aclk`` are timed as single-cycle paths of 909 ps.
 Settings cross as levels sampled at the header, counters as levels read in
 the ``clk`` domain, and the clear command as a toggle.
 
@@ -454,7 +455,8 @@ straps outside the reserved bands; its supply pins are those M6 straps.  The
 top grid adds M7, M8 and M9 straps over the whole die and drops to the
 partition pins with M7.  Power enters from the bump array as sources on M9.
 The static IR limit of 3% per rail is shared as 0.8% in the partition and
-2.2% at the top.  Each SRAM counts 3.5 mW.
+2.2% at the top.  Each SRAM counts 3.5 mW at 1.0 GHz, scaled with the clock:
+3.85 mW at 1.1 GHz.
 
 Timing budgets
 --------------
