@@ -39,15 +39,16 @@ Target                   Result            Scripts and hooks
 ``spare-check``                            ``scripts/check_spares.py`` on both levels
                                            ``6_final.def``, reports in ``build/checks``
 ``spare-check-selftest``                   the spare check on derived faulty DEFs
-``top-eco``                                the metal-only ECO of release 1.4 on the
-                                           base, as ``eco_pairs_rejected``
-``base-check``                             the base against release 1.3's manifest
+``top-eco``                                a metal-only ECO of the top's layout,
+                                           ``TOP_ECO=NAME``, as ``eco_NAME``
 ``eco-record``                             slack through the changed endpoints and
                                            wiring per layer, base against ECO
 ``spare-check-eco``                        the spare check after an ECO
-``top-scan-eco``                           scan shift of the ECO'd top
-``scan-coverage``                          stuck-at coverage by the chains, base
-                                           against ECO
+``top-scan-eco``                           scan shift of an ECO'd top
+``scan-coverage``                          stuck-at coverage by the chains; with
+                                           ``SCAN_COVERAGE_AFTER``, base against ECO
+``release-1-4``                            release 1.4 rebuilt and signed off by its
+                                           own commit's ``make signoff``
 ======================== ================= ===============================================
 
 Libraries and corners

@@ -532,11 +532,15 @@ release configuration's checks and judges the variant against its base:
 The equivalence check compares the routed netlist with the new synthesis,
 so it proves the fix against the changed RTL.  The frozen check compares
 the variant with the base's routed DEF and keeps the base layers, the pins,
-their order and the outline.  Release 1.4 is signed off this way: the
-top's release configuration names the ECO ``pairs_rejected`` and release
-1.3's final DEF as the frozen start, and ``make signoff`` builds the base,
-checks it against release 1.3's hand-off manifest (``make base-check``) and
-runs the ECO (``make top-eco``) before the sign-off.
+their order and the outline.  Release 1.4 was signed off this way: its
+top's release configuration named the ECO ``pairs_rejected`` and release
+1.3's final DEF as the frozen start, and its ``make signoff`` built the
+base, checked it against release 1.3's hand-off manifest and ran the ECO
+before the sign-off.  From release 1.5 on ``make signoff`` builds both
+levels from the RTL; ``make release-1-4`` rebuilds release 1.4 from its
+commit and runs that commit's ``make signoff``, the ECO stage and its checks
+against their own base.  The stage stays for the next change: ``make
+top-eco TOP_ECO=NAME`` works on the top's signed-off layout.
 
 A partition's ECO reaches the top through new views and a new GDS.  The
 partition's abstract and timing views are written from its ECO variant to

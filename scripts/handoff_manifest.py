@@ -10,9 +10,9 @@ from pathlib import Path
 # pattern, what the view is, the make target and the script that write it, whether it holds timing
 CATALOGUE = [
     (r"sawyer_ransac\.gds", "layout of the block, with the partition's layout merged in",
-     "top-eco", "flow/eco.mk (metal-only ECO of the base from make top-final)", False),
+     "top-final", "flow/top.mk (final stage of the platform flow, the partition's GDS merged)", False),
     (r"sawyer_ransac\.v", "final netlist of the top, the partition copies as sawyer_score instances",
-     "top-eco", "flow/eco.mk (metal-only ECO of the base from make top-final)", False),
+     "top-final", "flow/top.mk (final stage of the platform flow)", False),
     (r"sawyer_score\.v", "final netlist of the partition",
      "score-final", "flow/flow.mk (final stage of the platform flow)", False),
     (r"sawyer_ransac\.lef", "abstract of the block",
