@@ -64,3 +64,15 @@ signoff: score-final abstract top-final
 	echo "== slvt share"; $(PYTHON) scripts/check_vt.py $(top_signed)/6_final.def || failed="$$failed slvt"; \
 	if [ -n "$$failed" ]; then echo "signoff target: failed:$$failed"; exit 1; fi; \
 	echo "signoff target: every step passed"
+
+# the same layouts at the mission clock of 1.0 GHz (CLK_PERIOD_PS = 1000), by the sign-off's timing checks alone; the
+# sdc check is left out, since its target of 909 ps is the grade's and a 1,000 ps clock does not meet it
+timing_1g0_checks = slack,clocks,electrical,constrained,exceptions
+.PHONY: timing-1g0
+timing-1g0:
+	@failed=; \
+	signoff run signoff/sawyer_score_1g0.toml --only $(timing_1g0_checks) -j $(SIGNOFF_THREADS) \
+	  --out build/signoff_1g0/sawyer_score || failed="$$failed sawyer_score"; \
+	signoff run signoff/sawyer_ransac_1g0.toml --only $(timing_1g0_checks) -j $(SIGNOFF_THREADS) \
+	  --out build/signoff_1g0/sawyer_ransac || failed="$$failed sawyer_ransac"; \
+	if [ -n "$$failed" ]; then echo "timing-1g0: failed:$$failed"; exit 1; fi

@@ -1,7 +1,7 @@
 include = ["signoff/sawyer_ransac.limits.toml", "signoff/sawyer_ransac.bumps.toml", "signoff/sawyer_ransac.common.toml"]
 
 # the same layout at the mission clock of 1.0 GHz, for the timing checks alone:
-#   signoff run signoff/sawyer_ransac_1g0.toml --only slack,clocks,electrical,constrained --out build/signoff_1g0/sawyer_ransac
+#   make timing-1g0 (slack, clocks, electrical, constrained and exceptions, into build/signoff_1g0)
 [[mode]]
 name = "func"
 sdc = ["constraints/sawyer_ransac_func.sdc"]

@@ -1,7 +1,7 @@
 include = ["signoff/sawyer_score.limits.toml", "signoff/sawyer_score.common.toml"]
 
 # the same layout at the mission clock of 1.0 GHz, for the timing checks alone:
-#   signoff run signoff/sawyer_score_1g0.toml --only slack,clocks,electrical,constrained --out build/signoff_1g0/sawyer_score
+#   make timing-1g0 (slack, clocks, electrical, constrained and exceptions, into build/signoff_1g0)
 [[mode]]
 name = "func"
 sdc = ["constraints/sawyer_score_func.sdc"]
