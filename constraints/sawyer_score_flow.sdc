@@ -9,6 +9,9 @@ if {![info exists ::CLK_PERIOD_PS]} {
 create_clock -name clk -period $::CLK_PERIOD_PS [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# the sign-off holds the registers' clock pins to 60 ps of slew at TT; the tree aims at 60 ps at SS, after a leaf of the
+# partition reached 66 ps at TT with the libraries' limit as its aim
+set_max_transition 60 -clock_path [get_clocks clk]
 
 # mode
 # scan_en and scan_mode are left free, so that repair also sees the shift paths
