@@ -583,3 +583,38 @@ the same.
    flat timing met: func SS setup +9.7 ps, FF hold +7.1 ps, across a boundary
    +49.5 ps setup and +26.7 ps hold.  From build ``m7`` the rule takes the
    nearer of the two counts, judged by the last buffer's delay.
+
+Last fixes
+~~~~~~~~~~
+
+9. Port buffers: in build ``m7`` the repair after the clock tree rebuilt a
+   cone of logic through the buffer of ``match_data[106]``, and the
+   sign-off's electrical check failed the port with no buffer.  Both levels
+   keep a buffer on every port from placement on
+   (``tools/hooks/port_buffers.tcl`` before the resize step), from build
+   ``m8``.
+10. Clock-pin slew: the sign-off holds the registers' clock pins to 60 ps at
+    TT.  The first release run (``d016b57``) failed it in the partition,
+    66.4 ps on 17 pins of one leaf, and the top of build ``m8`` at 62.2 ps on
+    one pin; the tree had aimed at the libraries' limit.  Both levels' flow
+    constraints now set ``set_max_transition 60 -clock_path`` on ``clk``, so
+    the tree aims at 60 ps at SS.  Build ``m9``: partition clocks pass, setup
+    +14.2 ps and hold +9.8 ps in the sign-off's timing.
+
+================== ============ ============ ============ ============ ======
+Build              Partition,   Partition,   Top, routed  Flat, SS /   Notes
+                   routed       sign-off                  FF
+================== ============ ============ ============ ============ ======
+``m1``             -28.8        --           -72.2        -0.6 / --    1.4's flow at 909 ps
+``m2``             -8.0         --           -16.5        --           fixes 1, 2
+``m3``             -16.4        --           --           --           high effort
+``m4``             +21.6        +21.2 / +4.4 -13.4        --           fix 5
+``m5``             +20.5        +21.2 shift  +11.6        -11.1 / --   fix 7
+                                hold failed
+``m6``, ``m7``     +20.5        --           +10.7        +10.7 / +7.2 fix 8
+``m8``             +17.8        --           +10.7        +10.7 / +9.1 fix 9
+``m9``             +11.6        +14.2 / +9.8 +12.9        +11.6 / +9.0 fix 10
+================== ============ ============ ============ ============ ======
+
+Setup slack in ps at SS, hold at FF; the flow's figures are its own
+extraction and constraints, the sign-off's those of its timing check.
