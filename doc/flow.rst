@@ -609,12 +609,13 @@ Build              Partition,   Partition,   Top, routed  Flat, SS /   Notes
 ``m2``             -8.0         --           -16.5        --           fixes 1, 2
 ``m3``             -16.4        --           --           --           high effort
 ``m4``             +21.6        +21.2 / +4.4 -13.4        --           fix 5
-``m5``             +20.5        +21.2 shift  +11.6        -11.1 / --   fix 7
-                                hold failed
+``m5``             +20.5        +29.6 / -6.3 +11.6        -11.1 / --   fix 7
 ``m6``, ``m7``     +20.5        --           +10.7        +10.7 / +7.2 fix 8
 ``m8``             +17.8        --           +10.7        +10.7 / +9.1 fix 9
 ``m9``             +11.6        +14.2 / +9.8 +12.9        +11.6 / +9.0 fix 10
 ================== ============ ============ ============ ============ ======
 
 Setup slack in ps at SS, hold at FF; the flow's figures are its own
-extraction and constraints, the sign-off's those of its timing check.
+extraction and constraints, the sign-off's those of its timing check.  The
+hold miss of ``m5``'s partition is in shift mode; with the minimum of fix 7
+in the shift SDC too, the same layout gave +29.6 ps and +9.5 ps.
