@@ -67,11 +67,13 @@ Floorplan
 
 The core height is fixed at 821 rows (221.67 um), which brings the top's die
 to 1.6:1 (Top-level floorplan).  Its
-width follows from the synthesized area at 52% utilization, counted as
+width was set from the synthesized area at 52% utilization, counted as
 standard cells, taps and SRAMs over the core, with every flip-flop taken at
-the area of the scan flip-flop that replaces it.  ``core_size.tcl`` measures
-the netlist when the floorplan starts, so the outline follows the RTL until
-the RTL is frozen.
+the area of the scan flip-flop that replaces it.  ``core_size.tcl`` still
+measures the netlist when the floorplan starts and prints the width that
+52% would take, but the width is frozen with the outline at 1,089 sites
+(``SAWYER_CORE_SITES``), and the floorplan stops when the netlist would
+fill that core past 56%.
 
 ====================== ================ =========================================
 Quantity               Value            Derivation
@@ -600,6 +602,16 @@ Last fixes
     constraints now set ``set_max_transition 60 -clock_path`` on ``clk``, so
     the tree aims at 60 ps at SS.  Build ``m9``: partition clocks pass, setup
     +14.2 ps and hold +9.8 ps in the sign-off's timing.
+
+11. Outline: the partition's width had followed the synthesized area.  At
+    909 ps the netlist is 1.8% larger (6,796.5 against 6,675.3 um2 of
+    cells), so every build above had a partition of 1,104 sites and a die of
+    375.168 x 231.936 um, 87,015 um2 against the goal of 86,258 um2.  The
+    core is now frozen at 1,089 sites (``SAWYER_CORE_SITES``), the partition
+    of the stated outline of 371.904 x 231.936 um, at 52.7% after the
+    floorplan; the floorplan stops above 56%.  Releases 1.3 and 1.4 had
+    followed their netlists to 1,084 sites and a die of 370.752 um.  Not
+    built before the release run, which is the first build with it.
 
 ================== ============ ============ ============ ============ ======
 Build              Partition,   Partition,   Top, routed  Flat, SS /   Notes

@@ -21,6 +21,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 # floorplan
 export SAWYER_UTILIZATION  = 52
+# core width frozen with the top's outline (371.904 um) at 1,089 sites, 52% at the freeze; the floorplan stops above
+# the limit
+export SAWYER_CORE_SITES   = 1089
+export SAWYER_UTILIZATION_LIMIT = 56
 export SAWYER_CORE_HEIGHT  = 221.7
 export SAWYER_CORE_MARGIN  = 1.08
 export SAWYER_M6_BAND      = 32

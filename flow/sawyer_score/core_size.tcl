@@ -35,6 +35,18 @@ set core_width [expr {($cell_area / $utilization) / $core_height}]
 set tap_count [expr {$row_count * (1 + ceil($core_width / 50.0))}]
 set core_width [expr {(($cell_area + $tap_count * $tap_area) / $utilization) / $core_height}]
 set site_count [expr {int(ceil($core_width / $site_width))}]
+
+# the width is frozen with the outline, and the floorplan stops where the netlist would fill it past the limit
+if {[info exists ::env(SAWYER_CORE_SITES)]} {
+  puts [format "core sizing: %d sites at %s%%, frozen at %d" $site_count $::env(SAWYER_UTILIZATION) $::env(SAWYER_CORE_SITES)]
+  set site_count $::env(SAWYER_CORE_SITES)
+  set frozen_utilization [expr {100.0 * ($cell_area + $tap_count * $tap_area) / ($site_count * $site_width * $core_height)}]
+  if {$frozen_utilization > $::env(SAWYER_UTILIZATION_LIMIT)} {
+    error [format "core sizing: %.1f%% in the frozen core, over the limit of %s%%" $frozen_utilization \
+      $::env(SAWYER_UTILIZATION_LIMIT)]
+  }
+  puts [format "core sizing: %.1f%% in the frozen core" $frozen_utilization]
+}
 set core_width [expr {$site_count * $site_width}]
 
 set margin $::env(SAWYER_CORE_MARGIN)
