@@ -14,9 +14,9 @@ Ports of sawyer_ransac
 ======================= ===== ====== ==================================================
 Port                    Dir   Width  Meaning
 ======================= ===== ====== ==================================================
-``clk``                 in    1      core clock, 1.0 GHz
+``clk``                 in    1      core clock, 1.1 GHz (1.0 GHz grade too)
 ``rst_n``               in    1      core reset, active low, asynchronous to the logic
-``aclk``                in    1      register clock, 500 MHz, derived from ``clk``
+``aclk``                in    1      register clock, half of ``clk``, derived from it
 ``aresetn``             in    1      register-file reset, active low
 ``match_valid``         in    1      match beat valid
 ``match_ready``         out   1      match beat accepted when both are high
@@ -265,7 +265,8 @@ Clocks
 
 ``aclk`` is ``clk`` divided by two outside the block, rising with every
 second rising edge of ``clk`` at the ports.  The two clocks are timed
-together, so every path between them is a single-cycle path of 1 ns.  There
+together, so every path between them is a single-cycle path of one ``clk``
+period.  There
 is no asynchronous clock.
 
 Resets

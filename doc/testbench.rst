@@ -8,7 +8,7 @@ AXI4-Lite before its header and compares every pose record bit for bit with
 the record of the reference model.  It also reads the counters over AXI and
 checks them against the model.  It is built by Verilator with ``--binary
 --timing`` and run from the project root, once for each run in the table
-below, with ``+period_ns=`` giving the ``clk`` period (1 for 1.0 GHz).  A run
+below, with ``+period_ns=`` giving the ``clk`` period (0.909 for 1.1 GHz).  A run
 passes when its last line is ``BENCH PASS``.  Before that line it prints a
 summary of the records checked and the mismatches of each kind.
 
