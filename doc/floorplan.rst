@@ -25,8 +25,8 @@ hand-written refit and the keep/stop look-ahead raised the spine's cells to
 ============================== ============ ===============================
 Quantity                       Value        Derivation
 ============================== ============ ===============================
-partition outline              60.966 x     partition floorplan at 52%
-                               223.830 um
+partition outline              60.966 x     partition floorplan at 52%,
+                               223.830 um   frozen at 1,089 sites
 spine standard-cell area       7,344 um2    synthesized netlist at the
                                             freeze, scan flops
 SRAM area                      4,213 um2    3 x 16.72 x 84 um
@@ -122,7 +122,7 @@ Partition layout
 .. figure:: images/sawyer_score.png
    :alt: Routed sawyer_score partition with its SRAM column, both lanes and the M6 bands
 
-   The routed partition ``sawyer_score`` of the release run (commit d78051e) in its unmirrored
+   The routed partition ``sawyer_score`` of the release run (commit f1052e7) in its unmirrored
    view, with the pin edge to the east.  The two SRAMs (cyan) stand in a
    column on the west edge, lane 0 is drawn in green and lane 1 in magenta,
    and the rest of the logic in grey.  The blue stripes are the routing

@@ -2,19 +2,19 @@ Integration notes
 =================
 
 Sawyer-RANSAC is delivered as one hard block, ``sawyer_ransac``, built in
-ASAP7 for 1.1 GHz (``clk`` at 909 ps); the same layout meets 1.0 GHz.  It measures 371.904 x 231.936 um and contains the spine
+ASAP7 for 1.1 GHz (``clk`` at 909 ps), and the same layout is also timed
+at 1.0 GHz.  It measures 371.904 x 231.936 um and contains the spine
 logic, three SRAMs and four copies of the hardened scoring partition
-``sawyer_score`` (``u_score0`` to ``u_score3``, west to east), each with two
-SRAMs of its own.  This page gives what the chip top level must provide to
-the block and what it receives from it.  Ports, records and registers are
-defined in Interface, and the block's own floorplan in Top-level floorplan.
+``sawyer_score`` (``u_score0`` to ``u_score3``, west to east), each with
+two SRAMs of its own.  This page gives what the chip top level must provide
+to the block and what it receives from it.  Ports, records and registers
+are defined in Interface, and the block's own floorplan in Top-level
+floorplan.
 
-Figures marked as measured come from release 1.3 (commit ``a7dd70f``,
-Release notes), read from the hand-off views and reports of its repeat
-build on a new machine, whose views are byte-equal to the release run's
-but for the GDS (Release 1.3 sign-off, Repeat on a new machine), unless a
-section names another run.  All other figures are requirements of the
-design.
+Figures marked as measured come from release 1.5 (commit ``f1052e7``, the
+release run), read from its hand-off views, sign-off reports, the flow's
+logs and the final DEF of each level, unless a section names another run.
+All other figures are requirements of the design.
 
 Pins
 ----
@@ -28,24 +28,25 @@ Edge        Layer   Count  Ports                                           Posit
 west        M6      132    ``match_*``                                     y = 91.216 to 140.752
 east        M6      130    ``pose_*``                                      y = 91.344 to 140.624
 north       M5      162    ``axi_*``, ``clk``, ``aclk``, ``rst_n``,        over the spine,
-                           ``aresetn``, ``scan_*``                         x = 138.4 to 232.2
+                           ``aresetn``, ``scan_*``                         x = 139.0 to 232.8
 =========== ======= ====== =============================================== =========================
 
-Positions are measured on the release layout.  The stream pins stand on every second M6 track of the reserved
-bands nearest mid-height, so their positions follow the partition's band
-grid.  Each is 0.512 um long and 0.032 um wide.  The north pins are
-0.024 um wide and 0.084 um deep, and the pin placer orders them inside the
-spine's span.  The clock, reset and test-mode pins were placed as below.
+Positions are pin centres, measured on the layout.  The stream pins stand
+on every second M6 track of the reserved bands nearest mid-height, so their
+positions follow the partition's band grid.  Each is 0.512 um long and
+0.032 um wide.  The north pins are 0.024 um wide and 0.084 um deep, and the
+pin placer orders them inside the spine's span.  The clock, reset and
+test-mode pins were placed as below.
 
 =============== ========= =========
 Pin             x (um)    Edge
 =============== ========= =========
-``clk``         201.324   north
-``aclk``        197.484   north
-``rst_n``       177.996   north
-``aresetn``     198.540   north
-``scan_en``     180.012   north
-``scan_mode``   187.884   north
+``clk``         196.236   north
+``aclk``        185.964   north
+``rst_n``       180.876   north
+``aresetn``     182.028   north
+``scan_en``     181.740   north
+``scan_mode``   185.292   north
 =============== ========= =========
 
 Clocks
@@ -60,11 +61,23 @@ Clock       Period    Source
 
 ``aclk`` must rise with every second rising edge of ``clk`` at the block's
 pins.  The block has no asynchronous crossing.  Every path between the two
-clocks is timed as a single-cycle path of one ``clk`` period, so the block relies on that
-phase relation.  The sign-off constraints take 30 ps of setup and 8 ps of hold
-uncertainty on both clocks.
+clocks is timed as a single-cycle path of one ``clk`` period, so the block
+relies on that phase relation.  The sign-off constraints take 30 ps of
+setup and 8 ps of hold uncertainty on both clocks.
 
 The block has one clock tree for each clock, each driven from its own pin.
+The top's ``clk`` tree ends at the clock pin of each partition copy, and
+the copy's own tree continues from there to its registers.  The tree
+balances a copy's pin against the latest register of the copy's timing
+view, which would leave the copy's registers ahead of the spine's, so the
+top inserts ``BUFx4_ASAP7_75t_R`` buffers before each copy's clock pin
+until the copy's mean register arrival lies near the spine's at SS.  The
+layout has one such buffer before each copy.  The repairs after the clock
+tree step sized the buffers of ``u_score0`` and ``u_score3`` up to
+``BUFx8_ASAP7_75t_R``.  At the clock tree step the copies' mean register
+arrival came to 406.8 to 416.4 ps at SS against the spine's 418.2 ps,
+estimated from placement.
+
 The chip's tree should treat each clock pin as a sink with the mean
 insertion delay below, because the port budgets count from the mean clock
 arrival at the block's registers (Port timing).  The insertion was measured
@@ -74,34 +87,34 @@ without derates.
 ======= ====== ========== ======= ========== ========== ==========
 Corner  Clock  Sinks      Count   Earliest   Mean       Latest
 ======= ====== ========== ======= ========== ========== ==========
-SS      clk    registers  26,046  336.7 ps   372.2 ps   421.0 ps
-SS      clk    SRAMs      11      372.8 ps   389.1 ps   409.2 ps
-SS      aclk   registers  174     102.7 ps   115.0 ps   126.4 ps
-FF      clk    registers  26,046  186.3 ps   208.4 ps   230.4 ps
-FF      clk    SRAMs      11      200.7 ps   223.1 ps   239.1 ps
-FF      aclk   registers  174     49.7 ps    58.0 ps    64.7 ps
+SS      clk    registers  26,047  380.0 ps   413.3 ps   449.8 ps
+SS      clk    SRAMs      11      408.9 ps   441.9 ps   463.1 ps
+SS      aclk   registers  174     119.3 ps   130.8 ps   140.9 ps
+FF      clk    registers  26,047  206.1 ps   225.9 ps   248.4 ps
+FF      clk    SRAMs      11      227.0 ps   243.9 ps   256.4 ps
+FF      aclk   registers  174     61.4 ps    67.0 ps    72.6 ps
 ======= ====== ========== ======= ========== ========== ==========
 
-Measured on the release layout (``clock_insertion_SS.txt`` and
+Measured on the layout (``clock_insertion_SS.txt`` and
 ``clock_insertion_FF.txt`` of the hand-off).
 
 The crossings between the two clocks leave the slack below, with the
 sign-off derates and uncertainty applied.  An offset of ``aclk`` against
 the matching edge of ``clk`` at the pins moves these slacks one for one.
 With d the delay of the ``aclk`` edge behind the ``clk`` edge, the crossings
-hold for -35 ps <= d <= +178 ps, set by the hold of ``aclk`` to ``clk`` and
-of ``clk`` to ``aclk`` at FF.
+hold for -31 ps <= d <= +153 ps, set by the hold of ``aclk`` to ``clk`` at
+FF and the setup of ``aclk`` to ``clk`` at SS.
 
 ================ ======= =========== ===========
 Crossing         Check   SS          FF
 ================ ======= =========== ===========
-clk to aclk      setup   368.0 ps    664.5 ps
-clk to aclk      hold    340.4 ps    178.3 ps
-aclk to clk      setup   416.1 ps    705.5 ps
-aclk to clk      hold    95.7 ps     35.5 ps
+clk to aclk      setup   251.2 ps    557.9 ps
+clk to aclk      hold    357.3 ps    189.0 ps
+aclk to clk      setup   153.5 ps    554.5 ps
+aclk to clk      hold    107.7 ps    31.1 ps
 ================ ======= =========== ===========
 
-Measured on the release layout.
+Measured on the layout (the same files).
 
 Resets
 ------
@@ -120,10 +133,12 @@ Reset            Clock    Minimum assertion
 
 The minimum lengths cover the synchronizer, the reset register in each
 partition, the clock gates and the scoring pipeline.  The path from each
-reset pin to its synchronizer is held to two ``clk`` periods, counted from the mean
-clock arrival (10 ns in shift mode), and
-carries no hold check.  In scan mode the synchronized resets are forced
-inactive.  What each reset clears is given in Interface.
+reset pin to its synchronizer starts at the pin's budget after the mean
+clock arrival (Port timing) and must end within two ``clk`` periods of the
+clock edge, or 10 ns in shift mode.  It carries no hold check.  In the
+sign-off timing at SS in func mode the bound leaves 818.2 ps (``rst_n``)
+and 1,113.1 ps (``aresetn``) of slack.  In scan mode the synchronized resets are
+forced inactive.  What each reset clears is given in Interface.
 
 Port timing
 -----------
@@ -158,8 +173,8 @@ inverts.
 
 Chains 0 to 15 belong to the partitions, four to each copy, and chain
 ``4k + j`` is chain ``j`` of ``u_score<k>``.  Chains 16 to 27 are the spine's
-``clk`` chains and chain 28 its ``aclk`` chain.  No chain is longer than 945
-flops.
+``clk`` chains and chain 28 its ``aclk`` chain.  No chain is longer than
+945 flops.
 
 ============== ============ ========== ============= =============
 Chains         Owner        Clock      Flops         Inverts
@@ -167,16 +182,15 @@ Chains         Owner        Clock      Flops         Inverts
 0 to 15        partitions   ``clk``    944 (j = 0),  j = 1 to 3
                                        945 (j = 1
                                        to 3)
-16, 22         spine        ``clk``    910           no
-17 to 21,      spine        ``clk``    911           yes
-23, 24, 26, 27
-25             spine        ``clk``    912           no
+16             spine        ``clk``    910           no
+17 to 27       spine        ``clk``    911           yes
 28             spine        ``aclk``   174           no
 ============== ============ ========== ============= =============
 
 One load of every chain takes 945 shift cycles, 9.45 us at 100 MHz.  The
-lengths are those of release 1.4's layout: release 1.3's stitch, with the
-spare flip-flop that the ECO used in chain 25.
+lengths are those of the stitch logs of both levels.  A trace of every
+chain through the top's final layout and the partition's final netlist
+gives the same lengths and inversions.
 
 Power
 -----
@@ -185,38 +199,63 @@ The block has one supply, ``VDD``, and its ground ``VSS``, at 0.63 V (SS),
 0.70 V (TT) and 0.77 V (FF).  The supply pins are the block's M9 straps,
 which run over the full height of the block.  Each strap is 2.0 um wide,
 and the straps of the two nets alternate at 3.2 um, so that each net has a
-strap every 6.4 um (58 for ``VSS`` and 57 for ``VDD``).  In the release
-layout's abstract the left edges of the ``VSS`` straps lie at
-x = 3.28 + 6.4 k um (k = 0 to 57) and those of the ``VDD`` straps at
-x = 6.48 + 6.4 k um (k = 0 to 56).  The M7 and M8 straps of the block's
-grid end at its outline.  Release 1.0 had straps 1.6 um wide at 12.8 um
-per net, on the same centres as every second strap of release 1.1.
+strap every 6.4 um (58 for ``VSS`` and 57 for ``VDD``).  In the block's
+abstract the left edges of the ``VSS`` straps lie at x = 3.28 + 6.4 k um
+(k = 0 to 57) and those of the ``VDD`` straps at x = 6.48 + 6.4 k um
+(k = 0 to 56).  The M7 and M8 straps of the block's grid end at its
+outline.  Release 1.0 had straps 1.6 um wide at 12.8 um per net, on the
+same centres as every second strap of release 1.1.
 
 The block was analysed with power entering from a bump array above it.  The
 ``VDD`` bumps and the ``VSS`` bumps each lie on a square grid of 50 um, the
 ``VDD`` grid from (25, 25) um and the ``VSS`` grid from (50, 50) um in the
 block's coordinates.  Each bump has a pad of 16 x 16 um, under which at
-least one M9 strap of its net runs.
+least one M9 strap of its net runs.  The block holds 35 ``VDD`` and 28
+``VSS`` bumps of these arrays, and the sign-off feeds each net at the
+strap points under them (``signoff/sawyer_ransac.bumps.toml``).
+
+Each SRAM counts at least 3.5 mW scaled to the clock, which is 3.85 mW at
+1.1 GHz.  Under the workload at 909 ps Liberty gives the top's three SRAMs
+3.085 to 3.088 mW and the partition's two 3.093 and 3.108 mW.  The
+sign-off configurations of both levels add 0.77 mW to each SRAM
+(``macro_mw``), so every SRAM counts 3.86 to 3.88 mW.
+The sign-off power analysis at TT and 0.70 V gives these figures under the
+workload:
+
+=========== ================ =========== ===========
+Level       Standard cells   Macros      Total
+=========== ================ =========== ===========
+partition   3.45 mW          7.74 mW     11.19 mW
+top         10.78 mW         56.32 mW    67.10 mW
+=========== ================ =========== ===========
+
+The partition's macros are its two SRAMs.  Those of the top are its three
+SRAMs and the four partition copies, each charged with the partition's
+11.19 mW.
 
 The static drop is held to 3% of the supply on each rail, shared as 0.8%
-inside each partition and 2.2% at the top, with each SRAM counted at
-3.5 mW scaled to the clock: 3.85 mW at 1.1 GHz, the grade of release 1.5
-(Liberty's 3.085 to 3.089 mW under the workload at 909 ps and 0.77 mW on
-top).
+inside each partition and 2.2% at the top.
 
 =============== =========== =========== ===========
 Rail            Partition   Top         Sum
 =============== =========== =========== ===========
 limit           0.8%        2.2%        3.0%
-measured, VDD   0.080%      0.31%       0.39%
-measured, VSS   0.090%      0.32%       0.41%
+measured, VDD   0.093%      0.34%       0.43%
+measured, VSS   0.078%      0.65%       0.73%
 =============== =========== =========== ===========
 
-Measured on the release layout by the sign-off command's static analysis at
-0.70 V, and added per rail by ``scripts/ir_sum.py``.
+Measured by the sign-off command's static analysis at 0.70 V, and added
+per rail by ``scripts/ir_sum.py``.  The worst points lie 0.65 mV
+(``VDD``) and 0.55 mV (``VSS``) from the rail in the partition, and
+2.37 mV and 4.55 mV at the top.
 
 Coarser bump arrays
 ~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's layout was not analysed under coarser bump arrays.  Its
+``VSS`` drop at the top under the 50 um array is twice release 1.3's
+(0.65% against 0.32%), so the study below must be run again on release
+1.5 before a coarser array is chosen.
 
 The same analysis was run under bump arrays of 80 to 140 um (``make
 ir-pitches``) on the databases of release 1.1's release run, with each
@@ -269,13 +308,14 @@ crossed the die on M8 to the nearest ``VSS`` bump.  It held 3% up to 100 um
 halves the pitch of M8 and M9 instead.  Another bump array needs the
 block's drop to be analysed again.
 
-The flow's own final report prints a larger drop: 3.75% (``VDD``) and 3.84%
-(``VSS``) at the top for release 1.3, 6.66% and 6.68% at the top and 0.68%
-and 0.70% in the partition for release 1.2,
-3.64% and 3.75% at the top for release 1.1, and 4.35% and 4.27% at the top
-for release 1.0.  Release 1.3's report counts 97.9 mW against release
-1.2's 128 mW; its hottest squares were not read, so its fall is not
-analysed below.  That report is not a bump analysis.  Its sources are all
+The flow's own final report prints a larger drop: 5.67% (``VDD``) and
+6.66% (``VSS``) at the top and 0.88% and 0.85% in the partition for release
+1.5, 3.75% and 3.84% at the top for release 1.3, 6.66% and 6.68% at the top
+and 0.68% and 0.70% in the partition for release 1.2, 3.64% and 3.75% at
+the top for release 1.1, and 4.35% and 4.27% at the top for release 1.0.
+Release 1.3's report counts 97.9 mW against release 1.2's 128 mW, and
+release 1.5's counts 125 mW.  The hottest squares of these two releases
+were not read, so their changes are not analysed below.  That report is not a bump analysis.  Its sources are all
 supply pins of the level, at the top each M9 strap over its full length
 (the M6 pins in the partition), so it gives only the drop from M9 down to
 the cells.  Its currents are the instances' power at SS and 0.63 V with the
@@ -288,10 +328,11 @@ before the report (``flow/sawyer_ransac/final_report_pre.tcl``) sets
 per square at the 0.04 um minimum width.  The sign-off command feeds each
 net only at the M9 straps under its 35 ``VDD`` or 28 ``VSS`` bumps and
 treats the pins as plain wire.  It charges the standard cells with their
-power at TT and 0.70 V under the workload's activity, each partition with
-the 10.0 mW of the partition's own sign-off run and each SRAM with 3.5 mW.
-It uses 0.401 ohm per square on M7 to M9 and the same values as the flow
-below M7.
+power at TT and 0.70 V under the workload's activity and each partition
+with the power of the partition's own sign-off run.  In release 1.3 that
+was 10.0 mW for each partition and 3.5 mW for each SRAM, and release 1.5's
+figures are given above.  It uses 0.401 ohm per square on M7 to M9 and the
+same values as the flow below M7.
 
 The standard cells draw 9.0 mW in the sign-off analysis of both releases,
 and 100 mW (1.1) and 120 mW (1.2) in the flow's report.  Between the two
@@ -371,8 +412,10 @@ analysis feeds the grid from the bumps, charges the partitions and the
 SRAMs and uses the workload's activity, and the 2.2% limit at the top
 applies to it.  From release 1.1 to 1.2 its worst ``VSS`` point moved the
 same way as the report's, from (224.9, 82.6) to (176.2, 14.6) um, and its
-drop rose from 2.60 to 3.03 mV (0.37% to 0.43%); in release 1.3 it is
-0.32%.
+drop rose from 2.60 to 3.03 mV (0.37% to 0.43%).  It was 0.32% in
+release 1.3 and is 0.65% (4.55 mV) in release 1.5, where the worst ``VSS``
+point lies at a clock buffer of the spine at (223.9, 156.1) um.  Why it
+doubled from release 1.3 was not analysed.
 
 Routing and obstructions
 ------------------------
@@ -498,9 +541,9 @@ release, against the variant's stitch record:
 
    make top-scan-eco ECO=NAME
 
-``TOP_SCAN_ECO_STITCH`` names another record.  The PAIRS_REJECTED change
-put its new register into chain 25, which grew from 911 to 912 flops and
-no longer inverts.
+``TOP_SCAN_ECO_STITCH`` names another record.  On release 1.3's layout the
+PAIRS_REJECTED change of release 1.4 put its new register into chain 25,
+which grew from 911 to 912 flops and no longer inverted.
 
 The spare check judges the variant by its rules after an ECO (Own checks,
 Spare cells):
@@ -561,8 +604,8 @@ Cost
 The stage's run time hardly depends on the size of the fix, because most
 of it goes to synthesis of the level, the equivalence comparison, the
 routing of the touched nets and the final extraction and GDS.  Sign-off
-then takes as long as for a release, with 4 threads.  The rehearsals of the
-release took these figures:
+then takes as long as for a release, with 4 threads.  The rehearsals on
+release 1.2 took these figures:
 
 ===================================== ============== ==================== ======================
 Figure                                Partition      Partition            Top
@@ -600,19 +643,19 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff`` from the final
-databases of both levels.  The views of release 1.2 were built in the clone
-of its release run, whose manifest names commit ``ef3074a``
-(``runs/excerpts/handoff_manifest.txt``).  The manifests of releases 1.1
-(``f056e1a``) and 1.0 (``d78051e``) are kept as
-``runs/excerpts/handoff_manifest_1_1.txt`` and ``handoff_manifest_1_0.txt``.  The target
-then runs ``scripts/handoff_manifest.py``, which writes
-``MANIFEST.txt``.  For every view the manifest gives its contents, the make
-target and the script that write it, its size and its SHA-256, and it names
-the commit and every path in which the work tree differs from it.  A timing
-view whose corner reads the SRAM's typical view at other conditions is
-marked as an estimate.  Each timing model and each SPEF is written in a
-session of its own with that corner's libraries alone, because with several
-corners loaded the fast view takes the slow delays and hides hold misses.
+databases of both levels and then runs ``scripts/handoff_manifest.py``,
+which writes ``MANIFEST.txt``.  For every view the manifest gives its
+contents, the make target and the script that write it, its size and its
+SHA-256, and it names the commit and every path in which the work tree
+differs from it.  A timing view whose corner reads the SRAM's typical view
+at other conditions is marked as an estimate.  Each timing model and each
+SPEF is written in a session of its own with that corner's libraries
+alone, because with several corners loaded the fast view takes the slow
+delays and hides hold misses.
+
+The hand-off of release 1.5 holds 43 views of the kinds below, 26 of them
+marked as estimates.  The manifests of releases 1.0 to 1.4 are kept as
+``runs/excerpts/handoff_manifest_1_0.txt`` to ``handoff_manifest_1_4.txt``.
 
 ================================== ============================================ ===================== ===================================
 View                               Contents                                     Target                Script

@@ -62,9 +62,22 @@ top ECO pairs_rejected, work  signoff   +29.8    0          +9.7     --       0 
                                                                                             run; every other check passed)
 score, release 1c450a9        signoff   +18.7    0          +10.3    --       0     55.0%   Release 1.4 sign-off
 top, release 1c450a9 (ECO)    signoff   +29.8    0          +9.7     --       0     --      Release 1.4 sign-off
+score, 909 ps m1              route     -28.8    -91        -0.3     --       --    --      The 1.1 GHz grade (Physical
+                                                                                            flow)
+top, 909 ps m1                route     -72.2    -76        +8.9     --       --    --      The 1.1 GHz grade
+score, 909 ps m4              route     +21.6    0          +4.5     --       --    --      The 1.1 GHz grade
+top, 909 ps m4                route     -13.4    -18        +10.1    --       --    --      The 1.1 GHz grade
+score, 909 ps m5              route     +20.5    0          +9.7     --       --    --      The 1.1 GHz grade
+top, 909 ps m5                route     +11.6    0          +9.8     --       --    --      The 1.1 GHz grade
+score, 909 ps m9              route     +11.6    0          +10.1    --       --    --      The 1.1 GHz grade
+top, 909 ps m9                route     +12.9    0          +9.0     --       --    --      The 1.1 GHz grade
+score, release f1052e7        route     +17.4    0          +9.7     --       --    --      Release 1.5 sign-off
+top, release f1052e7          route     +20.6    0          +10.2    --       --    --      Release 1.5 sign-off
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
-The first four partition runs used the RTL with 3,835 registers and the
+The 909 ps rows are the flow's routed figures (its own extraction and the
+flow constraints), at 1,104 partition sites but for the release rows, at
+1,089.  The first four partition runs used the RTL with 3,835 registers and the
 later ones the RTL with 3,779.  The sign-off rows are the command's own
 figures (func mode, setup at SS and hold at FF, extracted afresh), from its
 second whole run at each level, which passed (``runs/excerpts``).  The top's timing is that of its clock tree
