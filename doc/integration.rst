@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Sawyer-RANSAC is delivered as one hard block, ``sawyer_ransac``, built in
-ASAP7 for 1.1 GHz (``clk`` at 909 ps), and the same layout is also timed
-at 1.0 GHz.  It measures 371.904 x 231.936 um and contains the spine
+ASAP7 for 1.1 GHz (``clk`` at 909 ps), and the same layout meets 1.0 GHz
+(setup +117.6 ps at SS and hold +9.9 ps at FF by the sign-off's timing
+checks, ``make timing-1g0``).  It measures 371.904 x 231.936 um and contains the spine
 logic, three SRAMs and four copies of the hardened scoring partition
 ``sawyer_score`` (``u_score0`` to ``u_score3``, west to east), each with
 two SRAMs of its own.  This page gives what the chip top level must provide

@@ -6,6 +6,9 @@ A release is named by its commit.  No tags are kept.
 ======= =========== ================================================================
 Release Commit      Signed off by
 ======= =========== ================================================================
+1.5     ``f1052e7`` one ``make signoff`` from a clean checkout at 909 ps, and
+                    ``signoff run --release`` at both levels (Release 1.5 sign-off,
+                    in ``runs/``)
 1.4     ``1c450a9`` one ``make signoff`` from a clean checkout, rebuilding release
                     1.3's base and its metal-only ECO, and ``signoff run
                     --release`` at both levels (Release 1.4 sign-off, in ``runs/``)
@@ -18,6 +21,134 @@ Release Commit      Signed off by
 1.0     ``d78051e`` one ``make signoff`` from a clean checkout and ``signoff run
                     --release`` at both levels (Release 1.0 sign-off, in ``runs/``)
 ======= =========== ================================================================
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``f1052e7``, a 1.1 GHz grade of both levels: ``clk``
+at 909 ps and ``aclk`` at 1,818 ps, built again from the RTL on the same
+outline (371.904 x 231.936 um), partition placements, pins, layers and M6
+reservation.  The function, the testbench and the cases are release 1.4's.
+The port budgets stay the chip's in nanoseconds, and the uncertainty, OCV,
+SLVT cap and IR split are unchanged.  The figures come from one ``make
+signoff`` run in a fresh clone of ``f1052e7``, with an empty ``build/``,
+eight threads for every tool and the locked limits beside the clone,
+followed by the release checks, the hand-off views and the 1.0 GHz timing
+on the same databases (Release 1.5 sign-off in ``runs/``).  Two earlier
+release runs of the same work were stopped, one on the partition's clock
+slew and one on the die area; both are recorded there.
+
+The closure is described in Physical flow, The 1.1 GHz grade, with the
+measurement of release 1.4's flow at 909 ps, the plan and each fix with its
+cause and result.  No RTL changed.  The gains came from the constraints
+(the reset bound and the partition's scan budgets), from letting repair
+size the scan flops and change their threshold, from high effort in the
+router's layout steps, and from aligning the copies' registers with the
+spine's clock.
+
+The same layouts were timed at 1.0 GHz, the mission clock, by the
+sign-off's timing checks (``make timing-1g0``): the 1.1 GHz layout serves
+the 1.0 GHz grade too.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 figures are those of its ``make signoff`` run (``1c450a9``) and
+release 1.5 figures those of its run (``f1052e7``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Change
+     - Effect
+     - Run
+   * - ``clk`` at 909 ps and ``aclk`` at 1,818 ps in every SDC, from
+       ``CLK_PERIOD_PS``; configurations of both levels at 1,000 ps
+     - sign-off ``period_ns`` 0.909 at both levels; the same layouts at
+       1.0 GHz: setup +113.8 ps and hold +9.4 ps in the
+       partition, +117.6 ps and +9.9 ps at the top, every check run passed
+     - Release 1.5 sign-off, The 1.0 GHz grade
+   * - the reset inputs bounded to two ``clk`` periods from the mean clock
+       arrival plus their budget
+     - ``rst_n`` from -72.2 ps at 909 ps to +820.3 ps (flat, SS)
+     - Physical flow, The 1.1 GHz grade (fix 1)
+   * - the partition's scan budgets from the top's measured wiring: 700 ps
+       in and 680 ps out in func mode, arrivals no earlier than 20 ps
+     - the copies' scan inputs hold no hold buffers; the top's
+       ``scan_in`` paths into the copies met
+     - fixes 2 and 7
+   * - scan flops open to sizing and threshold changes in repair; high
+       effort in the router's layout steps
+     - partition from -16.4 ps to +21.6 ps, top registers from -8.5 ps to
+       +10.3 ps (flow, routed)
+     - fixes 5 and 6
+   * - buffers before each copy's clock pin bring the copies' register
+       mean to the spine's
+     - flat outputs from -11.1 ps to met; the copies' means within 12 ps
+       of the spine's
+     - fix 8
+   * - port buffers kept; clock tree aimed at 60 ps of slew
+     - the sign-off's port-buffer and clock-slew rules met at both levels
+     - fixes 9 and 10
+   * - the partition's core frozen at the outline's 1,089 sites
+     - die 371.904 x 231.936 um (86,258 um2) with a netlist 1.8% larger;
+       partition 54.0% placed
+     - fix 11
+   * - each SRAM counted at 3.85 mW, 3.5 mW scaled to 1.1 GHz
+     - 0.77 mW on top of Liberty's figure under the workload
+     - Integration notes, Power
+   * - HEAD builds both levels from the RTL; release 1.4 rebuilt by its
+       own commit's ``make signoff`` (``make release-1-4``)
+     - release 1.4's base, ECO and every check against that base: SIGNOFF
+       PASS at both levels, ``BASE PASS``, every step passed
+     - ``runs/excerpts/release_1_4_rebuild.txt``
+
+=============================== ===================== =====================
+Figure                          Release 1.4           Release 1.5
+=============================== ===================== =====================
+``clk`` period                  1,000 ps              909 ps
+partition setup SS / hold FF    +18.7 ps / +10.3 ps   +22.8 ps / +9.4 ps
+top setup SS / hold FF          +29.8 ps / +9.7 ps    +26.6 ps / +9.9 ps
+flat setup SS / hold FF         +12.8 ps / +7.4 ps    +17.3 ps / +9.7 ps
+partition cells, synthesis      24,559                25,915
+top cells, synthesis            43,212                43,277
+partition cell area             4,260.1 um2           4,335.9 um2
+top cell area                   9,468.8 um2           9,583.6 um2
+SLVT partition / top            8.4% / 12.0%          16.0% / 15.8%
+power, partition / top          10.03 mW / 60.22 mW   11.19 mW / 67.10 mW
+IR sum VDD / VSS                0.39% / 0.41%         0.43% / 0.73%
+die                             370.752 x 231.936 um  371.904 x 231.936 um
+batch interval, keep/stop       517.4, 7              517.4, 7
+=============================== ===================== =====================
+
+Open items of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold stays the closest margin: +9.4 ps in the partition and +9.9 ps at
+  the top at FF, on scan links.
+- The partition's lanes still do not each stand in one piece: lane 0 holds
+  the upper half and a second piece among lane 1 in the lower quarter.  The
+  placement was read (Physical flow, plan item 4) but not guided, since the
+  partition met by +22.8 ps without it.
+- The 1.0 GHz timing leaves out the sdc check, whose target is the grade's
+  909 ps.
+- The top is 43,277 cells in synthesis, above the planned ceiling of
+  34,000 and within the sign-off's bar of 51,000.
+- ``PAIRS_REJECTED`` counts only the rejections ahead of a frame's first
+  hypothesis (Release 1.4).
+- Every timing figure through an SRAM is an estimate, because the SRAM
+  model has a typical view only, and the SRAM has no layout in the GDS.
+- Four of the top's 30 drawn mutants survive (Testbench, Mutants).
+- The top's static drop on ``VSS`` doubled against release 1.4 (0.32% to
+  0.65%, worst at a spine clock buffer), within its 2.2%; the cause was not
+  analysed, and the study under coarser bump arrays was not run again.
+- No antenna check ran, since the kit has no antenna rules.
+- The spare groups hold no clock gate, latch or delay cell.
+- The scan coverage is that of one capture from random patterns, not of
+  ATPG, and no undetected fault was proved redundant.
+- ``make release-1-4`` runs release 1.4's own scripts from its commit, so
+  its ``lock`` check does not apply in the extracted tree.
 
 Release 1.4
 -----------

@@ -6,14 +6,15 @@ between map points and IMU-levelled bearings, finds the camera's yaw and
 translation with a closed-form two-point solver, scores two hypotheses at a
 time against every match in four scoring partitions, refines the best pose
 by Gauss-Newton and returns one 128-bit pose record per frame.  It is built
-in ASAP7 at 1.0 GHz as two levels: the top `sawyer_ransac` (spine logic and
-three SRAMs) and the scoring partition `sawyer_score` (two lanes and two
-SRAMs), hardened once and placed four times.
+in ASAP7 at 1.1 GHz (`clk` at 909 ps), and the same layouts meet the
+mission clock of 1.0 GHz, as two levels: the top `sawyer_ransac` (spine
+logic and three SRAMs) and the scoring partition `sawyer_score` (two lanes
+and two SRAMs), hardened once and placed four times.
 
 ![Routed top level: u_score0, u_score1, the spine, u_score2 and u_score3 (mirrored)](doc/images/sawyer_ransac.png)
 
-The picture is the routed top level of the release 1.4 run (commit
-`1c450a9`), drawn by `make pictures` (`scripts/layout_picture.tcl`).
+The picture is the routed top level of the release 1.5 run (commit
+`f1052e7`), drawn by `make pictures` (`scripts/layout_picture.tcl`).
 
 ## Releases
 
@@ -21,43 +22,64 @@ A release is named by its commit; no tags are kept.
 
 | Release | Commit | Signed off by |
 |---|---|---|
+| 1.5 | `f1052e7` | one `make signoff` from a clean checkout at 909 ps, then `signoff run --release` at both levels (`runs/release_1_5.rst`) |
 | 1.4 | `1c450a9` | one `make signoff` from a clean checkout, rebuilding release 1.3's base and its metal-only ECO, then `signoff run --release` at both levels (`runs/release_1_4.rst`) |
 | 1.3 | `a7dd70f` | one `make signoff` from a clean checkout, then `signoff run --release` at both levels (`runs/release_1_3.rst`) |
 | 1.2 | `ef3074a` | the same (`runs/release_1_2.rst`) |
 | 1.1 | `f056e1a` | the same (`runs/release_1_1.rst`) |
 | 1.0 | `d78051e` | the same (`runs/release_signoff.rst`) |
 
-Release 1.4 is a functional change made in metal on release 1.3's layout.
-`PAIRS_REJECTED` now counts the rejected pairs ahead of a frame's first
-hypothesis, so that it follows from the frame's matches and settings
-alone, and `PARITY_ERRORS` counts a header with bad parity, as the RTL
-already did (Interface, Registers).  The testbench judges both counters
-after every frame.  The base is release 1.3's top, rebuilt from
-`a7dd70f`'s files and checked against release 1.3's hand-off manifest.
-The ECO stage mapped the change onto 7 spare cells, one of them a
-flip-flop that joined a scan chain by metal, and rerouted 21 nets, with
-no cell moved.  The partition is release 1.3's.  One `make signoff` from
-a clean checkout of `1c450a9`, with an empty `build/`, eight threads and
-the locked limits beside it, rebuilt the base, ran the ECO and gave
-SIGNOFF PASS at both levels, the top's `frozen` check against release
-1.3's final DEF included, and every own check passed; the release checks
-(`signoff run --release`) ran on the same databases.  Every figure below
-comes from that run (`runs/release_1_4.rst`, `runs/signoff.csv`,
-`runs/excerpts/`) unless another run is named.  `doc/release_notes.rst`
-lists the changes with the runs that show them, the open items and what
-was not run.
+Release 1.5 is a 1.1 GHz grade of the engine, built again from the RTL at
+both levels with `clk` at 909 ps and `aclk` at 1,818 ps, on the same
+outline, partition placements, pins and layers, with release 1.4's
+function, testbench and cases.  No RTL changed.  The closure came from the
+constraints (the reset bound and the partition's scan budgets), from
+repair that may now size the scan flops and change their threshold, from
+high effort in the layout steps, from buffers that align each partition
+copy's registers with the spine's clock, and from a partition core frozen
+at the outline's width (Physical flow, The 1.1 GHz grade, which holds the
+measurement, the plan and every fix with its cause and result).  One `make
+signoff` from a clean checkout of `f1052e7`, with an empty `build/`, eight
+threads and the locked limits beside it, gave SIGNOFF PASS at both levels
+and every own check passed (4,272 s); the release checks and the 1.0 GHz
+timing ran on the same databases.  Every figure below comes from that run
+(`runs/release_1_5.rst`, `runs/signoff.csv`, `runs/excerpts/`) unless
+another run is named.  `doc/release_notes.rst` lists the changes with the
+runs that show them, the open items and what was not run.
 
-| Change since 1.3 | Release 1.3 (`a7dd70f`) | Release 1.4 (`1c450a9`) |
+| Figure | Release 1.4 (`1c450a9`) | Release 1.5 (`f1052e7`) |
 |---|---|---|
-| `PAIRS_REJECTED` | rejections as the solver returns them, not judged | rejections before the first hypothesis, judged on every frame (8 of 10 runs fail on 1.3's RTL) |
-| `PARITY_ERRORS` after a header with bad parity | not judged | counts the header, judged |
-| Top layout | implemented from synthesis | 1.3's, with 7 spares used (SDFHx1 1, NAND2x1 1, AND2x2 3, OR2x2 2), 21 nets rerouted on M2 to M7, no cell moved |
-| Base against release 1.3 | | netlists and partition views byte-equal, GDS equal but for its write date |
-| Top setup at SS / hold at FF, func | +29.8 ps / +9.7 ps | +29.8 ps / +9.7 ps (changed endpoints: +401.0 ps / +51.3 ps or more) |
-| Top cells in synthesis | 43,004 | 43,212 (the ECO's synthesis of the new RTL) |
-| Scan | 29 chains, used spare flip-flops off them | chain 25 at 912 flops with the spare flip-flop; stuck-at coverage of the spine 89.795% to 89.802% |
-| Frame time, N = 2,048, 7 refit iterations | about 131,366 cycles, derived | 131,362 cycles, measured (`test=frame_time`) |
-| Partition | | unchanged: netlist, views, timing equal |
+| `clk` period | 1,000 ps | 909 ps |
+| Partition setup at SS / hold at FF | +18.7 ps / +10.3 ps | +22.8 ps / +9.4 ps |
+| Top setup at SS / hold at FF | +29.8 ps / +9.7 ps | +26.6 ps / +9.9 ps |
+| Flat, both levels, setup SS / hold FF | +12.8 ps / +7.4 ps | +17.3 ps / +9.7 ps |
+| Same layouts at 1.0 GHz, setup SS / hold FF | -- | partition +113.8 ps / +9.4 ps, top +117.6 ps / +9.9 ps |
+| Cells in synthesis, partition / top | 24,559 / 43,212 | 25,915 / 43,277 |
+| Cell area, partition / top | 4,260.1 / 9,468.8 um2 | 4,335.9 / 9,583.6 um2 |
+| SLVT share, partition / top | 8.4% / 12.0% | 16.0% / 15.8% |
+| Power under the workload, partition / top | 10.03 / 60.22 mW | 11.19 / 67.10 mW |
+| IR sum, VDD / VSS | 0.39% / 0.41% | 0.43% / 0.73% |
+| Die | 370.752 x 231.936 um | 371.904 x 231.936 um |
+| Batch interval, keep/stop loop | 517.4 cycles, 7 | 517.4 cycles, 7 |
+
+The worst paths of each level, on the hand-off parasitics (`make
+worst-paths`): at the top the refit terms unit's multiply-add, partial
+products into its sum (+20.6 ps) and operands into the partial products
+(+20.7 ps); in the partition lane 1's depth into its bearing products
+(+17.3 ps, also the flat worst in each copy) and lane 0's rotation sums
+into its terms (+19.0 ps).  Hold is closest on scan links (partition +9.7
+ps, top +10.2 ps).  The worst path across a copy's boundary is a scan input
+into `u_score0` (+43.3 ps setup) and into `u_score2` (+32.6 ps hold).
+
+Release 1.4 itself stays buildable from its commit: `make release-1-4`
+extracts `1c450a9` and runs that commit's `make signoff`, which rebuilt
+release 1.3's base, checked it against release 1.3's hand-off manifest
+(`BASE PASS`), ran the metal-only ECO and every check against that base and
+gave SIGNOFF PASS at both levels, every step passing
+(`runs/excerpts/release_1_4_rebuild.txt`).  The ECO stage stays for the
+next change on release 1.5's layout (`make top-eco TOP_ECO=NAME`).
+
+The ECO rehearsals below were run on the bases of releases 1.2 and 1.3.
 
 | ECO rehearsal (`runs/eco_rehearsals.rst`) | Spares used | Nets rerouted | Setup at SS | Verdict |
 |---|---|---|---|---|
@@ -71,31 +93,39 @@ was not run.
 
 ![Spare groups of the routed partition (left) and spine (right)](doc/images/spares_sawyer_score.png) ![](doc/images/spares_sawyer_ransac.png)
 
-The spare groups of the release 1.4 run, drawn in green by `make pictures`
+The spare groups of the release 1.5 run, drawn in green by `make pictures`
 (`scripts/spare_picture.tcl`) with the SRAMs in cyan.
 
 ## Status
 
-**The design is signed off** at both levels: SIGNOFF PASS from the sign-off
-command in the release run, with nothing listed as open in `tb/pending`,
-which holds the project's open items.  Release 1.4 is commit `1c450a9` on
-the base of release 1.3 (`a7dd70f`): one `make signoff` from a clean clone
-with an empty `build/` at eight threads passed every step (4,533 s); `signoff
-run --release` on the same databases gave SIGNOFF PASS at both levels (28 checks for `sawyer_score`, 31 for `sawyer_ransac`, `frozen` among them); `make handoff` wrote 43
-views, 26 of them marked as estimates, with a manifest naming `1c450a9` and
+**The design is signed off** at both levels at 909 ps: SIGNOFF PASS from
+the sign-off command in the release run, with nothing listed as open in
+`tb/pending`, which holds the project's open items.  Release 1.5 is commit
+`f1052e7`: one `make signoff` from a clean clone with an empty `build/` at
+eight threads passed every step (4,272 s); `signoff run --release` on the same databases gave
+SIGNOFF PASS at both levels (28 checks for `sawyer_score`, 30 for
+`sawyer_ransac`); `make handoff` wrote 43
+views, 26 of them marked as estimates, with a manifest naming `f1052e7` and
 a work tree that differed in `runs/signoff.csv` alone, which the run's
-`--record` writes (runs/release_1_4.rst).  `.ci/run` in a fresh clone with an empty `HOME` passed all
-22 steps on `651541d` (734 s), the commit of the release records.
+`--record` writes; `make timing-1g0` timed the same layouts at 1.0 GHz
+(`runs/release_1_5.rst`).  `.ci/run` in a fresh clone with an empty `HOME` passed all 22 steps on
+`bdd59e3` (844 s), a commit of the release records.
 
 Open items and limits:
 
+- Hold stays the closest margin, +9.4 ps in the partition and +9.9 ps at
+  the top at FF, on scan links.
+- The partition's lanes still do not each stand in one piece: lane 0 holds
+  the upper half and a second piece among lane 1 in the lower quarter.  The
+  placement was read and not guided, since the partition met by +22.8 ps
+  without it (Physical flow, The 1.1 GHz grade).
+- The 1.0 GHz timing leaves out the sign-off's `sdc` check, whose target
+  is the grade's 909 ps.
 - `PAIRS_REJECTED` counts only the rejections ahead of a frame's first
-  hypothesis.  Counting them up to the last pair that reached the tally
-  needs a run count with each of the hypothesis queue's eight entries,
-  more state than the spares hold (Release notes, Release 1.4).
-- The top is 43,212 cells in the ECO's synthesis (43,004 in the base's),
-  above the planned ceiling of 34,000 and within the sign-off's size bar
-  of 51,000; what limits it is register state (Specification, Area plan).
+  hypothesis (Release notes, Release 1.4).
+- The top is 43,277 cells in synthesis, above the planned ceiling of
+  34,000 and within the sign-off's size bar of 51,000; what limits it is
+  register state (Specification, Area plan).
 - The scan coverage is that of one capture cycle from random patterns, not
   of ATPG, and undetected faults are not proved redundant.  The spare
   groups hold no clock gate, latch or delay cell.
@@ -104,29 +134,32 @@ Open items and limits:
 - Four of the top's 30 drawn mutants survive the sign-off's mutation run;
   three cannot be seen at the ports, and the SRAM enable fault is caught by
   the own check `make sram-enable` (Testbench, Mutants).
+- The top's static drop on `VSS` doubled against release 1.4 (0.32% to
+  0.65%, worst at a spine clock buffer), within its 2.2%; the cause was not
+  analysed, and the study under coarser bump arrays was not run again.
 - No antenna check ran, since the kit has no antenna rules.
-- The hand-off manifest names `make top-final` as the source of the top's
-  GDS and netlist, which in release 1.4 come from the ECO's variant.
+- `make release-1-4` runs release 1.4's own commit, whose `lock` check does
+  not apply in the extracted tree.
 
 ## Targets
 
-| Target | Required | Measured (release run of `1c450a9`) | From |
+| Target | Required | Measured (release run of `f1052e7`) | From |
 |---|---|---|---|
-| Clock, setup | 1.0 GHz at SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | partition +18.7 ps, top +29.8 ps | sign-off `slack` |
-| Hold | at FF, 8 ps uncertainty | partition +10.3 ps, top +9.7 ps | sign-off `slack` |
-| Shift mode | 100 MHz | partition +7.52 ns setup, +10.3 ps hold; top +7.41 ns setup, +9.7 ps hold | sign-off `slack` |
-| Flat timing, both levels | no violations at SS and FF | +12.8 ps setup (SS), +7.4 ps hold (FF), func and shift | `make flat-timing-SS flat-timing-FF` |
+| Clock, setup | 1.1 GHz (909 ps) at SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | partition +22.8 ps, top +26.6 ps | sign-off `slack` |
+| Hold | at FF, 8 ps uncertainty | partition +9.4 ps, top +9.9 ps | sign-off `slack` |
+| Shift mode | 100 MHz | partition +7.57 ns setup, +9.4 ps hold; top +7.42 ns setup, +9.9 ps hold | sign-off `slack` |
+| Flat timing, both levels | no violations at SS and FF, func and shift | +17.3 ps setup (SS), +9.7 ps hold (FF) | `make flat-timing-SS flat-timing-FF` |
+| The same layouts at 1.0 GHz | met | partition +113.8 ps setup, +9.4 ps hold; top +117.6 ps setup, +9.9 ps hold | `make timing-1g0` |
 | Throughput | at most 520 cycles per batch of two hypotheses at N = 2,048 | 517.4 | testbench `test=workload` |
 | Keep/stop round trip | at most 8 cycles | 7 on every decision of 10 frames, N = 2 to 2,048 | `make roundtrip` |
-| Scan | no chain longer than the partition's | 945 flops at both levels, 29 chains at the top, chain 25 at 912 with the used spare | `make top-scan-eco` |
-| SLVT share | at most 28% at each level | partition 8.4%, top 12.0% | `scripts/check_vt.py` |
-| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | partition 0.090% (VSS), top 0.32% (VSS); sums 0.39% (VDD), 0.41% (VSS) | sign-off `ir`, `make ir-sum` |
+| Frame at N = 2,048, 7 refit iterations | within the testbench's bound | passed | testbench `test=frame_time` |
+| Scan | full scan, no chain longer than the partition's | 29 chains at the top: the copies' 16 of 944 and 945 flops, the spine's 13 of 174 to 911; stuck-at coverage of the new top 90.26% | `make top-scan`, `make scan-coverage` |
+| SLVT share | at most 28% at each level | partition 16.0%, top 15.8% | `scripts/check_vt.py` |
+| Static IR drop | 3% per rail: 0.8% partition, 2.2% top, each SRAM at 3.85 mW | partition 0.09% (VDD), top 0.65% (VSS); sums 0.43% (VDD), 0.73% (VSS) | sign-off `ir`, `make ir-sum` |
 | M6 reservation | one third of M6 over each partition for the top | intact at both levels (37 bands) | `make check-m6` |
-| Outline | 371.904 x 231.936 um, die area at most 86,258 um2 | 86,258 um2; partition 55.0% routed, spine 56.7% at the floorplan | flow, sign-off `placement` |
-| Spare cells | about 1 to 2% of each level's standard-cell area, every point of a core within 25 um of a full group | partition 1.22%, 20.9 um; spine 1.10%, 19.5 um in the base; after the ECO every kind's group count within 24.0 um | `make spare-check`, `make spare-check-eco` |
-| Base layers | a metal-only ECO on the released layout | base equal to release 1.3's; 0 changes to base layers, pins, pin order and outline | `make base-check`, sign-off `frozen` |
-| Partition size | about 24,000 cells, two lanes | 24,559, LANES = 2 | sign-off `size` |
-| Top size | about 17,000 cells of its own | 43,212 (see above) | sign-off `size` |
+| Outline | 371.904 x 231.936 um, die area at most 86,258 um2 | 86,258 um2; partition 54.0% placed | flow, sign-off `placement`, `goals` |
+| Spare cells | about 1 to 2% of each level's standard-cell area, every point of a core within 25 um of a full group | partition 1.20%, 20.6 um; spine 1.09%, 19.5 um | `make spare-check` |
+| Top size | within the sign-off's bar of 51,000 cells | 43,277 | sign-off `size` |
 | DRC, LVS | no marker, every pin on its net | partition 0 and pass; top 0 and pass | sign-off `drc`, `lvs` |
 | Mutants | 85% of 30, 70% of 20 | partition 90%, 75%; top 90%, 95% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | partition 99.2%, 98.3%; top 99.3%, 98.4% | sign-off `coverage` |
@@ -150,8 +183,10 @@ and the step each one runs.
 | `make pictures` | the layout pictures of both levels and their spare groups in `doc/images` |
 | `make spare-check`, `make eco ECO=NAME ECO_LEVEL=score` or `top` | the spare groups of both routed levels, with a report a level in `build/checks`; a metal-only ECO of the changed RTL onto the spares of a routed level, as the flow variant `eco_NAME` (Integration notes, Metal-only ECO) |
 | `make sram-enable`, `make ir-pitches`, `make ir-report-compare` | the SRAM enable rule on every testbench run; the top's static drop under bump arrays of 80 to 140 um; the flow report's drop at the top in the router and in OpenROAD, with and without the final parasitics (Integration notes, Power) |
-| `make top-eco`, `make base-check`, `make eco-record` | release 1.4's metal-only ECO of the base as the variant `eco_pairs_rejected`; the rebuilt base against release 1.3's hand-off manifest; slack through the ECO's endpoints before and after, and its wiring by layer |
-| `make spare-check-eco ECO=NAME ECO_LEVEL=top`, `make top-scan-eco ECO=NAME`, `make scan-coverage` | the spare check after an ECO; the scan shift of an ECO'd top against its own stitch record; stuck-at coverage of the spine by the chains, base against ECO (Own checks) |
+| `make timing-1g0` | the sign-off's timing checks of both levels' layouts at the 1.0 GHz mission clock, into `build/signoff_1g0` |
+| `make release-1-4` | release 1.4 rebuilt from its commit `1c450a9` by that commit's `make signoff`: release 1.3's base, the metal-only ECO and every check against that base |
+| `make top-eco TOP_ECO=NAME`, `make eco-record TOP_ECO=NAME` | a metal-only ECO of the top's signed-off layout as the variant `eco_NAME`; slack through its endpoints before and after, and its wiring by layer |
+| `make spare-check-eco ECO=NAME ECO_LEVEL=top`, `make top-scan-eco ECO=NAME`, `make scan-coverage` | the spare check after an ECO; the scan shift of an ECO'd top against its own stitch record; stuck-at coverage of the spine by the chains (Own checks) |
 | `make cases`, `make model-test` | the reference model's test cases and its tests |
 
 `build/` holds every generated result and is never committed.
@@ -161,11 +196,11 @@ From a fresh clone, in this order:
 ```
 make ci        # the test command; 13 minutes on 15 cores, four threads a tool
 make handoff   # the hand-off views; 4 minutes after make ci, which has routed the partition
-make signoff   # the base, the ECO and both levels signed off with every own check; 76 minutes with eight threads
+make signoff   # both levels from RTL to GDS, signed off with every own check; 71 minutes with eight threads
 ```
 
 The times of `make ci` and `make handoff` are those of the runs in
-`runs/release_repeat.rst`, and that of `make signoff` is release 1.4's.  The thread
+`runs/release_repeat.rst`, and that of `make signoff` is release 1.5's.  The thread
 counts are make variables: `FLOW_THREADS` and `SYNTH_THREADS` (8 by
 default), `SIM_THREADS` and `HANDOFF_THREADS` (4) and `SIGNOFF_THREADS` (8).
 Runs repeat: the release commit built again on a replaced machine gave
@@ -179,6 +214,6 @@ sign-off command expects them (`signoff help`), and fails without them.
 The specification is `doc/specification.rst`, with the ports, records and
 registers in `doc/interface.rst`.  `doc/design_review.rst` keeps the review
 findings with the test or run that covers each, `doc/integration.rst` the
-notes for chip integration, `doc/release_notes.rst` the notes of releases 1.4, 1.3, 1.2, 1.1 and
+notes for chip integration, `doc/release_notes.rst` the notes of releases 1.5, 1.4, 1.3, 1.2, 1.1 and
 1.0, and `runs/` the run table and the records of the runs that decided
 something.
