@@ -147,6 +147,8 @@ Open items of release 1.5
 - The spare groups hold no clock gate, latch or delay cell.
 - The scan coverage is that of one capture from random patterns, not of
   ATPG, and no undetected fault was proved redundant.
+- The metal-only ECO stage has not been rehearsed on release 1.5's layout;
+  its checks ran in release 1.4's rebuild, against that release's base.
 - ``make release-1-4`` runs release 1.4's own scripts from its commit, so
   its ``lock`` check does not apply in the extracted tree.
 

@@ -131,13 +131,16 @@ Open items and limits:
   groups hold no clock gate, latch or delay cell.
 - The SRAM timing views are typical only, so every path through an SRAM is
   an estimate (10% derate), and the SRAM has no layout in the GDS.
-- Four of the top's 30 drawn mutants survive the sign-off's mutation run;
+- Four of the top's 50 drawn mutants (30 over all modules, 20 in control
+  logic) survive the sign-off's mutation run, the same four as before;
   three cannot be seen at the ports, and the SRAM enable fault is caught by
   the own check `make sram-enable` (Testbench, Mutants).
 - The top's static drop on `VSS` doubled against release 1.4 (0.32% to
   0.65%, worst at a spine clock buffer), within its 2.2%; the cause was not
   analysed, and the study under coarser bump arrays was not run again.
 - No antenna check ran, since the kit has no antenna rules.
+- The metal-only ECO stage has not been rehearsed on release 1.5's layout;
+  its checks ran in release 1.4's rebuild, against that release's base.
 - `make release-1-4` runs release 1.4's own commit, whose `lock` check does
   not apply in the extracted tree.
 
