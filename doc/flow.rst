@@ -508,7 +508,8 @@ Written after the measurement and before the builds that try each fix.
    pins after fixes 1 and 2, and the launch clock against the mean.  If the
    routed repair does not close them, place the pose registers at the spine's
    east edge at the height of their pins.  Expected: 20 to 40 ps on the
-   outputs.
+   outputs.  Not taken: the outputs met in the flow from build ``m4`` on,
+   and in the flat timing once fix 8 aligned the copies' clocks.
 4. Partition placement: lane 1 stands in two pieces around lane 0, although
    both read the same SRAMs and both feed the same pins.  Keep each lane in
    one piece, lane 0 beside one SRAM and lane 1 beside the other.  Expected:
