@@ -143,3 +143,18 @@ release-1-4:
 	cd $(release_1_4_dir) && $(MAKE) --no-print-directory signoff FLOW_THREADS=$(RELEASE_1_4_THREADS) \
 	  SYNTH_THREADS=$(RELEASE_1_4_THREADS) SIGNOFF_THREADS=$(RELEASE_1_4_THREADS) > signoff.log 2>&1; \
 	  status=$$?; grep -E "SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|^signoff target" signoff.log; exit $$status
+
+# release 1.5 from its own commit: the 1.1 GHz grade built from RTL by that commit's make signoff, in a tree of its
+# own; needs the repository's history
+RELEASE_1_5_COMMIT  = f1052e71065ff9878e7f09bae658877a96d508c5
+release_1_5_dir     = build/release_1_5
+RELEASE_1_5_THREADS ?= 4
+
+.PHONY: release-1-5
+release-1-5:
+	rm -rf $(release_1_5_dir)
+	mkdir -p $(release_1_5_dir)
+	git archive $(RELEASE_1_5_COMMIT) | tar -x -C $(release_1_5_dir)
+	cd $(release_1_5_dir) && $(MAKE) --no-print-directory signoff FLOW_THREADS=$(RELEASE_1_5_THREADS) \
+	  SYNTH_THREADS=$(RELEASE_1_5_THREADS) SIGNOFF_THREADS=$(RELEASE_1_5_THREADS) > signoff.log 2>&1; \
+	  status=$$?; grep -E "SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|^signoff target" signoff.log; exit $$status
