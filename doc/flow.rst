@@ -632,3 +632,73 @@ Setup slack in ps at SS, hold at FF; the flow's figures are its own
 extraction and constraints, the sign-off's those of its timing check.  The
 hold miss of ``m5``'s partition is in shift mode; with the minimum of fix 7
 in the shift SDC too, the same layout gave +29.6 ps and +9.5 ps.
+
+Power at 909 ps
+---------------
+
+Release 1.6 keeps release 1.5's function, clock, outline and budgets and
+lowers the power under the workload.  The figures here are Liberty's, with
+nothing added to the SRAMs, unlike the sign-off configuration, which adds to
+each SRAM until it counts the 3.85 mW of the IR assumption.
+
+Measurement
+~~~~~~~~~~~
+
+Release 1.5's sign-off power runs (commit ``f1052e7``, make signoff at
+eight threads, ``power/instances.tsv`` and the workload's activity of each
+level) give 9.65 mW for the partition and 20.04 mW for the spine, so
+58.63 mW for the top with its four copies.
+
+============================ =========== ===========
+Group, mW                    Partition   Spine
+============================ =========== ===========
+SRAM internal (clock pins)   5.917       8.869
+SRAM leakage                 0.258       0.387
+registers                    1.340       4.608
+clock buffers and gates      0.583       2.820
+combinational cells          1.525       3.352
+total                        9.648       20.038
+============================ =========== ===========
+
+The SRAM's Liberty view charges 1.345 pJ on each edge of its clock pin,
+whatever ``ce_in`` is, so each of the eleven SRAMs costs 2.96 mW of clock
+power at 909 ps however seldom it is used.  Their enables are rarely high
+under the workload:
+
+=========================================== ================
+SRAM                                        ``ce`` duty
+=========================================== ================
+each partition bank (``u_match_mem``)       8.3 %
+refit buffers (``u_refit``)                 1.7 %, 1.4 %
+sampler (``u_sampler``)                     0.6 %
+=========================================== ================
+
+Together the SRAMs' clock pins take 32.5 mW, 55% of the top's power.
+Registers come next: the refit's 5,711 take 3.07 mW, about 0.54 uW each
+against about 1.3 uW for a register clocked on every cycle, and each copy's
+two lanes take 1.07 mW.  Leakage of the logic is 0.06 mW in the partition
+and 0.15 mW in the spine.
+
+Plan
+~~~~
+
+Written after the measurement and before the builds that try each fix.
+
+1. SRAM clocks: a kit clock gate in each SRAM wrapper, enabled by ``ce``
+   and closed while ``scan_en`` is high, drives the macro's clock pin; the
+   clock tree balances through it and the enable is timed at the gate.
+   Expected: 2.96 mW times the idle share of each SRAM, 5.4 mW for each
+   copy and 8.7 mW for the spine's three, about 30 mW, half of the top's
+   power.  This alone meets the 30% target.
+2. Register clocks: read each unit's share of registers behind a gate and
+   the gates' mean enable, and gate the refit's registers that are clocked
+   while batches are scored, and the lanes' while a frame loads or refits,
+   where they are not yet gated.  Expected: up to 2 mW in the refit and
+   about 0.5 mW for each copy.  Taken after fix 1 has met timing at
+   placement, and only where the RTL change is local to one unit.
+3. Wires: keep each lane in one piece beside its SRAM, as in plan item 4 of
+   the 1.1 GHz grade.  Expected: below 0.3 mW; taken only after fixes 1
+   and 2.
+4. Leakage and clock tree: the logic's leakage, 0.21 mW in all, leaves no
+   gain worth a threshold pass; the clock tree is read again after fix 1,
+   which removes eleven always-running clock pins from its load.

@@ -36,12 +36,13 @@ module match_mem (
     end
 
     sawyer_sram u_sram (
-      .clk   (clk),
-      .ce    (select_write || select_fetch || select_read),
-      .we    (select_write),
-      .addr  (address),
-      .wdata (write_data),
-      .rdata (bank_data[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (select_write || select_fetch || select_read),
+      .we      (select_write),
+      .addr    (address),
+      .wdata   (write_data),
+      .rdata   (bank_data[bank])
     );
   end
 

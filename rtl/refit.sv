@@ -60,12 +60,13 @@ module refit (
     assign select_read = read_buffer && (next_index[8] == bank[0]);
 
     sawyer_sram u_sram (
-      .clk   (clk),
-      .ce    (select_write | select_read),
-      .we    (select_write),
-      .addr  (select_write ? inlier_count[7:0] : next_index[7:0]),
-      .wdata (inlier_data),
-      .rdata (read_data[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (select_write | select_read),
+      .we      (select_write),
+      .addr    (select_write ? inlier_count[7:0] : next_index[7:0]),
+      .wdata   (inlier_data),
+      .rdata   (read_data[bank])
     );
   end
 

@@ -128,12 +128,13 @@ module sampler
   end
 
   sawyer_sram u_memory (
-    .clk   (clk),
-    .ce    (memory_select),
-    .we    (sample_write),
-    .addr  (memory_address),
-    .wdata (sample_data),
-    .rdata (memory_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (memory_select),
+    .we      (sample_write),
+    .addr    (memory_address),
+    .wdata   (sample_data),
+    .rdata   (memory_data)
   );
 
   always_ff @(posedge clk) begin
