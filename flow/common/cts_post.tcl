@@ -19,22 +19,24 @@ proc tree_root {net} {
 
 # each sram joins the leaf net of the nearest register that hangs on the same clock net
 dict for {name net_name} $::sram_clock_nets {
-  set pin [[$block findInst $name] findITerm clk]
+  set inst [$block findInst $name]
+  set gate [string match ICG* [[$inst getMaster] getName]]
+  set pin [$inst findITerm [expr {$gate ? "CLK" : "clk"}]]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   set best_distance 1e30
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+  foreach flop [$block getInsts] {
+    if {![string match SDFH* [[$flop getMaster] getName]]} {
       continue
     }
-    lassign [$inst getLocation] flop_x flop_y
+    lassign [$flop getLocation] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$distance >= $best_distance} {
       continue
     }
-    set leaf [[$inst findITerm CLK] getNet]
+    set leaf [[$flop findITerm CLK] getNet]
     if {[tree_root $leaf] eq $net_name} {
       set nearest $leaf
       set best_distance $distance
@@ -46,7 +48,12 @@ dict for {name net_name} $::sram_clock_nets {
   $pin connect $nearest
   puts [format "clock tree: %s joins %s, %.1f um from its register" $name [$nearest getName] [expr {$best_distance / $dbu}]]
 
-  # the sram's clock pin is 25 fF, so its leaf buffer is made the strongest of the tree's buffers
+  # the sram's clock pin is 25 fF: a gate that drives it alone becomes the strongest gate, else the leaf buffer
+  # becomes the strongest of the tree's buffers
+  if {$gate} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(SAWYER_SRAM_GATE_CELL)]
+    continue
+  }
   foreach iterm [$nearest getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       [$iterm getInst] swapMaster [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]

@@ -56,6 +56,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export PRE_CTS_TCL            = $(sawyer_flow_dir)/cts_pre.tcl
 export POST_CTS_TCL           = $(sawyer_flow_dir)/cts_post.tcl
+export SAWYER_SRAM_GATE_CELL  = ICGx8DC_ASAP7_75t_R
 export SAWYER_COMMON_POST_CTS_TCL = $(sawyer_root)/flow/common/cts_post.tcl
 export SAWYER_MAX_WIRE_LENGTH = 100
 # the copies' registers to the spine's mean arrival, by buffers before each copy's clock pin (Top-level floorplan,

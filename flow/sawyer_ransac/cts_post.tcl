@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 }
 
 dict for {name net_name} $::sram_clock_nets {
-  set pin [[$block findInst $name] findITerm clk]
+  set inst [$block findInst $name]
+  set gate [string match ICG* [[$inst getMaster] getName]]
+  set pin [$inst findITerm [expr {$gate ? "CLK" : "clk"}]]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -54,7 +56,12 @@ dict for {name net_name} $::sram_clock_nets {
     error "clock tree: no leaf buffer on $net_name near $name"
   }
   $pin connect $nearest
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  # a gate that drives the sram's 25 fF alone becomes the strongest gate, else the leaf buffer the strongest buffer
+  if {$gate} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(SAWYER_SRAM_GATE_CELL)]
+  } else {
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  }
   puts [format "clock tree: %s joins %s, %.1f um from its buffer" $name [$nearest getName] [expr {$best_distance / $dbu}]]
 }
 
