@@ -6,6 +6,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/power.mk
 
 .PHONY: unit
 
@@ -76,3 +77,28 @@ timing-1g0:
 	signoff run signoff/sawyer_ransac_1g0.toml --only $(timing_1g0_checks) -j $(SIGNOFF_THREADS) \
 	  --out build/signoff_1g0/sawyer_ransac || failed="$$failed sawyer_ransac"; \
 	if [ -n "$$failed" ]; then echo "timing-1g0: failed:$$failed"; exit 1; fi
+
+# power study: Liberty's power under the workload with nothing added to the SRAMs, on release 1.5's layout (from
+# make release-1-5) and on this one, at 909 and 1,000 ps, each copy counted with its partition's study run; the
+# four partition runs go side by side, then the four top runs, at four threads each
+POWER_STUDY_DIR     = build/power_study
+POWER_STUDY_THREADS ?= 4
+RELEASE_1_5_FLOW    ?= build/release_1_5/build/flow
+power_study_runs    = release_1_5:$(RELEASE_1_5_FLOW):909 release_1_5:$(RELEASE_1_5_FLOW):1000 \
+                      this:build/flow:909 this:build/flow:1000
+.PHONY: power-study
+power-study:
+	@mkdir -p $(POWER_STUDY_DIR)
+	@for level in sawyer_score sawyer_ransac; do \
+	  for run in $(power_study_runs); do \
+	    layout=$${run%%:*}; rest=$${run#*:}; flow=$${rest%%:*}; period=$${rest#*:}; \
+	    out=$(POWER_STUDY_DIR)/$${layout}_$${level}_$$period; \
+	    report=; [ $$level = sawyer_ransac ] && \
+	      report="-D score_report=$(POWER_STUDY_DIR)/$${layout}_sawyer_score_$$period/report.json"; \
+	    signoff run signoff/$${level}_power.toml --only power -j $(POWER_STUDY_THREADS) -D flow=$$flow \
+	      -D period=$$period -D period_ns=$$($(PYTHON) -c "print($$period / 1000)") $$report \
+	      --out $$out > $$out.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	$(PYTHON) scripts/power_study.py $(POWER_STUDY_DIR) release_1_5 this 30

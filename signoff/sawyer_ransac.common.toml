@@ -8,11 +8,6 @@ related_clocks = [["clk", "aclk"]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# each SRAM counts at least 3.85 mW, 3.5 mW scaled to 1.1 GHz; at 909 ps Liberty gives the top's three 3.085 to
-# 3.089 mW under the workload (power/instances.tsv of the top's timing and power run of build m7)
-[power]
-macro_mw.fakeram_256x128 = 0.77
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
