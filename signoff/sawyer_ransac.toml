@@ -20,7 +20,8 @@ lef = "build/flow/abstract/sawyer_score.lef"
 gds = "build/flow/sawyer_score/orfs/results/asap7/sawyer_score/base/6_final.gds"
 lib = { slow = "build/flow/abstract/sawyer_score_SS.lib", typical = "build/flow/abstract/sawyer_score_TT.lib", fast = "build/flow/abstract/sawyer_score_FF.lib" }
 
-# each SRAM counts at least 3.85 mW, 3.5 mW scaled to 1.1 GHz; at 909 ps Liberty gives the top's three 3.085 to
-# 3.089 mW under the workload (power/instances.tsv of the top's timing and power run of build m7)
+# each SRAM counts at least 3.85 mW, 3.5 mW scaled to 1.1 GHz.  Behind its clock gate Liberty gives the top's
+# three 0.148 (sampler), 0.173 and 0.181 mW under the workload at 909 ps (power study of build p2), so each gets
+# 3.71 mW more
 [power]
-macro_mw.fakeram_256x128 = 0.77
+macro_mw.fakeram_256x128 = 3.71

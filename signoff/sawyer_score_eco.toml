@@ -25,7 +25,7 @@ start = "$base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO reconnects spare cells of the base layers and changes wiring alone"
 
-# each SRAM counts at least 3.85 mW, 3.5 mW scaled to 1.1 GHz; at 909 ps Liberty gives the top's three 3.085 to
-# 3.089 mW under the workload (power/instances.tsv of the top's timing and power run of build m7)
+# each SRAM counts at least 3.85 mW, 3.5 mW scaled to 1.1 GHz.  Behind its clock gate Liberty gives the two
+# banks 0.386 and 0.397 mW under the workload at 909 ps (power study of build p2), so each gets 3.47 mW more
 [power]
-macro_mw.fakeram_256x128 = 0.77
+macro_mw.fakeram_256x128 = 3.47
