@@ -79,8 +79,8 @@ timing-1g0:
 	if [ -n "$$failed" ]; then echo "timing-1g0: failed:$$failed"; exit 1; fi
 
 # power study: Liberty's power under the workload with nothing added to the SRAMs, on release 1.5's layout (from
-# make release-1-5) and on this one, at 909 and 1,000 ps, each copy counted with its partition's study run; the
-# four partition runs go side by side, then the four top runs, at four threads each
+# make release-1-5) and on this one, at 909 and 1,000 ps; the four partition runs go side by side, then the four top
+# runs, at four threads each, each top's copies charged with its partition's study figure
 POWER_STUDY_DIR     = build/power_study
 POWER_STUDY_THREADS ?= 4
 RELEASE_1_5_FLOW    ?= build/release_1_5/build/flow
@@ -93,11 +93,12 @@ power-study:
 	  for run in $(power_study_runs); do \
 	    layout=$${run%%:*}; rest=$${run#*:}; flow=$${rest%%:*}; period=$${rest#*:}; \
 	    out=$(POWER_STUDY_DIR)/$${layout}_$${level}_$$period; \
-	    report=; [ $$level = sawyer_ransac ] && \
-	      report="-D score_report=$(POWER_STUDY_DIR)/$${layout}_sawyer_score_$$period/report.json"; \
-	    signoff run signoff/$${level}_power.toml --only power -j $(POWER_STUDY_THREADS) -D flow=$$flow \
-	      -D period=$$period -D period_ns=$$($(PYTHON) -c "print($$period / 1000)") $$report \
-	      --out $$out > $$out.log 2>&1 & \
+	    config=signoff/$${level}_power.toml; \
+	    if [ $$level = sawyer_ransac ]; then config=$$out.toml; \
+	      $(PYTHON) scripts/power_study.py charge $(POWER_STUDY_DIR)/$${layout}_sawyer_score_$$period $$config || continue; \
+	    fi; \
+	    signoff run $$config --only power -j $(POWER_STUDY_THREADS) -D flow=$$flow \
+	      -D period=$$period -D period_ns=$$($(PYTHON) -c "print($$period / 1000)") --out $$out > $$out.log 2>&1 & \
 	  done; \
 	  wait; \
 	done

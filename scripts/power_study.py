@@ -24,7 +24,18 @@ def figures(folder):
     return values
 
 
+def charge(folder, output):
+    # the top's study charges each copy with the partition's study figure
+    power = figures(folder)["power_mw"]
+    Path(output).write_text('include = ["signoff/sawyer_ransac_power.toml"]\n\n'
+                            f'# power_mw of {folder}/report.json\n'
+                            f'[power]\nmacro_mw.sawyer_score = {power:.4f}\n')
+
+
 def main():
+    if sys.argv[1] == "charge":
+        charge(sys.argv[2], sys.argv[3])
+        return
     root, before, after, target = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
     failed = False
     for period in ("909", "1000"):

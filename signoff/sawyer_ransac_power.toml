@@ -1,13 +1,12 @@
 include = ["signoff/sawyer_ransac.limits.toml", "signoff/sawyer_ransac.bumps.toml", "signoff/sawyer_ransac.common.toml"]
 
-# power study: Liberty's power under the workload with nothing added to the SRAMs, each copy counted with the
-# partition's study run (score_report); make power-study runs it with --only power on release 1.5's layout and on
-# this one, at 909 and 1,000 ps
+# power study: Liberty's power under the workload with nothing added to the SRAMs; make power-study runs it with
+# --only power on release 1.5's layout and on this one, at 909 and 1,000 ps, from a file of its own that adds the
+# partition's study figure to each copy (macro_mw.sawyer_score)
 [vars]
 flow = "build/flow"
 period = "909"
 period_ns = "0.909"
-score_report = "build/power_study/sawyer_score/report.json"
 
 [[mode]]
 name = "func"
@@ -32,4 +31,3 @@ name = "sawyer_score"
 lef = "$flow/abstract/sawyer_score.lef"
 gds = "$flow/sawyer_score/orfs/results/asap7/sawyer_score/base/6_final.gds"
 lib = { slow = "$flow/abstract/sawyer_score_SS.lib", typical = "$flow/abstract/sawyer_score_TT.lib", fast = "$flow/abstract/sawyer_score_FF.lib" }
-report = "$score_report"
