@@ -188,12 +188,14 @@ Chain lengths are 944, 945, 945 and 945 flops.
 Clock tree
 ----------
 
-The SRAM clock pins are taken off the clock net before clock tree synthesis,
-so that the tree is built for the registers alone.  Afterwards each SRAM
-joins the leaf net of the nearest register on the same clock, and that leaf
-buffer is sized up to the strongest tree buffer, because the SRAM's clock
-pin loads 25 fF.  At the top each SRAM joins instead the leaf whose buffer
-lies nearest its clock pin (``flow/sawyer_ransac/cts_post.tcl``), since the
+Each SRAM's clock pin is driven by its own clock gate, which the RTL
+places in the SRAM wrapper (Power at 909 ps).  The gates' clock pins are
+taken off the clock net before clock tree synthesis, so that the tree is
+built for the registers alone.  Afterwards each gate joins the leaf net of
+the nearest register on the same clock and is swapped to ``ICGx8DC``,
+because it drives the SRAM's 25 fF clock pin alone and the 60 ps slew aim
+needs the strongest gate.  At the top each SRAM's gate joins instead the
+leaf whose buffer lies nearest its clock pin (``flow/sawyer_ransac/cts_post.tcl``), since the
 leaf of the nearest register can be driven from far away: in the first
 build of release 1.1 the refit's bank 1 hung its pin at the end of a leaf
 driven from 30 um away, and four registers there reached 69 ps of clock
