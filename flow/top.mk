@@ -237,6 +237,7 @@ bumps: $(top_build)/final.done
 # to the nearest bump of the other rail, as the 16 um pad is at 50 um.  a drop above the top's share is a
 # result here, not a failure, but a run without both rails' figures fails
 ir_pitch_dir = build/ir_pitch
+IR_PITCH_THREADS ?= 4
 ir_pitches   = 80 100 120 140
 ir_pad_80    = 28
 ir_pad_100   = 35
@@ -252,7 +253,8 @@ $(ir_pitch_dir)/%.done: $(top_build)/final.done
 	sed 's|"signoff/sawyer_ransac.bumps.toml"|"$(ir_pitch_dir)/bumps_$*.toml"|' signoff/sawyer_ransac.toml \
 	  > $(ir_pitch_dir)/sawyer_ransac_$*.toml
 	grep -q '$(ir_pitch_dir)/bumps_$*.toml' $(ir_pitch_dir)/sawyer_ransac_$*.toml
-	signoff run $(ir_pitch_dir)/sawyer_ransac_$*.toml --only ir -v --out $(ir_pitch_dir)/$* > $(ir_pitch_dir)/$*.log 2>&1; \
+	signoff run $(ir_pitch_dir)/sawyer_ransac_$*.toml --only ir -v -j $(IR_PITCH_THREADS) --out $(ir_pitch_dir)/$* \
+	  > $(ir_pitch_dir)/$*.log 2>&1; \
 	  cat $(ir_pitch_dir)/$*.log
 	grep -q "drop/VDD" $(ir_pitch_dir)/$*.log
 	grep -q "drop/VSS" $(ir_pitch_dir)/$*.log
