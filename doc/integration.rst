@@ -216,10 +216,15 @@ least one M9 strap of its net runs.  The block holds 35 ``VDD`` and 28
 strap points under them (``signoff/sawyer_ransac.bumps.toml``).
 
 Each SRAM counts at least 3.5 mW scaled to the clock, which is 3.85 mW at
-1.1 GHz.  Under the workload at 909 ps Liberty gives the top's three SRAMs
-3.085 to 3.088 mW and the partition's two 3.093 and 3.108 mW.  The
-sign-off configurations of both levels add 0.77 mW to each SRAM
-(``macro_mw``), so every SRAM counts 3.86 to 3.88 mW.
+1.1 GHz.  From release 1.6 each SRAM is clocked only on the cycles that
+read or write it, so under the workload at 909 ps Liberty gives the top's
+three 0.148 mW (sampler), 0.173 and 0.181 mW (refit buffers) and the
+partition's two 0.386 and 0.397 mW, most of it leakage.  The sign-off
+configurations add 3.71 mW to each SRAM at the top and 3.47 mW in the
+partition (``macro_mw``), so that the least-loaded SRAM of each level
+still counts 3.85 mW: the sampler 3.858 mW, the refit buffers 3.883 and
+3.891 mW, and the partition's banks 3.856 and 3.867 mW, at most 0.041 mW
+above the assumption.
 The sign-off power analysis at TT and 0.70 V gives these figures under the
 workload:
 
@@ -286,7 +291,7 @@ On release 1.2's release databases the same study gives 0.35%, 0.56%,
 0.46% and 0.49% on ``VDD`` and 0.65%, 0.83%, 1.26% and 1.64% on ``VSS`` at
 the top for 80, 100, 120 and 140 um, within 0.05 points of the table above,
 and 1.73% for the sum on ``VSS`` at 140 um with the partition's 0.090%.
-On release 1.3's databases (the repeat build, ``runs/excerpts/ir_pitches.txt``)
+On release 1.3's databases (the repeat build, ``runs/excerpts/ir_pitches_1_3.txt``)
 it gives 0.36%, 0.48%, 0.49% and 0.50% on ``VDD`` and 0.65%, 0.83%, 1.26%
 and 1.65% on ``VSS`` at the top for the same pitches, and 1.74% for the sum
 on ``VSS`` at 140 um with the partition's 0.090%, so 3% and the top's 2.2%

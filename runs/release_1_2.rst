@@ -154,7 +154,7 @@ Path Slack (ps) Clock Start                                      End
 ==== ========== ===== ========================================== ================================================
 
 Under bump arrays of 80 to 140 um (``make ir-pitches`` on the release
-databases, ``runs/excerpts/ir_pitches.txt``), the top's drop on ``VSS`` is
+databases, ``runs/excerpts/ir_pitches_1_2.txt``), the top's drop on ``VSS`` is
 0.65%, 0.83%, 1.26% and 1.64%, within 0.01 points of release 1.1's, and
 1.73% with the partition's 0.090% at 140 um, so 3% holds at every pitch.
 

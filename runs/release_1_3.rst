@@ -123,7 +123,7 @@ are among the manifest's byte-equal views.  ``make ir-report-compare``
 ``make ir-pitches`` ran on this build afterwards.  Under bump arrays of 80
 to 140 um the top's drop on ``VSS`` is 0.65%, 0.83%, 1.26% and 1.65%, and
 1.74% with the partition's 0.090% at 140 um, so 3% holds at every pitch
-(``runs/excerpts/ir_pitches.txt``; release 1.2's is ``ir_pitches_1_2.txt``).
+(``runs/excerpts/ir_pitches_1_3.txt``; release 1.2's is ``ir_pitches_1_2.txt``).
 ``.ci/run`` passed on this machine too (22 of 22, at the end of this
 record).
 

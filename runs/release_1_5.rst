@@ -48,10 +48,10 @@ Runs
       PASS slvt share: 15.8% of 62452 cells, limit 28%
       signoff target: every step passed
 
-The sign-off output is in ``runs/excerpts`` (``sawyer_score.txt`` and
-``sawyer_ransac.txt``; release 1.4's carry ``_1_4``), the own checks'
-result lines in ``own_checks.txt`` and the spare check's reports in
-``spares_*.txt``.  ``runs/signoff.csv`` holds the figures that the run
+The sign-off output is in ``runs/excerpts`` (``sawyer_score_1_5.txt`` and
+``sawyer_ransac_1_5.txt``), the own checks' result lines in
+``own_checks_1_5.txt`` and the spare check's reports in
+``spares_*_1_5.txt``.  ``runs/signoff.csv`` holds the figures that the run
 recorded.
 
 Release checks
@@ -69,11 +69,11 @@ signoff``.  The partition's took 1,495 s and the top's 5,464 s:
 
 The ``record`` check of each compared its figures with those that ``make
 signoff`` wrote to ``runs/signoff.csv``.  The output is
-``sawyer_score_release.txt`` and ``sawyer_ransac_release.txt`` in
+``sawyer_score_release_1_5.txt`` and ``sawyer_ransac_release_1_5.txt`` in
 ``runs/excerpts``.  ``make handoff`` (43 s) then wrote 43 views, 26 of them
 marked as estimates, with a manifest naming ``f1052e7``; the work tree
 differed from the commit in ``runs/signoff.csv`` alone, which ``--record``
-writes (``runs/excerpts/handoff_manifest.txt``).  ``make pictures`` drew
+writes (``runs/excerpts/handoff_manifest_1_5.txt``).  ``make pictures`` drew
 the pictures in ``doc/images``.
 
 Figures
@@ -136,6 +136,6 @@ top         +117.6 ps   +9.9 ps    5 passed (SIGNOFF PARTIAL)
 =========== =========== ========== ==============================
 
 The 1.1 GHz layouts therefore serve the 1.0 GHz grade as well.  The
-output is ``runs/excerpts/timing_1g0.txt``.  The two runs were started by
+output is ``runs/excerpts/timing_1g0_1_5.txt``.  The two runs were started by
 hand with the target's commands, the partition's while ``make signoff``
 signed off the top and the top's after ``make handoff``.
