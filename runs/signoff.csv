@@ -1,28 +1,28 @@
 name,figure,value
 sawyer_ransac,bench_batch_cycles,517.4
-sawyer_ransac,cell_area_um2,9583.58
+sawyer_ransac,cell_area_um2,9735.24
 sawyer_ransac,core_area_um2,22916.8
 sawyer_ransac,die_area_um2,86257.9
 sawyer_ransac,excepted_endpoints,8
 sawyer_ransac,exceptions,8
-sawyer_ransac,hold_slack_ns,0.009898
+sawyer_ransac,hold_slack_ns,0.007329
 sawyer_ransac,max_delays_ns,11.818
 sawyer_ransac,period_ns,0.909
-sawyer_ransac,power_mw,67.1021
-sawyer_ransac,setup_slack_ns,0.026628
-sawyer_ransac,synth_cells,43277
-sawyer_ransac,timed_endpoints,47508
-sawyer_ransac,wire_length_um,648523
+sawyer_ransac,power_mw,66.7877
+sawyer_ransac,setup_slack_ns,0.017424
+sawyer_ransac,synth_cells,45673
+sawyer_ransac,timed_endpoints,46867
+sawyer_ransac,wire_length_um,660255
 sawyer_score,bench_batch_cycles,517.4
-sawyer_score,cell_area_um2,4335.95
+sawyer_score,cell_area_um2,4379.6
 sawyer_score,core_area_um2,13035.5
 sawyer_score,die_area_um2,13646
 sawyer_score,excepted_endpoints,0
 sawyer_score,exceptions,4
-sawyer_score,hold_slack_ns,0.00935
+sawyer_score,hold_slack_ns,0.007953
 sawyer_score,period_ns,0.909
-sawyer_score,power_mw,11.1885
-sawyer_score,setup_slack_ns,0.022844
-sawyer_score,synth_cells,25915
-sawyer_score,timed_endpoints,15970
-sawyer_score,wire_length_um,189960
+sawyer_score,power_mw,11.0871
+sawyer_score,setup_slack_ns,0.018755
+sawyer_score,synth_cells,25784
+sawyer_score,timed_endpoints,15696
+sawyer_score,wire_length_um,188057
