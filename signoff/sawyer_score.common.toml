@@ -34,3 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the flops after the floorplan and the chains are stitched after placement"
 
+# the SRAMs' clock edges against their accesses on every run (Testbench, SRAM clocks), the same bench as the
+# top's; without it a gate held open survives the partition's mutation run
+[[extra_bench]]
+top = "sram_clock_tb"
+files = ["tb/sawyer_tb.sv", "tests/sram_clock_tb.sv"]
+defines = ["SRAM_CLOCK_NO_FORCE"]
+plusargs = ["+test=workload", "+test=frame_time", "+test=edges", "+test=errors", "+test=search", "+test=thresholds",
+            "+test=reset_core", "+test=reset_axi", "+test=reset_both", "+test=registers", "+test=stress +seed=1"]
