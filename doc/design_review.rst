@@ -724,3 +724,62 @@ was taken to 909 ps, and are answered by release 1.5 (Physical flow, The
      - HEAD builds both levels from its RTL; release 1.4 is rebuilt and
        checked by its own commit's ``make signoff`` (``make release-1-4``).
      - ``make signoff``; ``make release-1-4``
+
+Points on release 1.5's power
+-----------------------------
+
+These points were raised against release 1.5 when its power was measured
+under the workload, and are answered by release 1.6 (Physical flow, Power
+at 909 ps).  Each row names the run or check that fails on the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+   * - G1
+     - Every SRAM was clocked on every cycle, and its clock pin costs
+       2.96 mW at 909 ps whatever ``ce`` is, while the enables are high on
+       0.6 to 8.3% of the workload's cycles.
+     - A clock gate in the SRAM wrapper, enabled by ``ce``.
+     - the extra bench ``sram_clock_tb`` in the sign-off and
+       ``make sram-clock`` (a gate forced open fails both:
+       ``make sram-clock-selftest``); ``make rtl-compare`` for the outputs
+   * - G2
+     - While the chains shift, the SRAMs were clocked with whatever ``ce``
+       the shifting registers gave, so a pattern could write them.
+     - The gate is closed while ``scan_en`` is high.
+     - not covered by a run: the testbench holds ``scan_en`` at 0, and the
+       shift mode's timing takes the gate as closed by case analysis
+   * - G3
+     - The sign-off's addition of 0.77 mW to each SRAM assumed an SRAM that
+       draws 3.09 mW; behind its gate the least-loaded SRAM draws 0.148 mW,
+       so the IR analysis would count it far below 3.85 mW.
+     - The addition rises to 3.47 mW in the partition and 3.71 mW at the
+       top, from the power studies.
+     - the sign-off's ``ir`` with the configurations' ``macro_mw``;
+       Integration notes, Power
+   * - G4
+     - The top's ``VSS`` drop was twice its ``VDD`` drop (0.65% against
+       0.34%), unexplained.
+     - Explained, not changed: the ``VSS`` M5 strap east of the refit SRAMs
+       stops 0.072 um short of the rails there, so 339 rail-to-strap via
+       stacks are missing (Integration notes, Power).
+     - ``scripts/ir_hotspot.py`` (its strap table lists the short strap)
+   * - G5
+     - A power study of the top took no partition power from a partition
+       run of ``--only power``, so its copies counted zero.
+     - The top's study charges each copy with the partition's study
+       figure through a generated file.
+     - ``make power-study`` (its summary fails on a missing or failed run)
+   * - G6
+     - The partition's mutation run of the release left a gate held open
+       in bank 0 as a survivor, since the SRAM clock bench ran only in the
+       top's configuration.
+     - The partition's configuration runs the same bench (after the
+       release run).
+     - the partition's sign-off ``mutants``: the mutant is caught by
+       ``sram_clock_tb`` (``test=registers``)

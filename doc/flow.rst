@@ -704,3 +704,75 @@ Written after the measurement and before the builds that try each fix.
 4. Leakage and clock tree: the logic's leakage, 0.21 mW in all, leaves no
    gain worth a threshold pass; the clock tree is read again after fix 1,
    which removes eleven always-running clock pins from its load.
+
+Builds
+~~~~~~
+
+=========== ============================================ =========================================
+Build       Change                                       Result
+=========== ============================================ =========================================
+``p1``      fix 1 in the RTL, flow unchanged             stopped at the clock tree: the SRAM's
+                                                         clock net, now the gate's output, held
+                                                         no register to join
+``p2``      the gate's clock pin leaves the net in the   routed at four threads: partition
+            SRAM's place and is sized to ``ICGx8DC``     +22.0 / +8.0 ps, top +10.6 / +7.4 ps
+                                                         (flow, setup SS / hold FF); partition
+                                                         sign-off passed every check but
+                                                         ``record``
+``p3``      the same at eight threads, with the          DEFs equal to ``p2``'s and to the
+            sign-off additions and the benches of        release run's
+            the release
+=========== ============================================ =========================================
+
+``make power-study`` on build ``p3`` and on release 1.5's layout rebuilt by
+``make release-1-5`` (DEFs equal to both releases' runs) gives the top
+27.90 mW against 58.63 mW at 909 ps, 52.4% less, and 25.55 mW against
+53.52 mW at 1,000 ps.  Fix 1 took 5.50 mW from each copy and 8.73 mW from
+the spine, within 3% of the plan.  ``make power-breakdown`` on the same
+runs splits the power as follows (``runs/excerpts/power_breakdown.txt``):
+
+===================================== ========== ========== ========== ==========
+Group, mW                             Partition  Partition  Spine      Spine
+                                      1.5        1.6        1.5        1.6
+===================================== ========== ========== ========== ==========
+SRAM clock pins (internal)            5.917      0.498      8.869      0.111
+SRAM leakage                          0.258      0.258      0.387      0.387
+register cells (internal)             1.135      1.138      4.263      4.155
+clock tree: buffers, gates, nets      0.583      0.522      2.850      3.055
+combinational cells (internal)        0.601      0.594      1.264      1.226
+signal-net switching in wires         0.312      0.296      0.810      0.822
+signal-net switching at pins          0.782      0.783      1.448      1.446
+leakage of RVT / LVT / SLVT cells     0.002 /    0.002 /    0.007 /    0.008 /
+                                      0.010 /    0.010 /    0.009 /    0.011 /
+                                      0.049      0.046      0.131      0.089
+total                                 9.648      4.147      20.038     11.309
+===================================== ========== ========== ========== ==========
+
+Each SRAM now draws what its accesses cost, most of it leakage: the
+partition's banks 0.386 and 0.397 mW, the refit's 0.173 and 0.181 mW and
+the sampler's 0.148 mW.  Their clock pins see 0.083, 0.084, 0.017, 0.014
+and 0.006 edges a cycle, equal to their ``ce`` duties.
+
+The other items were read against the same breakdown and not taken:
+
+2. Register clocks.  Behind gates stand 94.6% of the partition's registers
+   and 89.6% of the spine's.  The refit's registers are gated (97.3%) but
+   their gates are open on 20.6% of cycles, because the solver borrows the
+   refit's multiply-adds for the whole search; gating the registers that
+   the solver does not use would split that shared unit, a change beyond
+   one unit's RTL.  The ungated rest is small: ``u_lane_ctl`` (108
+   registers, 0.14 mW in each copy), ``u_event_counters`` (192, 0.25 mW),
+   ``u_match_in`` (0.35 mW) and ``u_sampler`` (0.23 mW), about 1.4 mW, 5%
+   of the new total, against the risk of an RTL change to each.  The lanes
+   are gated (99.3%, mean enable 0.14), so they are not clocked while a
+   frame loads or refits.
+3. Wires.  Wires take 0.39 of the partition's 1.39 mW of switching and
+   1.38 of the spine's 3.91 mW.  Lane 1 still stands in two pieces; a
+   shorter lane would save a part of its 0.1 mW of wire switching, so the
+   placement was not changed.
+4. Leakage and clock tree.  Leakage of the logic is 0.06 mW in the
+   partition and 0.11 mW in the spine.  The spine's clock tree takes
+   3.05 mW against 2.85 mW in release 1.5: the tree holds 1,428 buffers
+   against 1,180 and reaches 527 ps against 445 ps at its latest sink, and
+   the cause was not found.  The partition's tree fell from 0.58 to
+   0.52 mW.

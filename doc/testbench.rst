@@ -580,6 +580,62 @@ frame judged mismatched.  The same runs without the probes pass.  On release
 1.0's RTL, with the records of the same frames written by release 1.0's
 model, every run passes.
 
+SRAM clocks
+-----------
+
+From release 1.6 each SRAM's clock comes through its own clock gate, which
+must pass exactly the edges of the cycles on which the SRAM is read or
+written.  ``tests/sram_clock_tb.sv`` holds the locked testbench as an
+instance and binds a probe into every ``fakeram_256x128``, so that it
+builds on the RTL and on a netlist that has lost the wrapper hierarchy.
+For each SRAM and each ``clk`` cycle the probe takes ``ce_in`` at the
+rising edge of ``clk`` as the access and counts the rising edges of the
+macro's own clock pin, and compares the two at the falling edge.  After
+the locked testbench has finished, one line per SRAM gives accesses,
+edges, accesses without an edge and edges without an access, and the last
+line is ``BENCH PASS`` only when both mismatch counts are zero for all
+eleven SRAMs, each was found exactly once, and at least one access was
+counted.
+
+The sign-off command runs it as an extra bench of the top (every run of
+the bench's plusargs, with ``SRAM_CLOCK_NO_FORCE`` defined), and the own
+check runs the same runs in the simulator:
+
+.. code-block:: text
+
+   make sram-clock              every run, logs in build/checks/sram_clock
+   make sram-clock-selftest     the workload run with a gate forced open
+
+Without ``SRAM_CLOCK_NO_FORCE``, the plusarg ``+force_open=N`` holds the
+enable of SRAM N's gate high for the whole run (N in the order sampler,
+refit banks 0 and 1, then the partitions' banks by copy).  The self-test
+opens the gate of bank 0 in ``u_score0`` and passes only when that run
+fails with mismatches on that bank: it printed ``BENCH FAIL`` with 195,155
+edges without an access.  Every value from 0 to 10 fails on its own SRAM
+alone.  In the partition's mutation run the bench catches ``ce`` stuck at 1
+in the gate's enable of bank 0, which no other bench sees, because the
+SRAM's own enable is unchanged and only its clock runs on idle cycles.
+The bench does not see a fault in the logic of ``ce`` itself, since the
+access and the gate's enable come from the same net; ``make sram-enable``
+judges those.
+
+Comparison with release 1.5
+---------------------------
+
+``make rtl-compare`` shows that the gated clocks change no output.
+``tests/rtl_trace_tb.sv`` holds the locked testbench as an instance and
+writes the value of every output of ``dut`` but ``scan_out`` on every
+``clk`` cycle.  The target extracts release 1.5's RTL from its commit, runs
+every run of the bench's plusargs on that RTL and on this one, with the
+working tree's testbench and models for both, and compares the traces line
+by line.  It fails on any difference, on traces of different length, on a
+missing or empty trace, or on a run that does not end in ``BENCH PASS``.
+``make rtl-compare-selftest`` closes the gate of bank 0 in ``u_score0``
+for exactly one cycle on which that bank is read, after cycle 2,000 of the
+workload run, and passes only when the comparison finds a difference: the
+missed read at cycle 2,159 showed as ``pose_valid`` 0 against 1 at cycle
+14,864.  Shift mode is not compared, since ``scan_en`` is held at 0.
+
 Not judged
 ----------
 

@@ -73,6 +73,10 @@ score, 909 ps m9              route     +11.6    0          +10.1    --       --
 top, 909 ps m9                route     +12.9    0          +9.0     --       --    --      The 1.1 GHz grade
 score, release f1052e7        route     +17.4    0          +9.7     --       --    --      Release 1.5 sign-off
 top, release f1052e7          route     +20.6    0          +10.2    --       --    --      Release 1.5 sign-off
+score, 909 ps p2              route     +22.0    0          +8.0     --       --    --      Power at 909 ps (Physical flow)
+top, 909 ps p2                route     +10.6    0          +7.4     --       --    --      Power at 909 ps
+score, release 10c5b56        route     +22.0    0          +8.0     --       --    --      Release 1.6 sign-off
+top, release 10c5b56          route     +10.6    0          +7.4     --       --    --      Release 1.6 sign-off
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The 909 ps rows are the flow's routed figures (its own extraction and the

@@ -233,3 +233,35 @@ in metal alone, with the top's margins unchanged.  The sign-offs ran with
 four jobs beside the release run's checks (the top's took about 90
 minutes).  ``lock`` did not apply in the copies, which have no locked
 limits beside them.
+
+Rehearsals on release 1.6's base
+--------------------------------
+
+The ECO stage was run again on release 1.6's routed databases (the work
+tree's build of ``10c5b56`` at eight threads, whose DEFs equal the release
+run's), with the patches of the earlier rehearsals, by
+``tests/eco/rehearse.sh`` at two threads.  The base files were checked by
+hash after each stage and had not changed.
+
+=============================== ==================== ========================
+Figure                          ``score_error_16``   ``top_status_16``
+=============================== ==================== ========================
+patch                           ``score_error_       ``top_status_
+                                abort.patch``        capture.patch``
+spares used                     3 (AND2 2, OR2 1)    28 (AO22 14, INV 9,
+                                                     AND2 4, OR2 1)
+nets rerouted                   10                   96
+stage run time                  109 s                132 s
+stage's own setup / hold        +22.0 / +8.0 ps      -33.3 / +7.4 ps
+sign-off                        SIGNOFF PASS, 27     not run
+                                checks, ``frozen``
+                                among them (45 min)
+=============================== ==================== ========================
+
+The partition change passes every check of the partition's ECO
+configuration with the base layers frozen, so the stage serves release
+1.6's layout.  The top change reaches its endpoints through spares up to
+55 um from where its gates would stand, and misses setup by 33 ps at the
+stage; on release 1.3's base, with 29.8 ps of margin at the top, the same
+change met.  It was not signed off.  Both rehearsals followed release 1.6's
+sign-off and were never released.
