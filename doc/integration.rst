@@ -226,18 +226,19 @@ still counts 3.85 mW: the sampler 3.858 mW, the refit buffers 3.883 and
 3.891 mW, and the partition's banks 3.856 and 3.867 mW, at most 0.041 mW
 above the assumption.
 The sign-off power analysis at TT and 0.70 V gives these figures under the
-workload:
+workload, with the additions above:
 
 =========== ================ =========== ===========
 Level       Standard cells   Macros      Total
 =========== ================ =========== ===========
-partition   3.45 mW          7.74 mW     11.19 mW
-top         10.78 mW         56.32 mW    67.10 mW
+partition   3.36 mW          7.72 mW     11.09 mW
+top         10.81 mW         55.98 mW    66.79 mW
 =========== ================ =========== ===========
 
 The partition's macros are its two SRAMs.  Those of the top are its three
 SRAMs and the four partition copies, each charged with the partition's
-11.19 mW.
+11.09 mW.  Without the additions, as Liberty gives it, the partition draws
+4.15 mW and the top 27.90 mW (Physical flow, Power at 909 ps).
 
 The static drop is held to 3% of the supply on each rail, shared as 0.8%
 inside each partition and 2.2% at the top.
@@ -246,25 +247,75 @@ inside each partition and 2.2% at the top.
 Rail            Partition   Top         Sum
 =============== =========== =========== ===========
 limit           0.8%        2.2%        3.0%
-measured, VDD   0.093%      0.34%       0.43%
-measured, VSS   0.078%      0.65%       0.73%
+measured, VDD   0.079%      0.39%       0.47%
+measured, VSS   0.063%      0.46%       0.51%
 =============== =========== =========== ===========
 
 Measured by the sign-off command's static analysis at 0.70 V, and added
-per rail by ``scripts/ir_sum.py``.  The worst points lie 0.65 mV
-(``VDD``) and 0.55 mV (``VSS``) from the rail in the partition, and
-2.37 mV and 4.55 mV at the top.
+per rail by ``scripts/ir_sum.py``.  The worst points lie 0.55 mV
+(``VDD``) and 0.40 mV (``VSS``) from the rail in the partition, and
+2.74 mV and 3.20 mV at the top.
+
+The top's ``VSS`` drop exceeds its ``VDD`` drop because of one M5 strap.
+Rows are cut 4 um around each macro, so east of the refit SRAMs the rails
+start at x = 222.912 um.  The M5 straps stand in pairs, ``VSS`` 0.192 um
+west of ``VDD``, and the pair at that edge straddles the rails' ends: the
+``VDD`` strap lies on them, while the ``VSS`` strap (x = 222.78 um) stops
+0.072 um short.  That strap therefore holds 87 via stacks from the rails
+against 426 on its ``VDD`` neighbour, and the 329 ``VSS`` rails there reach
+M5 first at the next strap, 5.4 um east.  The 339 missing stacks are the
+whole difference between the nets' stack counts (5,723 against 6,062), and
+no other strap pair differs.  Four of the five worst ``VSS`` places lie
+on those rails, beside a refit SRAM, 4.4 to 5.1 um along the rail from the
+nearest stack; off them the worst ``VSS`` pin reads 2.43 mV, the pin of
+``u_score0``
+(``scripts/ir_hotspot.py``, ``runs/excerpts/ir_hotspot.txt``).  The bump
+arrays and the load near the worst places do not explain the difference.
+
+The drop on those rails follows the clock leaf buffers that the tree places
+there.  In release 1.5 a ``BUFx12f`` of 20.4 uW stood 4.24 um from the stack
+and its rail carried 18.8 uA, so the worst ``VSS`` point read 4.55 mV
+(0.65%); in release 1.6 the worst buffer there draws 15.7 uW at 4.40 um with
+11.2 uA on its rail, and the point reads 3.20 mV (0.46%)
+(``runs/excerpts/ir_hotspot_1_5.txt``).  Letting the ``VSS`` strap reach
+the rails, by moving the M5 pair or cutting the rows at that edge under
+it, would remove the cause; neither was done, so the drop after such a
+change is not known.
 
 Coarser bump arrays
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.5's layout was not analysed under coarser bump arrays.  Its
-``VSS`` drop at the top under the 50 um array is twice release 1.3's
-(0.65% against 0.32%), so the study below must be run again on release
-1.5 before a coarser array is chosen.
+Release 1.6's layout was analysed under bump arrays of 80 to 140 um
+(``make ir-pitches``, ``runs/excerpts/ir_pitches.txt``), each rail's grid
+laid out as above and each partition charged with its sign-off run's
+11.09 mW:
 
-The same analysis was run under bump arrays of 80 to 140 um (``make
-ir-pitches``) on the databases of release 1.1's release run, with each
+========== ====== ============ ============ ============ ============
+Pitch (um) Pad    Top, VDD     Top, VSS     Sum, VDD     Sum, VSS
+========== ====== ============ ============ ============ ============
+50         16     0.39%        0.46%        0.47%        0.51%
+80         28     0.41%        0.72%        0.49%        0.78%
+100        35     0.56%        0.92%        0.64%        0.98%
+120        42     0.50%        1.39%        0.58%        1.45%
+140        50     0.53%        1.80%        0.61%        1.86%
+========== ====== ============ ============ ============ ============
+
+The sums add the partition's 0.079% (``VDD``) and 0.057% (``VSS``).  The
+3% limit and the top's share of 2.2% hold at every pitch up to 140 um.
+From 80 um the worst ``VSS`` point lies over ``u_score0`` at the west
+edge, 12.6 mV below the supply at 140 um, as in the earlier releases; the
+drop is 0.07 to 0.15 points above release 1.3's, with each copy counting
+11.09 mW against 10.04 mW in release 1.1's study.  A first run of the study in the
+work tree charged the copies nothing, because the partition's sign-off
+report there had been copied from the release clone and was not taken as
+the copies' own (``u_score0`` read 0.001 mV against 5.05 mV); it was
+discarded, and the study was run again after the partition was signed off
+in the work tree on the same layout.
+
+The earlier releases' layouts were analysed the same way:
+
+Under bump arrays of 80 to 140 um (``make ir-pitches``) on the databases
+of release 1.1's release run, with each
 rail's grid laid out as above (the ``VDD`` grid from half a pitch, the
 ``VSS`` grid from one pitch) and a pad of about half the distance to the
 nearest bump of the other rail.  The partition is fed over its own M6 pins,

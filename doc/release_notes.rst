@@ -6,6 +6,9 @@ A release is named by its commit.  No tags are kept.
 ======= =========== ================================================================
 Release Commit      Signed off by
 ======= =========== ================================================================
+1.6     ``10c5b56`` one ``make signoff`` from a clean checkout at 909 ps, and
+                    ``signoff run --release`` at both levels (Release 1.6 sign-off,
+                    in ``runs/``)
 1.5     ``f1052e7`` one ``make signoff`` from a clean checkout at 909 ps, and
                     ``signoff run --release`` at both levels (Release 1.5 sign-off,
                     in ``runs/``)
@@ -21,6 +24,132 @@ Release Commit      Signed off by
 1.0     ``d78051e`` one ``make signoff`` from a clean checkout and ``signoff run
                     --release`` at both levels (Release 1.0 sign-off, in ``runs/``)
 ======= =========== ================================================================
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``10c5b56``.  It keeps release 1.5's function,
+testbench, cases, clocks, port budgets, outline, partition placements,
+channels, pins, layers and M6 reservation, and lowers the power under the
+workload: each SRAM is now clocked through its own clock gate, open only
+on the cycles that read or write it.  The SRAM's Liberty view charges its
+clock pin 1.345 pJ on every edge whatever ``ce`` is, so the eleven SRAMs
+took 32.5 mW of the top's 58.6 mW while their enables were high on 0.6 to
+8.3% of the workload's cycles.  The figures come from one ``make signoff``
+run in a fresh clone of ``10c5b56``, with an empty ``build/``, eight
+threads for every tool and the locked limits beside the clone, followed by
+the release checks, the hand-off views and the 1.0 GHz timing on the same
+databases (Release 1.6 sign-off in ``runs/``).
+
+The measurement, the plan and the builds are in Physical flow, Power at
+909 ps.  The power figures below are Liberty's with nothing added to the
+SRAMs, from ``make power-study`` (``runs/excerpts/power_study.txt``),
+which runs the sign-off's power check alone on release 1.5's layout,
+rebuilt from its commit by ``make release-1-5``, and on this one, and
+charges each copy with the partition's figure from the same study.  The
+sign-off configurations still add to every SRAM until the least-loaded one
+counts the 3.85 mW of the IR assumption, so their power figure changes
+little (Integration notes, Power).
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Change
+     - Effect
+     - Run
+   * - a kit clock gate in the SRAM wrapper drives the macro's clock pin,
+       enabled by ``ce`` and closed while ``scan_en`` is high
+     - the top's power at 909 ps from 58.63 to 27.90 mW (52.4% less), the
+       partition's from 9.65 to 4.15 mW; at 1,000 ps from 53.52 to
+       25.55 mW; SRAM clock pins from 32.5 to 2.1 mW
+     - ``make power-study``
+   * - the gate's clock pin, not the SRAM's, is held off the tree and
+       joins the nearest register leaf; the gate is sized to ``ICGx8DC``
+     - both levels routed and signed off at 909 ps; partition clock slew
+       52.8 ps at TT
+     - this run
+   * - the sign-off's SRAM addition raised to 3.47 mW (partition) and
+       3.71 mW (top)
+     - every SRAM counts 3.856 to 3.891 mW in the IR analysis; IR sums
+       0.47% (``VDD``) and 0.51% (``VSS``)
+     - this run, ``make ir-sum``
+   * - ``sram_clock_tb`` counts each SRAM's clock edges against its
+       accesses, in the sign-off as an extra bench and as ``make
+       sram-clock``; ``make rtl-compare`` compares every output but
+       ``scan_out`` on every cycle of every run with release 1.5's RTL
+     - every run passes both; each fails on its fault (a gate forced open:
+       195,155 edges without an access; one read's gate closed: the
+       outputs differ from cycle 14,864)
+     - this run; ``make sram-clock-selftest``, ``make
+       rtl-compare-selftest``
+   * - ``make power-breakdown``, ``make power-study``, ``make release-1-5``,
+       ``scripts/ir_hotspot.py``
+     - power by group, SRAM accesses and gating by unit; the study of both
+       layouts at both clocks; release 1.5 rebuilt by its own commit; the
+       cause of the top's ``VSS`` drop
+     - ``runs/excerpts``
+
+=============================== ===================== =====================
+Figure                          Release 1.5           Release 1.6
+=============================== ===================== =====================
+partition setup SS / hold FF    +22.8 ps / +9.4 ps    +18.8 ps / +8.0 ps
+top setup SS / hold FF          +26.6 ps / +9.9 ps    +17.4 ps / +7.3 ps
+flat setup SS / hold FF         +17.3 ps / +9.7 ps    +7.4 ps / +7.4 ps
+1.0 GHz, partition setup / hold +113.8 ps / +9.4 ps   +109.8 ps / +8.0 ps
+1.0 GHz, top setup / hold       +117.6 ps / +9.9 ps   +108.4 ps / +7.3 ps
+partition cells, synthesis      25,915                25,784
+top cells, synthesis            43,277                45,673
+partition cell area             4,335.9 um2           4,379.6 um2
+top cell area                   9,583.6 um2           9,735.2 um2
+SLVT partition / top            16.0% / 15.8%         14.7% / 10.4%
+registers behind clock gates    94.6% / 89.6%         94.6% / 89.6%
+power, Liberty, partition / top 9.65 mW / 58.63 mW    4.15 mW / 27.90 mW
+workload energy, top            11,359 nJ             5,404 nJ
+power, sign-off, partition/top  11.19 mW / 67.10 mW   11.09 mW / 66.79 mW
+IR sum VDD / VSS                0.43% / 0.73%         0.47% / 0.51%
+scan coverage of the top        90.26%                88.77%
+batch interval, keep/stop       517.4, 7              517.4, 7
+=============================== ===================== =====================
+
+Open items of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold is the closest margin and thinner than in release 1.5: +8.0 ps in
+  the partition, +7.3 ps at the top and +7.4 ps flat at FF, on scan links.
+- The partition's clock leaf that feeds both SRAM gates reaches 79.9 ps of
+  slew at SS in the flow's own report, above its 60 ps aim; the sign-off
+  judges clock slew at TT, where the partition's worst is 52.8 ps.
+- Register clock gating and the lanes' placement were read and not changed
+  (Physical flow, Power at 909 ps, items 2 and 3).  The ungated units take
+  about 1.4 mW, and the refit's gates are open on a fifth of the cycles
+  because the solver borrows its multiply-adds.
+- The spine's clock tree takes 3.05 mW against 2.85 mW, with 248 more
+  buffers and one more level; the cause was not found.
+- The top is 45,673 cells in synthesis, 2,396 more than release 1.5, within
+  the sign-off's bar of 51,000; the growth was not analysed.
+- The top's ``VSS`` drop comes from an M5 strap that stops 0.072 um short
+  of the rails east of the refit SRAMs (Integration notes, Power); the
+  strap was not moved.  Under bump arrays of 80 to 140 um the top's
+  ``VSS`` drop is 0.72% to 1.80%, within 2.2%.
+- The SRAM gate's behaviour while the chains shift is not exercised by any
+  run.
+- The scan coverage of the new top is 88.77% against 90.26%, from random
+  patterns, not ATPG.
+- The top ECO rehearsal on release 1.6's base misses setup by 33 ps at the
+  stage and was not signed off (``runs/eco_rehearsals.rst``).
+- The partition's release run left a new mutant survivor (a gate held open
+  in bank 0); the partition's configuration runs the SRAM clock bench from
+  ``7b09bc0`` on, after the release, and the mutation run then gives 90%
+  and 75%.
+- The 1.0 GHz timing leaves out the sdc check; ``PAIRS_REJECTED``, the SRAM
+  timing views, the four survivors of the top's mutation run, the missing
+  antenna rules and the spare kinds are as in release 1.5.
+- ``make release-1-4`` and ``make release-1-5`` run their own commits,
+  whose ``lock`` check does not apply in the extracted tree.
 
 Release 1.5
 -----------
