@@ -193,6 +193,11 @@ lengths are those of the stitch logs of both levels.  A trace of every
 chain through the top's final layout and the partition's final netlist
 gives the same lengths and inversions.
 
+The SRAMs are on no chain.  From release 1.6 each SRAM's clock gate is
+closed while ``scan_en`` is high, so shifting never clocks or writes an
+SRAM; on capture cycles an SRAM is clocked when its ``ce`` is high, as in
+operation.
+
 Power
 -----
 
