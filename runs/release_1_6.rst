@@ -168,5 +168,6 @@ CI
 --
 
 ``.ci/run`` in a fresh clone with an empty ``HOME`` passed all 22 steps on
-``7b09bc0`` (894 s).  An earlier CI run on the same commit stopped after
+``7b09bc0`` (894 s) and again on ``333eb6f`` (705 s), the commit of the
+README and release notes.  An earlier CI run on the same commit stopped after
 608 s when the disk filled, and was not counted.

@@ -132,7 +132,7 @@ marked as estimates, with a manifest naming `10c5b56` and a work tree that
 differed in `runs/signoff.csv` alone, which the run's `--record` writes; `make timing-1g0`
 timed the same layouts at 1.0 GHz (`runs/release_1_6.rst`).  `.ci/run` in
 a fresh clone with an empty `HOME` passed all 22 steps on `7b09bc0`
-(894 s), a commit of the release records.
+(894 s) and on `333eb6f` (705 s), commits of the release records.
 
 Open items and limits:
 
