@@ -55,6 +55,7 @@ module batch_ctl
   logic             take;
   logic             push;
   logic             reject;
+  logic             stop_now;
 
   logic [1:0]       load_step;
   logic             loaded;
@@ -68,8 +69,8 @@ module batch_ctl
   logic [1:0]       pop_count;
 
   // result intake
-  assign accepting = (search_active || draw_early) && !stopped && !rejection_stopped
-                   && !(decide && decide_stop);
+  assign stop_now  = decide && decide_stop;
+  assign accepting = (search_active || draw_early) && !stopped && !rejection_stopped && !stop_now;
   assign take      = result_valid && result_ready && accepting;
   assign push      = take && result_hypothesis;
   assign reject    = take && !result_hypothesis;
@@ -94,7 +95,7 @@ module batch_ctl
         reject_run        <= '0;
         hypothesis_seen   <= 1'b0;
       end else begin
-        if (decide && decide_stop)
+        if (stop_now)
           stopped <= 1'b1;
         if (push)
           hypothesis_seen <= 1'b1;
@@ -156,8 +157,9 @@ module batch_ctl
   end
 
   // lane loading: HYP0, then HYP1 unless the batch is a single leftover
+  // a stop ends the sequence at once, because the collect's HYP0 takes the load bus in the next cycle
   assign available = (count >= 4'd2) || ((count == 4'd1) && rejection_stopped);
-  assign can_load  = search_active && !stopped && !loaded && (load_step == 2'd0)
+  assign can_load  = search_active && !stopped && !stop_now && !loaded && (load_step == 2'd0)
                    && available && !limit_reached;
 
   always_ff @(posedge clk) begin
@@ -190,6 +192,8 @@ module batch_ctl
           loaded    <= 1'b1;
         end
       endcase
+      if (stop_now)
+        load_step <= 2'd0;
       if (batch_start)
         loaded <= 1'b0;
     end
@@ -209,7 +213,7 @@ module batch_ctl
   end
 
   // batch schedule
-  assign batch_start = search_active && !stopped && !(decide && decide_stop) && loaded
+  assign batch_start = search_active && !stopped && !stop_now && loaded
                      && (gap == 10'd0) && (in_flight <= 2'd1);
 
   always_ff @(posedge clk) begin

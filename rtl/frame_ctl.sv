@@ -84,7 +84,6 @@ module frame_ctl
   logic        count_gclk;
   logic        refined_gclk;
 
-  logic [15:0] batch_limit;
   logic [11:0] frame_number;
   logic        input_overflow;
   logic        input_parity;
@@ -115,13 +114,13 @@ module frame_ctl
   );
 
   always_ff @(posedge settings_gclk) begin
-    confidence    <= header_settings[27:12];
-    seed          <= header_settings[59:28];
-    batch_limit   <= (header_settings[75:60] == 16'd0) ? 16'd1 : header_settings[75:60];
-    refit_iters   <= header_settings[78:76];
-    pair_distance <= header_settings[86:79];
-    axis          <= header_fields[47:0];
-    frame_number  <= header_fields[59:48];
+    confidence            <= header_settings[27:12];
+    seed                  <= header_settings[59:28];
+    batch_limit_minus_one <= (header_settings[75:60] == 16'd0) ? 16'd0 : header_settings[75:60] - 16'd1;
+    refit_iters           <= header_settings[78:76];
+    pair_distance         <= header_settings[86:79];
+    axis                  <= header_fields[47:0];
+    frame_number          <= header_fields[59:48];
   end
 
   // frame sizes at the end of the input
@@ -134,13 +133,12 @@ module frame_ctl
   );
 
   always_ff @(posedge count_gclk) begin
-    match_count           <= match_count_in;
-    batch_length          <= 10'((13'(match_count_in) + 13'd3) >> 2);
-    batch_limit_minus_one <= batch_limit - 16'd1;
-    input_overflow        <= frame_overflow;
-    input_parity          <= frame_parity;
-    header_bad            <= frame_header_bad;
-    cut                   <= frame_cut;
+    match_count    <= match_count_in;
+    batch_length   <= 10'((13'(match_count_in) + 13'd3) >> 2);
+    input_overflow <= frame_overflow;
+    input_parity   <= frame_parity;
+    header_bad     <= frame_header_bad;
+    cut            <= frame_cut;
   end
 
   // refit result
