@@ -54,7 +54,7 @@ ci:
 # runs, the figures are recorded in runs/signoff.csv, and the target fails if any step failed
 SIGNOFF_THREADS ?= 8
 own_checks = flat-timing-SS flat-timing-FF check-m6 ir-sum score-check spare-check score-scan top-scan scan-coverage \
-             xcheck score-xcheck-netlist top-xcheck-netlist roundtrip sram-enable sram-clock rtl-compare worst-paths
+             xcheck score-xcheck-netlist top-xcheck-netlist roundtrip sram-enable sram-clock sram-gates rtl-compare worst-paths
 .PHONY: signoff
 signoff: score-final abstract top-final
 	@failed=; \

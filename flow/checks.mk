@@ -183,3 +183,12 @@ scan-coverage:
 	  --patterns $(SCAN_COVERAGE_PATTERNS) --build $(checks_build)/scan_coverage \
 	  $(if $(SCAN_COVERAGE_MIN),--min $(SCAN_COVERAGE_MIN)) $(SCAN_COVERAGE_ARGS) \
 	  $(SCAN_COVERAGE_NETLIST) $(SCAN_COVERAGE_AFTER)
+
+# each SRAM's clock gate keeps its test enable tied low in the final layout of both levels
+SRAM_GATE_STAGE ?= 6_final
+sram_gate_check  = CHECK_DB=$(1) CHECK_SRAMS=$(2) CHECK_SRAM_MASTER=fakeram_256x128 \
+                   $(PNR_EXE) -exit -no_init -threads 1 scripts/check_sram_gates.tcl
+.PHONY: sram-gates
+sram-gates: $(score_build)/$(call stage_done,$(SRAM_GATE_STAGE)) $(top_build)/$(call stage_done,$(SRAM_GATE_STAGE))
+	$(call sram_gate_check,$(score_results)/$(SRAM_GATE_STAGE).odb,2)
+	$(call sram_gate_check,$(top_results)/$(SRAM_GATE_STAGE).odb,3)
