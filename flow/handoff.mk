@@ -8,7 +8,7 @@ handoff_rules    = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 handoff_pnr      = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS)
 handoff_log      = > $(handoff_dir)/logs/$(1).log 2>&1 || (tail -20 $(handoff_dir)/logs/$(1).log; rm -f $@; exit 1)
 
-# setup is signed off at SS and hold at FF, in both modes
+# both modes at SS and FF
 handoff_runs = $(foreach mode,$(handoff_modes),$(mode)_SS $(mode)_FF)
 run_mode     = $(word 1,$(subst _, ,$(1)))
 run_corner   = $(word 2,$(subst _, ,$(1)))
@@ -97,6 +97,30 @@ $(flat_dir)/flat_%.txt: $(flat_spefs) $(addprefix constraints/sawyer_ransac_,fun
 	$(call flat_inputs,$(call run_corner,$*)) FLAT_MODE=$(call run_mode,$*) \
 	  FLAT_SDC=constraints/sawyer_ransac_$(call run_mode,$*).sdc FLAT_REPORT_DIR=$(flat_dir) \
 	  $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS) scripts/flat_timing.tcl $(call handoff_log,flat_$*)
+
+# the flat check must fail on a hold miss at SS and a setup miss at FF: the func constraints with the hold
+# uncertainty raised by 60 ps at SS, and the setup uncertainty by 250 ps at FF
+flat_selftest_dir = $(handoff_dir)/flat_selftest
+flat_selftest     = @log=$(flat_selftest_dir)/$(1).log; \
+                    $(call flat_inputs,$(2)) FLAT_MODE=func FLAT_SDC=$(flat_selftest_dir)/$(1).sdc \
+                      FLAT_REPORT_DIR=$(flat_selftest_dir)/$(1) $(PNR_EXE) -exit -no_init -threads $(HANDOFF_THREADS) \
+                      scripts/flat_timing.tcl > $$log 2>&1 && { echo "flat-timing-selftest: $(1) at $(2) passed"; exit 1; }; \
+                    grep -q "misses $(1) at $(2)" $$log || { echo "flat-timing-selftest: no $(1) miss at $(2)"; \
+                      tail -5 $$log; exit 1; }; \
+                    grep "func $(2) $(1) wns" $(flat_selftest_dir)/$(1)/flat_func_$(2).txt
+
+.PHONY: flat-timing-selftest
+flat-timing-selftest: $(flat_spefs) constraints/sawyer_ransac_func.sdc scripts/flat_timing.tcl $(flat_scripts) \
+                      | $(handoff_dir)/logs
+	@mkdir -p $(flat_selftest_dir)
+	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 68 /' constraints/sawyer_ransac_func.sdc \
+	  > $(flat_selftest_dir)/hold.sdc
+	sed 's/^set_clock_uncertainty -setup 30 /set_clock_uncertainty -setup 280 /' constraints/sawyer_ransac_func.sdc \
+	  > $(flat_selftest_dir)/setup.sdc
+	grep -q 'hold 68 ' $(flat_selftest_dir)/hold.sdc && grep -q 'setup 280 ' $(flat_selftest_dir)/setup.sdc
+	$(call flat_selftest,hold,SS)
+	$(call flat_selftest,setup,FF)
+	@echo "flat-timing-selftest: both runs failed as they must"
 
 $(handoff_dir)/clock_insertion_%.txt: $(flat_spefs) constraints/sawyer_ransac_func.sdc scripts/clock_insertion.tcl \
                                        $(flat_scripts) | $(handoff_dir)/logs

@@ -221,7 +221,7 @@ check-m6: $(abstract_dir)/sawyer_score.lef $(top_signed_done)
 	$(check_m6) partition --def $(score_results)/6_final.def
 	$(check_m6) top --def $(top_signed)/6_final.def
 
-# flat timing of both modes on the hand-off parasitics, setup signed off at SS and hold at FF
+# flat timing of both modes on the hand-off parasitics, setup and hold at each corner
 flat-timing-SS flat-timing-FF: flat-timing-%: $(flat_dir)/flat_func_%.txt $(flat_dir)/flat_shift_%.txt
 	cat $^
 

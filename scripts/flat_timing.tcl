@@ -9,15 +9,14 @@ file mkdir $report_dir
 set prefix $report_dir/flat_${mode}_$corner
 lassign [signed_check $corner] signed signed_delay
 
-# summary and full reports
+# summary and full reports; setup and hold must both be met at either corner
 set summary [open $prefix.txt w]
 set violated {}
 foreach {check delay} {setup max hold min} {
   set worst [worst_slack -$delay]
   set total [total_negative_slack -$delay]
-  set note [expr {$check eq $signed ? "signed off" : "not signed off at $corner"}]
-  puts $summary [format "%s %s %s wns %.1f tns %.1f (%s)" $mode $corner $check $worst $total $note]
-  if {$check eq $signed && $worst < 0.0} {
+  puts $summary [format "%s %s %s wns %.1f tns %.1f" $mode $corner $check $worst $total]
+  if {$worst < 0.0} {
     lappend violated $check
   }
   report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -digits 1 \
@@ -57,5 +56,5 @@ close $summary
 
 puts [read [open $prefix.txt]]
 if {[llength $violated] > 0} {
-  error "flat timing: $mode mode misses $signed at $corner"
+  error "flat timing: $mode mode misses [join $violated { and }] at $corner"
 }
