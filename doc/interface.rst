@@ -134,6 +134,7 @@ Input rules
   ``match_ready`` goes low from that header.  The header is kept, with its
   own ``match_last``, and its frame opens when the cut frame's record has
   been accepted.
+- At all other times outside a reset, ``match_ready`` is high.
 - After a core reset the input accepts and drops beats until the next
   header.  A frame cut by the reset gives no record.
 - Match beats outside a frame (before any header) are accepted and dropped.
@@ -281,21 +282,25 @@ Reset            Minimum      What it does alone
 ``rst_n``        16 ``clk``   abandons the frame in progress and clears the partitions'
                  cycles       control, the hypothesis queue and the counters;
                               ``match_ready`` and ``pose_valid`` are low from the third
-                              cycle of the reset until its end, and the match input
-                              then drops beats until the next header; the registers
+                              cycle of the reset on, and after the reset the match
+                              input drops beats until the next header; the registers
                               keep their values
 ``aresetn``      8 ``aclk``   restores the register reset values and holds every AXI
                  cycles       ready and valid low from the third ``aclk`` cycle of the
-                              reset until its end; a running frame continues with the
-                              settings it sampled, and no counter changes
+                              reset on; a running frame continues with the settings it
+                              sampled, and no counter changes
 ================ ============ ==========================================================
 
-The minimum lengths cover the two synchronizer stages, the reset register in
-each partition, the clock gates (held open while their domain is in reset)
-and the longest pipeline, the scoring lane.  Both resets may be asserted and
-released in any order.  The readies rise in the first cycle after a
-reset's synchronized release, and an access in that cycle is handled
-normally.
+The cycles of a reset are counted from the first edge of its clock that
+samples it low.  The minimum lengths cover the two synchronizer stages, the
+reset register in each partition, the clock gates (held open while their
+domain is in reset) and the longest pipeline, the scoring lane.  The
+``rst_n`` pin of the scoring partition must be low for at least 16 ``clk``
+cycles.  Both resets may be asserted and released in any order.
+
+``match_ready`` rises in the third ``clk`` cycle and the AXI readies in the
+second ``aclk`` cycle after its reset pin rises, counted from the first edge
+that samples it high.  An access in that cycle is handled normally.
 
 A ``COMMAND`` write crosses to ``clk`` as a toggle.  While either domain is in
 reset, and for two ``clk`` cycles after, the ``clk`` side follows the toggle
@@ -331,7 +336,7 @@ Port             Dir   Width  Meaning
 ``ctl_collect``  in    1      stream the inliers of the lane-0 hypothesis
 ``cnt_valid``    out   1      counts of a finished batch
 ``cnt_lane0``    out   10     inliers of lane 0, 0 to 512
-``cnt_lane1``    out   10     inliers of lane 1
+``cnt_lane1``    out   10     inliers of lane 1, 0 when ``LANES`` = 1
 ``cnt_error``    out   1      a memory parity error was seen this frame
 ``inl_valid``    out   1      an inlier record
 ``inl_done``     out   1      the inlier stream has ended

@@ -94,9 +94,10 @@ the next cycle.  ``ctl_decide`` and ``ctl_stop`` are registered at the pins,
 and in the following cycle a stop clears the issue state and every valid
 mark in ``lane_ctl``.  A stop at the pins in cycle d therefore discards every
 count that would reach ``cnt_valid`` in cycle d + 2 or later, and a count in
-cycle d + 1 stands.  A stop also ends an inlier stream in flight, without
-``inl_done``.  ``ctl_decide`` alone changes nothing.  A ``ctl_start`` in the
-same cycle as a stop begins its batch normally.
+cycle d + 1 stands.  A stop at the pins in cycle d ends an inlier stream
+from cycle d + 3, without ``inl_done``.  Inliers and ``inl_done`` due up to
+cycle d + 2 still leave.  ``ctl_decide`` alone changes nothing.  A
+``ctl_start`` in the same cycle as a stop begins its batch normally.
 
 Clock gates
 -----------
@@ -124,12 +125,14 @@ Reset
 -----
 
 ``rst_n`` is registered once at the pin, and the registered value is forced
-inactive in ``scan_mode``.  That reset clears the input and output valids,
-the issue state and slot marks, the counts, ``cnt_error``, the write pointer,
-the own count and R.  A batch or stream in flight gives no output.  The SRAM
-contents are kept.  The pending hypotheses, axis and tau load whatever is on
-the load bus while the gates are held open, so a FRAME, COUNT and both HYP
-beats must follow a reset before the next start.
+inactive in ``scan_mode``.  Load beats and control inputs at the pins in the
+first cycle after ``rst_n`` rises are ignored, because the registered reset
+still holds their input registers then.  That reset clears the input and
+output valids, the issue state and slot marks, the counts, ``cnt_error``, the
+write pointer, the own count and R.  A batch or stream in flight gives no
+output.  The SRAM contents are kept.  The pending hypotheses, axis and tau
+load whatever is on the load bus while the gates are held open, so a FRAME,
+COUNT and both HYP beats must follow a reset before the next start.
 
 The scan ports are placeholders in the RTL (``scan_out`` is 0) because the
 chains are stitched in the layout.

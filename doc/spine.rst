@@ -42,7 +42,9 @@ COLLECT_LOAD     3       HYP0 beat with the best hypothesis, ``collect_start`` t
 COLLECT_GAP      3       ``ctl_collect`` to partition 0
 COLLECT_WAIT     3       ``ctl_collect`` to partition p + 1 after ``inl_done`` of p, and
                          ``start`` to the refit after ``inl_done`` of partition 3
-REFIT            4       waits for the refit's ``done``
+REFIT            4       waits for the refit's ``done``, also entered when the refit is
+                         skipped (``REFIT_ITERS`` 0 or fewer than two inliers) and then
+                         left after three cycles
 RESCORE_LOAD     5       HYP0 and HYP1 beats with the refined pose, then ``ctl_start``
 RESCORE_WAIT     5       waits for the lane-0 sum of the rescore batch
 RECORD           6       loads the pose record
@@ -273,7 +275,9 @@ Register file
 
 ``axi_regs`` implements the registers of the interface on ``aclk``.  The
 ready outputs are the AND of the synchronized register-file reset and an
-idle flag, so an access in the first cycle after the release is accepted.
+idle flag, so they rise in the cycle in which the synchronized reset is
+released, the second ``aclk`` cycle after ``aresetn`` rises (Interface,
+Resets).
 
 ============== ============================================================
 Channel        Behaviour
@@ -300,9 +304,10 @@ Counters and command crossing
 -----------------------------
 
 ``event_counters`` holds the five counters and the last status and frame
-number of ``STATUS`` in the ``clk`` domain.  They count the events below and
-are cleared by the core reset and by ``COMMAND``.  The register file reads
-them directly as levels, since the two clocks are timed together.
+number of ``STATUS`` in the ``clk`` domain.  The counters count the events
+below.  They are cleared by the core reset and by ``COMMAND``, the last
+status and frame number by the core reset alone.  The register file reads
+all of them directly as levels, since the two clocks are timed together.
 
 ================== =====================================================
 Counter            Event
@@ -342,7 +347,8 @@ spine ``clk`` units            synchronized core reset, used synchronously
 The port outputs follow a reset after the two synchronizer stages.
 ``match_ready`` and ``pose_valid`` are low from the third ``clk`` cycle of
 ``rst_n`` on, and the AXI readies and valids from the third ``aclk`` cycle of
-``aresetn`` on.
+``aresetn`` on.  The cycles of a reset are counted from the first edge of its
+clock that samples it low.
 
 Clock gating
 ------------
