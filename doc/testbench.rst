@@ -147,8 +147,8 @@ Plusargs                    Frames and checks
                             previous frame runs; random cuts, bad beats,
                             setting writes, gaps and back-pressure
 ``+test=reset_core``        core reset in search, collect, refit and output,
-                            with the next header in the first cycle after;
-                            an AXI write and read in the first cycle after;
+                            with the next header offered in the first cycle after;
+                            an AXI write and read offered in the first cycle after;
                             a core reset from each ``clk`` cycle of an AXI
                             write and of a read; a core reset after an odd
                             number of clears; a core reset in load, with the
@@ -635,6 +635,41 @@ for exactly one cycle on which that bank is read, after cycle 2,000 of the
 workload run, and passes only when the comparison finds a difference: the
 missed read at cycle 2,159 showed as ``pose_valid`` 0 against 1 at cycle
 14,864.  Shift mode is not compared, since ``scan_en`` is held at 0.
+
+Spine frame sequences
+---------------------
+
+``make unit-spine_frames`` drives ``sawyer_ransac`` at its pins with the
+three sequences below, after a single reset, and writes each frame's
+settings over AXI4-Lite before its header.  Every record must equal the
+reference model's, and ``PAIRS_REJECTED`` and ``HYPS_SCORED`` (Interface,
+Registers), read after each record, must have grown by the model's figures.  Every cycle from the
+first core reset on in which more than one load bus source (Spine control,
+Load bus) is valid is an error.  The bench also fails a sequence that misses
+its timing.  The first needs stops both in the cycle of a batch HYP0 and in
+a cycle in which the batch control starts a load, since the collect's HYP0
+leaves in the next cycle.  The 300-match frames lack the bearing of every
+sampled match but each fourth, and their matches from 256 on each follow 30
+idle cycles, so the draw runs in the load phase (Specification, Sampler).
+Each early-draw sequence needs 320 cycles of it with four rejected pairs.
+
+=========================== ===================================================
+Sequence                    Frames
+=========================== ===================================================
+stop against lane loading   a recorded frame of 153 matches (R = 39) whose
+                            search stops on confidence, at the reset settings
+                            back to back with ``pose_ready`` high, with gaps
+                            of 0 to 4 cycles and ``pose_ready`` random or
+                            late, and at ``SEED`` 1 and 2, then the frame less
+                            its last match (R = 38) at ``SEED`` 1 and 2
+early draw, limit 0 then 64 a clean frame of 100 matches at ``BATCH_LIMIT`` 0
+                            and ``REFIT_ITERS`` 0, then 300 matches at
+                            ``BATCH_LIMIT`` 64 whose first hypothesis follows
+                            more than four rejected pairs
+early draw, limit 64 then 1 the clean frame at ``BATCH_LIMIT`` 64, then 300
+                            matches at ``BATCH_LIMIT`` 1 whose first four pairs
+                            are rejected, so that no hypothesis is found
+=========================== ===================================================
 
 Not judged
 ----------
