@@ -752,8 +752,10 @@ at 909 ps).  Each row names the run or check that fails on the fault.
      - While the chains shift, the SRAMs were clocked with whatever ``ce``
        the shifting registers gave, so a pattern could write them.
      - The gate is closed while ``scan_en`` is high.
-     - not covered by a run: the testbench holds ``scan_en`` at 0, and the
-       shift mode's timing takes the gate as closed by case analysis
+     - ``make sram-gates``, which requires each SRAM gate's test enable
+       to be tied low in both final layouts (see H3); the shift itself is
+       not run, since the testbench holds ``scan_en`` at 0 and the shift
+       mode's timing takes the gate as closed by case analysis
    * - G3
      - The sign-off's addition of 0.77 mW to each SRAM assumed an SRAM that
        draws 3.09 mW; behind its gate the least-loaded SRAM draws 0.148 mW,
@@ -783,3 +785,55 @@ at 909 ps).  Each row names the run or check that fails on the fault.
        release run).
      - the partition's sign-off ``mutants``: the mutant is caught by
        ``sram_clock_tb`` (``test=registers``)
+
+Points on release 1.6
+---------------------
+
+These points were raised against release 1.6 (``2ff68a1``).  H1 and H2 lost
+or changed the record of ordinary frames.  Each row names the run or check
+that fails on the fault, and each was seen to fail on release 1.6's RTL or
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 26 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+   * - H1
+     - At a stop the batch control went on loading lanes: its HYP0 or
+       HYP1 met the collect's HYP0 in the cycle after the decision, the
+       port registers ORed the two beats, and the refit ran on the inliers
+       of a queued hypothesis or of the OR of two poses.
+     - A stop ends the lane loading in its own cycle (``can_load`` waits
+       for no stop, ``load_step`` returns to 0), so only the collect
+       drives the load bus after a stop.
+     - ``make unit-spine_frames``: the recorded frame and its variants
+       against the model, and a monitor that fails on any cycle with two
+       load-bus sources
+   * - H2
+     - A draw that starts in the load compared its rejection run with the
+       previous frame's batch limit, which was loaded only at the end of
+       the input.
+     - The limit is loaded with the other settings when the header opens
+       the frame.
+     - ``make unit-spine_frames``: frames at batch limits 0 then 64, and
+       64 then 1, with an early draw, records and ``PAIRS_REJECTED``
+   * - H3
+     - The top's floorplan hook moved the test enable of every tied clock
+       gate to ``scan_en``, the SRAM wrappers' gates included, so the
+       sample memory and both refit SRAMs were clocked and written in
+       shift.
+     - The hook moves only the gates that synthesis inferred and stops on
+       one that clocks a macro.
+     - ``make sram-gates`` (fails on all three SRAMs of the top placed by
+       release 1.6's flow)
+   * - H4
+     - The flat timing failed a run only on setup at SS and hold at FF, so
+       a hold miss across a partition boundary at SS passed.
+     - Any negative setup or hold slack fails, at both corners and in both
+       modes.
+     - ``make flat-timing-selftest`` (a hold miss at SS and a setup miss at
+       FF must each fail the check)

@@ -179,9 +179,13 @@ but none in the match input, the pose output, the register file or the
 partition port registers, whose valid and handshake registers run on the
 free clock.  Synthesis ties the test enable of those gates low, and the
 top's floorplan hook (``flow/sawyer_ransac/scan_swap.tcl``) moves it to
-``scan_en`` after the flop swap, so that their registers shift.  The hook
-stops on a gate whose test enable is neither ``scan_en`` nor a tie.  The
-partition has no such gates.
+``scan_en`` after the flop swap, so that their registers shift.  The gates
+that the RTL instantiates are left as they are, since the SRAM wrappers'
+gates must keep their tied test enable to stay closed in shift.  The hook
+stops on a gate whose test enable is neither ``scan_en`` nor a tie, and on
+a gate that it would move while it clocks a macro.  The partition has no
+such gates.  ``make sram-gates`` checks in both final layouts that each
+SRAM's gate has its test enable on a tie-low cell alone.
 
 Chain lengths are 944, 945, 945 and 945 flops.
 

@@ -741,7 +741,7 @@ View                               Contents                                     
                                                                                 ``flat-timing-FF``
 ``flat/flat_<run>_hold.rpt``       twenty worst hold paths in full              ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
                                                                                 ``flat-timing-FF``
-``flat/flat_<run>_worst.txt``      five worst paths of the signed-off check,    ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
+``flat/flat_<run>_worst.txt``      five worst paths, setup at SS, hold at FF,   ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
                                    with the copy that holds each end            ``flat-timing-FF``
 ``flat/flat_<run>_boundary.txt``   worst path into and out of each partition    ``flat-timing-SS``,   ``scripts/flat_timing.tcl``
                                    copy, from the spine and from the ports      ``flat-timing-FF``
@@ -751,8 +751,8 @@ View                               Contents                                     
 
 Corners are SS, TT and FF for the timing models and the SPEF.  Modes are
 func and shift, and a run (``<run>``) is a mode at SS or FF, such as
-``func_SS``.  The flat timing signs off setup at SS and hold at FF in
-both modes, with every partition copy in full, and a miss of either stops
-the build.  ``make worst-paths`` collects the five worst paths of each level
+``func_SS``.  The flat timing checks setup and hold at SS and at FF in
+both modes, with every partition copy in full, and a negative slack of any
+of them stops the build.  ``make worst-paths`` collects the five worst paths of each level
 and mode and the flat tables into ``build/handoff/worst_paths.txt``, as
 tables that a run record can take as they are.

@@ -333,7 +333,9 @@ Scan is full at both levels.  The scan flop has only QN and no asynchronous
 reset, so resets are synchronous and a chain of odd length inverts.  Chains do not mix
 clocks.  In ``scan_mode`` the synchronized resets are forced inactive, and
 clock gates take their test enable from ``scan_en``, those that synthesis
-adds at the top included.
+adds at the top included.  The SRAM wrappers' gates are the exception: their
+test enable is tied low and ``scan_en`` closes their enable, so shifting
+never clocks an SRAM.
 
 The flops are swapped for scan flops after the floorplan and stitched by
 location after the first global placement.  The chains of one clock take
