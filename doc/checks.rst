@@ -46,6 +46,7 @@ spare cells                     ``spare-check``            ``6_final.def`` of bo
                                                            ``flow/common/spares.txt``
 spare cells after an ECO        ``spare-check-eco``        ``6_final.def`` and ``spares_used.txt`` of
                                                            the ECO variant
+SRAM gates' test enable         ``sram-gates``             ``6_final.odb`` of both levels
 =============================== ========================== =========================================
 
 The RTL file lists of the simulations are taken from
@@ -528,6 +529,20 @@ the output of ``spare_26_NAND2x1_3`` cut        ``FAIL connected: used spare_26_
                                                 drives no net``, and the flip-flop's D on a
                                                 net without a driver
 =============================================== ==============================================
+
+SRAM gates' test enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock gate must stay closed while the chains shift, which holds
+only while its test enable is low (Integration notes, Scan).
+``scripts/check_sram_gates.tcl`` follows the clock pin of every
+``fakeram_256x128`` in a final database back through clock buffers to its
+gate, and requires the gate's test enable to be driven by a tie-low cell and
+by no port.  It fails on any other case, on an SRAM whose clock comes from
+no gate, and when the SRAM count differs from the level's (two in the
+partition, three at the top).  It was seen to fail on the top placed by
+release 1.6's flow, whose floorplan hook had put the three gates' test
+enable on the ``scan_en`` buffer tree (``runs/excerpts/sram_gates_1_6.txt``).
 
 Continuous integration
 ----------------------

@@ -130,7 +130,9 @@ not count (Interface, Registers).
 Rejected pairs in a row are counted in result order, and a result with a
 hypothesis clears the run.  The rejection that completes a run of
 4 x ``BATCH_LIMIT`` (a limit of 0 counts as 1) stops the draw for the rest of
-the frame.  ``draw_enable`` then falls and ``flush`` rises in the next cycle,
+the frame.  The limit is the frame's own, loaded with the other settings
+when the header opens the frame, so it holds for a draw that starts in the
+load phase.  ``draw_enable`` then falls and ``flush`` rises in the next cycle,
 and later results are ignored.  ``draw_enable`` is high, and ``flush`` low,
 only while the draw is allowed, not stopped and below the rejection limit.
 
@@ -151,7 +153,10 @@ from the oldest entry and a HYP1 beat from the next.  Loading starts when two
 entries are queued, or one entry when the draw has stopped on rejections, in
 which case the batch holds that entry alone in lane 0 and no HYP1 beat is
 sent.  HYP beats are never sent in the cycle of ``ctl_start``, so they never
-overwrite hypotheses that the partitions have not yet taken.
+overwrite hypotheses that the partitions have not yet taken.  A stop ends
+the loading in the cycle of the decision: no load begins in that cycle, and
+a batch whose HYP0 left in it sends no HYP1, because the collect's HYP0
+takes the load bus in the next cycle.
 
 ``ctl_start`` is sent to all four partitions when every condition below holds.
 The entries are then popped and passed to the tally.
@@ -363,8 +368,8 @@ Instance               Registers                         Enable
 ====================== ================================= ===========================
 ``u_match_in``         input register, held header       beat accepted, cutting header
 ``u_match_in``         settings of the last header       header accepted
-``u_frame_ctl``        frame settings and axis           frame opened
-``u_frame_ctl``        N, R, limit, input flags          ``frame_end``
+``u_frame_ctl``        frame settings, limit and axis    frame opened
+``u_frame_ctl``        N, R, input flags                 ``frame_end``
 ``u_frame_ctl``        refined pose, truncated           refit ``done``
 ``u_batch_ctl``        queue entries 0 to 7              push into the entry
 ``u_tally``            batch entries 0 and 1             ``ctl_start`` or rescore
