@@ -193,10 +193,11 @@ lengths are those of the stitch logs of both levels.  A trace of every
 chain through the top's final layout and the partition's final netlist
 gives the same lengths and inversions.
 
-The SRAMs are on no chain.  From release 1.6 each SRAM's clock gate is
-closed while ``scan_en`` is high, so shifting never clocks or writes an
-SRAM; on capture cycles an SRAM is clocked when its ``ce`` is high, as in
-operation.
+The SRAMs are on no chain.  Each SRAM's clock gate is closed while
+``scan_en`` is high, so shifting never clocks or writes an SRAM; on capture
+cycles an SRAM is clocked when its ``ce`` is high, as in operation.  The
+gate's test enable is tied low, which ``make sram-gates`` checks in both
+final layouts.
 
 Power
 -----
@@ -237,7 +238,7 @@ workload, with the additions above:
 Level       Standard cells   Macros      Total
 =========== ================ =========== ===========
 partition   3.36 mW          7.72 mW     11.09 mW
-top         10.81 mW         55.98 mW    66.79 mW
+top         10.94 mW         55.98 mW    66.92 mW
 =========== ================ =========== ===========
 
 The partition's macros are its two SRAMs.  Those of the top are its three
@@ -252,14 +253,14 @@ inside each partition and 2.2% at the top.
 Rail            Partition   Top         Sum
 =============== =========== =========== ===========
 limit           0.8%        2.2%        3.0%
-measured, VDD   0.079%      0.39%       0.47%
-measured, VSS   0.063%      0.46%       0.51%
+measured, VDD   0.079%      0.32%       0.40%
+measured, VSS   0.063%      0.58%       0.63%
 =============== =========== =========== ===========
 
 Measured by the sign-off command's static analysis at 0.70 V, and added
 per rail by ``scripts/ir_sum.py``.  The worst points lie 0.55 mV
 (``VDD``) and 0.40 mV (``VSS``) from the rail in the partition, and
-2.74 mV and 3.20 mV at the top.
+2.25 mV and 4.04 mV at the top.
 
 The top's ``VSS`` drop exceeds its ``VDD`` drop because of one M5 strap.
 Rows are cut 4 um around each macro, so east of the refit SRAMs the rails
@@ -271,8 +272,8 @@ against 426 on its ``VDD`` neighbour, and the 329 ``VSS`` rails there reach
 M5 first at the next strap, 5.4 um east.  The 339 missing stacks are the
 whole difference between the nets' stack counts (5,723 against 6,062), and
 no other strap pair differs.  Four of the five worst ``VSS`` places lie
-on those rails, beside a refit SRAM, 4.4 to 5.1 um along the rail from the
-nearest stack; off them the worst ``VSS`` pin reads 2.43 mV, the pin of
+on those rails, beside a refit SRAM, 3.3 to 5.0 um along the rail from the
+nearest stack; off them the worst ``VSS`` pin reads 2.44 mV, the pin of
 ``u_score0``
 (``scripts/ir_hotspot.py``, ``runs/excerpts/ir_hotspot.txt``).  The bump
 arrays and the load near the worst places do not explain the difference.
@@ -281,8 +282,10 @@ The drop on those rails follows the clock leaf buffers that the tree places
 there.  In release 1.5 a ``BUFx12f`` of 20.4 uW stood 4.24 um from the stack
 and its rail carried 18.8 uA, so the worst ``VSS`` point read 4.55 mV
 (0.65%); in release 1.6 the worst buffer there draws 15.7 uW at 4.40 um with
-11.2 uA on its rail, and the point reads 3.20 mV (0.46%)
-(``runs/excerpts/ir_hotspot_1_5.txt``).  Letting the ``VSS`` strap reach
+11.2 uA on its rail, and the point reads 3.20 mV (0.46%); in release 1.7
+a ``BUFx12f`` of 17.0 uW stands 4.51 um from the stack with 14.7 uA on its
+rail, and the point reads 4.04 mV (0.58%)
+(``runs/excerpts/ir_hotspot_1_5.txt``, ``ir_hotspot_1_6.txt``).  Letting the ``VSS`` strap reach
 the rails, by moving the M5 pair or cutting the rows at that edge under
 it, would remove the cause; neither was done, so the drop after such a
 change is not known.

@@ -6,6 +6,9 @@ A release is named by its commit.  No tags are kept.
 ======= =========== ================================================================
 Release Commit      Signed off by
 ======= =========== ================================================================
+1.7     ``c34cd33`` one ``make signoff`` from a clean checkout at 909 ps, and
+                    ``signoff run --release`` at both levels (Release 1.7 sign-off,
+                    in ``runs/``)
 1.6     ``10c5b56`` one ``make signoff`` from a clean checkout at 909 ps, and
                     ``signoff run --release`` at both levels (Release 1.6 sign-off,
                     in ``runs/``)
@@ -24,6 +27,102 @@ Release Commit      Signed off by
 1.0     ``d78051e`` one ``make signoff`` from a clean checkout and ``signoff run
                     --release`` at both levels (Release 1.0 sign-off, in ``runs/``)
 ======= =========== ================================================================
+
+Release 1.7
+-----------
+
+Release 1.7 is commit ``c34cd33``.  It repairs two defects of release
+1.6's spine that lost or changed the record of ordinary frames and one of
+its top-level layout, and makes the flat timing fail on every kind of miss
+(Design review, Points on release 1.6).  Clocks, port budgets, outline,
+partition placements, pins, layers and M6 reservation are release 1.6's,
+and the partition's RTL, flow and layout are unchanged.  The figures come
+from one ``make signoff`` run in a fresh clone of ``c34cd33``, with an
+empty ``build/``, eight threads for every tool and the locked limits beside
+the clone, followed by the release checks, the hand-off views and the
+1.0 GHz timing on the same databases (Release 1.7 sign-off in ``runs/``).
+The unit bench, the design review rows, the documents and the records
+followed in later commits, which change no file that the layout reads.
+
+Changes since release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Change
+     - Effect
+     - Run
+   * - a stop ends the batch control's lane loading in its own cycle
+       (``can_load`` waits for no stop, ``load_step`` returns to 0)
+     - only the collect's HYP0 drives the load bus after a stop, so the
+       refit runs on the best hypothesis's inliers; before, a stop that met
+       a lane load gave kind 7 or the OR of two poses, and the recorded
+       frame gave the unrefined pose with count 67 for the model's refined
+       pose with count 74
+     - ``make unit-spine_frames`` (7 collisions and 7 wrong records on
+       release 1.6's RTL, none on this one)
+   * - ``batch_limit_minus_one`` is loaded at the header with the other
+       settings, not at ``frame_end``
+     - a draw that starts in the load stops on 4 x the frame's own
+       ``BATCH_LIMIT``; before, frames at limits 0 then 64 gave status 2
+       and ``PAIRS_REJECTED`` 4 for 34, and at 64 then 1 a pose for
+       status 2
+     - ``make unit-spine_frames``
+   * - the top's floorplan hook moves the test enable of the inferred clock
+       gates only, and stops on a gate that clocks a macro
+     - the SRAM gates' test enable stays tied low at the top, so shifting
+       never clocks or writes the sample memory or the refit SRAMs; 247
+       gates moved against 250
+     - ``make sram-gates`` (3 faults on release 1.6's placed top, none on
+       this one)
+   * - the flat timing fails on any negative setup or hold slack at SS and
+       FF, in both modes
+     - setup and hold at both corners bind; this layout meets all four
+       with +10.6, +24.4, +135.7 and +8.0 ps
+     - ``make flat-timing-SS flat-timing-FF``, ``make
+       flat-timing-selftest``
+
+=============================== ===================== =====================
+Figure                          Release 1.6           Release 1.7
+=============================== ===================== =====================
+partition setup SS / hold FF    +18.8 ps / +8.0 ps    +18.8 ps / +8.0 ps
+top setup SS / hold FF          +17.4 ps / +7.3 ps    +18.0 ps / +10.0 ps
+flat setup SS / hold SS         +7.4 ps / +21.0 ps    +10.6 ps / +24.4 ps
+flat setup FF / hold FF         +134.2 ps / +7.4 ps   +135.7 ps / +8.0 ps
+1.0 GHz, partition setup / hold +109.8 ps / +8.0 ps   +109.8 ps / +8.0 ps
+1.0 GHz, top setup / hold       +108.4 ps / +7.3 ps   +109.0 ps / +10.0 ps
+top cells, synthesis            45,673                45,313
+top cell area                   9,735.2 um2           9,882.7 um2
+SLVT partition / top            14.7% / 10.4%         14.7% / 11.4%
+power, sign-off, partition/top  11.09 mW / 66.79 mW   11.09 mW / 66.92 mW
+IR sum VDD / VSS                0.47% / 0.51%         0.40% / 0.63%
+scan coverage of the top        88.77%                88.84%
+batch interval, keep/stop       517.4, 7              517.4, 7
+=============================== ===================== =====================
+
+Open items of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The shift itself is still not simulated: the testbench holds ``scan_en``
+  at 0.  ``make sram-gates`` checks the tie of the SRAM gates' test enable
+  in the layouts, not the gates' behaviour.
+- Hold is the closest margin: +8.0 ps in the partition and flat at FF, on
+  the partition's scan links, and +10.0 ps at the top.
+- The top's ``VSS`` drop rose to 0.58% from 0.46%, with the same cause as
+  in release 1.6 (the M5 strap east of the refit SRAMs, now under a clock
+  leaf buffer of 17.0 uW); the strap was not moved, and the bump-array
+  study was not run again on this layout.
+- The power study was not run again; the power figures of Release 1.6
+  below stand for the power under the workload.
+- Release 1.6's other open items stand: the partition's SRAM-gate leaf
+  slew in the flow's report, register gating and lane placement, the
+  spine's clock tree, the top's cell count against the plan, scan coverage
+  from random patterns, the top ECO rehearsal, the 1.0 GHz timing without
+  the sdc check, ``PAIRS_REJECTED``, the SRAM timing views, the top's four
+  mutant survivors, the missing antenna rules, the spare kinds and the
+  extracted trees' ``lock``.
 
 Release 1.6
 -----------

@@ -77,6 +77,8 @@ score, 909 ps p2              route     +22.0    0          +8.0     --       --
 top, 909 ps p2                route     +10.6    0          +7.4     --       --    --      Power at 909 ps
 score, release 10c5b56        route     +22.0    0          +8.0     --       --    --      Release 1.6 sign-off
 top, release 10c5b56          route     +10.6    0          +7.4     --       --    --      Release 1.6 sign-off
+score, release c34cd33        route     +22.0    0          +8.0     --       --    --      Release 1.7 sign-off
+top, release c34cd33          route     +10.6    0          +10.1    --       --    --      Release 1.7 sign-off
 ============================= ========= ======== ========== ======== ======== ===== ======= =================================
 
 The 909 ps rows are the flow's routed figures (its own extraction and the

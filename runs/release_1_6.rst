@@ -39,10 +39,10 @@ Runs
       PASS slvt share: 10.4% of 64977 cells, limit 28%
       signoff target: every step passed
 
-The sign-off output is in ``runs/excerpts`` (``sawyer_score.txt`` and
-``sawyer_ransac.txt``; release 1.5's carry ``_1_5``), the own checks'
-result lines in ``own_checks.txt`` and the spare check's reports in
-``spares_*.txt``.  ``runs/signoff.csv`` holds the figures that the run
+The sign-off output is in ``runs/excerpts`` (``sawyer_score_1_6.txt`` and
+``sawyer_ransac_1_6.txt``; release 1.5's carry ``_1_5``), the own checks'
+result lines in ``own_checks_1_6.txt`` and the spare check's reports in
+``spares_*_1_6.txt``.  ``runs/signoff.csv`` holds the figures that the run
 recorded.
 
 Release checks
@@ -63,11 +63,11 @@ check was started again at 16:34 and took 2,767 s:
    SIGNOFF PASS sawyer_score: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS sawyer_ransac: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The output is ``sawyer_score_release.txt`` and ``sawyer_ransac_release.txt``
+The output is ``sawyer_score_release_1_6.txt`` and ``sawyer_ransac_release_1_6.txt``
 in ``runs/excerpts``.  ``make handoff`` (40 s) wrote 43 views, 26 of them
 marked as estimates, with a manifest naming ``10c5b56``; the work tree
 differed from the commit in ``runs/signoff.csv`` alone
-(``runs/excerpts/handoff_manifest.txt``).  ``make pictures`` drew the
+(``runs/excerpts/handoff_manifest_1_6.txt``).  ``make pictures`` drew the
 pictures in ``doc/images``.
 
 Figures
@@ -132,7 +132,7 @@ The 1.0 GHz grade
 -----------------
 
 ``make timing-1g0 SIGNOFF_THREADS=4`` ran from 16:01 beside the release
-checks (``runs/excerpts/timing_1g0.txt``).  Both runs passed every check
+checks (``runs/excerpts/timing_1g0_1_6.txt``).  Both runs passed every check
 they ran, with ``period_ns`` 1.0:
 
 =========== =========== ========== ==============================
@@ -148,7 +148,7 @@ Static drop
 The sign-off's analysis gives 0.46% on ``VSS`` and 0.39% on ``VDD`` at the
 top, against 0.65% and 0.34% for release 1.5; ``scripts/ir_hotspot.py``
 traces the ``VSS`` excess in both to one M5 strap east of the refit SRAMs
-that stops short of the rails (``runs/excerpts/ir_hotspot.txt`` and
+that stops short of the rails (``runs/excerpts/ir_hotspot_1_6.txt`` and
 ``ir_hotspot_1_5.txt``; Integration notes, Power).  ``make ir-pitches``
 ran in the work tree after the partition's sign-off there, from 17:10 to
 17:37: the top's ``VSS`` drop is 0.72%, 0.92%, 1.39% and 1.80% at 80, 100,
