@@ -293,7 +293,7 @@ change is not known.
 Coarser bump arrays
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.6's layout was analysed under bump arrays of 80 to 140 um
+Release 1.7's layout was analysed under bump arrays of 80 to 140 um
 (``make ir-pitches``, ``runs/excerpts/ir_pitches.txt``), each rail's grid
 laid out as above and each partition charged with its sign-off run's
 11.09 mW:
@@ -301,24 +301,27 @@ laid out as above and each partition charged with its sign-off run's
 ========== ====== ============ ============ ============ ============
 Pitch (um) Pad    Top, VDD     Top, VSS     Sum, VDD     Sum, VSS
 ========== ====== ============ ============ ============ ============
-50         16     0.39%        0.46%        0.47%        0.51%
-80         28     0.41%        0.72%        0.49%        0.78%
-100        35     0.56%        0.92%        0.64%        0.98%
-120        42     0.50%        1.39%        0.58%        1.45%
-140        50     0.53%        1.80%        0.61%        1.86%
+50         16     0.32%        0.58%        0.40%        0.63%
+80         28     0.33%        0.72%        0.41%        0.78%
+100        35     0.53%        0.93%        0.61%        0.98%
+120        42     0.50%        1.40%        0.58%        1.46%
+140        50     0.52%        1.82%        0.60%        1.88%
 ========== ====== ============ ============ ============ ============
 
 The sums add the partition's 0.079% (``VDD``) and 0.057% (``VSS``).  The
 3% limit and the top's share of 2.2% hold at every pitch up to 140 um.
 From 80 um the worst ``VSS`` point lies over ``u_score0`` at the west
-edge, 12.6 mV below the supply at 140 um, as in the earlier releases; the
-drop is 0.07 to 0.15 points above release 1.3's, with each copy counting
-11.09 mW against 10.04 mW in release 1.1's study.  A first run of the study in the
-work tree charged the copies nothing, because the partition's sign-off
-report there had been copied from the release clone and was not taken as
-the copies' own (``u_score0`` read 0.001 mV against 5.05 mV); it was
-discarded, and the study was run again after the partition was signed off
-in the work tree on the same layout.
+edge, 12.7 mV below the supply at 140 um, so the short strap by the refit
+SRAMs sets the drop at the sign-off's 50 um pitch alone.  Release 1.6's
+layout gave 0.72%, 0.92%, 1.39% and 1.80% on ``VSS`` at the top for the
+same pitches (``runs/excerpts/ir_pitches_1_6.txt``), 0.07 to 0.15 points
+above release 1.3's, with each copy counting 11.09 mW against 10.04 mW in
+release 1.1's study.  A first run of that study in the work tree charged
+the copies nothing, because the partition's sign-off report there had been
+copied from the release clone and was not taken as the copies' own
+(``u_score0`` read 0.001 mV against 5.05 mV); it was discarded, and the
+study was run again after the partition was signed off in the work tree on
+the same layout.
 
 The earlier releases' layouts were analysed the same way:
 

@@ -112,8 +112,8 @@ Open items of release 1.7
   the partition's scan links, and +10.0 ps at the top.
 - The top's ``VSS`` drop rose to 0.58% from 0.46%, with the same cause as
   in release 1.6 (the M5 strap east of the refit SRAMs, now under a clock
-  leaf buffer of 17.0 uW); the strap was not moved, and the bump-array
-  study was not run again on this layout.
+  leaf buffer of 17.0 uW); the strap was not moved.  Under bump arrays of
+  80 to 140 um the top's ``VSS`` drop is 0.72% to 1.82%, within 2.2%.
 - The power study was not run again; the power figures of Release 1.6
   below stand for the power under the workload.
 - Release 1.6's other open items stand: the partition's SRAM-gate leaf

@@ -152,7 +152,7 @@ that stops short of the rails (``runs/excerpts/ir_hotspot_1_6.txt`` and
 ``ir_hotspot_1_5.txt``; Integration notes, Power).  ``make ir-pitches``
 ran in the work tree after the partition's sign-off there, from 17:10 to
 17:37: the top's ``VSS`` drop is 0.72%, 0.92%, 1.39% and 1.80% at 80, 100,
-120 and 140 um (``runs/excerpts/ir_pitches.txt``).  A first run at 15:23,
+120 and 140 um (``runs/excerpts/ir_pitches_1_6.txt``).  A first run at 15:23,
 with the partition's report copied from this run's clone, charged the
 copies nothing and was discarded.
 

@@ -172,3 +172,25 @@ Level       Setup, SS   Hold, FF   Checks
 partition   +109.8 ps   +8.0 ps    5 passed (SIGNOFF PARTIAL)
 top         +109.0 ps   +10.0 ps   5 passed (SIGNOFF PARTIAL)
 =========== =========== ========== ==============================
+
+Static drop
+-----------
+
+The sign-off's analysis gives 0.58% on ``VSS`` and 0.32% on ``VDD`` at the
+top, against 0.46% and 0.39% for release 1.6.  ``scripts/ir_hotspot.py``
+(with the SRAM and partition LEFs and the configuration's charges) traces
+the ``VSS`` excess to the same M5 strap east of the refit SRAMs, 0.072 um
+short of 329 rails, where a clock leaf buffer of 17.0 uW now stands 4.51 um
+from the stack (``runs/excerpts/ir_hotspot.txt``; Integration notes,
+Power).  ``make ir-pitches IR_PITCH_THREADS=4`` ran in the release clone
+after its release checks, from 02:39 to 03:37: the top's ``VSS`` drop is
+0.72%, 0.93%, 1.40% and 1.82% at 80, 100, 120 and 140 um, with the worst
+point over ``u_score0`` (``runs/excerpts/ir_pitches.txt``).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``ac8f759`` (the commit of these records)
+with an empty ``HOME`` passed all 23 steps in 961 s, the new
+``ci-unit-spine_frames`` among them.
+

@@ -155,7 +155,9 @@ same databases gave SIGNOFF PASS at both levels (28 checks for
 of them marked as estimates, with a manifest naming `c34cd33` and a work
 tree that differed in `runs/signoff.csv` alone, which the run's `--record`
 writes; `make timing-1g0` timed the same layouts at 1.0 GHz
-(`runs/release_1_7.rst`).
+(`runs/release_1_7.rst`).  `.ci/run` in a fresh clone with an empty `HOME`
+passed all 23 steps on `ac8f759`, the commit of the release records
+(961 s).
 
 Open items and limits:
 
@@ -186,8 +188,9 @@ Open items and limits:
   excess over `VDD` come from the `VSS` M5 strap east of the refit SRAMs,
   which stops 0.072 um short of the rails there, so 339 via stacks are
   missing (Integration notes, Power); the strap was not moved.  Under
-  coarser bump arrays of 80 to 140 um release 1.6's top had a `VSS` drop of
-  0.72% to 1.80% (`make ir-pitches`), within its 2.2%.
+  coarser bump arrays of 80 to 140 um the top's `VSS` drop is 0.72% to
+  1.82% (`make ir-pitches`), within its 2.2%, with the worst point over
+  `u_score0`.
 - The 1.0 GHz timing leaves out the sign-off's `sdc` check, whose target
   is the grade's 909 ps.
 - `PAIRS_REJECTED` counts only the rejections ahead of a frame's first
@@ -268,13 +271,14 @@ and the step each one runs.
 From a fresh clone, in this order:
 
 ```
-make ci        # the test command; 13 minutes on 15 cores, four threads a tool
+make ci        # the test command; 16 minutes on 15 cores, four threads a tool
 make handoff   # the hand-off views; 4 minutes after make ci, which has routed the partition
 make signoff   # both levels from RTL to GDS, signed off with every own check; 73 minutes with eight threads
 ```
 
-The times of `make ci` and `make handoff` are those of the runs in
-`runs/release_repeat.rst`, and that of `make signoff` is release 1.7's.  The thread
+The time of `make handoff` is that of the runs in
+`runs/release_repeat.rst`, and those of `make ci` and `make signoff` are
+release 1.7's.  The thread
 counts are make variables: `FLOW_THREADS` and `SYNTH_THREADS` (8 by
 default), `SIM_THREADS` and `HANDOFF_THREADS` (4) and `SIGNOFF_THREADS` (8).
 Runs repeat: the release commit built again on a replaced machine gave
