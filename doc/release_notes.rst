@@ -96,6 +96,7 @@ flat setup FF / hold FF         +134.2 ps / +7.4 ps   +135.7 ps / +8.0 ps
 top cells, synthesis            45,673                45,313
 top cell area                   9,735.2 um2           9,882.7 um2
 SLVT partition / top            14.7% / 10.4%         14.7% / 11.4%
+power, Liberty, partition / top 4.15 mW / 27.90 mW    4.15 mW / 28.03 mW
 power, sign-off, partition/top  11.09 mW / 66.79 mW   11.09 mW / 66.92 mW
 IR sum VDD / VSS                0.47% / 0.51%         0.40% / 0.63%
 scan coverage of the top        88.77%                88.84%
@@ -114,8 +115,10 @@ Open items of release 1.7
   in release 1.6 (the M5 strap east of the refit SRAMs, now under a clock
   leaf buffer of 17.0 uW); the strap was not moved.  Under bump arrays of
   80 to 140 um the top's ``VSS`` drop is 0.72% to 1.82%, within 2.2%.
-- The power study was not run again; the power figures of Release 1.6
-  below stand for the power under the workload.
+- The power study's runs on this layout give the top 28.03 mW at 909 ps
+  and 25.66 mW at 1.0 GHz, 52.2% and 52.0% below release 1.5's figures of
+  release 1.6's study; release 1.5 was not rebuilt, so the study's summary
+  did not run, and the split by group is release 1.6's.
 - Release 1.6's other open items stand: the partition's SRAM-gate leaf
   slew in the flow's report, register gating and lane placement, the
   spine's clock tree, the top's cell count against the plan, scan coverage

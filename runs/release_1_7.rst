@@ -173,6 +173,28 @@ partition   +109.8 ps   +8.0 ps    5 passed (SIGNOFF PARTIAL)
 top         +109.0 ps   +10.0 ps   5 passed (SIGNOFF PARTIAL)
 =========== =========== ========== ==============================
 
+Power
+-----
+
+``make power-study POWER_STUDY_THREADS=4`` ran in the release clone from
+03:38 to 04:02 with ``power_study_runs`` set to this layout's two periods,
+each top run charging the copies with the partition's figure of the same
+study.  Its summary step stopped on the missing release 1.5 runs, since
+release 1.5 was not rebuilt on this machine; the figures are read from the
+runs' reports against release 1.5's from release 1.6's study
+(``runs/excerpts/power_study_1_7.txt``):
+
+=============== ============ ============ ============ ============ ============
+Level           1.5, 909 ps  1.6, 909 ps  1.7, 909 ps  1.5, 1.0 GHz 1.7, 1.0 GHz
+=============== ============ ============ ============ ============ ============
+partition       9.648 mW     4.147 mW     4.147 mW     8.809 mW     3.802 mW
+top             58.632 mW    27.898 mW    28.027 mW    53.518 mW    25.664 mW
+top energy      11,358.5 nJ  5,404.5 nJ   5,429.5 nJ   11,393.2 nJ  5,463.4 nJ
+=============== ============ ============ ============ ============ ============
+
+The top stays 52.2% below release 1.5 at 909 ps and 52.0% at 1.0 GHz.  Its
+clock power is 3.145 mW against 3.055 mW in release 1.6.
+
 Static drop
 -----------
 

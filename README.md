@@ -68,6 +68,7 @@ open items and what was not run.
 | Cells in synthesis, partition / top | 25,784 / 45,673 | 25,784 / 45,313 |
 | Cell area, partition / top | 4,379.6 / 9,735.2 um2 | 4,379.6 / 9,882.7 um2 |
 | SLVT share, partition / top | 14.7% / 10.4% | 14.7% / 11.4% |
+| Power under the workload, Liberty with nothing added, partition / top | 4.15 / 27.90 mW | 4.15 / 28.03 mW |
 | Power, sign-off configuration (every SRAM at 3.85 mW or more), partition / top | 11.09 / 66.79 mW | 11.09 / 66.92 mW |
 | IR sum, VDD / VSS | 0.47% / 0.51% | 0.40% / 0.63% |
 | Scan coverage of the top (one capture cycle, random patterns) | 88.77% | 88.84% |
@@ -86,12 +87,12 @@ worst path across a copy's boundary is a scan input into `u_score0`
 
 Release 1.6 lowered the engine's power at the 1.1 GHz grade: each SRAM is
 clocked through its own clock gate, open only on the cycles that read or
-write it (Physical flow, Power at 909 ps).  The power study was not run
-again for release 1.7.  Its RTL changes act only where a stop meets a lane
-load or an early draw follows a change of `BATCH_LIMIT`, `make
-rtl-compare` finds every output of every locked run the same on every cycle
-as release 1.5's RTL, and the sign-off's power under the workload moved
-from 66.79 to 66.92 mW.
+write it (Physical flow, Power at 909 ps).  The power study's runs on
+release 1.7's layout give the top 28.03 mW at 909 ps (27.90 mW in release
+1.6) and 25.66 mW at 1.0 GHz, 52.2% and 52.0% below release 1.5's
+58.63 and 53.52 mW from release 1.6's study, and the partition the same
+4.15 mW (`runs/excerpts/power_study_1_7.txt`; release 1.5's layout was not
+rebuilt on this machine, so the study's own summary did not run).
 Release 1.6's power under the locked workload, as Liberty gives it with nothing added to
 the SRAMs, from `make power-study` (the sign-off's power check alone, on
 release 1.5's layout rebuilt by `make release-1-5` and on this one, each
@@ -172,8 +173,9 @@ Open items and limits:
   sign-off judges clock slew at TT, where the partition's worst is
   52.8 ps.  The leaf buffer was sized up when the SRAMs joined it in
   release 1.5 and is not now.
-- The power figures under the workload are release 1.6's study, which was
-  not run again on this layout.  In that study register clock gating
+- The power split by group is release 1.6's study; on this layout only
+  the study's runs were repeated, against release 1.5's figures of that
+  study, since release 1.5 was not rebuilt here.  Register clock gating
   (plan item 2) was not changed: the refit's gates are open on a fifth of
   the cycles because the solver borrows its multiply-adds, and the
   ungated units (`u_lane_ctl`, `u_event_counters`, `u_match_in`,
@@ -221,7 +223,7 @@ Open items and limits:
 | Shift mode | 100 MHz | partition +7.56 ns setup, +8.0 ps hold; top +7.41 ns setup, +10.0 ps hold | sign-off `slack` |
 | Flat timing, both levels | no violations at SS and FF, func and shift | setup +10.6 ps and hold +24.4 ps at SS, setup +135.7 ps and hold +8.0 ps at FF (func; shift the same or more) | `make flat-timing-SS flat-timing-FF` |
 | The same layouts at 1.0 GHz | met | partition +109.8 ps setup, +8.0 ps hold; top +109.0 ps setup, +10.0 ps hold | `make timing-1g0` |
-| Power under the workload | at least 30% below release 1.5's layout at 909 ps, Liberty with nothing added to the SRAMs | 52.4% below (58.63 to 27.90 mW); 52.3% at 1.0 GHz (release 1.6's layout, `10c5b56`; not run again) | `make power-study` |
+| Power under the workload | at least 30% below release 1.5's layout at 909 ps, Liberty with nothing added to the SRAMs | 52.2% below (58.63 to 28.03 mW); 52.0% at 1.0 GHz (release 1.5's figures from release 1.6's study) | `make power-study` runs on this layout |
 | SRAM clocks | each SRAM clocked on exactly its access cycles, and never while the chains shift; outputs as release 1.5's on every cycle | every run, 0 mismatches; test enable tied low at all 11 SRAM gates; every run the same | `sram_clock_tb` in the sign-off, `make sram-clock`, `make sram-gates`, `make rtl-compare` |
 | Throughput | at most 520 cycles per batch of two hypotheses at N = 2,048 | 517.4 | testbench `test=workload` |
 | Keep/stop round trip | at most 8 cycles | 7 on every decision of 10 frames, N = 2 to 2,048 | `make roundtrip` |
