@@ -93,9 +93,10 @@ release 1.7's layout give the top 28.03 mW at 909 ps (27.90 mW in release
 58.63 and 53.52 mW from release 1.6's study, and the partition the same
 4.15 mW (`runs/excerpts/power_study_1_7.txt`; release 1.5's layout was not
 rebuilt on this machine, so the study's own summary did not run).
+
 Release 1.6's power under the locked workload, as Liberty gives it with nothing added to
 the SRAMs, from `make power-study` (the sign-off's power check alone, on
-release 1.5's layout rebuilt by `make release-1-5` and on this one, each
+release 1.5's layout rebuilt by `make release-1-5` and on release 1.6's, each
 copy charged with the partition's figure of the same study;
 `runs/excerpts/power_study.txt`), split by `make power-breakdown`
 (`runs/excerpts/power_breakdown.txt`):
