@@ -214,5 +214,6 @@ CI
 
 ``.ci/run`` in a fresh clone of ``ac8f759`` (the commit of these records)
 with an empty ``HOME`` passed all 23 steps in 961 s, the new
-``ci-unit-spine_frames`` among them.
+``ci-unit-spine_frames`` among them, and again on ``3124653``, after the
+power study's records, in 991 s.
 

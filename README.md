@@ -159,7 +159,8 @@ tree that differed in `runs/signoff.csv` alone, which the run's `--record`
 writes; `make timing-1g0` timed the same layouts at 1.0 GHz
 (`runs/release_1_7.rst`).  `.ci/run` in a fresh clone with an empty `HOME`
 passed all 23 steps on `ac8f759`, the commit of the release records
-(961 s).
+(961 s), and on `3124653`, the last commit of the records before this line
+(991 s).
 
 Open items and limits:
 
